@@ -1,0 +1,250 @@
+Balustrade-VRF design plan
+==========================
+
+Balustrade-VRF is the vector register file and operand delivery of one GPU compute unit. A
+compute unit has four 16-lane SIMDs, and a wave64 instruction runs on one SIMD over four
+cycles, one lane quarter per cycle, in the organization described in "AMD's GPU architecture
+GCN, a modern reading" (Semiconductor Industry Observer, January 2024), section "Register file".
+The block is built on ASAP7 for 800 MHz (1.25 ns) at the slow corner, for a 15-year automotive
+grade.
+
+It has two levels. The partition ``vrf_simd`` holds the vector registers of one SIMD and is
+hardened once and placed four times. The top ``vrf_top`` holds the four partitions, the scalar
+register file, the memory and LDS links, the AXI4-Lite port and the clock and reset logic. The
+ports and the behaviour seen at them are specified in the interface document; this plan gives
+the structure behind them.
+
+Pipeline
+--------
+
+An operation is counted from E0, the clock edge at which the top's issue register captures it.
+Cycle Cn follows edge En. Each SIMD works in windows of four cycles, and its issuer may drive one
+operation per window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - event
+   * - E0
+     - The top's issue register captures the operation. Its scalar index goes to the SIMD's
+       scalar memory.
+   * - E1
+     - The partition's slot plan register captures the operation and the forwarding decision.
+       The scalar memory captures its read.
+   * - E2
+     - The top registers the scalar value.
+   * - E2, E3, E4
+     - Bank 0 read slots 0, 1 and 2: the macros capture the read addresses.
+   * - E3, E4, E5
+     - Bank 0 read data is registered into the operation's staging row.
+   * - E3
+     - The partition registers the scalar value.
+   * - E5
+     - Bank 0 write slot, used by the operation of two windows earlier.
+   * - E5 to E8
+     - The select registers of quarters 0 to 3 are loaded.
+   * - E6 to E9
+     - The operand register captures quarters 0 to 3. The ALU sees quarter q in C6+q.
+   * - E10 to E13
+     - Result quarter q, on ``res`` in C9+q, is merged into bank q's write register at E10+q.
+   * - E13 to E16
+     - Bank q writes the result in its write slot at E13+q.
+
+Bank q runs q cycles behind bank 0, so every event of bank q above happens q cycles later.
+Issue to first-quarter operands is seven cycles (C-1 to C6), which is the longest that the
+requirements allow.
+
+Banks and slots
+---------------
+
+A partition has four banks, one for each lane quarter. Bank q holds quarter q of all 128
+registers as 128 rows of 512 bits, in four ``fakeram7_64x256`` macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - macro
+     - rows
+     - bits (lanes)
+   * - ``u_sram_lo_west``
+     - 0 to 63
+     - 0 to 255 (lanes 0 to 7)
+   * - ``u_sram_lo_east``
+     - 0 to 63
+     - 256 to 511 (lanes 8 to 15)
+   * - ``u_sram_hi_west``
+     - 64 to 127
+     - 0 to 255
+   * - ``u_sram_hi_east``
+     - 64 to 127
+     - 256 to 511
+
+A bank has one port, so each cycle it does one read or one write of one row. Each window gives
+a bank four slots in a fixed order: read slots 0, 1 and 2, then the write slot. Read slot k of
+window W serves, in this priority:
+
+1. source k of the operation of window W, when k < ``nsrc``;
+2. the old row of the operation of window W, when its write is partial, in slot ``nsrc``;
+3. the old row of the operation of window W-1, in slot 0, when that operation takes two windows;
+4. a vector debug access, in slot 0, when windows W-2, W-1 and W carry no operation;
+5. the old-row read of a waiting load return with a partial lane mask, for its bank;
+6. the read of the next store quarter, for its bank.
+
+The write slot of window W serves, in this priority:
+
+1. the result of the operation of window W-2, when it writes;
+2. the debug access of window W, when it is a write;
+3. a waiting load return, whose old row has been merged where needed.
+
+The macros capture a read address at the slot's edge and give the row in the next cycle, which
+is registered at the following edge. A macro pair holds a row, and bit 6 of the register
+number selects the pair. Both macros of the pair are enabled for every access.
+
+Staging rows
+------------
+
+A staging row holds one operation's read data for one bank: three 512-bit registers, one for
+each read slot. Register k captures the data of read slot k. With ``STAGING_ROWS`` = 2, the
+operation of window W uses row W mod 2, so an operation under a partial mask can keep its old
+row until its result is merged while the next operation reads into the other row. With one row,
+every operation uses row 0.
+
+The old row of a partial write is read in slot ``nsrc`` into register ``nsrc``. For an operation
+that takes two windows (three vector sources and a partial write), it is read in slot 0 of the
+second window into register 0 of the operation's own row, after the sources have been delivered.
+Where one staging row is built, an operation with a partial write holds its row until E10+q, past
+the reads of the next window, so every partial write then takes two windows. A full-mask
+operation frees its row when its last quarter is delivered, so full-mask operations of any
+number of sources run one a window with either setting.
+
+Hazards
+-------
+
+Hazards are counted in windows. The sequencer keeps a history of destinations that shifts at
+every window. An empty window, a store and the second window of a two-window operation enter it
+with no destination.
+
+**One window back.** The operation of window W reads before the result of window W-1 exists.
+Each operand lane whose register is the destination of W-1 and whose lane was under W-1's mask
+is taken from ``res`` into the operand register. The other lanes come from staging.
+
+**Two windows back.** The result of W-2 is in bank q's write register from E(W)+2+q until its
+write slot at E(W)+5+q, after the reads of window W. Every staging capture whose register equals
+the write register's destination takes the write register instead of the macro data. The same
+bypass serves the old-row reads.
+
+**Old row under a partial write.** The result of a partial write is merged at E10+q:
+
+- lanes under the mask take ``res``;
+- other lanes take the write register itself when W-1 wrote the same register, since that
+  result is still in the write register and newer than any staged row;
+- otherwise they take the staged old row.
+
+**Three windows back and more.** The result is in the bank, and a plain read sees it.
+
+Operand stage
+-------------
+
+The operand register holds three 512-bit operands and loads in every cycle. For each operand and
+lane, a one-hot select picks one of:
+
+- staging register k of bank q (one select for each bank);
+- ``res``;
+- the scalar value, registered for each bank with the operation;
+- nothing, which gives zero.
+
+The selects are registered one cycle ahead, one copy for each operand and lane, so each select
+flip-flop drives the 32 mux bits of its lane only. In a cycle with no quarter to deliver all
+selects are clear and the operands are zero.
+
+Result and write register
+-------------------------
+
+Each bank has a write register of 512 bits with its destination and a valid flag. At E10+q it
+loads the merge above for an operation that writes, and its valid flag is cleared for one that
+does not. It writes the row at E13+q, the write slot two windows after the operation.
+
+Load returns, stores and debug in the partition
+-----------------------------------------------
+
+**Returns.** A holding register takes one return quarter from the row return bus when
+``ret_simd`` equals ``simd_id`` and the register is free. A quarter with a full lane mask waits
+for a free write slot of its bank. One with a partial mask first waits for a free read slot of
+its bank, merges the old row under its mask at the capture, and then waits for a free write slot.
+``iss_ret_done`` pulses in the cycle after the write slot. ``ret_ready`` is the registered
+inverse of the holding register's valid flag.
+
+**Stores.** A store enters a queue of four descriptors (data register, mask, tag, link). A
+descriptor may be read from the fourth window after its store on, so that every earlier write to
+its data register is in the bank. The store data register holds one quarter. When it is free,
+quarter q of the oldest descriptor is read in a free read slot of bank q and registered into it
+with its mask, tag and link. It keeps valid and data until ``st_ready``. ``iss_st_done`` pulses
+after the handshake of quarter 3, and the descriptor leaves the queue.
+
+**Debug.** A vector debug access waits until a window W follows two windows with no operation
+and has none itself. It reads the row of lane l's bank in slot 0 of W into staging register 0,
+replaces lane l for a write, and writes the row back in the write slot of W. It acknowledges
+with the lane's old value. ``iss_dbg_wait`` is high while a request waits. A time-out counter
+counts windows; at 128 it acknowledges with ``dbg_err`` and the access has no effect.
+
+**Slot requests.** ``iss_slot_wait`` is high while the holding register or the store data path
+has a quarter that has waited for a slot for four windows or more.
+
+Issue checks
+------------
+
+The sequencer drops an operation, and pulses ``iss_drop``, when it arrives in a cycle other than
+the one after ``iss_window``, in the window after a two-window operation, or as a store while
+four stores are outstanding. ``iss_res_err`` pulses in every cycle in which ``res_valid`` differs
+from the expected result cycle.
+
+Top units
+---------
+
+**Issue stage.** One for each SIMD: the issue register, the scalar memory read, the registered
+scalar value, and a register on each issue report so that the top's port is driven from a
+register.
+
+**Scalar register file.** One ``fakeram7_256x32`` for each SIMD, behind ``sram_256x32``. Its
+port serves, in priority, the SIMD's operand read at E1, the scalar unit's request register, and
+the debug bridge. The scalar unit port has a single request register and a single response
+register; ``sclr_ready`` is high when the request register is empty or will reach its memory at
+the next edge.
+
+**Link stage.** Each link has a return register. Two row return buses serve the north row
+(SIMD 0 and 1) and the south row (SIMD 2 and 3). Each row bus register takes a quarter from the
+memory or the LDS return register of its row in turn, and offers it until the target partition
+takes it. Each link's store path has a two-entry output buffer, so ``*_st_ready`` is registered
+before it reaches the partitions. The store arbiter of each link chooses among the SIMDs whose
+store port offers a quarter for it, round robin, and changes its choice only after a transfer.
+
+**Control.** The AXI4-Lite slave and the status and drop registers run on ``ctl_clk``. A debug
+bridge in the core domain passes a vector access to the target partition's ``dbg_*`` ports, runs
+a scalar access on the scalar memory, and holds the response until the control side has taken
+it. The clock divider, its test bypass, the reset stages and ``ctl_phase`` are here too.
+
+Clocks and resets
+-----------------
+
+``ctl_clk`` is ``clk`` divided by two in ``clock_divider``: a toggle register followed by a
+bypass mux that passes ``clk`` in scan test. The toggle register is held low only while both
+resets are sampled low, so either domain can be reset alone without stopping ``ctl_clk``.
+``ctl_phase`` comes from a register that tracks the toggle register.
+
+``rst_n`` passes two register stages in the top and two in each partition; ``iss_active`` is
+registered from the last stage. ``ctl_rst_n`` passes two stages clocked by ``ctl_clk``. A register
+in the core domain is set while both resets are sampled low and cleared two cycles after either
+is released, and the control domain's first stage takes it as a reset too, so the control domain
+is reset for two ``ctl_clk`` cycles after the divider restarts.
+
+Every reset is synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
+
+Wrappers
+--------
+
+The macros, the clock gates and the clock divider sit behind wrappers: ``sram_64x256``,
+``sram_256x32``, ``clock_gate`` (around the ASAP7 integrated clock gate, with ``scan_en`` on its
+test input) and ``clock_divider``. The SRAM wrappers have no write mask.
