@@ -1,0 +1,36 @@
+// Control clock divider
+
+module clock_divider (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ctl_rst_n,
+  input  logic test_mode,
+  output logic ctl_clk,
+  output logic ctl_phase
+);
+
+  logic stop;
+  logic toggle;
+  logic test_mode_n;
+
+  // Stop low while both resets are low
+  assign stop = !rst_n && !ctl_rst_n;
+
+  // Toggle and track the phase
+  always_ff @(posedge clk) begin
+    toggle    <= !stop && !toggle;
+    ctl_phase <= stop || toggle;
+  end
+
+  // Bypass to clk in scan test
+  assign test_mode_n = !test_mode;
+
+  AO22x1_ASAP7_75t_L u_clock_mux (
+    .A1(clk),
+    .A2(test_mode),
+    .B1(toggle),
+    .B2(test_mode_n),
+    .Y (ctl_clk)
+  );
+
+endmodule

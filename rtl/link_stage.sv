@@ -1,0 +1,252 @@
+// Memory and LDS link stage
+
+module link_stage (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Memory link
+  input  logic              mem_ret_valid,
+  output logic              mem_ret_ready,
+  input  logic [1:0]        mem_ret_simd,
+  input  logic [6:0]        mem_ret_reg,
+  input  logic [1:0]        mem_ret_quarter,
+  input  logic [15:0]       mem_ret_mask,
+  input  logic [511:0]      mem_ret_data,
+  output logic              mem_st_valid,
+  input  logic              mem_st_ready,
+  output logic [1:0]        mem_st_simd,
+  output logic [7:0]        mem_st_tag,
+  output logic [1:0]        mem_st_quarter,
+  output logic [15:0]       mem_st_mask,
+  output logic [511:0]      mem_st_data,
+
+  // LDS link
+  input  logic              lds_ret_valid,
+  output logic              lds_ret_ready,
+  input  logic [1:0]        lds_ret_simd,
+  input  logic [6:0]        lds_ret_reg,
+  input  logic [1:0]        lds_ret_quarter,
+  input  logic [15:0]       lds_ret_mask,
+  input  logic [511:0]      lds_ret_data,
+  output logic              lds_st_valid,
+  input  logic              lds_st_ready,
+  output logic [1:0]        lds_st_simd,
+  output logic [7:0]        lds_st_tag,
+  output logic [1:0]        lds_st_quarter,
+  output logic [15:0]       lds_st_mask,
+  output logic [511:0]      lds_st_data,
+
+  // Row return buses, north (SIMD 0 and 1) and south (SIMD 2 and 3)
+  output logic [1:0]        bus_valid,
+  output logic [1:0][1:0]   bus_simd,
+  output logic [1:0][6:0]   bus_reg,
+  output logic [1:0][1:0]   bus_quarter,
+  output logic [1:0][15:0]  bus_mask,
+  output logic [1:0][511:0] bus_data,
+  input  logic [3:0]        bus_ready,
+
+  // Partition store ports
+  input  logic [3:0]        st_valid,
+  input  logic [3:0][7:0]   st_tag,
+  input  logic [3:0][1:0]   st_quarter,
+  input  logic [3:0]        st_link,
+  input  logic [3:0][15:0]  st_mask,
+  input  logic [3:0][511:0] st_data,
+  output logic [3:0]        st_ready
+);
+
+  localparam int ReturnBits = 539;
+  localparam int StoreBits  = 540;
+
+  // Index 0 is the memory link, 1 the LDS link
+  logic [1:0]                 link_ret_valid;
+  logic [1:0][ReturnBits-1:0] link_ret_word;
+  logic [1:0]                 link_st_ready;
+  logic [1:0]                 held_valid;
+  logic [1:0][ReturnBits-1:0] held_word;
+  logic [1:0]                 held_take;
+  logic [1:0]                 held_leave;
+  logic [1:0]                 held_row;
+  logic [1:0]                 ret_ready;
+  logic [1:0]                 bus_leave;
+  logic [1:0]                 bus_load;
+  logic [1:0]                 bus_pick;
+  logic [1:0]                 turn;
+  logic [1:0][ReturnBits-1:0] bus_word;
+  logic [1:0][1:0]            want;
+  logic [3:0]                 transfer;
+  logic [1:0][3:0]            offer;
+  logic [1:0]                 grant_valid;
+  logic [1:0][1:0]            grant_simd;
+  logic [1:0]                 grant_valid_next;
+  logic [1:0][1:0]            grant_simd_next;
+  logic [1:0]                 push;
+  logic [1:0][StoreBits-1:0]  push_word;
+  logic [1:0]                 head_valid;
+  logic [1:0][StoreBits-1:0]  head_word;
+  logic [1:0]                 tail_valid;
+  logic [1:0][StoreBits-1:0]  tail_word;
+  logic [1:0]                 depart;
+  logic [1:0]                 tail_valid_next;
+  logic [3:0]                 st_ready_next;
+
+  // Gather the two links
+  assign link_ret_valid   = {lds_ret_valid, mem_ret_valid};
+  assign link_ret_word[0] = {mem_ret_simd, mem_ret_reg, mem_ret_quarter, mem_ret_mask,
+                             mem_ret_data};
+  assign link_ret_word[1] = {lds_ret_simd, lds_ret_reg, lds_ret_quarter, lds_ret_mask,
+                             lds_ret_data};
+  assign link_st_ready    = {lds_st_ready, mem_st_ready};
+  assign mem_ret_ready    = ret_ready[0];
+  assign lds_ret_ready    = ret_ready[1];
+
+  assign {mem_st_simd, mem_st_tag, mem_st_quarter, mem_st_mask, mem_st_data} = head_word[0];
+  assign {lds_st_simd, lds_st_tag, lds_st_quarter, lds_st_mask, lds_st_data} = head_word[1];
+  assign mem_st_valid = head_valid[0];
+  assign lds_st_valid = head_valid[1];
+
+  // Return registers
+  // Ready is registered, so a return register takes a quarter only while it is empty.
+  for (genvar l = 0; l < 2; l++) begin : g_return
+    assign held_take[l] = link_ret_valid[l] && ret_ready[l];
+    assign held_row[l]  = held_word[l][ReturnBits-1];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[l] <= 1'b0;
+        ret_ready[l]  <= 1'b0;
+      end else begin
+        held_valid[l] <= held_take[l] || (held_valid[l] && !held_leave[l]);
+        ret_ready[l]  <= !held_take[l] && !(held_valid[l] && !held_leave[l]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (held_take[l]) begin
+        held_word[l] <= link_ret_word[l];
+      end
+    end
+  end
+
+  // Row return buses
+  for (genvar r = 0; r < 2; r++) begin : g_row
+    // Alternate between the links
+    assign want[r][0]   = held_valid[0] && held_row[0] == r[0];
+    assign want[r][1]   = held_valid[1] && held_row[1] == r[0];
+    assign bus_pick[r]  = want[r][1] && (!want[r][0] || turn[r]);
+    assign bus_leave[r] = bus_valid[r] && bus_ready[{r[0], bus_simd[r][0]}];
+    assign bus_load[r]  = (!bus_valid[r] || bus_leave[r]) && (want[r][0] || want[r][1]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bus_valid[r] <= 1'b0;
+        turn[r]      <= 1'b0;
+      end else begin
+        bus_valid[r] <= bus_load[r] || (bus_valid[r] && !bus_leave[r]);
+        if (bus_load[r]) begin
+          turn[r] <= !bus_pick[r];
+        end
+      end
+    end
+
+    // Hold the quarter until its partition takes it
+    always_ff @(posedge clk) begin
+      if (bus_load[r]) begin
+        bus_word[r] <= held_word[bus_pick[r]];
+      end
+    end
+
+    assign {bus_simd[r], bus_reg[r], bus_quarter[r], bus_mask[r], bus_data[r]} = bus_word[r];
+  end
+
+  assign held_leave[0] = bus_load[held_row[0]] && !bus_pick[held_row[0]];
+  assign held_leave[1] = bus_load[held_row[1]] && bus_pick[held_row[1]];
+
+  // Store transfers from the partitions
+  assign transfer = st_valid & st_ready;
+
+  for (genvar l = 0; l < 2; l++) begin : g_store
+    // Offer the SIMDs storing to this link
+    for (genvar s = 0; s < 4; s++) begin : g_offer
+      assign offer[l][s] = st_valid[s] && st_link[s] == l[0] && !transfer[s];
+    end
+
+    // Keep the choice until its transfer
+    // A SIMD that transfers at this edge is left out of the next choice, because its store
+    // port still shows the quarter just taken.
+    assign push[l]             = grant_valid[l] && transfer[grant_simd[l]];
+    assign grant_valid_next[l] = (grant_valid[l] && !push[l]) || offer[l] != 4'b0;
+    assign grant_simd_next[l]  = (grant_valid[l] && !push[l])
+                               ? grant_simd[l]
+                               : next_simd(offer[l], grant_simd[l]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        grant_valid[l] <= 1'b0;
+        grant_simd[l]  <= 2'd0;
+      end else begin
+        grant_valid[l] <= grant_valid_next[l];
+        grant_simd[l]  <= grant_simd_next[l];
+      end
+    end
+
+    assign push_word[l] = {grant_simd[l], st_tag[grant_simd[l]], st_quarter[grant_simd[l]],
+                           st_mask[grant_simd[l]], st_data[grant_simd[l]]};
+
+    // Two-entry output buffer
+    // The head drives the link, and the tail takes a quarter while the head waits.
+    assign depart[l]          = head_valid[l] && link_st_ready[l];
+    assign tail_valid_next[l] = tail_valid[l] ? (!depart[l] || push[l])
+                                              : (push[l] && head_valid[l] && !depart[l]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[l] <= 1'b0;
+        tail_valid[l] <= 1'b0;
+      end else begin
+        if (!head_valid[l] || depart[l]) begin
+          head_valid[l] <= tail_valid[l] || push[l];
+        end
+        tail_valid[l] <= tail_valid_next[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!head_valid[l] || depart[l]) begin
+        head_word[l] <= tail_valid[l] ? tail_word[l] : push_word[l];
+      end
+      if (push[l] && (tail_valid[l] || (head_valid[l] && !depart[l]))) begin
+        tail_word[l] <= push_word[l];
+      end
+    end
+  end
+
+  // Register the store ready of each SIMD
+  // A SIMD is ready when a link has chosen it and that link's buffer will have a free entry.
+  for (genvar s = 0; s < 4; s++) begin : g_ready
+    assign st_ready_next[s] =
+        (grant_valid_next[0] && grant_simd_next[0] == 2'(s) && !tail_valid_next[0])
+     || (grant_valid_next[1] && grant_simd_next[1] == 2'(s) && !tail_valid_next[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_ready <= 4'b0;
+    end else begin
+      st_ready <= st_ready_next;
+    end
+  end
+
+  // Pick the next SIMD after the last one
+  function automatic logic [1:0] next_simd(input logic [3:0] request, input logic [1:0] last);
+    logic [1:0] pick;
+    pick = last;
+    for (int k = 4; k >= 1; k--) begin
+      if (request[2'(int'(last) + k)]) begin
+        pick = 2'(int'(last) + k);
+      end
+    end
+    return pick;
+  endfunction
+
+endmodule

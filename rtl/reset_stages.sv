@@ -1,0 +1,54 @@
+// Reset stages
+
+module reset_stages (
+  input  logic clk,
+  input  logic ctl_clk,
+  input  logic ctl_phase,
+  input  logic rst_n,
+  input  logic ctl_rst_n,
+  output logic core_rst_n,
+  output logic core_up,
+  output logic ctl_domain_rst_n
+);
+
+  logic core_stage;
+  logic both_low;
+  logic hold;
+  logic ctl_stage1;
+  logic ctl_stage2;
+
+  // Stage the core reset
+  always_ff @(posedge clk) begin
+    core_stage <= rst_n;
+    core_rst_n <= core_stage;
+  end
+
+  // Copy it for the control domain
+  // Registers read by the control domain load only at clk edges without a ctl_clk edge. ctl_clk
+  // comes from a clk register, so a load at a common edge would race it in zero-delay simulation.
+  always_ff @(posedge clk) begin
+    if (!ctl_phase) begin
+      core_up <= core_rst_n;
+    end
+  end
+
+  // Hold while both resets are low
+  // hold rises at the edge that stops ctl_clk and falls one edge after the restart edge, so it
+  // never changes at a ctl_clk edge.
+  always_ff @(posedge clk) begin
+    both_low <= !rst_n && !ctl_rst_n;
+    hold     <= (!rst_n && !ctl_rst_n) || both_low;
+  end
+
+  // Stage the control reset on ctl_clk
+  always_ff @(posedge ctl_clk) begin
+    ctl_stage1 <= ctl_rst_n;
+    ctl_stage2 <= ctl_stage1 && !hold;
+  end
+
+  // ctl_clk stops while both resets are low, possibly before the stages have seen ctl_rst_n.
+  // hold therefore resets the second stage and the domain itself, so the first two ctl_clk
+  // edges after the restart reset the domain whatever the stages held.
+  assign ctl_domain_rst_n = ctl_stage2 && !hold;
+
+endmodule
