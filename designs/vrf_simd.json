@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "vrf_top_tb", "files": [], "inc": [], "data": [], "seconds": 40,
             "instance": "dut.u_simd0",
-            "defines": {"STAGING_ROWS": "2"},
+            "defines": {"STAGING_ROWS": "1"},
             "plusargs": ["+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",

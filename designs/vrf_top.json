@@ -1,13 +1,33 @@
 {
   "top": "vrf_top",
-  "files": [],
+  "files": ["rtl/clock_divider.sv",
+            "rtl/clock_gate.sv",
+            "rtl/control_axi.sv",
+            "rtl/debug_bridge.sv",
+            "rtl/issue_stage.sv",
+            "rtl/link_stage.sv",
+            "rtl/operand_stage.sv",
+            "rtl/reset_stages.sv",
+            "rtl/return_port.sv",
+            "rtl/sgpr_file.sv",
+            "rtl/simd_bank.sv",
+            "rtl/simd_relay.sv",
+            "rtl/simd_sequencer.sv",
+            "rtl/sram_256x32.sv",
+            "rtl/sram_64x256.sv",
+            "rtl/store_port.sv",
+            "rtl/vrf_simd.sv",
+            "rtl/vrf_top.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": true}],
-  "bench": {"top": "vrf_top_tb", "files": [], "inc": [], "data": [], "seconds": 40,
-            "defines": {"STAGING_ROWS": "2"},
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "vrf_top_tb", "files": ["model/vrf_model.sv", "tb/vrf_stimulus.sv", "tb/vrf_top_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
+            "defines": {"STAGING_ROWS": "1"},
+            "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links", "+test=debug",
+                         "+test=resets", "+test=scalar", "+test=random +seed=1", "+test=random +seed=2",
+                         "+test=random +seed=3"]},
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",
   "macros": ["fakeram7_64x256", "fakeram7_256x32"],

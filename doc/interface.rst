@@ -141,7 +141,8 @@ The issue port is valid only. You must keep these rules:
    ``iss{s}_st_done`` pulse.
 4. Do not write the data register of an outstanding store.
 5. Between a load request and the ``iss{s}_ret_done`` pulse of its last quarter, do not issue an
-   operation that reads or writes the load's destination register.
+   operation that reads or writes the load's destination register. Operations issued before the
+   load request are carried out before the return is written, however soon it arrives.
 6. While ``iss{s}_slot_wait`` is high, leave at least one window of every four without an
    operation.
 7. While ``iss{s}_dbg_wait`` is high, leave three consecutive windows without an operation
@@ -558,12 +559,12 @@ buffers and no logic.
    * - ``iss_valid`` … ``iss_link``
      - in
      - as top
-     - The issue fields of the top port, without ``sgpr``, one cycle after the top's issue
-       register (E0) captured them.
+     - The issue fields of the top port, without ``sgpr``, from the top's issue register: present
+       in C0 and captured at E1.
    * - ``iss_sdata``
      - in
      - 32
-     - Scalar value of the operation, valid two cycles after its ``iss_valid``.
+     - Scalar value of the operation, present in C2 and captured at E3.
    * - ``iss_active`` … ``iss_st_done``
      - out
      - as top

@@ -87,7 +87,8 @@ a bank four slots in a fixed order: read slots 0, 1 and 2, then the write slot. 
 window W serves, in this priority:
 
 1. source k of the operation of window W, when k < ``nsrc``;
-2. the old row of the operation of window W, when its write is partial, in slot ``nsrc``;
+2. the old row of the operation of window W, when its write is partial, in slot ``nsrc``, or
+   in the slot of its first scalar operand when ``nsrc`` is 3;
 3. the old row of the operation of window W-1, in slot 0, when that operation takes two windows;
 4. a vector debug access, in slot 0, when windows W-2, W-1 and W carry no operation;
 5. the old-row read of a waiting load return with a partial lane mask, for its bank;
@@ -112,7 +113,8 @@ operation of window W uses row W mod 2, so an operation under a partial mask can
 row until its result is merged while the next operation reads into the other row. With one row,
 every operation uses row 0.
 
-The old row of a partial write is read in slot ``nsrc`` into register ``nsrc``. For an operation
+The old row of a partial write is read in slot ``nsrc`` into register ``nsrc``, or, with three
+sources of which one takes the scalar, in the first scalar operand's slot. For an operation
 that takes two windows (three vector sources and a partial write), it is read in slot 0 of the
 second window into register 0 of the operation's own row, after the sources have been delivered.
 Where one staging row is built, an operation with a partial write holds its row until E10+q, past
@@ -171,7 +173,11 @@ Load returns, stores and debug in the partition
 -----------------------------------------------
 
 **Returns.** A holding register takes one return quarter from the row return bus when
-``ret_simd`` equals ``simd_id`` and the register is free. A quarter with a full lane mask waits
+``ret_simd`` equals ``simd_id`` and the register is free. The quarter then waits while an
+operation captured before it still has to read or write its register: the holding register's
+register number is compared with the destinations of the last four windows and the sources of
+the last two. This keeps a quick return behind the operations that the issuer sent before the
+load. A quarter with a full lane mask waits
 for a free write slot of its bank. One with a partial mask first waits for a free read slot of
 its bank, merges the old row under its mask at the capture, and then waits for a free write slot.
 ``iss_ret_done`` pulses in the cycle after the write slot. ``ret_ready`` is the registered
@@ -185,13 +191,14 @@ with its mask, tag and link. It keeps valid and data until ``st_ready``. ``iss_s
 after the handshake of quarter 3, and the descriptor leaves the queue.
 
 **Debug.** A vector debug access waits until a window W follows two windows with no operation
-and has none itself. It reads the row of lane l's bank in slot 0 of W into staging register 0,
-replaces lane l for a write, and writes the row back in the write slot of W. It acknowledges
+and has none itself. The second window of a two-window operation counts as empty. The access
+reads the row of lane l's bank in slot 0 of W into staging register 0 of row 0, replaces lane l
+for a write, and writes the row back through the bank's write register in the write slot of W. It acknowledges
 with the lane's old value. ``iss_dbg_wait`` is high while a request waits. A time-out counter
 counts windows; at 128 it acknowledges with ``dbg_err`` and the access has no effect.
 
-**Slot requests.** ``iss_slot_wait`` is high while the holding register or the store data path
-has a quarter that has waited for a slot for four windows or more.
+**Slot requests.** ``iss_slot_wait`` is high while the holding register has been full, or the
+store data path has waited for a read slot, for four windows or more.
 
 Issue checks
 ------------
