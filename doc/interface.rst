@@ -207,8 +207,9 @@ Result port
 
 The ALU returns quarter q of each operation three cycles after that quarter's operands, in cycle
 C9+q. The block takes ``res{s}_data`` in that cycle for every operation that writes, whatever
-``res{s}_valid`` says. ``res{s}_valid`` is checked against the expected cycles only: a cycle in
-which the two differ adds one to the SIMD's result error count (``DROPS`` bits 31 to 16).
+``res{s}_valid`` says. Every ALU operation, writing or not, expects ``res{s}_valid`` high in its
+four result cycles and low otherwise. A cycle in which it differs adds one to the SIMD's result
+error count (``DROPS`` bits 31 to 16).
 
 Scalar unit port
 ----------------
@@ -390,7 +391,8 @@ Address map
    * - 0x00010 + 4s
      - read
      - ``DROPS`` of SIMD s: bits 15 to 0 count dropped operations, bits 31 to 16 count result
-       errors. Both saturate at 0xFFFF and are cleared by a core reset.
+       errors. Both saturate at 0xFFFF. A core reset clears them and a control reset alone
+       does not.
    * - 0x01000 + 0x400s + 4i
      - read, write
      - Scalar register s\ *i* of SIMD s.
@@ -399,7 +401,7 @@ Address map
      - Lane l of vector register v\ *r* of SIMD s.
 
 A write to ``ID``, ``STATUS`` or ``DROPS`` completes with SLVERR and changes nothing. An address
-that is not in the table completes with DECERR. A write to a scalar or vector register with
+that is not in the table, an unaligned one included, completes with DECERR. A write to a scalar or vector register with
 ``axi_wstrb`` other than 0xF completes with SLVERR and changes nothing.
 
 Debug accesses
@@ -479,8 +481,8 @@ one domain leaves the other running:
   completely or not at all. The core domain keeps working, and ``ctl_clk`` and ``ctl_phase`` keep
   their phase.
 - **Both resets.** ``ctl_clk`` stops low and ``ctl_phase`` is high while both resets are sampled
-  low. The first rising edge of ``ctl_clk`` follows the first ``clk`` edge at which either reset
-  is sampled high, and the control domain then stays in reset for two ``ctl_clk`` cycles more.
+  low. ``ctl_clk`` rises again at the first ``clk`` edge at which either reset is sampled high,
+  and the control domain then stays in reset for two ``ctl_clk`` cycles more.
 
 The core reset passes two register stages in the top and two more in each partition. Where
 ``rst_n`` is first sampled low at edge X, ``sclr_ready``, ``mem_ret_ready`` and ``lds_ret_ready``
