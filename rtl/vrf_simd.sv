@@ -123,6 +123,24 @@ module vrf_simd #(
     logic [6:0]                               store_reg;
     logic                                     store_wait;
 
+    logic                                     debug_req;
+    logic                                     debug_write;
+    logic [6:0]                               debug_reg;
+    logic [5:0]                               debug_lane;
+    logic [31:0]                              debug_wdata;
+
+    // Register the debug request
+    // The request fields come from the far west edge and reach all four banks, so they are
+    // registered once here. They are held from dbg_req until dbg_ack, and a debug access waits
+    // for empty windows anyway, so the extra cycle changes nothing at the ports.
+    always_ff @(posedge clk) begin
+        debug_req <= dbg_req;
+        debug_write <= dbg_write;
+        debug_reg <= dbg_reg;
+        debug_lane <= dbg_lane;
+        debug_wdata <= dbg_wdata;
+    end
+
     // Tie the scan outputs low, since the chains are stitched after synthesis
     assign scan_out = 40'd0;
 
@@ -147,9 +165,9 @@ module vrf_simd #(
         .iss_window      (iss_window),
         .iss_dbg_wait    (iss_dbg_wait),
         .iss_drop        (iss_drop),
-        .dbg_req         (dbg_req),
-        .dbg_reg         (dbg_reg),
-        .dbg_bank        (dbg_lane[5:4]),
+        .dbg_req         (debug_req),
+        .dbg_reg         (debug_reg),
+        .dbg_bank        (debug_lane[5:4]),
         .dbg_ack         (dbg_ack),
         .dbg_err         (dbg_err),
         .dbg_rdata       (dbg_rdata),
@@ -198,9 +216,9 @@ module vrf_simd #(
         .plan_mask          (plan_mask[0]),
         .plan_same          (plan_same[0]),
         .plan_old           (plan_old[0]),
-        .dbg_write          (dbg_write),
-        .dbg_lane           (dbg_lane[3:0]),
-        .dbg_wdata          (dbg_wdata),
+        .dbg_write          (debug_write),
+        .dbg_lane           (debug_lane[3:0]),
+        .dbg_wdata          (debug_wdata),
         .debug_done         (debug_done[0]),
         .debug_data         (debug_data[0]),
         .res_data           (res_data),
@@ -238,9 +256,9 @@ module vrf_simd #(
         .plan_mask          (plan_mask[1]),
         .plan_same          (plan_same[1]),
         .plan_old           (plan_old[1]),
-        .dbg_write          (dbg_write),
-        .dbg_lane           (dbg_lane[3:0]),
-        .dbg_wdata          (dbg_wdata),
+        .dbg_write          (debug_write),
+        .dbg_lane           (debug_lane[3:0]),
+        .dbg_wdata          (debug_wdata),
         .debug_done         (debug_done[1]),
         .debug_data         (debug_data[1]),
         .res_data           (res_data),
@@ -278,9 +296,9 @@ module vrf_simd #(
         .plan_mask          (plan_mask[2]),
         .plan_same          (plan_same[2]),
         .plan_old           (plan_old[2]),
-        .dbg_write          (dbg_write),
-        .dbg_lane           (dbg_lane[3:0]),
-        .dbg_wdata          (dbg_wdata),
+        .dbg_write          (debug_write),
+        .dbg_lane           (debug_lane[3:0]),
+        .dbg_wdata          (debug_wdata),
         .debug_done         (debug_done[2]),
         .debug_data         (debug_data[2]),
         .res_data           (res_data),
@@ -318,9 +336,9 @@ module vrf_simd #(
         .plan_mask          (plan_mask[3]),
         .plan_same          (plan_same[3]),
         .plan_old           (plan_old[3]),
-        .dbg_write          (dbg_write),
-        .dbg_lane           (dbg_lane[3:0]),
-        .dbg_wdata          (dbg_wdata),
+        .dbg_write          (debug_write),
+        .dbg_lane           (debug_lane[3:0]),
+        .dbg_wdata          (debug_wdata),
         .debug_done         (debug_done[3]),
         .debug_data         (debug_data[3]),
         .res_data           (res_data),
