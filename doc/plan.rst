@@ -255,3 +255,91 @@ Wrappers
 The macros, the clock gates and the clock divider sit behind wrappers: ``sram_64x256``,
 ``sram_256x32``, ``clock_gate`` (around the ASAP7 integrated clock gate, with ``scan_en`` on its
 test input) and ``clock_divider``. The SRAM wrappers have no write mask.
+
+Sizes
+-----
+
+The first synthesis of the partition, with one staging row, gave 57,619 cells, of which 12,562
+are flip-flops, 36 are clock gates and 16 are SRAMs (run 02 in the run records). The
+requirements estimate 29,000 cells for a partition and 14,000 for the top. The count
+with two staging rows was 50,902 against 40,799 with one, at an unbuffered mapping, so
+``STAGING_ROWS`` is set to 1, the nearest to the estimate within its range. The planned size of
+the partition is corrected to 58,000 synthesized cells and that of the top to 28,000. Placement
+adds buffers for the 100 ps slew limit on every long net, chiefly the staging outputs that
+reach the operand stage in the north band and the relay feedthroughs, so the placed partition
+holds far more cells than it synthesizes. The run records give the placed counts.
+
+With one staging row, every operation with a partial write takes two windows (issue rule 2),
+and full-mask operations of one to three sources run one a window. The sustained workload of
+the testbench measures 4.0 cycles per operation on every SIMD.
+
+Partition floorplan
+-------------------
+
+The partition is a rectangle whose height follows the four macros stacked in a column, a north
+band of 30 um for the ALU pins, the operand register and the forwarding mux, and a south band
+of 10.8 um for the clock, reset and scan pins. Its width is found from the synthesized cell area,
+grown by the scan flops and by the placement repair measured on the first placement, the taps
+and the macros, at the 56% utilization of the requirements. Run 02 gave a die of 288.144 x
+235.44 um.
+
+The sixteen macros stand in four columns by lane half. From west to east they are the
+``u_sram_lo_west`` and ``u_sram_hi_west`` macros of all four banks, facing each other across
+channel A, and the ``u_sram_lo_east`` and ``u_sram_hi_east`` macros, facing each other across
+channel B. The two middle columns stand back to back, with no pins between them, and the clock
+trunk runs north over them. Bank 0 is the top row. Each channel holds the staging registers,
+write registers and merge of its lane half, so only the relay, half of the return and store
+data and the sequencer's controls cross the middle of the partition, on M6 over the macros.
+Each macro has a halo of 3 um on the sides of its pins and 1.08 um above and below. The macros
+sit on a grid of 0.432 um across and 2.16 um up, which puts their M4 pins on tracks.
+
+The operand and result pins stand on the north edge on M5, lanes 0 to 7 over the west half and
+lanes 8 to 15 over the east half. The issue group, the debug port and the relay pins that face
+the west partner are on the west edge, and the return and store ports with the relay pins that
+face the east partner on the east edge, all on M4. A relay pin of packed index i stands at the
+height of the partner pin with the same index, so every relay net crosses the channel between
+the partners straight. ``clk`` is at the middle of the south edge with the reset, ``simd_id``,
+the scan controls and the scan chains.
+
+The power grid has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 5.4 um, which are
+the partition's supply pins. A macro grid joins each SRAM's M4 supply pins to M5.
+
+.. include:: partition_budgets.rst
+
+.. include:: top_floorplan.rst
+   :start-line: 3
+
+Clock plan
+----------
+
+The top's clock enters at the west edge and runs to a root at the die centre, where the
+channels cross. One branch reaches each partition's ``clk`` pin at the middle of its inner edge,
+and further branches reach the strips. Inside the partition the trunk runs north between the
+two middle macro columns and spreads on M6, away from the ALU pins on M5. Clock nets above the
+last buffer level use M5 and M6 in a partition and M6 and M7 at the top.
+
+The insertion delay targets are 595 ps for ``clk`` and 700 ps for ``ctl_clk`` from the ``clk``
+port, with a skew of 100 ps in each domain across the hierarchy. The top's registers and SGPR
+macros are balanced against the partitions' insertion, which the top takes from the partition's
+timing view. The clock gates of the partition take ``scan_en`` on their test input, so every
+branch runs in scan shift.
+
+Power plan
+----------
+
+Each SRAM is taken as 2.5 mW and always active. The static IR drop limit of 2% per rail is
+shared between the levels, because their drops add: 0.7% inside the partition, from its M6 pins
+to every cell, and 1.3% at the top, from the modelled bumps on M9 to the partitions' M6 pins and
+the top's own cells.
+
+Scan plan
+---------
+
+Scan is full. The plain flip-flops of the netlist are swapped for the ASAP7 scan flip-flops of
+the same drive and Vt after the floorplan, and chains are stitched by location after placement,
+at most 500 flip-flops each and within one level: 40 chains in a partition (12,562 flip-flops
+give 315 each) and 12 at the top. ``scan_en`` and ``test_mode`` reach every flip-flop and clock
+gate as buffered nets with no register. In mode ``shift`` the clock divider passes ``clk`` to the
+control domain, so shift runs at 100 MHz on one clock. The top's ``scan_in`` and ``scan_out``
+carry the chains of the four partitions (bits 40s to 40s+39 for ``u_simd{s}``) and the top's own
+(bits 160 to 171).

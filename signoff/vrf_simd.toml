@@ -14,6 +14,154 @@ sdc = ["constraints/vrf_simd.func.sdc"]
 name = "shift"
 sdc = ["constraints/vrf_simd.shift.sdc"]
 
+# Port budgets, derived from the top's in the plan ("Partition port budgets")
+[[timing.port]]
+name = "iss_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "dbg_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "opd_*"
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "st_*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_iss_in*"
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_iss_out*"
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_rep_in*"
+input_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_rep_out*"
+output_ns = [0.0, 0.09]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_ret_out*"
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_ret_ready_in"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_ret_ready_out"
+output_ns = [0.0, 0.21]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_st_in*"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_st_out*"
+output_ns = [0.0, 0.21]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_st_ready_in"
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rly_st_ready_out"
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "simd_id*"
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.13]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]

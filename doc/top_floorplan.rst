@@ -1,0 +1,166 @@
+vrf_top floorplan
+=================
+
+The top places the hardened partition ``vrf_simd`` four times in a 2x2 array and puts its own
+logic in two strips beside the array. The west strip holds the issue stages, the scalar
+register file (four ``fakeram7_256x32``), the scalar unit port, the AXI4-Lite slave, the debug
+bridge, the reset stages and the clock divider. The east strip holds the link stage. Narrow
+margins along the north and south edges hold the port buffers of the operand and result
+buses. The figures below are those of the current partition abstract. The floorplan script
+derives every dimension from the abstract and the synthesized netlist, so you get a new outline
+whenever the partition changes size.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - instance
+     - corner
+     - orientation
+     - edges
+   * - ``u_simd0``
+     - north-west
+     - R0
+     - ALU pins north, issue side west
+   * - ``u_simd1``
+     - north-east
+     - R0
+     - ALU pins north, issue side west, facing ``u_simd0``
+   * - ``u_simd2``
+     - south-west
+     - MX
+     - ALU pins south, issue side west
+   * - ``u_simd3``
+     - south-east
+     - MX
+     - ALU pins south, issue side west, facing ``u_simd2``
+
+The partitions of a row share one y, so every relay output on the east edge of the west
+partition lies on the same track as its partner pin on the west edge of the east partition.
+The south row is mirrored about x, so its ALU edge faces outward, and the two rows face each
+other with the edge that carries ``clk``, the reset, the scan controls and the scan chains.
+The mirrored copies are placed with ``place_macro``, which snaps them so that their pins stay
+on the routing tracks.
+
+Die size
+--------
+
+The partition abstract measures 288.144 x 235.44 um. The height is set by the partitions, and
+the width by the strips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - um
+     - source
+   * - channel between partitions
+     - 7.992
+     - 8 um, snapped to the tracks by ``place_macro``
+   * - north and south margins
+     - 10
+     - 2,052 port buffers per partition, about 2 rows at full density
+   * - die height
+     - 498.96
+     - 2 x 235.44 + 8 + 2 x 10, rounded to rows
+   * - east strip
+     - 14.7
+     - link stage cells at 50% density
+   * - west strip
+     - 15.0
+     - memory column of 11.4 um, then the other cells at 50% density
+   * - die width
+     - 613.98
+     - 2 x 288.144 + 8 + 15.0 + 14.7, rounded to sites
+
+The synthesized top has 27,150 cells and 3,499 um2 of cell area, with 5,409 flops, 80% of them
+in the link stage. The strip width takes that area grown by 30% for scan flops, port buffers
+and repair, at 50% density over the strip height of 496.8 um. The link stage gets its share
+of the flops, and the west strip the rest plus the memory column. The outline is then 1.23:1.
+Where the strips alone give less than 1.2:1, the script widens both strips in the same
+proportion until the outline is 1.2:1.
+
+Memories
+--------
+
+The four memories stand in a column at the west edge, mirrored about y so that their pins on
+the M4 edge face east to the issue logic. Memories 0 and 1 serve the north row and are centred
+on the y where the issue and relay issue pins of ``u_simd0`` enter it. Memories 2 and 3 serve
+the south row in the same way. The script finds the memories by their master, in the order of
+their instance names.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - edge
+     - ports
+     - pins
+     - tracks
+   * - north
+     - ``opd0``, ``res0``, ``opd1``, ``res1``
+     - 4,104
+     - M5 at 0.048 um, one pin every 2.9 tracks
+   * - south
+     - ``opd2``, ``res2``, ``opd3``, ``res3``
+     - 4,104
+     - M5 at 0.048 um, one pin every 2.9 tracks
+   * - west
+     - ``iss*``, ``sclr_*``, ``axi_*``, ``clk``, resets, ``ctl_phase``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 1,042
+     - M4 at 0.048 um, 0.096 or 0.192 um apart
+   * - east
+     - ``mem_*``, ``lds_*``
+     - 2,168
+     - M4 at 0.048 um, 0.192 um apart
+
+Each operand and result port stands straight above (or below) the partition pin that its net
+reaches, on that pin's layer, so its port buffer in the margin has a straight connection on
+both sides. The issue ports of SIMD 0 and 1 stand just south of the north memory pair, those of
+SIMD 2 and 3 just north of the south pair. ``clk`` is at the middle of the west edge, with the
+resets, the control phase, the scalar unit and AXI4-Lite ports and the scan ports around it.
+The memory link takes the north half of the east edge and the LDS link the south half. West
+pins keep clear of the memories, whose obstruction covers M1 to M4.
+
+Channels
+--------
+
+The vertical channels carry the relay groups straight across, one pin pair every 0.110 um of
+the partition edge (2,084 slots in 229 um), which is one M4 track in 2.3. Their 7.992 um give 222
+M3, 166 M5 and 124 M7 tracks for the vertical wiring of the tie cells and buffers in the channel.
+
+The middle channel is where the two rows meet. Both rows turn their ``clk``, reset, scan control
+and scan chain pins into it, so it carries the 320 scan chain nets of the four partitions
+westward, besides ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``. Its 7.992 um give 166 M4
+and 124 M6 tracks and part of M2, so the chains of ``u_simd1`` and ``u_simd3`` can be routed
+through the north and south margins instead. Over the partitions the top routes on M7 only,
+which the east strip needs for the return and store buses that cross between the rows.
+
+Clock
+-----
+
+``clk`` enters at the middle of the west edge and runs along the middle channel to the clock
+root at the die centre, at the crossing of the channels. The four partition clock pins lie at
+the middle of the partition edges that face the middle channel, 148 um east and west of the
+root, so one branch serves each column. The trunks to the strips run along the middle channel
+and up and down each strip. Clock nets above the last buffer level are kept to M6 (along the
+channel) and M7 (along the strips) when the tree is built. ``ctl_clk`` leaves the bypass mux in
+the west strip and clocks only the AXI4-Lite slave and the control reset stages.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 10.8 um in the strips,
+margins and channels, and M7 straps every 10.8 um, M8 and M9 straps every 25 um over the whole
+die. M7 joins the partitions' M6 straps and M5 joins the memories' M4 rails. The M5 straps are
+closer than the channel width, so every row in a channel reaches them. The supply enters through
+bumps modelled on the M9 straps, 50 um apart for each rail, each bump as three source points
+along its strap under a 16 um pad. M8 and M9 carry no signal.
