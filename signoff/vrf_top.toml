@@ -1,6 +1,70 @@
 include = "signoff/vrf_top.limits.toml"
 design = "designs/vrf_top.json"
 
+# Budgets of the ports that the specification leaves to the design (plan, "vrf_top floorplan")
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ctl_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ctl_phase"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan shift: every port at half the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
