@@ -1,0 +1,101 @@
+# vrf_simd, mode func
+
+# core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# electrical limits
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 60 [get_clocks clk]
+
+# variation and aging
+# The corner role comes from sign-off. A flow session with both corners loaded takes the
+# derates of both roles, since OpenSTA has no derate by corner.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner_role $::env(SIGNOFF_ROLE)
+} else {
+    set corner_role flow
+}
+set aging 1.04
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+if {$corner_role in {slow flow}} {
+    set_timing_derate -late -cell_delay [expr {1.05 * $aging}]
+    set_timing_derate -late -cell_delay [expr {1.10 * $aging}] [get_lib_cells */fakeram7_64x256]
+}
+if {$corner_role in {fast flow}} {
+    set_timing_derate -late -clock -cell_delay [expr {1.05 * $aging}]
+}
+
+# scan controls
+# Both are held low in this mode. The flow's own repair sessions set ::flow_scan_free so
+# that the scan paths get hold repair too.
+if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
+    # func is the mission mode: no scan test
+    set_case_analysis 0 [get_ports test_mode]
+    # func is the mission mode: no scan shift
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port groups
+set control_inputs [get_ports {rst_n simd_id[*] test_mode scan_en scan_in[*]}]
+set issue_inputs   [get_ports {iss_valid iss_store iss_nsrc[*] iss_src0[*] iss_src1[*] iss_src2[*]
+                               iss_scalar[*] iss_wr iss_dst[*] iss_mask[*] iss_tag[*] iss_link
+                               iss_sdata[*] dbg_req dbg_write dbg_reg[*] dbg_lane[*] dbg_wdata[*]}]
+set report_outputs [get_ports {iss_active iss_window iss_slot_wait iss_dbg_wait iss_ret_done
+                               iss_st_done iss_drop iss_res_err dbg_ack dbg_err dbg_rdata[*]}]
+set operand_outputs [get_ports {opd_valid opd_quarter[*] opd_src0[*] opd_src1[*] opd_src2[*]}]
+set result_inputs  [get_ports {res_valid res_data[*]}]
+set return_inputs  [get_ports {ret_valid ret_simd[*] ret_reg[*] ret_quarter[*] ret_mask[*] ret_data[*]}]
+set store_outputs  [get_ports {ret_ready st_valid st_tag[*] st_quarter[*] st_link st_mask[*] st_data[*]}]
+set store_inputs   [get_ports st_ready]
+set scan_outputs   [get_ports {scan_out[*]}]
+
+# port budgets, against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# ports on the top's own registers
+set_input_delay {*}$outside -max 160 $control_inputs
+set_output_delay {*}$outside -max 130 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# issue and debug, through the west partner's relay
+set_input_delay {*}$outside -max 470 $issue_inputs
+set_output_delay {*}$outside -max 440 $report_outputs
+set_output_delay {*}$outside -min 0 $report_outputs
+
+# operands and results, to and from the top's ALU ports
+set_output_delay {*}$outside -max 540 $operand_outputs
+set_output_delay {*}$outside -min 0 $operand_outputs
+set_input_delay {*}$outside -max 600 $result_inputs
+
+# row return bus and store port, through the east partner's relay
+set_input_delay {*}$outside -max 470 $return_inputs
+set_input_delay {*}$outside -max 470 $store_inputs
+set_output_delay {*}$outside -max 560 $store_outputs
+set_output_delay {*}$outside -min 0 $store_outputs
+
+# relay feedthroughs, 300 ps each
+# The clock uncertainty is charged once, where the partner or the top captures the data, so it
+# is taken out of each relay output delay.
+set_input_delay {*}$outside -max 160 [get_ports {rly_iss_in[*] rly_st_ready_in}]
+set_output_delay {*}$outside -max 750 [get_ports {rly_iss_out[*] rly_st_ready_out}]
+set_input_delay {*}$outside -max 820 [get_ports {rly_rep_in[*]}]
+set_output_delay {*}$outside -max 90 [get_ports {rly_rep_out[*]}]
+set_input_delay {*}$outside -max 700 [get_ports {rly_st_in[*] rly_ret_ready_in}]
+set_output_delay {*}$outside -max 210 [get_ports {rly_st_out[*] rly_ret_ready_out}]
+# The relaying partition sees ret_* at 160 ps, but the port budget above is the far
+# partner's 470 ps. The output delay is cut to keep 300 ps through from that budget.
+set_output_delay {*}$outside -max 440 [get_ports {rly_ret_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rly_iss_out[*] rly_st_ready_out rly_rep_out[*] rly_st_out[*] rly_ret_ready_out rly_ret_out[*]}]

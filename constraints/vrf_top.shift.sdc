@@ -1,0 +1,66 @@
+# vrf_top, mode shift
+
+set_units -time ps -capacitance fF
+
+# Corner role
+# Sign-off names the role of the corner in each session; a flow session without it is timed as the
+# slow corner.
+set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+
+# Shift clock
+# In scan test the bypass mux passes clk to the control domain, so clk is the only clock.
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Clock quality
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 60 -clock_path [all_clocks]
+set_max_transition 100 [current_design]
+
+# Variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram [get_lib_cells */fakeram7_256x32]
+
+# Age the slow corner's cells and memories
+# The 4% of aging is added to the 5% on cells and to the 10% on the typical-only memory view.
+if {$corner_role eq "slow"} {
+  set_timing_derate -late -cell_delay 1.09
+  set_timing_derate -early -cell_delay 0.90 $sram
+  set_timing_derate -late -cell_delay 1.14 $sram
+} else {
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -early -cell_delay 0.90 $sram
+  set_timing_derate -late -cell_delay 1.10 $sram
+}
+
+# Age the fast corner's capture clocks
+# Late clock paths are slowed by 4% more at the fast corner, which delays the capture edge of every
+# hold check.
+if {$corner_role eq "fast"} {
+  set_timing_derate -late -clock -cell_delay 1.09
+  set_timing_derate -late -clock -net_delay 1.09
+}
+
+# Test mode
+# test_mode selects clk on the bypass mux for the whole test. scan_en stays free, so that both the
+# shift paths and the capture paths are timed at the shift period.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival
+# The tester drives and strobes every port at the shift period, and takes half of it outside.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "test_mode"} { lappend inputs $port }
+}
+set_input_delay {*}$core -max 5000 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 5000 [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,93 @@
+# vrf_simd physical flow, from the repository root
+
+SIMD_BUILD    := build/vrf_simd
+SIMD_LOGS     := $(SIMD_BUILD)/logs
+SIMD_RTL      ?= $(sort $(wildcard rtl/*.sv))
+SIMD_SDC      := constraints/vrf_simd.func.sdc
+SIMD_COMMON   := scripts/flow/common.tcl
+SIMD_THREADS  := 8
+SIMD_OPENROAD := openroad -no_init -exit -threads $(SIMD_THREADS)
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
+# scan twin and is kept out.
+SIMD_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SIMD_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=flow/vrf_simd/config.mk WORK_HOME=$(SIMD_BUILD)/orfs \
+                 NUM_CORES=$(SIMD_THREADS) "DONT_USE_CELLS=$(SIMD_DONT_USE)" \
+                 "VERILOG_FILES=$(SIMD_RTL)"
+
+.PHONY: synth-simd floorplan-simd place-simd congestion-simd simd-hash
+
+synth-simd: $(SIMD_BUILD)/1_synth.v
+floorplan-simd: $(SIMD_BUILD)/5_pdn.odb
+place-simd: $(SIMD_BUILD)/reports/7_place.png $(SIMD_BUILD)/reports/7_check_floorplan.rpt
+congestion-simd: $(SIMD_BUILD)/reports/7_congestion.rpt
+
+# Each stage depends on a hash of its own inputs, which is rewritten only when their content
+# changes, so a touched but unchanged file remakes nothing.
+simd-hash:
+
+$(SIMD_BUILD)/hash/%.sha: simd-hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out simd-hash,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIMD_BUILD)/hash/synth.sha: $(SIMD_RTL) flow/vrf_simd/config.mk $(SIMD_SDC)
+$(SIMD_BUILD)/hash/floorplan.sha: $(SIMD_COMMON) scripts/flow/floorplan.tcl
+$(SIMD_BUILD)/hash/macros.sha: $(SIMD_COMMON) scripts/flow/macros.tcl
+$(SIMD_BUILD)/hash/pins.sha: $(SIMD_COMMON) scripts/flow/pins.tcl
+$(SIMD_BUILD)/hash/pdn.sha: $(SIMD_COMMON) scripts/flow/pdn.tcl
+$(SIMD_BUILD)/hash/scan.sha: $(SIMD_COMMON) scripts/flow/scan.tcl
+$(SIMD_BUILD)/hash/place.sha: $(SIMD_COMMON) scripts/flow/place.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/report.sha: $(SIMD_COMMON) scripts/flow/report_place.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/snapshot.sha: scripts/flow/snapshot.py
+$(SIMD_BUILD)/hash/check.sha: $(SIMD_COMMON) scripts/check_floorplan.tcl
+$(SIMD_BUILD)/hash/congestion.sha: $(SIMD_COMMON) scripts/flow/congestion.tcl
+
+# synthesis
+$(SIMD_BUILD)/1_synth.v: $(SIMD_BUILD)/hash/synth.sha
+	@mkdir -p $(SIMD_LOGS)
+	$(SIMD_ORFS) clean_synth
+	$(SIMD_ORFS) synth > $(SIMD_LOGS)/1_synth.log 2>&1 || (tail -30 $(SIMD_LOGS)/1_synth.log; exit 1)
+	cp $(SIMD_BUILD)/orfs/results/asap7/vrf_simd/base/1_2_yosys.v $@
+	cp $(SIMD_BUILD)/orfs/reports/asap7/vrf_simd/base/synth_stat.txt $(SIMD_BUILD)/1_synth_stat.txt
+
+# Run one OpenROAD stage script, with its log.
+define simd_stage
+	@mkdir -p $(SIMD_LOGS) $(SIMD_BUILD)/reports
+	@echo "vrf_simd: $(1)"
+	$(SIMD_OPENROAD) scripts/flow/$(1).tcl > $(SIMD_LOGS)/$(2).log 2>&1 || (tail -30 $(SIMD_LOGS)/$(2).log; exit 1)
+endef
+
+$(SIMD_BUILD)/2_floorplan.odb: $(SIMD_BUILD)/1_synth.v $(SIMD_BUILD)/hash/floorplan.sha
+	$(call simd_stage,floorplan,2_floorplan)
+
+$(SIMD_BUILD)/3_macros.odb: $(SIMD_BUILD)/2_floorplan.odb $(SIMD_BUILD)/hash/macros.sha
+	$(call simd_stage,macros,3_macros)
+
+$(SIMD_BUILD)/4_pins.odb: $(SIMD_BUILD)/3_macros.odb $(SIMD_BUILD)/hash/pins.sha
+	$(call simd_stage,pins,4_pins)
+
+$(SIMD_BUILD)/5_pdn.odb: $(SIMD_BUILD)/4_pins.odb $(SIMD_BUILD)/hash/pdn.sha
+	$(call simd_stage,pdn,5_pdn)
+
+$(SIMD_BUILD)/6_scan.odb: $(SIMD_BUILD)/5_pdn.odb $(SIMD_BUILD)/hash/scan.sha
+	$(call simd_stage,scan,6_scan)
+
+$(SIMD_BUILD)/7_place.odb: $(SIMD_BUILD)/6_scan.odb $(SIMD_BUILD)/hash/place.sha
+	$(call simd_stage,place,7_place)
+
+$(SIMD_BUILD)/reports/7_place_metrics.txt: $(SIMD_BUILD)/7_place.odb $(SIMD_BUILD)/hash/report.sha
+	$(call simd_stage,report_place,7_report)
+
+$(SIMD_BUILD)/reports/7_place.png: $(SIMD_BUILD)/reports/7_place_metrics.txt $(SIMD_BUILD)/hash/snapshot.sha
+	$(PYTHON_EXE) scripts/flow/snapshot.py $(SIMD_BUILD)/reports/7_place_boxes.txt $@
+
+$(SIMD_BUILD)/reports/7_check_floorplan.rpt: $(SIMD_BUILD)/7_place.odb $(SIMD_BUILD)/hash/check.sha
+	CHECK_ODB=$(SIMD_BUILD)/7_place.odb $(SIMD_OPENROAD) scripts/check_floorplan.tcl > $@.log 2>&1 \
+	    || (cat $@.log; exit 1)
+	mv $@.log $@
+
+$(SIMD_BUILD)/reports/7_congestion.rpt: $(SIMD_BUILD)/7_place.odb $(SIMD_BUILD)/hash/congestion.sha
+	$(call simd_stage,congestion,7_congestion)
+	sed -n '/Final congestion report/,/Total/p' $(SIMD_LOGS)/7_congestion.log > $@

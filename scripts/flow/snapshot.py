@@ -1,0 +1,53 @@
+"""Placed vrf_simd as a PNG."""
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+boxes_file, png_file = sys.argv[1], sys.argv[2]
+
+# one layer for each kind of box, the first on top
+colours = {
+    "pin": 0x108010,
+    "macro": 0xc03030,
+    "clock_gate": 0x9020c0,
+    "flop": 0xe08020,
+    "buffer": 0x40b0a0,
+    "logic": 0x4a7fd0,
+    "tap": 0xb0b0b0,
+    "die": 0x202020,
+}
+
+# read the boxes that the report stage wrote, in database units
+print(f"snapshot: reading {boxes_file}")
+layout = db.Layout()
+top = layout.create_cell("vrf_simd")
+layers = {kind: layout.layer(number, 0) for number, kind in enumerate(colours)}
+with open(boxes_file) as boxes:
+    for line in boxes:
+        kind, x0, y0, x1, y1 = line.split()
+        top.shapes(layers[kind]).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
+
+# render through a temporary OASIS file beside the picture
+oasis_file = png_file.rsplit(".", 1)[0] + ".oas"
+layout.write(oasis_file)
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.load_layout(oasis_file, True)
+view.clear_layers()
+for number, (kind, colour) in enumerate(colours.items()):
+    props = lay.LayerProperties()
+    props.source = f"{number}/0@1"
+    props.fill_color = colour
+    props.frame_color = colour
+    props.dither_pattern = 1 if kind == "die" else 0
+    view.insert_layer(view.end_layers(), props)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, 2400, 2000)
+os.remove(oasis_file)
+print(f"snapshot: wrote {png_file}")

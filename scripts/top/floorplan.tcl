@@ -1,0 +1,91 @@
+# vrf_top floorplan
+
+source scripts/top/common.tcl
+
+# Read the netlist
+foreach lef $lef_files { read_lef $lef }
+read_corner slow
+read_verilog $top_build/1_synth.v
+link_design vrf_top
+read_sdc constraints/vrf_top.func.sdc
+set block [ord::get_db_block]
+
+# Measure the partition and the cells
+# Combinational cell names do not keep their unit, so the link stage's share of the strips is
+# taken from its share of the flops.
+set partition_master [[ord::get_db] findMaster vrf_simd]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+set memory_master [[ord::get_db] findMaster fakeram7_256x32]
+set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
+set cell_area 0.0
+set flops 0
+set link_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isSequential]} {
+    incr flops
+    if {[string match u_link.* [$inst getName]]} { incr link_flops }
+  }
+}
+set link_share [expr {double($link_flops) / max($flops, 1)}]
+puts "floorplan: partition $partition_width x $partition_height um, top cells [format %.0f $cell_area] um2"
+puts "floorplan: $flops flops, [format %.0f [expr {100 * $link_share}]]% of them in the link stage"
+
+# Strips, margins and channels
+# The height is two partitions, the channel and two margins for the ALU port buffers. Each strip
+# holds its share of the cells at half density, after a growth by scan, port buffers and repair.
+# The west strip also holds the memory column. The die is widened further where the strips
+# alone would give an outline under 1.2:1.
+set channel 8.0
+set edge_margin 10.0
+set aspect 1.2
+set growth 1.3
+set density 0.5
+set memory_column [expr {$memory_width + 3.0}]
+set site_width 0.054
+set row_height 0.27
+set die_height [expr {$row_height * ceil((2 * $edge_margin + 2 * $partition_height + $channel) / $row_height)}]
+set core_inset 1.08
+set strip_height [expr {$die_height - 2 * $core_inset}]
+set east_strip [expr {$growth * $cell_area * $link_share / ($density * $strip_height)}]
+set west_strip [expr {$memory_column + $growth * $cell_area * (1 - $link_share) / ($density * $strip_height)}]
+set die_width [expr {2 * $partition_width + $channel + $west_strip + $east_strip}]
+if {$die_width < $aspect * $die_height} {
+  set extra [expr {$aspect * $die_height - $die_width}]
+  set east_strip [expr {$east_strip + $extra * $link_share}]
+  set west_strip [expr {$west_strip + $extra * (1 - $link_share)}]
+}
+set die_width [expr {$site_width * ceil((2 * $partition_width + $channel + $west_strip + $east_strip) / $site_width)}]
+puts "floorplan: west strip [format %.1f $west_strip] um, east strip [format %.1f $east_strip] um"
+
+# Outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
+source $platform/openRoad/make_tracks.tcl
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, ratio [format %.3f [expr {$die_width / $die_height}]]"
+
+# Swap in scan flops
+source scripts/top/scan.tcl
+
+# Place macros and pins
+source scripts/top/macros.tcl
+source scripts/top/pins.tcl
+
+# Insert taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+# Build the power grid
+source scripts/top/power.tcl
+
+# Tie cells near their loads
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+write_db $top_build/2_floorplan.odb
+report_design_area
+puts "floorplan: wrote $top_build/2_floorplan.odb"

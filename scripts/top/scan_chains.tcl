@@ -1,0 +1,94 @@
+# Scan chain stitching
+
+# Follow a net back through buffers to a tie cell
+# Returns the buffers and the tie cell that drive the net, or nothing for any other driver.
+proc tied_low {net} {
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend chain $inst
+    if {[string match TIELO* $master]} { return $chain }
+    if {![string match BUF* $master]} { return {} }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# Find the free chain ports
+# The RTL connects the partitions' chains, and leaves the top's own scan_in bits without a load
+# and its scan_out bits tied low, through a synthesis buffer.
+set block [ord::get_db_block]
+set chain_inputs {}
+set chain_outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[string match {scan_in\[*\]} $name] && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+    lappend chain_inputs $name
+  }
+  if {[string match {scan_out\[*\]} $name] && $net ne "NULL" && [llength [tied_low $net]]} {
+    lappend chain_outputs $name
+  }
+}
+set chain_inputs [lsort -dictionary $chain_inputs]
+set chain_outputs [lsort -dictionary $chain_outputs]
+set chains [expr {min([llength $chain_inputs], [llength $chain_outputs])}]
+if {$chains == 0} { error "scan_chains: no free scan ports" }
+
+# Order the scan flops by location
+# Flops are taken in columns 20 um wide, up one column and down the next (lsort is stable),
+# and the order is cut into equal chains.
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SI] getNet] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  set column [expr {int([ord::dbu_to_microns $x] / 20.0)}]
+  set key [expr {$column % 2 ? -$y : $y}]
+  lappend flops [list $column $key $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set length [expr {int(ceil([llength $flops] / double($chains)))}]
+
+# Connect each chain from its scan_in port to its scan_out port
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set input [$block findBTerm [lindex $chain_inputs $chain]]
+  if {[$input getNet] eq "NULL"} { $input connect [odb::dbNet_create $block [$input getName]] }
+  set previous [$input getNet]
+  foreach member $members {
+    set inst [lindex $member 2]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_scan]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # Move the port from its tie cell to the last flop
+  set output [$block findBTerm [lindex $chain_outputs $chain]]
+  set old_net [$output getNet]
+  set drivers [tied_low $old_net]
+  $output disconnect
+  $output connect $previous
+  foreach inst $drivers {
+    set pin [expr {[string match TIELO* [[$inst getMaster] getName]] ? "L" : "Y"}]
+    set out_net [[$inst findITerm $pin] getNet]
+    set loads 0
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 0 || [llength [$out_net getBTerms]] > 0} break
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+  puts "scan_chains: [$input getName] to [$output getName], [llength $members] flops"
+}

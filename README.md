@@ -1,0 +1,53 @@
+# Balustrade-VRF
+
+Balustrade-VRF is the vector register file and operand delivery of one GPU compute unit: four
+16-lane SIMDs, each with 128 vector registers of 64 lanes, delivering three 512-bit operands per
+cycle to its ALU and taking results, load returns and store reads in the free slots of its banks.
+It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The partition
+`vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
+
+**Status: not signed off.** The design is placed at both levels; clock tree, routing and
+sign-off are open (see "Targets and results").
+
+## Targets and results
+
+![placed partition](runs/vrf_simd_placed.png)
+
+The figures below come from the runs named in the last column (records in `runs/`). Timing is
+at placement, with ideal clocks, scan flops, clock gates, OCV, aging and uncertainty.
+
+| target | required | measured | run |
+|---|---|---|---|
+| sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
+| bench runs passing | all | 10 of 10 | `make test` |
+| mutants caught (all, control) | 85%, 70% | 90%, 85% | `make test` |
+| line and branch coverage | 90% | 99%, 97% | coverage run of the bench |
+| partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183 | partition run 04 |
+| partition cells, placed | | 98,739 (48,208 buffers) | partition run 04 |
+| partition utilization | 56% | 55.7% | partition run 04 |
+| partition setup WNS at SS, placed | no worse than -62 ps at this stage | -53.2 ps | partition run 04 |
+| partition hold at FF, placed | clean | +0.1 ps | partition run 04 |
+| SLVT share | at most 35% | 3.2% | partition run 04 |
+| top placed | on the planned floorplan | open | top runs |
+| clock tree, routing, IR drop, DRC, LVS, sign-off | pass | not run yet | |
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make test` | the test command: sign-off's lock, design and bench checks of the top, with mutants |
+| `make place-simd` | synthesis, floorplan and placement of the partition |
+| `make place-top` | synthesis, floorplan and placement of the top |
+| `make early` | `signoff run --early` on both levels and the floorplan check |
+| `make ci` | everything that CI runs |
+
+Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
+OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the
+ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with pipeline, floorplan and clocking.
+- `doc/interface.rst`: ports, registers, issue rules, resets and collisions.
+- `doc/design_review.rst`: faults found in the plan and how each is covered.
+- `runs/`: the table of runs and a record of each run that decided something.
