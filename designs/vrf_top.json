@@ -30,7 +30,7 @@
                          "+test=random +seed=3"]},
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_256x32"],
+  "macros": ["fakeram7_64x256", "fakeram7_256x32", "vrf_simd"],
   "platform": "asap7",
   "flow": {"config": "flow/vrf_top/config.mk", "sdc": ["constraints/vrf_top.func.sdc"]},
   "goal": {"figure": "bench_op_interval_cycles", "claimed": 4.0},

@@ -16,5 +16,9 @@ check_constraints
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 report_design_area
 
+# Legalize, so that the halos and taps can be judged
+detailed_placement
+check_placement -verbose
+
 write_db $build_dir/7_global.odb
 stage_done global_place
