@@ -347,6 +347,7 @@ module vrf_top_tb;
   mix_t mix [4];
   bit [3:0] random_issue = '0;
   bit [3:0] ignore_dbg_wait = '0;
+  bit [3:0] ignore_slot_wait = '0;
   bit [3:0] junk_when_inactive = '0;
   int break_rule2_percent = 0;
   int off_window_percent = 0;
@@ -388,6 +389,10 @@ module vrf_top_tb;
   int slot_wait_alone [4];
   longint dbg_wait_cycles [4];
   longint slot_wait_cycles [4];
+  bit [3:0] slot_wait_watch = '0;
+  bit [3:0] slot_wait_seen = '0;
+  longint slot_wait_fall [4];
+  longint ret_done_last [4];
   bit [7:0] sdbg_index [4];
   longint sdbg_hold_until [4];
   bit [7:0] sdbg_hold_index [4];
@@ -782,7 +787,7 @@ module vrf_top_tb;
         drop_operation(s, e.op, "the second window of a two-window operation");
       end
     end else if (gap_left[s] > 0) begin
-    end else if (iss_slot_wait[s] && window_history[s] == 3'b111) begin
+    end else if (!ignore_slot_wait[s] && iss_slot_wait[s] && window_history[s] == 3'b111) begin
       slot_wait_gaps++;
     end else if (issue_queue[s].size() > 0) begin
       e = issue_queue[s][0];
@@ -999,6 +1004,8 @@ module vrf_top_tb;
       if (iss_ret_done[t] && !done_ignored()) begin
         ret_done_count[t]++;
         ret_progress[t] = cycle;
+        ret_done_last[t] = cycle;
+        slot_wait_fall[t] = -1;
         checks++;
         if (ret_done_count[t] > ret_taken[0][t] + ret_taken[1][t])
           fail($sformatf("SIMD %0d: iss_ret_done pulse with no return quarter outstanding", t));
@@ -1013,6 +1020,14 @@ module vrf_top_tb;
       // check the wait reports against what waits
       if (iss_slot_wait[t]) slot_wait_cycles[t]++;
       if (iss_dbg_wait[t]) dbg_wait_cycles[t]++;
+
+      // check that a raised iss_slot_wait stays up until a return is written
+      if (slot_wait_watch[t] && slot_wait_seen[t] && !iss_slot_wait[t] && cycle - ret_done_last[t] > 8)
+        slot_wait_fall[t] = cycle;
+      if (slot_wait_watch[t] && slot_wait_fall[t] >= 0 && cycle - slot_wait_fall[t] > 8)
+        fail($sformatf("SIMD %0d: iss_slot_wait fell in cycle %0d while its return quarter still waited", t, slot_wait_fall[t]));
+      if (!slot_wait_watch[t]) slot_wait_fall[t] = -1;
+      slot_wait_seen[t] = iss_slot_wait[t];
       if (iss_slot_wait[t] && !done_ignored() && ret_done_count[t] == ret_taken[0][t] + ret_taken[1][t] &&
           outstanding_stores[t].size() == 0) slot_wait_alone[t]++;
       else slot_wait_alone[t] = 0;
@@ -2119,6 +2134,21 @@ module vrf_top_tb;
     wait_cycles(1500);
     drain("random dependent operations");
     check_drops();
+
+    note("phase: writes to one half of the bank macros, then reads of the other half");
+    random_issue = '0;
+    init_vectors_by_returns(64, 8);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 8; k++)
+        queue_op(s, draw.alu_op(3, 3'b000, 0, draw.urand(16), draw.urand(16), 64 + draw.urand(8), k,
+                                (k % 3 == 2) ? draw.partial_mask() : '1));
+    store_sweep(64, 8);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 8; k++)
+        queue_op(s, draw.alu_op(3, 3'b000, 0, draw.urand(8), 64 + draw.urand(8), draw.urand(8), 64 + k,
+                                (k % 3 == 2) ? draw.partial_mask() : '1));
+    store_sweep(0, 8);
+    check_drops();
   endtask
 
   // test=links
@@ -2242,6 +2272,42 @@ module vrf_top_tb;
     note($sformatf("iss_slot_wait high for %0d SIMD cycles, %0d windows left empty for it so far", waited, slot_wait_gaps));
     if (waited == 0) fail("iss_slot_wait never rose while returns and stores were starved of slots");
     drain("starved returns and stores");
+
+    note("phase: returns starved while the issuer ignores iss_slot_wait");
+    for (int t = 0; t < 4; t++) begin
+      mix[t] = make_mix(16, 16);
+      mix[t].percent_issue = 100;
+      mix[t].percent_three = 100;
+      mix[t].percent_partial = 0;
+      mix[t].percent_scalar = 0;
+    end
+    random_issue = 4'hF;
+    slot_wait_watch = 4'hF;
+    wait_cycles(40);
+
+    // Starve SIMD 0 and 3 first, then 1 and 2, because a held quarter blocks its link.
+    for (int round = 0; round < 2; round++) begin
+      ignore_slot_wait = 4'hF;
+      for (int t = 0; t < 4; t++) begin
+        slot_wait_cycles[t] = 0;
+        if ((t == 0 || t == 3) == (round == 0)) request_load(t, 2 + t, t % 2, '1, 0);
+      end
+      wait_cycles(160);
+      for (int t = 0; t < 4; t++) begin
+        if ((t == 0 || t == 3) != (round == 0)) continue;
+        note($sformatf("SIMD %0d: iss_slot_wait high for %0d of 160 cycles of a starved return", t, slot_wait_cycles[t]));
+        if (slot_wait_cycles[t] < 64)
+          fail($sformatf("SIMD %0d: iss_slot_wait high for only %0d cycles of a starved return", t, slot_wait_cycles[t]));
+        // The return fills the holding register only after its request, and four windows
+        // take at least 13 cycles.
+        if (slot_wait_cycles[t] > 160 - 13)
+          fail($sformatf("SIMD %0d: iss_slot_wait rose before its return had waited four windows", t));
+      end
+      ignore_slot_wait = '0;
+      wait_loads();
+    end
+    slot_wait_watch = '0;
+    drain("returns starved against rule 6");
 
     note("phase: memory store link stalled for 400 cycles");
     st_ready_mode[MEM] = 3;
@@ -2391,13 +2457,39 @@ module vrf_top_tb;
       wait_cycles(20);
       l = int'(dbg_wait_cycles[s]);
       axi_read(vector_address(s, 5, 7), value, 1);
-      if (dbg_wait_cycles[s] - l < 400)
+      note($sformatf("SIMD %0d: iss_dbg_wait high for %0d cycles before the time-out", s, dbg_wait_cycles[s] - l));
+      // allow only the part of the first window that passed before the request
+      if (dbg_wait_cycles[s] - l < 509)
         fail($sformatf("iss%0d_dbg_wait high for only %0d cycles of a timed-out access", s, dbg_wait_cycles[s] - l));
       if (s == 2) axi_write(vector_address(s, 6, 9), draw.rand32(), 4'hF, 1);
       drain("time-outs");
       ignore_dbg_wait[s] = 0;
     end
     axi_read(vector_address(2, 6, 9), value);
+
+    note("phase: debug accesses that wait 300 cycles and then get their windows");
+    for (s = 0; s < 4; s++) begin
+      mix[s] = make_mix(0, 16);
+      mix[s].percent_issue = 100;
+      mix[s].percent_partial = 0;
+      random_issue = 4'b0001 << s;
+      r = 16 + s;
+      l = draw.urand(64);
+      for (int pass = 0; pass < 2; pass++) begin
+        ignore_dbg_wait[s] = 1;
+        wait_cycles(20);
+        other = int'(dbg_wait_cycles[s]);
+        id = axi_submit(pass == 0, vector_address(s, r, l), draw.rand32(), 4'hF);
+        wait_cycles(300);
+        ignore_dbg_wait[s] = 0;
+        axi_wait(id, resp, value);
+        note($sformatf("SIMD %0d: iss_dbg_wait high for %0d cycles, response %0d", s, dbg_wait_cycles[s] - other, resp));
+        if (resp != OKAY) fail($sformatf("SIMD %0d: debug access that waited 300 cycles ended with response %0d", s, resp));
+        if (dbg_wait_cycles[s] - other < 280) fail($sformatf("SIMD %0d: debug access did not wait for its windows", s));
+      end
+      random_issue = '0;
+      drain("long debug waits");
+    end
 
     note("phase: debug accesses while the core domain is in reset");
     rst_n_next = 0;
@@ -2712,6 +2804,8 @@ module vrf_top_tb;
       slot_wait_alone[s] = 0;
       dbg_wait_cycles[s] = 0;
       slot_wait_cycles[s] = 0;
+      slot_wait_fall[s] = -1;
+      ret_done_last[s] = -100;
       sdbg_hold_index[s] = '0;
       inject_missing[s] = 0;
       inject_spurious[s] = 0;
