@@ -6,8 +6,10 @@ cycle to its ALU and taking results, load returns and store reads in the free sl
 It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The partition
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
-**Status: not signed off.** The design is placed at both levels; clock tree, routing and
-sign-off are open (see "Targets and results").
+**Status: not signed off.** The partition is placed on its designed floorplan and its placed
+timing is within 5% of the period. The top is floorplanned with the four partitions and its
+placement is still being closed. Scan stitching, clock trees, routing, GDS and the sign-off run
+of either level have not been run yet.
 
 ## Targets and results
 
@@ -20,8 +22,8 @@ at placement, with ideal clocks, scan flops, clock gates, OCV, aging and uncerta
 |---|---|---|---|
 | sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
 | bench runs passing | all | 10 of 10 | `make test` |
-| mutants caught (all, control) | 85%, 70% | 90%, 85% | `make test` |
-| line and branch coverage | 90% | 99%, 97% | coverage run of the bench |
+| mutants caught (all, control) | 85%, 70% | 93%, 95% (28 of 30, 19 of 20) | mutant run after the bench was tightened |
+| line and branch coverage | 90% | 99%, 97% | coverage run of the bench (not yet in CI) |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183 | partition run 04 |
 | partition cells, placed | | 98,739 (48,208 buffers) | partition run 04 |
 | partition utilization | 56% | 55.7% | partition run 04 |
@@ -51,3 +53,16 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 - `doc/interface.rst`: ports, registers, issue rules, resets and collisions.
 - `doc/design_review.rst`: faults found in the plan and how each is covered.
 - `runs/`: the table of runs and a record of each run that decided something.
+
+## Open items and known weaknesses
+
+- Two mutants survive and are taken as invisible at the ports: the store handshake with
+  `st_valid` stuck at 1 (the top never raises `st_ready` to a partition that offers
+  nothing) and a one-cycle shift of the reset hold while `ctl_clk` is stopped and the control
+  domain is in reset either way. Neither has a test.
+- The four-state simulation in Icarus cannot read the RTL, whose variable indices into
+  multi-dimensional packed arrays Icarus rejects; it is to run on the netlists.
+- Placement adds about 48,000 buffers to a partition under the 100 ps slew limit, chiefly on the
+  staging outputs and the relay feedthroughs, so the placed partition holds about 99,000 cells.
+- The top's placement does not yet close: setup repair in the strips ran out of room
+  (RSZ-0025) on the first complete attempt.
