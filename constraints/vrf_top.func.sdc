@@ -99,12 +99,15 @@ set_input_delay {*}$core -min 0 [get_ports {rst_n ctl_rst_n}]
 set_output_delay {*}$core -max 625 [get_ports ctl_phase]
 set_output_delay {*}$core -min 0 [get_ports ctl_phase]
 
-# Scan chain ports
-# The chains carry no data in operation. Their ends are register pins next to the west edge, so
-# they are given half the cycle like the other clk ports.
-set_input_delay {*}$core -max 625 [get_ports scan_in*]
+# Scan ports
+# The scan controls are held by case analysis above, and their delays only bound them. The
+# chains carry no data in operation, and the top's own chains end at flops anywhere in the two
+# strips, up to 650 um from the west edge, so the outside gets only 100 ps of their cycle.
+set_input_delay {*}$core -max 625 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 625 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # AXI4-Lite port

@@ -56,11 +56,7 @@ set_load 5 [all_outputs]
 # The tester drives and strobes every port at the shift period, and takes half of it outside.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "test_mode"} { lappend inputs $port }
-}
-set_input_delay {*}$core -max 5000 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -48,8 +48,8 @@ on the routing tracks.
 Die size
 --------
 
-The partition abstract measures 288.144 x 235.44 um. The height is set by the partitions, and
-the width by the strips:
+The height is set by the partitions and the width by the strips. The current partition
+abstract measures 309.744 x 235.44 um:
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,8 @@ the width by the strips:
    * - item
      - um
      - source
-   * - channel between partitions
-     - 7.992
+   * - channels between partitions
+     - 7.968 and 7.992
      - 8 um, snapped to the tracks by ``place_macro``
    * - north and south margins
      - 10
@@ -74,15 +74,20 @@ the width by the strips:
      - 15.0
      - memory column of 11.4 um, then the other cells at 50% density
    * - die width
-     - 613.98
-     - 2 x 288.144 + 8 + 15.0 + 14.7, rounded to sites
+     - 657.18
+     - 2 x 309.744 + 8 + 15.0 + 14.7, rounded to sites
 
 The synthesized top has 27,150 cells and 3,499 um2 of cell area, with 5,409 flops, 80% of them
-in the link stage. The strip width takes that area grown by 30% for scan flops, port buffers
-and repair, at 50% density over the strip height of 496.8 um. The link stage gets its share
-of the flops, and the west strip the rest plus the memory column. The outline is then 1.23:1.
-Where the strips alone give less than 1.2:1, the script widens both strips in the same
-proportion until the outline is 1.2:1.
+in the link stage. A strip holds its cells grown by 30% (scan flops, port buffers and repair)
+at 50% density over the strip height of 496.8 um. The link stage gets its share of the flops
+in the east strip, and the west strip takes the rest and the memory column. Where the strips
+alone give an outline under 1.2:1, both strips are widened in the same proportion up to
+1.2:1.
+
+With the planned partition of about 274 x 232 um the rule gives 1.2:1. The current partition
+is 309.744 um wide, so the array alone is 1.31:1 and the die is 1.32:1. Keeping 1.2:1 would add
+50 um of height that holds no logic, so the die is left at the size that the partitions and the
+strips need.
 
 Memories
 --------
@@ -115,11 +120,11 @@ Pins
    * - west
      - ``iss*``, ``sclr_*``, ``axi_*``, ``clk``, resets, ``ctl_phase``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``
-     - 1,042
+     - 1,044
      - M4 at 0.048 um, 0.096 or 0.192 um apart
    * - east
      - ``mem_*``, ``lds_*``
-     - 2,168
+     - 2,166
      - M4 at 0.048 um, 0.192 um apart
 
 Each operand and result port stands straight above (or below) the partition pin that its net
@@ -134,7 +139,7 @@ Channels
 --------
 
 The vertical channels carry the relay groups straight across, one pin pair every 0.110 um of
-the partition edge (2,084 slots in 229 um), which is one M4 track in 2.3. Their 7.992 um give 222
+the partition edge (2,084 slots in 229 um), which is one M4 track in 2.3. Their 7.968 um give 221
 M3, 166 M5 and 124 M7 tracks for the vertical wiring of the tie cells and buffers in the channel.
 
 The middle channel is where the two rows meet. Both rows turn their ``clk``, reset, scan control
@@ -149,7 +154,7 @@ Clock
 
 ``clk`` enters at the middle of the west edge and runs along the middle channel to the clock
 root at the die centre, at the crossing of the channels. The four partition clock pins lie at
-the middle of the partition edges that face the middle channel, 148 um east and west of the
+the middle of the partition edges that face the middle channel, 159 um east and west of the
 root, so one branch serves each column. The trunks to the strips run along the middle channel
 and up and down each strip. Clock nets above the last buffer level are kept to M6 (along the
 channel) and M7 (along the strips) when the tree is built. ``ctl_clk`` leaves the bypass mux in
@@ -164,3 +169,41 @@ die. M7 joins the partitions' M6 straps and M5 joins the memories' M4 rails. The
 closer than the channel width, so every row in a channel reaches them. The supply enters through
 bumps modelled on the M9 straps, 50 um apart for each rail, each bump as three source points
 along its strap under a 16 um pad. M8 and M9 carry no signal.
+
+Placement
+---------
+
+The flop swap, the chains and the port buffers are made by the flow, so the netlist of
+synthesis has none of them:
+
+- At the floorplan, every flop is replaced by the scan flop of the same drive (``DFFHQNx1`` by
+  ``SDFHx1``), with ``SE`` on ``scan_en``.
+- After global placement, the scan flops are stitched by location into the twelve chains on
+  ``scan_in[171:160]`` and ``scan_out[171:160]``, which the RTL leaves free. Flops are taken in
+  columns 20 um wide, up one column and down the next. Each chain inverts its data, because the
+  scan flops have ``QN`` only.
+- ``scan_en`` is split into 20 um tiles, one ``BUFx4`` driving the ``SE`` pins of each tile,
+  before the ports are buffered and the design is repaired.
+
+Global placement uses the density target alone. The routability mode of the placer inflated
+the cells beyond the free area of the strips and diverged. Repair of slew and load runs in a
+session of its own, followed by legalization and setup repair.
+
+Running the flow
+----------------
+
+Run the stages from the repository root:
+
+.. code-block:: sh
+
+   make -f flow/vrf_top.mk synth-top
+   make -f flow/vrf_top.mk floorplan-top
+   make -f flow/vrf_top.mk place-top
+
+Each stage is redone only when the content of its inputs changes. The partition views are
+written first, from the newest databases under ``build/vrf_simd``: the abstract from the newest
+one with placed pins, the timing views from the newest placed one. While the partition is
+rebuilt, the two can come from different runs, and the script says so. Results go to
+``build/vrf_top``, and the reports of ``place-top`` to ``build/vrf_top/reports``: setup at the
+slow corner and hold at the fast corner in both modes, the cell count and utilization, the bump
+list for sign-off, and ``3_place.png``.

@@ -33,7 +33,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -47,7 +47,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.625]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

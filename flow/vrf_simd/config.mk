@@ -13,14 +13,15 @@ export SDC_FILE            = constraints/vrf_simd.func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# Map at the slow corner and for delay. LVT comes first so that flops and clock buffers are
-# LVT, and SLVT is left to the mapper for the critical logic. The stock adder map (FAx1, HAxp5)
-# is dropped because it was slower at this size.
+# Map at the slow corner and for delay. LVT comes first, so that flops and clock buffers are
+# LVT, and the mapper may take SLVT on critical logic. Adders are mapped with the rest of the
+# logic rather than by the stock full and half adder cells, and Yosys runs no ABC pass of its
+# own before the flow's.
 export CORNER        = WC
 export ASAP7_USE_VT  = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS    = -noabc
 export ABC_AREA      = 0
 
-# Keep synthesis buffers on the relay feedthroughs, which have no logic.
+# Put a buffer on each relay feedthrough, which otherwise joins two ports with a bare wire.
 export SYNTH_INSBUF = 1

@@ -13,17 +13,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 check_constraints
 
-# Drop the synthesis buffers, which repair sizes for the placement, and buffer every port,
-# so that the port nets can be repaired like the others.
+# drop the synthesis buffers, which repair sizes for the placement
 remove_buffers
-buffer_ports -inputs -outputs
 
 # place for timing
 set place_density 0.60
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# repair slew, capacitance and fanout
+# Buffer every port at its pin, so that the nets behind the ports are repaired like the
+# others, and repair slew, capacitance and fanout.
+buffer_ports -inputs -outputs
 repair_design -slew_margin 5 -cap_margin 5
 report_design_area
 
@@ -32,18 +32,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Repair setup only, while the clock is ideal. Hold waits for the clock tree.
+# Repair setup only, while the clock is ideal, and keep the buffers that slew repair placed.
+# Hold waits for the clock tree.
 estimate_parasitics -placement
 report_worst_slack -max
 if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -skip_last_gasp -max_passes 3
+    repair_timing -setup -skip_buffer_removal -skip_last_gasp -max_passes 3
+    detailed_placement
+    check_placement -verbose
 }
-
-# Repair slew once more, since buffers taken out by setup repair leave long nets behind, and
-# legalize the result.
-repair_design -slew_margin 5 -cap_margin 5
-detailed_placement
-check_placement -verbose
 report_design_area
 
 write_db $build_dir/7_place.odb

@@ -36,13 +36,13 @@ puts "floorplan: $flops flops, [format %.0f [expr {100 * $link_share}]]% of them
 
 # Strips, margins and channels
 # The height is two partitions, the channel and two margins for the ALU port buffers. Each strip
-# holds its share of the cells at half density, after a growth by scan, port buffers and repair.
-# The west strip also holds the memory column. The die is widened further where the strips
-# alone would give an outline under 1.2:1.
+# holds its share of the cells at half density, after a growth of 75% by scan, port buffers and
+# repair, which is what the first placements added. The west strip also holds the memory column.
+# The die is widened further where the strips alone would give an outline under 1.2:1.
 set channel 8.0
 set edge_margin 10.0
 set aspect 1.2
-set growth 1.3
+set growth 1.75
 set density 0.5
 set memory_column [expr {$memory_width + 3.0}]
 set site_width 0.054

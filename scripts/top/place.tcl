@@ -17,10 +17,13 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 
-# Legalize, then repair setup
+# Legalize
 detailed_placement
+write_db $top_build/3_2_repaired.odb
+
+# Repair setup and legalize again
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,8 +6,8 @@ cycle to its ALU and taking results, load returns and store reads in the free sl
 It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The partition
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
-**Status: not signed off.** The partition is placed on its designed floorplan and its placed
-timing is within 5% of the period. The top is floorplanned with the four partitions and its
+**Status: not signed off.** The partition is placed on its designed floorplan, 4.5 ps short of
+the 5% placement margin with the committed scripts (run 06). The top is floorplanned with the four partitions and its
 placement is still being closed. Scan stitching, clock trees, routing, GDS and the sign-off run
 of either level have not been run yet.
 
@@ -25,11 +25,11 @@ at placement, with ideal clocks, scan flops, clock gates, OCV, aging and uncerta
 | mutants caught (all, control) | 85%, 70% | 93%, 95% (28 of 30, 19 of 20) | mutant run after the bench was tightened |
 | line and branch coverage | 90% | 99%, 97% | coverage run of the bench (not yet in CI) |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183 | partition run 04 |
-| partition cells, placed | | 98,739 (48,208 buffers) | partition run 04 |
-| partition utilization | 56% | 55.7% | partition run 04 |
-| partition setup WNS at SS, placed | no worse than -62 ps at this stage | -53.2 ps | partition run 04 |
-| partition hold at FF, placed | clean | +0.1 ps | partition run 04 |
-| SLVT share | at most 35% | 3.2% | partition run 04 |
+| partition cells, placed | | 101,087 (50,556 buffers) | partition run 06 |
+| partition utilization | 56% | 55.9% | partition run 06 |
+| partition setup WNS at SS, placed | no worse than -62 ps at this stage | -66.5 ps (best so far -53.2 ps in run 04) | partition run 06 |
+| partition hold at FF, placed | clean | -2.1 ps (hold is repaired after the clock tree) | partition run 06 |
+| SLVT share | at most 35% | 5.2% | partition run 06 |
 | top placed | on the planned floorplan | open | top runs |
 | clock tree, routing, IR drop, DRC, LVS, sign-off | pass | not run yet | |
 
@@ -64,5 +64,7 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   multi-dimensional packed arrays Icarus rejects; it is to run on the netlists.
 - Placement adds about 48,000 buffers to a partition under the 100 ps slew limit, chiefly on the
   staging outputs and the relay feedthroughs, so the placed partition holds about 99,000 cells.
-- The top's placement does not yet close: setup repair in the strips ran out of room
-  (RSZ-0025) on the first complete attempt.
+- The top's placement does not yet close. With strips sized for 30% growth the link stage
+  spilled out of the east strip and setup missed by 1.3 ns (top run 03); the strips are now
+  sized for 75% growth, which has not been placed yet.
+- Placed timing of the partition is limited by the relay feedthroughs across its width.
