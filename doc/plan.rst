@@ -281,6 +281,7 @@ band of 30 um for the ALU pins, the operand register and the forwarding mux, and
 of 10.8 um for the clock, reset and scan pins. Its width is found from the synthesized cell area,
 grown by the scan flops and by the placement repair measured on the first placement, the taps
 and the macros, at the 56% utilization of the requirements. Run 02 gave a die of 288.144 x
+235.44 um. With the repair growth measured there, runs 04 to 06 have a die of 309.744 x
 235.44 um.
 
 The sixteen macros stand in four columns by lane half. From west to east they are the
