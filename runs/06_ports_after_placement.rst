@@ -1,40 +1,40 @@
 Run 06: port buffers after global placement
 ===========================================
 
-Run 06 kept the floorplan of runs 04 and 05. The ports were buffered after global placement, so
-that each buffer stands at its pin, and setup repair kept the buffers of slew repair. It is the
-placement that the committed scripts give.
+Run 06 buffered the ports after global placement and let setup repair keep every buffer of
+slew repair, with no slew repair after it. The floorplan was that of runs 04 and 05.
 
 What the tools said
 -------------------
 
 ::
 
+    [INFO GPL-1014] Final placement area: 15565.86 (+41.11%)
+    [INFO RSZ-0027] Inserted 618 BUFx2_ASAP7_75t_L input buffers.
+    [INFO RSZ-0028] Inserted 3434 BUFx2_ASAP7_75t_L output buffers.
     [INFO RSZ-0038] Inserted 6996 buffers in 3523 nets.
+    [INFO RSZ-0099] Repairing 1179 out of 1179 (100.00%) violating endpoints...
     final | 7636 | 3528 | 1 | 0 | 0 | +0.1% | -61.557 | -27722.3 | -21162.3 | 711 | rly_ret_out[179]
-    [INFO RSZ-0059] Removed 7636 buffers.
-    Design area 39476 um^2 56% utilization.
     [place] done in 1190 s
 
-The report stage gave WNS -66.5 ps and TNS -23.2 ns at the slow corner, hold -2.1 ps at the fast
-corner, 101,087 cells (50,556 buffers), 55.9% utilization and 267 electrical violations.
+The report stage gave WNS -66.5 ps, TNS -23.2 ns, hold -2.1 ps at the fast corner, 101,087
+cells and 55.9% utilization, with 267 pins over the slew limit.
 
 Diagnosis
 ---------
 
-- Setup repair still removed 7,636 buffers despite ``-skip_buffer_removal`` in its own passes,
-  and ended at -61.6 ps on a relay output (``rly_ret_out``). Legalization after it cost 5 ps.
-- Every path within 20 ps of the worst is again a relay feedthrough across the 309.7 um of the
-  partition. The feedthroughs get 300 ps, which the placement estimate of the platform's wire
-  resistance (32 ohm/um on every layer) cannot meet over that width.
-- The best placement so far remains run 04 (-53.2 ps), whose scripts were not kept.
+- The pins over the slew limit fell from 420 to 267. Most of those left are inputs of buffers
+  that global placement kept (``place*``), whose drivers setup repair had sized up.
+- The worst paths are still the relay feedthroughs (``rly_ret_out``, ``rly_rep_out``), 4.5 ps
+  beyond the placement goal of -62 ps. Their buffers are those of the repairs inside global
+  placement, placed at uneven spacing along the 300 um of each path, and setup repair could
+  not rebuffer a chain of them.
 
-Next
-----
+Fix
+---
 
-- Estimate the relay nets on M6 (12 ohm/um), where they will be routed over the macros, or time
-  them after global routing, before any further repair.
-- Narrow the outer strips, which set the feedthrough length.
+After global placement, the buffers of each relay chain are taken out, so that slew repair
+spaces new repeaters along the whole path and setup repair sizes them.
 
 Figures
 -------
@@ -43,22 +43,17 @@ Figures
    :header-rows: 1
 
    * - figure
-     - run 04
      - run 05
      - run 06
    * - WNS, TNS (ps)
-     - -53.2, -22919
      - -83.8, -18710
      - -66.5, -23176
    * - hold at the fast corner (ps)
-     - +0.1
      - +0.6
      - -2.1
-   * - cells, buffers
-     - 98,739, 48,208
-     - 99,281
-     - 101,087, 50,556
+   * - pins over the slew limit
+     - 420
+     - 267
    * - utilization
-     - 55.7%
      - 55.8%
      - 55.9%

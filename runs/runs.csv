@@ -6,3 +6,11 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 05_full_setup_repair,7_place,-83.8,-18709.7,0.6,not run,not run,14456.8
 06_ports_after_placement,7_place,-66.5,-23176.0,-2.1,not run,not run,14577.9
 top_03_narrow_strips,3_place (stopped in setup repair),-1295.6,not measured,not run,not run,not run,not measured
+top_01_routability,3_1 global placement (stopped: diverged),not run,not run,not run,829 (placer estimate),not run,6482.0
+top_02_stitch_repair,3 repair (stopped after 15 min),not run,not run,not run,not run,not run,not measured
+top_04_wider_strips,3_2 repair and legalization (setup repair stopped),-1080.8,-693128.9,0.2,not run,not run,6753
+07_relay_rebuffering,7_place,-37.6,-2236.7,-2.1,not run,not run,13369.2
+top_05_channel_and_cells,3_place,-392.3,-188977.4,0.2,not run,not run,7065
+08_plain_remove_buffers,7_place (stopped after slew repair),not run,not run,not run,not run,not run,16802.4
+top_06_scan_enable_repair,3_place,-504.3,-299961.6,0.2,not run,not run,7751
+09_final_place,7_place (global route stopped after 30 min without a result),-66.5,-23176.0,-2.1,not run (global route unfinished),not run,14577.9
