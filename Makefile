@@ -14,7 +14,7 @@ include flow/vrf_top.mk
 
 # Bench, lock and mutants of the top
 test:
-	signoff run signoff/vrf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	signoff run signoff/vrf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	    --out build/signoff/test
 
 # Constraints and taps before routing

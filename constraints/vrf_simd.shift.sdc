@@ -67,8 +67,8 @@ set_output_delay {*}$outside -max 130 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # issue and debug, through the west partner's relay
-set_input_delay {*}$outside -max 470 $issue_inputs
-set_output_delay {*}$outside -max 440 $report_outputs
+set_input_delay {*}$outside -max 570 $issue_inputs
+set_output_delay {*}$outside -max 540 $report_outputs
 set_output_delay {*}$outside -min 0 $report_outputs
 
 # operands and results, to and from the top's ALU ports
@@ -77,21 +77,21 @@ set_output_delay {*}$outside -min 0 $operand_outputs
 set_input_delay {*}$outside -max 600 $result_inputs
 
 # row return bus and store port, through the east partner's relay
-set_input_delay {*}$outside -max 470 $return_inputs
-set_input_delay {*}$outside -max 470 $store_inputs
-set_output_delay {*}$outside -max 560 $store_outputs
+set_input_delay {*}$outside -max 570 $return_inputs
+set_input_delay {*}$outside -max 570 $store_inputs
+set_output_delay {*}$outside -max 660 $store_outputs
 set_output_delay {*}$outside -min 0 $store_outputs
 
-# relay feedthroughs, 300 ps each
+# relay feedthroughs, 400 ps or more each
 # The clock uncertainty is charged once, where the partner or the top captures the data, so it
 # is taken out of each relay output delay.
 set_input_delay {*}$outside -max 160 [get_ports {rly_iss_in[*] rly_st_ready_in}]
-set_output_delay {*}$outside -max 750 [get_ports {rly_iss_out[*] rly_st_ready_out}]
-set_input_delay {*}$outside -max 820 [get_ports {rly_rep_in[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {rly_iss_out[*] rly_st_ready_out}]
+set_input_delay {*}$outside -max 680 [get_ports {rly_rep_in[*]}]
 set_output_delay {*}$outside -max 90 [get_ports {rly_rep_out[*]}]
-set_input_delay {*}$outside -max 700 [get_ports {rly_st_in[*] rly_ret_ready_in}]
+set_input_delay {*}$outside -max 560 [get_ports {rly_st_in[*] rly_ret_ready_in}]
 set_output_delay {*}$outside -max 210 [get_ports {rly_st_out[*] rly_ret_ready_out}]
 # The relaying partition sees ret_* at 160 ps, but the port budget above is the far
-# partner's 470 ps. The output delay is cut to keep 300 ps through from that budget.
-set_output_delay {*}$outside -max 440 [get_ports {rly_ret_out[*]}]
+# partner's 570 ps. The output delay is cut to keep 400 ps through from that budget.
+set_output_delay {*}$outside -max 240 [get_ports {rly_ret_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rly_iss_out[*] rly_st_ready_out rly_rep_out[*] rly_st_out[*] rly_ret_ready_out rly_ret_out[*]}]

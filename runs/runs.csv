@@ -14,3 +14,5 @@ top_05_channel_and_cells,3_place,-392.3,-188977.4,0.2,not run,not run,7065
 08_plain_remove_buffers,7_place (stopped after slew repair),not run,not run,not run,not run,not run,16802.4
 top_06_scan_enable_repair,3_place,-504.3,-299961.6,0.2,not run,not run,7751
 09_final_place,7_place (global route stopped after 30 min without a result),-66.5,-23176.0,-2.1,not run (global route unfinished),not run,14577.9
+top_07_test_mode_repair,3_place,-513.9,-307324.1,0.2,not run,not run,7149
+10_relay_budgets,7_place,-4.9,-88.6,-8.7,not run,not run,14456.2

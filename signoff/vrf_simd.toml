@@ -17,15 +17,15 @@ sdc = ["constraints/vrf_simd.shift.sdc"]
 # Port budgets, derived from the top's in the plan ("Partition port budgets")
 [[timing.port]]
 name = "iss_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.44]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "dbg_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.44]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -43,15 +43,15 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "ret_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.56]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.66]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "st_*"
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.56]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.66]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -63,13 +63,13 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "rly_iss_out*"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_rep_in*"
-input_ns = [0.0, 0.82]
+input_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -81,13 +81,13 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "rly_ret_out*"
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.24]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_ret_ready_in"
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -99,7 +99,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "rly_st_in*"
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -117,7 +117,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "rly_st_ready_out"
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

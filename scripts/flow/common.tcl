@@ -2,6 +2,9 @@
 
 set design vrf_simd
 set build_dir build/vrf_simd
+if {[info exists ::env(SIMD_BUILD)]} {
+    set build_dir $::env(SIMD_BUILD)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set func_sdc constraints/vrf_simd.func.sdc
 set_thread_count 8
