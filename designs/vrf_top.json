@@ -27,7 +27,7 @@
             "defines": {"STAGING_ROWS": "1"},
             "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links", "+test=debug",
                          "+test=resets", "+test=scalar", "+test=random +seed=1", "+test=random +seed=2",
-                         "+test=random +seed=3"]},
+                         "+test=random +seed=3", "+test=slots", "+test=windows"]},
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",
   "macros": ["fakeram7_64x256", "fakeram7_256x32", "vrf_simd"],

@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone, by work
 cases through it: ordinary operation, limits, errors and mode changes, and the area, pin and
 timing budgets. Each fault below was shown by a failing case. The table gives the fix that the
 specification now carries and the test or run that covers it. Rows 12 to 14 were found while the
-specification was written and got the same treatment.
+specification was written and got the same treatment. Rows 15 to 19 come from a second review
+of the plan, which worked further cases through it after the RTL existed. Each held for the plan
+as first written, and each is handled by the specification and design as they now stand.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +135,47 @@ specification was written and got the same treatment.
      - low
      - The specification gives the two-cycle window in which the order is free.
      - bench run ``test=scalar``
+   * - 15
+     - Load return beside a partial write. An operation writes v1 in lanes 8 to 15 and reads the
+       old row early in its window, a return for lanes 0 to 7 is written in the next window,
+       and the operation's later write restores the stale lanes 0 to 7. The plan compared
+       operations only.
+     - high
+     - A return quarter waits while any operation captured before it still has to read or
+       write its register. Issue rule 5 keeps later operations off a load's destination until
+       its last quarter is written.
+     - bench run ``test=slots``, part ``behind``: disjoint masks, the return offered 0 to 16
+       cycles after the operation, every quarter
+   * - 16
+     - Partial return under full-rate traffic. With three-source operations in every window,
+       a partial return needed a read and a write slot in one window, and the window left
+       empty on request had free reads but a busy write slot, so the return never landed.
+     - high
+     - A partial return reads its old row in any free read slot, merges it in the holding
+       register, and is written in a later free write slot. The bound (16 windows under rule
+       6) is stated.
+     - bench run ``test=slots``, part ``returns``: worst wait 39 cycles
+   * - 17
+     - Window phase unknown to the issuer. Operations five cycles apart read bank 0 in the
+       slot of an earlier write and took the wrong quarter of a forwarded result.
+     - medium
+     - The strobe ``iss{s}_window`` gives the phase, from the first cycle of
+       ``iss{s}_active``. An operation off the strobe is dropped and counted.
+     - bench run ``test=windows``, parts ``cadence`` and ``restart``
+   * - 18
+     - Store starved of read slots. A store waiting on a stalled link never got read slots for
+       its last three quarters once other waves issued three-source operations in every
+       window.
+     - medium
+     - A waiting store raises ``iss{s}_slot_wait`` like a return, and rule 6 frees read slots.
+       The bound (16 windows a quarter) is stated.
+     - bench run ``test=slots``, part ``stores``
+   * - 19
+     - Debug access left live in the core. A timed-out read answered later and its data came
+       back for the next access, and a timed-out write changed a register after SLVERR. The
+       same after a control reset in mid-access.
+     - high
+     - The time-out is decided in the partition, which drops the request in the cycle it
+       answers SLVERR. After a control reset the cut access ends in the core domain, and the
+       next access starts only once the bridge is idle.
+     - bench run ``test=windows``, part ``debug``

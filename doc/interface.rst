@@ -153,7 +153,10 @@ SIMD's ``DROPS`` register. An operation driven while ``iss{s}_active`` is low is
 counted. The outcome of breaking rules 4 to 7 is undefined for the registers involved (rules 4
 and 5) or delays the waiting request (rules 6 and 7).
 
-``iss{s}_window`` is high in cycle C-1 of every window. It is low while ``iss{s}_active`` is low.
+``iss{s}_window`` is high in cycle C-1 of every window. It is low while ``iss{s}_active`` is low,
+and it is high in the first cycle in which ``iss{s}_active`` is high, so the window phase is the
+same after every reset. An operation driven in a cycle without the strobe is dropped and counted,
+whatever gap it leaves after the previous operation.
 It does not depend on the operations issued, so windows after a two-window operation still have
 their strobe.
 
@@ -339,7 +342,8 @@ it and every field unchanged until the transfer.
      - Lane data.
 
 A load return quarter writes the lanes under its mask and leaves the others unchanged. It is
-written within a bounded time once the issuer keeps rule 6, and its SIMD then pulses
+written within 16 windows (64 cycles) of its transfer once the issuer keeps rule 6, and its
+SIMD then pulses
 ``iss{s}_ret_done``. Return quarters to one SIMD are written in the order in which they were
 taken from one link. Quarters from the two links to one SIMD may be written in either order;
 where both write one lane of one register, the outcome is free.
@@ -347,7 +351,10 @@ where both write one lane of one register, the outcome is free.
 The store channel of each link carries the stores whose ``link`` selects it. Each store sends its
 four quarters in quarter order, and the stores of one SIMD leave in issue order. Stores of
 different SIMDs on one link may interleave quarter by quarter. Once ``*_st_valid`` is high, the
-block holds it and every field until the transfer, however long ``*_st_ready`` stays low.
+block holds it and every field until the transfer, however long ``*_st_ready`` stays low. Once
+the link takes a quarter, the next quarter of the store is offered within 16 windows, however
+busy the SIMD is, as long as the issuer keeps rule 6. A store waiting for read slots raises
+``iss{s}_slot_wait`` like a load return.
 
 Returns and stores for SIMD 0 and 1 share one path through the block, and those for SIMD 2 and
 3 another. A long stall on one store link therefore holds back the stores of the SIMDs that wait
@@ -477,8 +484,10 @@ one domain leaves the other running:
   The AXI4-Lite slave keeps working, and every debug access completes with SLVERR. ``ctl_clk``
   and ``ctl_phase`` keep their phase.
 - **Control reset alone.** The AXI4-Lite slave drops its access in flight and keeps every ready
-  and valid output low. A vector register debug write cut off by the reset is carried out
-  completely or not at all. The core domain keeps working, and ``ctl_clk`` and ``ctl_phase`` keep
+  and valid output low. A vector register debug access cut off by the reset still waits
+  for its window in the core domain and is carried out completely, or, after 128 windows,
+  not at all. A new debug access starts only once it has ended, so it never takes the cut
+  access's response. The core domain keeps working, and ``ctl_clk`` and ``ctl_phase`` keep
   their phase.
 - **Both resets.** ``ctl_clk`` stops low and ``ctl_phase`` is high while both resets are sampled
   low. ``ctl_clk`` rises again at the first ``clk`` edge at which either reset is sampled high,

@@ -125,7 +125,11 @@ module return_port (
         end
     end
 
-    assign hold_enable = take | merge_capture;
+    // Load the bus whenever the register is free
+    // The gate enable then comes from registers alone, since the bus fields arrive late in the
+    // cycle and the gate's clock pin sits early in the tree. A load that is not taken leaves
+    // hold_valid low, so its data is never used.
+    assign hold_enable = ret_ready | merge_capture;
 
     clock_gate u_gate_west (
         .clk         (clk),

@@ -278,6 +278,7 @@ module vrf_top_tb;
   stimulus draw;
   real period_ns = 1.25;
   string test_name = "workload";
+  string part_name = "all";
   int unsigned seed = 1;
   longint cycle = 0;
   longint unsigned checks = 0;
@@ -312,6 +313,8 @@ module vrf_top_tb;
   bit active_before_reset = 0;
   bit [3:0] active_last = '0;
   longint window_seen [4];
+  longint active_rise [4];
+  int first_strobe_offset [4];
   bit ctl_edge_next = 0;
 
   // issue agent
@@ -344,6 +347,7 @@ module vrf_top_tb;
   } issued_t;
 
   entry_t issue_queue [4][$];
+  issued_t timed_ops [4][$];
   mix_t mix [4];
   bit [3:0] random_issue = '0;
   bit [3:0] ignore_dbg_wait = '0;
@@ -375,6 +379,7 @@ module vrf_top_tb;
   longint ignored_ops = 0;
   longint gaps_for_debug = 0;
   longint slot_wait_gaps = 0;
+  longint windows_empty = 0;
 
   // vector and scalar debug protection
   bit [3:0] vdbg_pending = '0;
@@ -447,6 +452,12 @@ module vrf_top_tb;
   longint quarters_returned = 0;
   bit loads_random = 0;
   int load_gap = 32;
+  longint ret_offer_cycle [2];
+  longint ret_take_cycle [4][$];
+  longint ret_last_take [2];
+  int ret_wait_limit = 0;
+  longint ret_wait_worst = 0;
+  longint ret_offer_worst = 0;
   int loads_random_percent = 0;
   int load_reg_lo = 0;
   int load_reg_count = 8;
@@ -744,6 +755,7 @@ module vrf_top_tb;
   task automatic drive_issue(int s);
     entry_t e;
     operation_t op;
+    issued_t timed;
     bit issued;
     drive_operation(s, draw.junk_operation(), 0);
     if (iss_active[s] && !active_driven[s]) begin
@@ -760,6 +772,13 @@ module vrf_top_tb;
     end
 
     // drive an operation off the window, to be dropped
+    if (timed_ops[s].size() > 0 && timed_ops[s][0].cycle <= cycle) begin
+      timed = timed_ops[s].pop_front();
+      if (timed.cycle != cycle || iss_window[s])
+        fail($sformatf("SIMD %0d: operation timed for cycle %0d not driven off the window", s, timed.cycle));
+      drop_operation(s, timed.op, $sformatf("the window cadence, cycle %0d after a strobe", cycle - last_window[s]));
+      return;
+    end
     if (!iss_window[s]) begin
       if (issue_queue[s].size() > 0 && issue_queue[s][0].kind == ENTRY_OFF_WINDOW && cycle - last_window[s] < 4) begin
         e = issue_queue[s].pop_front();
@@ -817,13 +836,16 @@ module vrf_top_tb;
     end
 
     window_history[s] = {window_history[s][1:0], issued};
+    if (!issued) windows_empty++;
     if (first_window_pending[s]) begin
       first_window_pending[s] = 0;
       first_window_issued[s] = issued;
     end
+    // Keep the register protected after a control reset cut an access, because the gap may have
+    // served the cut access still waiting in the core and not the pending one.
     if (gap_left[s] > 0 && !issued) begin
       gap_left[s]--;
-      if (gap_left[s] == 0 && gap_for_access[s] && vdbg_pending[s]) vdbg_protect[s] = 0;
+      if (gap_left[s] == 0 && gap_for_access[s] && vdbg_pending[s] && cycle >= dbg_exempt_until[s]) vdbg_protect[s] = 0;
     end
     if (gap_for_wait[s] && gap_left[s] == 0) begin
       gap_rearm[s]++;
@@ -952,6 +974,33 @@ module vrf_top_tb;
     next_load++;
   endfunction
 
+  // one return quarter, with no reservation, so that a test can place it against an operation
+  function automatic void request_return(int s, int r, int link, int q, bit [15:0] mask);
+    load_t load;
+    return_t quarter;
+    load.simd = s;
+    load.r = r;
+    load.link = link;
+    load.quarters_left = 1;
+    load.position = 0;
+    load.mask = 64'(mask) << (16 * q);
+    loads[next_load] = load;
+    quarter.load = 32'(next_load);
+    quarter.simd = 2'(s);
+    quarter.r = 7'(r);
+    quarter.quarter = 2'(q);
+    quarter.mask = mask;
+    quarter.data = draw.rand512();
+    return_queue[link].push_back(quarter);
+    next_load++;
+  endfunction
+
+  function automatic bit loads_pending(int s);
+    foreach (loads[id])
+      if (loads[id].simd == s) return 1;
+    return 0;
+  endfunction
+
   task automatic drive_returns(int link);
     return_t quarter;
     if (ret_offering[link]) return;
@@ -971,6 +1020,7 @@ module vrf_top_tb;
     ret_mask[link] = quarter.mask;
     ret_data[link] = quarter.data;
     ret_offering[link] = 1;
+    ret_offer_cycle[link] = cycle;
   endtask
 
   task automatic sample_returns(int link);
@@ -985,6 +1035,9 @@ module vrf_top_tb;
     id = int'(quarter.load);
     model.load_quarter(s, int'(quarter.r), int'(quarter.quarter), quarter.mask, quarter.data);
     ret_taken[link][s]++;
+    ret_take_cycle[s].push_back(cycle);
+    ret_last_take[link] = cycle;
+    if (cycle - ret_offer_cycle[link] > ret_offer_worst) ret_offer_worst = cycle - ret_offer_cycle[link];
     quarters_returned++;
     if (ret_taken[0][s] + ret_taken[1][s] == ret_done_count[s] + 1) ret_progress[s] = cycle;
     if (loads.exists(id)) begin
@@ -1009,7 +1062,16 @@ module vrf_top_tb;
         checks++;
         if (ret_done_count[t] > ret_taken[0][t] + ret_taken[1][t])
           fail($sformatf("SIMD %0d: iss_ret_done pulse with no return quarter outstanding", t));
+        if (ret_take_cycle[t].size() > 0 && cycle - ret_take_cycle[t][0] > ret_wait_worst) ret_wait_worst = cycle - ret_take_cycle[t][0];
+        if (ret_take_cycle[t].size() > 0) void'(ret_take_cycle[t].pop_front());
       end
+
+      // check the bound on a return quarter's write
+      // Pulses are paired with quarters in the order taken, which is exact while each SIMD takes
+      // its returns from one link.
+      if (ret_wait_limit > 0 && ret_take_cycle[t].size() > 0 && cycle - ret_take_cycle[t][0] > ret_wait_limit)
+        fail($sformatf("SIMD %0d: return quarter taken in cycle %0d not written within %0d cycles",
+                       t, ret_take_cycle[t][0], ret_wait_limit));
       if (iss_st_done[t] && !done_ignored()) begin
         checks++;
         if (outstanding_stores[t].size() == 0)
@@ -1476,6 +1538,7 @@ module vrf_top_tb;
       ret_taken[MEM][s] = 0;
       ret_taken[LDS][s] = 0;
       ret_progress[s] = cycle;
+      ret_take_cycle[s].delete();
       for (int r = 0; r < 128; r++) load_reserved[s][r] = 0;
     end
     opd_ignore_until = x + 8;
@@ -1607,12 +1670,16 @@ module vrf_top_tb;
     // check one window strobe every four cycles
     for (int s = 0; s < 4; s++) begin
       if (cycle < core_low_edge + 5) continue;
+      if (iss_active[s] && !active_last[s]) active_rise[s] = cycle;
       if (!iss_active[s]) begin
         window_seen[s] = -1;
       end else if (iss_window[s]) begin
         if (window_seen[s] >= 0 && cycle - window_seen[s] != 4)
           fail($sformatf("SIMD %0d: window strobes %0d cycles apart", s, cycle - window_seen[s]));
+        if (window_seen[s] < 0) first_strobe_offset[s] = int'(cycle - active_rise[s]);
         window_seen[s] = cycle;
+      end else if (window_seen[s] < 0 && active_rise[s] >= 0 && cycle - active_rise[s] >= 3) begin
+        fail($sformatf("SIMD %0d: no window strobe in the first four cycles after iss_active rose in cycle %0d", s, active_rise[s]));
       end else if (window_seen[s] >= 0 && cycle - window_seen[s] >= 4) begin
         fail($sformatf("SIMD %0d: no window strobe for %0d cycles", s, cycle - window_seen[s]));
       end
@@ -1774,6 +1841,17 @@ module vrf_top_tb;
 
   task automatic wait_until_cycle(longint target);
     while (cycle < target) @(sampled);
+  endtask
+
+  // return in the cycle before a window strobe of SIMD s
+  task automatic wait_strobe_ahead(int s);
+    int waited;
+    waited = 0;
+    while (!(iss_active[s] && window_seen[s] >= 0 && cycle - window_seen[s] == 3)) begin
+      @(sampled);
+      waited++;
+      if (waited > 400) fail($sformatf("SIMD %0d: no window strobe to align to", s));
+    end
   endtask
 
   // AXI4-Lite accesses, checked against the model when they complete
@@ -2762,6 +2840,362 @@ module vrf_top_tb;
     store_sweep(0, 48);
   endtask
 
+  function automatic bit part_selected(string name);
+    return part_name == "all" || part_name == name;
+  endfunction
+
+  // return quarters against a partial write of their register
+  task automatic slots_behind_partial();
+    int s;
+    int link;
+    longint strobe;
+    longint taken;
+    longint taken_min;
+    longint taken_max;
+    operation_t op;
+    for (int nsrc = 1; nsrc <= 3; nsrc += 2) begin
+      note($sformatf("phase: return quarters for lanes 0 to 7 behind a write of v1 lanes 8 to 15 with %0d vector sources", nsrc));
+      for (int q = 0; q < 4; q++) begin
+        taken_min = 1000;
+        taken_max = -1;
+        for (int offset = 0; offset <= 16; offset++) begin
+          s = (q + offset) % 4;
+          link = offset % 2;
+
+          // issue at the next strobe, offer the quarter offset cycles later
+          wait_strobe_ahead(s);
+          strobe = cycle + 1;
+          op = draw.alu_op(nsrc, 3'b000, 0, 2 + draw.urand(6), 2 + draw.urand(6), 2 + draw.urand(6), 1, 64'h0000_0000_0000_FF00);
+          queue_op(s, op);
+          wait_cycles(offset);
+          request_return(s, 1, link, q, 16'h00FF);
+          wait_loads();
+          if (recent_ops[s].size() == 0 || recent_ops[s][$].cycle != strobe)
+            fail($sformatf("SIMD %0d: partial write not issued at the strobe of cycle %0d", s, strobe));
+          taken = ret_last_take[link] - strobe;
+          if (taken < taken_min) taken_min = taken;
+          if (taken > taken_max) taken_max = taken;
+
+          // read every lane of v1 back
+          queue_op(s, draw.alu_op(3, 3'b000, 0, 1, 2 + draw.urand(6), 1, 8 + draw.urand(4), '1));
+          drain("return behind a partial write");
+        end
+        note($sformatf("quarter %0d: 17 returns offered 0 to 16 cycles after the issue, taken %0d to %0d cycles after it, v1 read back",
+                       q, taken_min, taken_max));
+      end
+    end
+    report_counts("returns behind partial writes");
+  endtask
+
+  // return quarters starved of slots, with one window in four left for iss_slot_wait
+  task automatic slots_returns();
+    int sent [4];
+    longint next_send [4];
+    bit [15:0] mask;
+    int count;
+    int waited;
+    string kind;
+    longint gaps_before;
+    longint empty_before;
+    for (int t = 0; t < 4; t++) begin
+      mix[t] = make_mix(16, 16);
+      mix[t].percent_issue = 100;
+      mix[t].percent_three = 100;
+      mix[t].percent_partial = 0;
+      mix[t].percent_scalar = 0;
+    end
+    random_issue = 4'hF;
+    wait_cycles(40);
+    gaps_before = slot_wait_gaps;
+    empty_before = windows_empty;
+    for (int full = 0; full < 2; full++) begin
+      kind = full ? "full-mask" : "partial";
+      note($sformatf("phase: %s return quarters, one at a time on each SIMD, against full-rate three-source operations", kind));
+      count = full ? 8 : 16;
+      ret_wait_worst = 0;
+      ret_offer_worst = 0;
+      ret_wait_limit = 256;
+      for (int t = 0; t < 4; t++) begin
+        sent[t] = 0;
+        next_send[t] = cycle + draw.urand(8);
+      end
+      waited = 0;
+      while (sent[0] + sent[1] + sent[2] + sent[3] < 4 * count || loads.size() > 0) begin
+        @(sampled);
+        waited++;
+        if (waited > 20000) fail("return quarters against full-rate operations stuck");
+        for (int t = 0; t < 4; t++) begin
+          if (loads_pending(t)) begin
+            next_send[t] = -1;
+          end else if (next_send[t] < 0) begin
+            next_send[t] = cycle + draw.urand(8);
+          end else if (sent[t] < count && cycle >= next_send[t]) begin
+            mask = 16'(draw.rand32());
+            if (draw.chance(25)) mask = 16'd1 << draw.urand(16);
+            if (mask == 16'h0000) mask[draw.urand(16)] = 1;
+            if (mask == 16'hFFFF) mask[draw.urand(16)] = 0;
+            if (full) mask = '1;
+            request_return(t, draw.urand(8), t % 2, draw.urand(4), mask);
+            sent[t]++;
+          end
+        end
+      end
+      ret_wait_limit = 0;
+      note($sformatf("%s return quarters: longest wait %0d cycles from transfer to iss_ret_done, %0d cycles from offer to transfer",
+                     kind, ret_wait_worst, ret_offer_worst));
+    end
+    note($sformatf("%0d windows left empty for iss_slot_wait, %0d other windows empty",
+                   slot_wait_gaps - gaps_before, windows_empty - empty_before - (slot_wait_gaps - gaps_before)));
+    drain("returns against full-rate operations");
+
+    note("phase: operations read the returned registers");
+    for (int t = 0; t < 4; t++)
+      for (int r = 0; r < 8; r++) queue_op(t, draw.alu_op(3, 3'b000, 0, r, (r + 1) % 8, (r + 2) % 8, 16 + r, '1));
+    drain("reads of returned registers");
+    report_counts("returns against full-rate operations");
+  endtask
+
+  // stores held by a stalled link, then starved of slots in the same way
+  task automatic slots_stores();
+    int r;
+    longint issued;
+    longint ready;
+    longint worst;
+    longint done_before;
+    longint gaps_before;
+    longint empty_before;
+    for (int t = 0; t < 4; t++) begin
+      mix[t] = make_mix(16, 16);
+      mix[t].percent_issue = 100;
+      mix[t].percent_three = 100;
+      mix[t].percent_partial = 0;
+      mix[t].percent_scalar = 0;
+    end
+    random_issue = 4'hF;
+    wait_cycles(40);
+    worst = 0;
+    gaps_before = slot_wait_gaps;
+    empty_before = windows_empty;
+    note("phase: stores issued against a stalled link, then read under full-rate three-source operations");
+    for (int link = 0; link < 2; link++)
+      for (int s = 0; s < 4; s++) begin
+        st_ready_mode[link] = 3;
+        wait_cycles(2);
+        r = 8 + draw.urand(8);
+        done_before = st_done_count[s];
+        queue_op(s, draw.store_op(r, (s % 2 == 0) ? '1 : draw.random_mask(), link));
+        while (issue_queue[s].size() > 0) @(sampled);
+        issued = cycle;
+        wait_cycles(100);
+
+        // raise the ready and time the store
+        st_ready_mode[link] = 0;
+        ready = cycle + 1;
+        while (st_done_count[s] == done_before) begin
+          @(sampled);
+          if (cycle - ready > 256)
+            fail($sformatf("SIMD %0d: store of v%0d to link %0d not done within 64 windows of its st_ready rising", s, r, link));
+        end
+        note($sformatf("SIMD %0d: store of v%0d to link %0d done %0d cycles after st_ready rose, %0d cycles after its issue",
+                       s, r, link, cycle - ready, cycle - issued));
+        if (cycle - ready > worst) worst = cycle - ready;
+      end
+    note($sformatf("longest store wait after st_ready rose: %0d cycles", worst));
+    note($sformatf("%0d windows left empty for iss_slot_wait, %0d other windows empty",
+                   slot_wait_gaps - gaps_before, windows_empty - empty_before - (slot_wait_gaps - gaps_before)));
+    drain("stores against full-rate operations");
+    report_counts("stores against full-rate operations");
+  endtask
+
+  // test=slots
+  task automatic test_slots();
+    if (part_name != "all" && part_name != "behind" && part_name != "returns" && part_name != "stores")
+      fail($sformatf("unknown part %s of test slots", part_name));
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 32);
+    if (part_selected("behind")) slots_behind_partial();
+    if (part_selected("returns")) slots_returns();
+    if (part_selected("stores")) slots_stores();
+    check_drops();
+  endtask
+
+  // operations off the window strobe
+  task automatic windows_cadence();
+    longint strobe;
+    int gaps [4];
+    operation_t op;
+    issued_t timed;
+    string legal;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      if (pattern < 2) gaps = '{5, 6, 7, 9};
+      else gaps = '{5, 11, 18, 27};
+      legal = (pattern == 0) ? "the first and fourth" : "all";
+      note($sformatf("phase: operations driven %0d, %0d, %0d and %0d cycles after a strobe, with operations on %s strobes",
+                     gaps[0], gaps[1], gaps[2], gaps[3], legal));
+      for (int s = 0; s < 4; s++) begin
+        // queue operations for every strobe, or for the first and the fourth
+        wait_strobe_ahead(s);
+        strobe = cycle + 1;
+        for (int w = 0; w < ((pattern == 2) ? 8 : 4); w++)
+          if (pattern == 0 && (w == 1 || w == 2)) queue_empty(s, 1);
+          else queue_op(s, draw.alu_op(3, 3'b000, 0, draw.urand(8), draw.urand(8), draw.urand(8), 8 + draw.urand(8), '1));
+
+        // time operations between the strobes, writing the registers that the others read
+        for (int k = 0; k < 4; k++) begin
+          if (k == 2) op = draw.store_op(draw.urand(8), '1, s % 2);
+          else op = draw.alu_op(3, 3'b000, 0, 8 + draw.urand(8), draw.urand(8), draw.urand(8), draw.urand(8), '1);
+          timed.cycle = strobe + gaps[k];
+          timed.op = op;
+          timed_ops[s].push_back(timed);
+        end
+        while (timed_ops[s].size() > 0 || issue_queue[s].size() > 0) @(sampled);
+        drain("operations off the window");
+      end
+    end
+    report_counts("cadence drops");
+    check_drops();
+  endtask
+
+  // window phase and first operation after a core reset
+  task automatic windows_restart();
+    for (int k = 0; k < 4; k++) begin
+      note($sformatf("phase: core reset of %0d cycles, asserted in window phase %0d", 4 + k, k));
+      wait_strobe_ahead(k);
+      wait_cycles(k + 1);
+      rst_n_next = 0;
+      wait_cycles(4 + k);
+      for (int s = 0; s < 4; s++) begin
+        queue_op(s, draw.alu_op(3, 3'b000, 0, draw.urand(8), draw.urand(8), draw.urand(8), 8 + s, '1));
+        queue_op(s, draw.alu_op(3, 3'b000, 0, 8 + s, draw.urand(8), 8 + s, 12 + s, '1));
+      end
+      rst_n_next = 1;
+      wait_until_active();
+      wait_cycles(8);
+      if (first_window_issued != 4'hF)
+        fail($sformatf("operations not issued in the first window after the core reset (%b)", first_window_issued));
+      note($sformatf("first window strobe 0 to 3: %0d, %0d, %0d and %0d cycles after iss_active rose",
+                     first_strobe_offset[0], first_strobe_offset[1], first_strobe_offset[2], first_strobe_offset[3]));
+      drain("first operations after the core reset");
+      check_drops();
+    end
+  endtask
+
+  // vector debug accesses timed out or cut by a control reset
+  task automatic windows_debug();
+    bit [31:0] value;
+    bit [1:0] resp;
+    int id;
+    int l;
+    int cut_lane;
+    int waited;
+    string kind;
+    longint start;
+    longint held;
+
+    note("phase: vector reads timed out under full-rate issue, then reads of v9 with empty windows");
+    for (int s = 0; s < 4; s++) begin
+      mix[s] = make_mix(0, 16);
+      mix[s].percent_issue = 100;
+      mix[s].percent_partial = 0;
+      ignore_dbg_wait[s] = 1;
+      random_issue = 4'b0001 << s;
+      wait_cycles(20);
+      l = draw.urand(64);
+      start = cycle;
+      id = axi_submit(0, vector_address(s, 5, l), 0, 4'h0, 1);
+      axi_wait(id, resp, value);
+      note($sformatf("SIMD %0d: read of v5 lane %0d under full-rate issue, response %0d after %0d cycles", s, l, resp, cycle - start));
+      random_issue = '0;
+      ignore_dbg_wait[s] = 0;
+      l = draw.urand(64);
+      start = cycle;
+      id = axi_submit(0, vector_address(s, 9, l), 0, 4'h0);
+      axi_wait(id, resp, value);
+      note($sformatf("SIMD %0d: read of v9 lane %0d with empty windows, response %0d after %0d cycles", s, l, resp, cycle - start));
+      drain("read after a time-out");
+    end
+
+    note("phase: vector writes timed out under full-rate issue, then empty windows");
+    for (int s = 0; s < 4; s++) begin
+      ignore_dbg_wait[s] = 1;
+      random_issue = 4'b0001 << s;
+      wait_cycles(20);
+      l = draw.urand(64);
+      start = cycle;
+      id = axi_submit(1, vector_address(s, 6, l), draw.rand32(), 4'hF, 1);
+      axi_wait(id, resp, value);
+      note($sformatf("SIMD %0d: write of v6 lane %0d under full-rate issue, response %0d after %0d cycles", s, l, resp, cycle - start));
+      random_issue = '0;
+      ignore_dbg_wait[s] = 0;
+      wait_cycles(200);
+      axi_read(vector_address(s, 6, l), value);
+      for (int r = 0; r < 16; r += 3) queue_op(s, draw.alu_op(3, 3'b000, 0, r, (r + 1) % 16, (r + 2) % 16, 0, '1, 0));
+      drain("write after a time-out");
+      note($sformatf("SIMD %0d: v0 to v15 unchanged 200 cycles after the time-out", s));
+    end
+
+    note("phase: control reset while a vector write or read waits for windows");
+    for (int s = 0; s < 4; s++)
+      for (int write = 1; write >= 0; write--) begin
+        mix[s] = make_mix(0, 16);
+        mix[s].percent_issue = 100;
+        mix[s].percent_partial = 0;
+        ignore_dbg_wait[s] = 1;
+        random_issue = 4'b0001 << s;
+        wait_cycles(20);
+        cut_lane = draw.urand(64);
+        kind = write ? "write" : "read";
+        id = axi_submit(write[0], vector_address(s, 5, cut_lane), draw.rand32(), 4'hF);
+
+        // cut the access after it has waited 40 cycles for windows
+        held = 0;
+        waited = 0;
+        while (held < 40) begin
+          @(sampled);
+          waited++;
+          if (iss_dbg_wait[s]) held++;
+          if (waited > 400) fail($sformatf("SIMD %0d: vector access to be cut never waited for windows", s));
+        end
+        ctl_rst_n_next = 0;
+        wait_cycles(12);
+        ctl_rst_n_next = 1;
+        wait_cycles(20);
+
+        // read another register while the cut access still waits, then leave windows
+        l = draw.urand(64);
+        start = cycle;
+        id = axi_submit(0, vector_address(s, 9, l), 0, 4'h0);
+        wait_cycles(60);
+        ignore_dbg_wait[s] = 0;
+        axi_wait(id, resp, value);
+        note($sformatf("SIMD %0d: %s of v5 lane %0d cut by the control reset, then read of v9 lane %0d, response %0d after %0d cycles",
+                       s, kind, cut_lane, l, resp, cycle - start));
+
+        // access other registers, then look at the lane of the cut write
+        axi_write(vector_address((s + 1) % 4, 11, draw.urand(64)), draw.rand32());
+        axi_read(vector_address(s, 13, draw.urand(64)), value);
+        resolve_cutoffs();
+        wait_cycles(200);
+        axi_read(vector_address(s, 5, cut_lane), value);
+        random_issue = '0;
+        queue_op(s, draw.alu_op(3, 3'b000, 0, 5, draw.urand(16), 5, 10, '1));
+        drain("accesses after a control reset");
+      end
+    report_counts("debug cut-offs");
+  endtask
+
+  // test=windows
+  task automatic test_windows();
+    if (part_name != "all" && part_name != "cadence" && part_name != "restart" && part_name != "debug")
+      fail($sformatf("unknown part %s of test windows", part_name));
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 16);
+    if (part_selected("cadence")) windows_cadence();
+    if (part_selected("restart")) windows_restart();
+    if (part_selected("debug")) windows_debug();
+    check_drops();
+  endtask
+
   // clock from +period_ns
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2772,6 +3206,7 @@ module vrf_top_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("part=%s", part_name));
     draw = new(seed);
     model = new();
     for (int s = 0; s < 4; s++) begin
@@ -2818,6 +3253,8 @@ module vrf_top_tb;
       ret_progress[s] = 0;
       st_done_count[s] = 0;
       window_seen[s] = -1;
+      active_rise[s] = -1;
+      first_strobe_offset[s] = -1;
       for (int link = 0; link < 2; link++) begin
         ret_taken[link][s] = 0;
         store_quarter[link][s] = 0;
@@ -2830,6 +3267,8 @@ module vrf_top_tb;
       st_ready_percent[link] = 100;
       st_ready_delay[link] = 2;
       st_wait[link] = 0;
+      ret_offer_cycle[link] = 0;
+      ret_last_take[link] = 0;
       st_hold_simd[link] = '0;
       st_hold_tag[link] = '0;
       st_hold_quarter[link] = '0;
@@ -2837,6 +3276,7 @@ module vrf_top_tb;
       st_hold_data[link] = '0;
     end
     note($sformatf("test %s, seed %0d, clock period %0.3f ns, %0d staging rows", test_name, seed, period_ns, STAGING_ROWS));
+    if (part_name != "all") note($sformatf("part %s only", part_name));
 
     note("phase: power-up reset of both domains");
     wait_cycles(12);
@@ -2854,6 +3294,8 @@ module vrf_top_tb;
       "resets": test_resets();
       "scalar": test_scalar();
       "random": test_random();
+      "slots": test_slots();
+      "windows": test_windows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
