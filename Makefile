@@ -49,3 +49,33 @@ check-floorplan-global: $(SIMD_BUILD)/7_global.odb
 	    || (cat $(SIMD_BUILD)/reports/7_check_floorplan_global.rpt; exit 1)
 
 ci-flow: early-simd-global check-floorplan-global early-top
+
+# Sign-off of both levels and the project's own checks
+.PHONY: signoff signoff-simd signoff-top checks check-four-state check-figures check-clock-layers scan-shift flat-timing
+
+signoff: signoff-simd signoff-top checks
+
+signoff-simd: $(SIMD_BUILD)/final.gds
+	signoff run signoff/vrf_simd.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrf_simd
+
+signoff-top: $(TOP_BUILD)/final.gds signoff-simd
+	signoff run signoff/vrf_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrf_top
+
+checks: check-four-state check-figures check-clock-layers scan-shift flat-timing
+
+check-four-state: $(SIMD_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v
+	scripts/check/four_state.sh
+
+check-figures: $(SIMD_BUILD)/final.odb
+	CHECK_ODB=$(SIMD_BUILD)/final.odb CHECK_LEVEL=vrf_simd openroad -no_init -exit -threads 1 \
+	    scripts/check/floorplan_figures.tcl
+
+check-clock-layers: $(SIMD_BUILD)/final.odb
+	CHECK_ODB=$(SIMD_BUILD)/final.odb CHECK_LEVEL=vrf_simd openroad -no_init -exit -threads 1 \
+	    scripts/check/clock_layers.tcl
+
+scan-shift: $(SIMD_BUILD)/8_stitch.odb
+	SIMD_BUILD=$(SIMD_BUILD) TOP_BUILD=$(TOP_BUILD) scripts/check/scan_shift.sh
+
+flat-timing: $(SIMD_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	scripts/check/flat_timing.sh

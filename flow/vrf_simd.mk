@@ -2,7 +2,8 @@
 
 SIMD_BUILD    := build/vrf_simd
 SIMD_LOGS     := $(SIMD_BUILD)/logs
-SIMD_RTL      ?= $(sort $(wildcard rtl/*.sv))
+SIMD_RTL      ?= $(addprefix rtl/,clock_gate.sv operand_stage.sv return_port.sv simd_bank.sv \
+                 simd_relay.sv simd_sequencer.sv sram_64x256.sv store_port.sv vrf_simd.sv)
 SIMD_SDC      := constraints/vrf_simd.func.sdc
 SIMD_COMMON   := scripts/flow/common.tcl
 SIMD_THREADS  := 8
@@ -16,12 +17,14 @@ SIMD_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(SIMD_THREADS) "DONT_USE_CELLS=$(SIMD_DONT_USE)" \
                  "VERILOG_FILES=$(SIMD_RTL)"
 
-.PHONY: synth-simd floorplan-simd place-simd congestion-simd simd-hash
+.PHONY: synth-simd floorplan-simd place-simd congestion-simd route-simd final-simd simd-hash
 
 synth-simd: $(SIMD_BUILD)/1_synth.v
 floorplan-simd: $(SIMD_BUILD)/5_pdn.odb
 place-simd: $(SIMD_BUILD)/reports/7_place.png $(SIMD_BUILD)/reports/7_check_floorplan.rpt
 congestion-simd: $(SIMD_BUILD)/reports/7_congestion.rpt
+route-simd: $(SIMD_BUILD)/10_route.odb
+final-simd: $(SIMD_BUILD)/final.gds $(SIMD_BUILD)/vrf_simd_slow.lib $(SIMD_BUILD)/vrf_simd_fast.lib
 
 # Each stage depends on a hash of its own inputs, which is rewritten only when their content
 # changes, so a touched but unchanged file remakes nothing.
@@ -43,6 +46,12 @@ $(SIMD_BUILD)/hash/report.sha: $(SIMD_COMMON) scripts/flow/report_place.tcl $(SI
 $(SIMD_BUILD)/hash/snapshot.sha: scripts/flow/snapshot.py
 $(SIMD_BUILD)/hash/check.sha: $(SIMD_COMMON) scripts/check_floorplan.tcl
 $(SIMD_BUILD)/hash/congestion.sha: $(SIMD_COMMON) scripts/flow/congestion.tcl
+$(SIMD_BUILD)/hash/stitch.sha: $(SIMD_COMMON) scripts/flow/scan_stitch.tcl
+$(SIMD_BUILD)/hash/cts.sha: $(SIMD_COMMON) scripts/flow/cts.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/finish.sha: $(SIMD_COMMON) scripts/flow/finish.tcl
+$(SIMD_BUILD)/hash/gds.sha: scripts/flow/stream_gds.sh
+$(SIMD_BUILD)/hash/views.sha: $(SIMD_COMMON) scripts/flow/views.tcl $(SIMD_SDC)
 
 # synthesis
 $(SIMD_BUILD)/1_synth.v: $(SIMD_BUILD)/hash/synth.sha
@@ -91,3 +100,24 @@ $(SIMD_BUILD)/reports/7_check_floorplan.rpt: $(SIMD_BUILD)/7_place.odb $(SIMD_BU
 $(SIMD_BUILD)/reports/7_congestion.rpt: $(SIMD_BUILD)/7_place.odb $(SIMD_BUILD)/hash/congestion.sha
 	$(call simd_stage,congestion,7_congestion)
 	sed -n '/Final congestion report/,/Total/p' $(SIMD_LOGS)/7_congestion.log > $@
+
+# scan chains, clock tree and routing
+$(SIMD_BUILD)/8_stitch.odb: $(SIMD_BUILD)/7_place.odb $(SIMD_BUILD)/hash/stitch.sha
+	$(call simd_stage,scan_stitch,8_stitch)
+
+$(SIMD_BUILD)/9_cts.odb: $(SIMD_BUILD)/8_stitch.odb $(SIMD_BUILD)/hash/cts.sha
+	$(call simd_stage,cts,9_cts)
+
+$(SIMD_BUILD)/10_route.odb: $(SIMD_BUILD)/9_cts.odb $(SIMD_BUILD)/hash/route.sha
+	$(call simd_stage,route,10_route)
+
+# final database, GDS and views
+$(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/finish.sha
+	$(call simd_stage,finish,11_finish)
+
+$(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/final.odb $(SIMD_BUILD)/hash/gds.sha
+	SIMD_BUILD=$(SIMD_BUILD) scripts/flow/stream_gds.sh
+
+$(SIMD_BUILD)/vrf_simd_%.lib: $(SIMD_BUILD)/final.odb $(SIMD_BUILD)/hash/views.sha
+	VIEW_CORNER=$* $(SIMD_OPENROAD) scripts/flow/views.tcl > $(SIMD_LOGS)/12_view_$*.log 2>&1 \
+	    || (tail -30 $(SIMD_LOGS)/12_view_$*.log; exit 1)

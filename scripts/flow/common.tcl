@@ -29,7 +29,7 @@ set max_chain_length 500
 set x_grid 0.432
 set y_grid 2.16
 set south_band 10.8
-set north_band 30.0
+set north_band 21.6
 
 # Macro halos, wider on the x sides for the SRAM pins that leave on M4, one on each track.
 set halo_x 3.0
@@ -154,6 +154,15 @@ proc check_constraints {} {
 proc set_parasitics {} {
     global platform_dir
     source $platform_dir/setRC.tcl
+}
+
+# Reserve routing tracks by layer
+# The low layers keep more in hand for cell and SRAM pin access. M5 and M6 carry only the ALU
+# pins and the supply straps besides wires.
+proc set_layer_adjustments {} {
+    foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15} {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 
 proc area_um2 {master} {

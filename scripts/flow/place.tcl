@@ -16,9 +16,12 @@ check_constraints
 # drop the synthesis buffers, which repair sizes for the placement
 remove_buffers
 
-# place for timing
+# Place for timing and routability
+# Global routing of a timing-driven placement alone overflowed in the channels between the
+# macro columns, so the placer also spreads cells where its routing estimate is congested.
 set place_density 0.60
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set_layer_adjustments
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Buffer every port at its pin, so that the nets behind the ports are repaired like the

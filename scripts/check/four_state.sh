@@ -1,0 +1,116 @@
+#!/usr/bin/env bash
+# vrf_top reset four-state check
+
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+top_netlist=${TOP_NETLIST:-build/vrf_top/1_synth.v}
+simd_netlist=${SIMD_NETLIST:-build/vrf_simd/1_synth.v}
+work=${CHECK_DIR:-build/checks/four_state}
+python=${PYTHON_EXE:-python3}
+liberty_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
+start=$SECONDS
+
+fail() {
+  echo "four_state: FAIL: $*"
+  exit 1
+}
+
+# Check the inputs
+for file in "$top_netlist" "$simd_netlist" model/fakeram7_64x256.sv model/fakeram7_256x32.sv \
+            scripts/check/four_state_tb.sv scripts/check/liberty_models.py; do
+  [[ -s $file ]] || fail "missing input $file"
+done
+for tool in iverilog vvp "$python"; do
+  command -v "$tool" > /dev/null || fail "missing tool $tool"
+done
+grep -q '^module vrf_top\b' "$top_netlist" || fail "$top_netlist has no module vrf_top"
+grep -q '^module vrf_simd\b' "$simd_netlist" || fail "$simd_netlist has no module vrf_simd"
+partitions=$(grep -cE '^\s+vrf_simd\s' "$top_netlist" || true)
+[[ $partitions -eq 4 ]] || fail "$top_netlist holds $partitions vrf_simd instances, expected 4"
+echo "four_state: top $top_netlist, partition $simd_netlist"
+mkdir -p "$work"
+
+# Drop the partition's black box from the top netlist
+awk '/^module vrf_simd[ (]/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' \
+  "$top_netlist" > "$work/vrf_top.v"
+
+# Write models of the cells in use from the typical Liberty views
+# The combinational cells are written inline as assignments in copies of the netlists, which
+# halves the time to compile and load the four partitions.
+grep -ohE '^\s+[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+\s' "$work/vrf_top.v" "$simd_netlist" \
+  | tr -d ' ' | sort -u > "$work/cells.txt"
+libraries=()
+for flavour in $(sed 's/.*_ASAP7_75t_//' "$work/cells.txt" | sort -u); do
+  case $flavour in
+    R) vt=RVT ;;
+    L) vt=LVT ;;
+    SL) vt=SLVT ;;
+    *) fail "unknown cell flavour $flavour" ;;
+  esac
+  libraries+=("$liberty_dir"/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_TT_nldm_211120.lib.gz
+              "$liberty_dir"/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+              "$liberty_dir"/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib)
+done
+echo "four_state: $(wc -l < "$work/cells.txt") cell types in ${#libraries[@]} Liberty files"
+"$python" scripts/check/liberty_models.py --output "$work/cells.v" --cells "$work/cells.txt" \
+  --inline "$work/vrf_top.v" "$work/vrf_top_inline.v" --inline "$simd_netlist" "$work/vrf_simd_inline.v" \
+  "${libraries[@]}" > "$work/models.log" 2>&1 || { cat "$work/models.log"; fail "cell models not written"; }
+grep -v reading "$work/models.log"
+
+# Compile the bench
+echo "four_state: compiling"
+if ! iverilog -g2012 -o "$work/four_state.vvp" -s four_state_tb scripts/check/four_state_tb.sv \
+     "$work/cells.v" model/fakeram7_64x256.sv model/fakeram7_256x32.sv "$work/vrf_top_inline.v" \
+     "$work/vrf_simd_inline.v" > "$work/compile.log" 2>&1; then
+  head -40 "$work/compile.log"
+  fail "iverilog failed, see $work/compile.log"
+fi
+if grep -qi 'error' "$work/compile.log"; then
+  head -40 "$work/compile.log"
+  fail "iverilog reported errors, see $work/compile.log"
+fi
+warnings=$(grep -ci 'warning' "$work/compile.log" || true)
+grep -i 'warning' "$work/compile.log" | head -20 || true
+echo "four_state: compiled with $warnings warnings, $((SECONDS - start)) s from the start"
+
+# Simulate, showing the bench's progress lines as they come
+echo "four_state: simulating"
+set +e
+timeout 600 vvp -n "$work/four_state.vvp" 2>&1 | tee "$work/sim.log" | grep --line-buffered '^four_state:'
+status=${PIPESTATUS[0]}
+set -e
+[[ $status -eq 0 ]] || { tail -20 "$work/sim.log"; fail "vvp exited with $status"; }
+
+# Read the log
+finished=0
+declare -A first_cycle=() last_cycle=() count=()
+while IFS= read -r line; do
+  if [[ $line =~ ^four_state:\ checked ]]; then
+    finished=1
+  elif [[ $line =~ ^four_state: ]]; then
+    :
+  elif [[ $line =~ ^unknown:\ cycle\ ([0-9]+)\ ([a-z0-9_]+)\ =\ ([xz])$ ]]; then
+    cycle=${BASH_REMATCH[1]}
+    port=${BASH_REMATCH[2]}
+    [[ -n ${first_cycle[$port]:-} ]] || first_cycle[$port]=$cycle
+    last_cycle[$port]=$cycle
+    count[$port]=$((${count[$port]:-0} + 1))
+    echo "  cycle $cycle: $port = ${BASH_REMATCH[3]}"
+  elif [[ $line =~ \$finish\ called\ at ]]; then
+    :
+  else
+    fail "unparsed simulation line: $line"
+  fi
+done < "$work/sim.log"
+[[ $finished -eq 1 ]] || fail "simulation ended before the check, see $work/sim.log"
+
+# Summarize
+for port in $(printf '%s\n' "${!count[@]}" | sort); do
+  echo "four_state: $port unknown in ${count[$port]} cycles, cycles ${first_cycle[$port]} to ${last_cycle[$port]}"
+done
+echo "four_state: run time $((SECONDS - start)) s"
+result=PASS
+[[ ${#count[@]} -eq 0 ]] || result=FAIL
+echo "unknown_control_outputs: ${#count[@]} (limit 0) $result"
+[[ $result == PASS ]]

@@ -1,0 +1,183 @@
+// vrf_top reset four-state bench
+
+`timescale 1ns/1ps
+
+module four_state_tb;
+
+  localparam real ClockPeriod = 1.25;
+  localparam int CoreResetCycles = 4;
+  localparam int ControlResetCycles = 8;
+  localparam int RunCycles = 40;
+
+  // Clocks, resets and test
+  logic           clk = 1'b0;
+  logic           rst_n = 1'b0;
+  logic           ctl_rst_n = 1'b0;
+  logic           ctl_phase;
+  logic           test_mode = 1'b0;
+  logic           scan_en = 1'b0;
+  logic [171:0]   scan_in = '0;
+  logic [171:0]   scan_out;
+
+  // Issue ports
+  logic           iss0_valid = 1'b0, iss1_valid = 1'b0, iss2_valid = 1'b0, iss3_valid = 1'b0;
+  logic           iss0_store = 1'b0, iss1_store = 1'b0, iss2_store = 1'b0, iss3_store = 1'b0;
+  logic [1:0]     iss0_nsrc = '0, iss1_nsrc = '0, iss2_nsrc = '0, iss3_nsrc = '0;
+  logic [6:0]     iss0_src0 = '0, iss1_src0 = '0, iss2_src0 = '0, iss3_src0 = '0;
+  logic [6:0]     iss0_src1 = '0, iss1_src1 = '0, iss2_src1 = '0, iss3_src1 = '0;
+  logic [6:0]     iss0_src2 = '0, iss1_src2 = '0, iss2_src2 = '0, iss3_src2 = '0;
+  logic [2:0]     iss0_scalar = '0, iss1_scalar = '0, iss2_scalar = '0, iss3_scalar = '0;
+  logic [7:0]     iss0_sgpr = '0, iss1_sgpr = '0, iss2_sgpr = '0, iss3_sgpr = '0;
+  logic           iss0_wr = 1'b0, iss1_wr = 1'b0, iss2_wr = 1'b0, iss3_wr = 1'b0;
+  logic [6:0]     iss0_dst = '0, iss1_dst = '0, iss2_dst = '0, iss3_dst = '0;
+  logic [63:0]    iss0_mask = '0, iss1_mask = '0, iss2_mask = '0, iss3_mask = '0;
+  logic [7:0]     iss0_tag = '0, iss1_tag = '0, iss2_tag = '0, iss3_tag = '0;
+  logic           iss0_link = 1'b0, iss1_link = 1'b0, iss2_link = 1'b0, iss3_link = 1'b0;
+  logic           iss0_active, iss1_active, iss2_active, iss3_active;
+  logic           iss0_window, iss1_window, iss2_window, iss3_window;
+  logic           iss0_slot_wait, iss1_slot_wait, iss2_slot_wait, iss3_slot_wait;
+  logic           iss0_dbg_wait, iss1_dbg_wait, iss2_dbg_wait, iss3_dbg_wait;
+  logic           iss0_ret_done, iss1_ret_done, iss2_ret_done, iss3_ret_done;
+  logic           iss0_st_done, iss1_st_done, iss2_st_done, iss3_st_done;
+
+  // Operand and result ports
+  logic           opd0_valid, opd1_valid, opd2_valid, opd3_valid;
+  logic [1:0]     opd0_quarter, opd1_quarter, opd2_quarter, opd3_quarter;
+  logic [511:0]   opd0_src0, opd1_src0, opd2_src0, opd3_src0;
+  logic [511:0]   opd0_src1, opd1_src1, opd2_src1, opd3_src1;
+  logic [511:0]   opd0_src2, opd1_src2, opd2_src2, opd3_src2;
+  logic           res0_valid = 1'b0, res1_valid = 1'b0, res2_valid = 1'b0, res3_valid = 1'b0;
+  logic [511:0]   res0_data = '0, res1_data = '0, res2_data = '0, res3_data = '0;
+
+  // Scalar unit port
+  logic           sclr_valid = 1'b0;
+  logic           sclr_ready;
+  logic [1:0]     sclr_simd = '0;
+  logic [7:0]     sclr_index = '0;
+  logic           sclr_write = 1'b0;
+  logic [31:0]    sclr_wdata = '0;
+  logic           sclr_rvalid;
+  logic [31:0]    sclr_rdata;
+
+  // Memory and LDS links
+  logic           mem_ret_valid = 1'b0, lds_ret_valid = 1'b0;
+  logic           mem_ret_ready, lds_ret_ready;
+  logic [1:0]     mem_ret_simd = '0, lds_ret_simd = '0;
+  logic [6:0]     mem_ret_reg = '0, lds_ret_reg = '0;
+  logic [1:0]     mem_ret_quarter = '0, lds_ret_quarter = '0;
+  logic [15:0]    mem_ret_mask = '0, lds_ret_mask = '0;
+  logic [511:0]   mem_ret_data = '0, lds_ret_data = '0;
+  logic           mem_st_valid, lds_st_valid;
+  logic           mem_st_ready = 1'b1, lds_st_ready = 1'b1;
+  logic [1:0]     mem_st_simd, lds_st_simd;
+  logic [7:0]     mem_st_tag, lds_st_tag;
+  logic [1:0]     mem_st_quarter, lds_st_quarter;
+  logic [15:0]    mem_st_mask, lds_st_mask;
+  logic [511:0]   mem_st_data, lds_st_data;
+
+  // AXI4-Lite port
+  logic           axi_awvalid = 1'b0;
+  logic           axi_awready;
+  logic [17:0]    axi_awaddr = '0;
+  logic [2:0]     axi_awprot = '0;
+  logic           axi_wvalid = 1'b0;
+  logic           axi_wready;
+  logic [31:0]    axi_wdata = '0;
+  logic [3:0]     axi_wstrb = '0;
+  logic           axi_bvalid;
+  logic           axi_bready = 1'b1;
+  logic [1:0]     axi_bresp;
+  logic           axi_arvalid = 1'b0;
+  logic           axi_arready;
+  logic [17:0]    axi_araddr = '0;
+  logic [2:0]     axi_arprot = '0;
+  logic           axi_rvalid;
+  logic           axi_rready = 1'b1;
+  logic [31:0]    axi_rdata;
+  logic [1:0]     axi_rresp;
+
+  vrf_top dut (.*);
+
+  always #(ClockPeriod / 2) clk = ~clk;
+
+  // Count rising edges
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Report an unknown control output
+  int unknowns = 0;
+  int samples = 0;
+
+  task automatic check(input string name, input logic value);
+    samples++;
+    if ($isunknown(value)) begin
+      unknowns++;
+      $display("unknown: cycle %0d %s = %b", cycle, name, value);
+    end
+  endtask
+
+  task automatic check_outputs();
+    check("iss0_active", iss0_active);
+    check("iss1_active", iss1_active);
+    check("iss2_active", iss2_active);
+    check("iss3_active", iss3_active);
+    check("iss0_window", iss0_window);
+    check("iss1_window", iss1_window);
+    check("iss2_window", iss2_window);
+    check("iss3_window", iss3_window);
+    check("iss0_slot_wait", iss0_slot_wait);
+    check("iss1_slot_wait", iss1_slot_wait);
+    check("iss2_slot_wait", iss2_slot_wait);
+    check("iss3_slot_wait", iss3_slot_wait);
+    check("iss0_dbg_wait", iss0_dbg_wait);
+    check("iss1_dbg_wait", iss1_dbg_wait);
+    check("iss2_dbg_wait", iss2_dbg_wait);
+    check("iss3_dbg_wait", iss3_dbg_wait);
+    check("iss0_ret_done", iss0_ret_done);
+    check("iss1_ret_done", iss1_ret_done);
+    check("iss2_ret_done", iss2_ret_done);
+    check("iss3_ret_done", iss3_ret_done);
+    check("iss0_st_done", iss0_st_done);
+    check("iss1_st_done", iss1_st_done);
+    check("iss2_st_done", iss2_st_done);
+    check("iss3_st_done", iss3_st_done);
+    check("opd0_valid", opd0_valid);
+    check("opd1_valid", opd1_valid);
+    check("opd2_valid", opd2_valid);
+    check("opd3_valid", opd3_valid);
+    check("sclr_ready", sclr_ready);
+    check("sclr_rvalid", sclr_rvalid);
+    check("mem_ret_ready", mem_ret_ready);
+    check("lds_ret_ready", lds_ret_ready);
+    check("mem_st_valid", mem_st_valid);
+    check("lds_st_valid", lds_st_valid);
+    check("ctl_phase", ctl_phase);
+    check("axi_awready", axi_awready);
+    check("axi_wready", axi_wready);
+    check("axi_bvalid", axi_bvalid);
+    check("axi_arready", axi_arready);
+    check("axi_rvalid", axi_rvalid);
+  endtask
+
+  // Reset both domains, release them and check every cycle after
+  // Inputs change on the falling edge, so every rising edge samples a settled value.
+  initial begin
+    $display("four_state: both resets low, every flop and SRAM at x");
+    repeat (CoreResetCycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("four_state: rst_n released after %0d cycles", cycle);
+    repeat (ControlResetCycles - CoreResetCycles) @(posedge clk);
+    @(negedge clk);
+    ctl_rst_n = 1'b1;
+    $display("four_state: ctl_rst_n released after %0d cycles", cycle);
+    repeat (RunCycles) begin
+      @(negedge clk);
+      check_outputs();
+    end
+    $display("four_state: checked %0d control outputs in cycles %0d to %0d, %0d unknown samples",
+             samples / RunCycles, cycle - RunCycles + 1, cycle, unknowns);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+# vrf_simd clock tree
+
+source scripts/flow/common.tcl
+
+read_db $build_dir/8_stitch.odb
+read_corners
+
+# The scan controls stay free, so that hold repair covers the shift paths as well.
+set ::flow_scan_free 1
+read_constraints $func_sdc
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Estimate clock wires on M5, where the upper levels of the tree are routed. The platform's
+# clock estimate is 51 ohm/um, against 19 on M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would give the 16 macros a tree of their own, balanced apart from the flops.
+# They are joined to the register tree once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $clock_net} {
+        error "[$inst getName]/clk is not on net clk"
+    }
+    $pin disconnect
+    lappend macro_pins $pin
+}
+puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
+
+# build the tree
+set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Keep leaf clusters small. Each clock gate's 256 flops spread along a whole channel, and
+# clusters of 24 within 40 um left leaf nets of up to 90 um, whose delay split neighbouring
+# scan flops by over 100 ps.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+    -dont_use_dummy_load -repair_clock_nets
+
+# Join each SRAM clock pin to the nearest leaf net of the tree
+# A leaf buffer drives scan flops and reaches the clk port through buffers only, so the macro is
+# clocked with the free-running flops around it and never behind a clock gate.
+proc ungated {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {[$net getName] eq "clk"} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set inst $driver
+    }
+}
+
+set leaf_drivers [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            dict set leaf_drivers [$driver getInst] 1
+        }
+    }
+}
+set leaf_drivers [lmap driver [dict keys $leaf_drivers] {
+    expr {[ungated $driver] ? $driver : [continue]}
+}]
+puts "ungated leaf buffers: [llength $leaf_drivers]"
+if {[llength $leaf_drivers] == 0} {
+    error "no leaf buffers found on the clock tree"
+}
+foreach pin $macro_pins {
+    set macro [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach driver $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $driver
+        }
+    }
+    $pin connect [[$best findITerm Y] getNet]
+    puts [format "%s/clk joined to %s, %.1f um away" [$macro getName] [$best getName] \
+        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+write_db $build_dir/9_cts_tree.odb
+
+# Read the constraints again on the built tree
+# The port budgets count from the mean clock arrival at the registers, which is only known now.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# repair hold, then setup, with the tree in place
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -setup -skip_last_gasp -max_passes 3
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $build_dir/9_cts.odb
+stage_done cts

@@ -1,0 +1,30 @@
+# vrf_simd final database and views
+
+source scripts/flow/common.tcl
+
+read_db $build_dir/10_route.odb
+set reports $build_dir/reports
+file mkdir $reports
+
+# check the routed layout
+check_placement -verbose
+set drc_report $reports/10_route_drc.rpt
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    puts "finish: warning: detailed routing left violations in $drc_report"
+}
+
+# final database, netlist and DEF
+write_db $build_dir/final.odb
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+write_def $build_dir/final.def
+
+# Write the abstract for the top
+# Obstructions are bloated over every occupied layer, so the top routes only above M6 and in
+# the pin openings.
+write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
+
+# extract for the views
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+stage_done finish
