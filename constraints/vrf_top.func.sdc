@@ -3,8 +3,8 @@
 set_units -time ps -capacitance fF
 
 # Corner role
-# Sign-off names the role of the corner in each session; a flow session without it is timed as the
-# slow corner.
+# Sign-off names the role of the corner in each session. A flow session without it is timed as
+# the slow corner.
 set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
 
 # Core clock

@@ -343,15 +343,15 @@ it and every field unchanged until the transfer.
 
 A load return quarter writes the lanes under its mask and leaves the others unchanged. It is
 written within 16 windows (64 cycles) of its transfer once the issuer keeps rule 6, and its
-SIMD then pulses
-``iss{s}_ret_done``. Return quarters to one SIMD are written in the order in which they were
-taken from one link. Quarters from the two links to one SIMD may be written in either order;
+SIMD then pulses ``iss{s}_ret_done``. Return quarters to one SIMD are written in the order in
+which they were taken from one link. Quarters from the two links to one SIMD may be written in either order;
 where both write one lane of one register, the outcome is free.
 
 The store channel of each link carries the stores whose ``link`` selects it. Each store sends its
 four quarters in quarter order, and the stores of one SIMD leave in issue order. Stores of
 different SIMDs on one link may interleave quarter by quarter. Once ``*_st_valid`` is high, the
-block holds it and every field until the transfer, however long ``*_st_ready`` stays low. Once
+block holds it and every field until the transfer, however long ``*_st_ready`` stays low. A SIMD
+sends one store quarter every five cycles at most, so a store takes at least 20 cycles. Once
 the link takes a quarter, the next quarter of the store is offered within 16 windows, however
 busy the SIMD is, as long as the issuer keeps rule 6. A store waiting for read slots raises
 ``iss{s}_slot_wait`` like a load return.

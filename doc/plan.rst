@@ -223,10 +223,16 @@ the next edge.
 
 **Link stage.** Each link has a return register. Two row return buses serve the north row
 (SIMD 0 and 1) and the south row (SIMD 2 and 3). Each row bus register takes a quarter from the
-memory or the LDS return register of its row in turn, and offers it until the target partition
-takes it. Each link's store path has a two-entry output buffer, so ``*_st_ready`` is registered
-before it reaches the partitions. The store arbiter of each link chooses among the SIMDs whose
-store port offers a quarter for it, round robin, and changes its choice only after a transfer.
+memory or the LDS return register of its row in turn, and offers it until the top has seen the
+target partition take it. A partition's ``ret_ready`` reaches the top through the relay of its
+row partner late in the cycle, so the row bus works on the value registered one cycle earlier.
+Because a partition's ready falls only when it takes a quarter, that value tells exactly whether
+the quarter offered in the cycle before was taken. Each link's store path has a two-entry output
+buffer, so ``*_st_ready`` is registered before it reaches the partitions. The partitions'
+``st_valid`` and ``st_link`` are registered too, and the store arbiter of each link chooses among
+the SIMDs that were seen to offer a quarter for it, round robin, and changes its choice only
+after a transfer. A SIMD's store port therefore moves one quarter every five cycles at most. The
+wide registers of the link stage load through clock gates.
 
 **Control.** The AXI4-Lite slave and the status and drop registers run on ``ctl_clk``. A debug
 bridge in the core domain passes a vector access to the target partition's ``dbg_*`` ports, runs
@@ -277,12 +283,17 @@ Partition floorplan
 -------------------
 
 The partition is a rectangle whose height follows the four macros stacked in a column, a north
-band of 30 um for the ALU pins, the operand register and the forwarding mux, and a south band
+band of 21.6 um for the ALU pins, the operand register and the forwarding mux, and a south band
 of 10.8 um for the clock, reset and scan pins. Its width is found from the synthesized cell area,
 grown by the scan flops and by the placement repair measured on the first placement, the taps
 and the macros, at the 56% utilization of the requirements. Run 02 gave a die of 288.144 x
-235.44 um. With the repair growth measured there, runs 04 to 06 have a die of 309.744 x
-235.44 um.
+235.44 um, and runs 04 to 11 one of 309.744 x 235.44 um with a north band of 30 um. Run 12 gives
+321.408 x 226.8 um.
+
+The width left by the four macro columns is shared out as 8% for each outer strip and 42% for
+each channel. The first global routes (run 11) overflowed in the channels and over the outer
+macro columns while the outer strips stayed light, so the strips were narrowed from 15% each and
+the north band from 30 um.
 
 The sixteen macros stand in four columns by lane half. From west to east they are the
 ``u_sram_lo_west`` and ``u_sram_hi_west`` macros of all four banks, facing each other across

@@ -59,34 +59,38 @@ abstract measures 309.744 x 235.44 um:
      - um
      - source
    * - channels between partitions
-     - 7.968 and 7.992
-     - 8 um, snapped to the tracks by ``place_macro``
+     - 7.92 and 7.944
+     - 7.95 um asked, snapped to the tracks by ``place_macro``
    * - north and south margins
      - 10
      - 2,052 port buffers per partition, about 2 rows at full density
    * - die height
      - 498.96
-     - 2 x 235.44 + 8 + 2 x 10, rounded to rows
+     - 2 x 235.44 + 7.95 + 2 x 10, rounded to rows
    * - east strip
-     - 14.7
-     - link stage cells at 50% density
+     - 24.0
+     - link stage cells grown 2.6 times, at 50% density
    * - west strip
-     - 15.0
-     - memory column of 11.4 um, then the other cells at 50% density
+     - 15.9
+     - memory column of 11.4 um, then the other cells grown 2.0 times, at 50% density
    * - die width
-     - 657.18
-     - 2 x 309.744 + 8 + 15.0 + 14.7, rounded to sites
+     - 667.332
+     - 2 x 309.744 + 7.95 + 15.9 + 24.0, rounded to sites
 
-The synthesized top has 27,150 cells and 3,499 um2 of cell area, with 5,409 flops, 80% of them
-in the link stage. A strip holds its cells grown by 30% (scan flops, port buffers and repair)
-at 50% density over the strip height of 496.8 um. The link stage gets its share of the flops
-in the east strip, and the west strip takes the rest and the memory column. Where the strips
-alone give an outline under 1.2:1, both strips are widened in the same proportion up to
-1.2:1.
+The synthesized top has 19,814 cells and 2,851 um2 of cell area, with 5,441 flops, 80% of them
+in the link stage, whose wide registers load through eight clock gates. The link stage gets its
+share of the cells in the east strip, and the west strip takes the rest and the memory column.
+Each strip holds its cells at 50% density over the strip height of 496.8 um, after a growth by
+scan flops, port buffers and repair. The west strip is sized for 2.0 times its cells. The east
+strip is sized for 2.6 times, the area that the link stage took before its registers were
+gated. Placement now grows the link stage 1.8 times, chiefly with repeaters of the row and store
+buses that run the length of the strip, so the strip runs at about 35% and legalization leaves
+the repeaters next to their wires. Where the strips alone give an outline under 1.2:1, both
+strips are widened in the same proportion up to 1.2:1.
 
 With the planned partition of about 274 x 232 um the rule gives 1.2:1. The current partition
-is 309.744 um wide, so the array alone is 1.31:1 and the die is 1.32:1. Keeping 1.2:1 would add
-50 um of height that holds no logic, so the die is left at the size that the partitions and the
+is 309.744 um wide, so the array alone is 1.31:1 and the die is 1.34:1. Keeping 1.2:1 would add
+57 um of height that holds no logic, so the die is left at the size that the partitions and the
 strips need.
 
 Memories
@@ -119,32 +123,34 @@ Pins
      - M5 at 0.048 um, one pin every 2.9 tracks
    * - west
      - ``iss*``, ``sclr_*``, ``axi_*``, ``clk``, resets, ``ctl_phase``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - 1,044
+       ``scan_en``, ``scan_in[162:0]``, ``scan_out[162:0]``
+     - 1,026
      - M4 at 0.048 um, 0.096 or 0.192 um apart
    * - east
-     - ``mem_*``, ``lds_*``
-     - 2,166
-     - M4 at 0.048 um, 0.192 um apart
+     - ``mem_*``, ``lds_*``, ``scan_in[171:163]``, ``scan_out[171:163]``
+     - 2,184
+     - M4 at 0.048 um, 0.096 or 0.192 um apart
 
 Each operand and result port stands straight above (or below) the partition pin that its net
 reaches, on that pin's layer, so its port buffer in the margin has a straight connection on
 both sides. The issue ports of SIMD 0 and 1 stand just south of the north memory pair, those of
 SIMD 2 and 3 just north of the south pair. ``clk`` is at the middle of the west edge, with the
 resets, the control phase, the scalar unit and AXI4-Lite ports and the scan ports around it.
-The memory link takes the north half of the east edge and the LDS link the south half. West
-pins keep clear of the memories, whose obstruction covers M1 to M4.
+The memory link takes the north half of the east edge and the LDS link the south half. Between
+them, at the middle of the east edge, stand the ports of the link stage's scan chains, one chain
+for every 500 flops of the link stage. West pins keep clear of the memories, whose obstruction
+covers M1 to M4.
 
 Channels
 --------
 
 The vertical channels carry the relay groups straight across, one pin pair every 0.110 um of
-the partition edge (2,084 slots in 229 um), which is one M4 track in 2.3. Their 7.968 um give 221
-M3, 166 M5 and 124 M7 tracks for the vertical wiring of the tie cells and buffers in the channel.
+the partition edge (2,084 slots in 229 um), which is one M4 track in 2.3. Their 7.92 um give 220
+M3, 165 M5 and 123 M7 tracks for the vertical wiring of the tie cells and buffers in the channel.
 
 The middle channel is where the two rows meet. Both rows turn their ``clk``, reset, scan control
 and scan chain pins into it, so it carries the 320 scan chain nets of the four partitions
-westward, besides ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``. Its 7.992 um give 166 M4
+westward, besides ``clk``, ``rst_n``, ``test_mode`` and ``scan_en``. Its 7.944 um give 165 M4
 and 124 M6 tracks and part of M2, so the chains of ``u_simd1`` and ``u_simd3`` can be routed
 through the north and south margins instead. Over the partitions the top routes on M7 only,
 which the east strip needs for the return and store buses that cross between the rows.
@@ -158,7 +164,8 @@ the middle of the partition edges that face the middle channel, 159 um east and 
 root, so one branch serves each column. The trunks to the strips run along the middle channel
 and up and down each strip. Clock nets above the last buffer level are kept to M6 (along the
 channel) and M7 (along the strips) when the tree is built. ``ctl_clk`` leaves the bypass mux in
-the west strip and clocks only the AXI4-Lite slave and the control reset stages.
+the west strip and clocks only the AXI4-Lite slave with its status and drop registers, and the
+control reset stages.
 
 Power
 -----
@@ -179,15 +186,22 @@ synthesis has none of them:
 - At the floorplan, every flop is replaced by the scan flop of the same drive (``DFFHQNx1`` by
   ``SDFHx1``), with ``SE`` on ``scan_en``.
 - After global placement, the scan flops are stitched by location into the twelve chains on
-  ``scan_in[171:160]`` and ``scan_out[171:160]``, which the RTL leaves free. Flops are taken in
-  columns 20 um wide, up one column and down the next. Each chain inverts its data, because the
-  scan flops have ``QN`` only.
+  ``scan_in[171:160]`` and ``scan_out[171:160]``, which the RTL leaves free. Each chain takes
+  the flops of the half of the die where its ports stand, so the nine chains of the east strip
+  never cross the partitions. Flops are taken in columns 20 um wide, up one column and down the
+  next. Each chain inverts its data, because the scan flops have ``QN`` only.
 - ``scan_en`` is split into 20 um tiles, one ``BUFx4`` driving the ``SE`` pins of each tile,
   before the ports are buffered and the design is repaired.
 
 Global placement uses the density target alone. The routability mode of the placer inflated
-the cells beyond the free area of the strips and diverged. Repair of slew and load runs in a
-session of its own, followed by legalization and setup repair.
+the cells beyond the free area of the strips and diverged, and the timing mode did not finish
+its first net weighting, a repair of every net that met ``scan_en`` before it is split into
+tiles. Repair of slew and load runs in a session of its own, followed by legalization and setup
+repair. That session reads the func constraints but frees ``scan_en`` and ``test_mode`` from
+their case analysis, so that both nets are buffered. Setup repair holds them again, so that it
+works on func paths and not on ``scan_en``. Slew and load are repaired once more after setup
+repair, because legalization moves some repeaters away from their wires, and a last setup
+repair by sizing alone leaves every repeater where it stands.
 
 Running the flow
 ----------------
@@ -201,9 +215,10 @@ Run the stages from the repository root:
    make -f flow/vrf_top.mk place-top
 
 Each stage is redone only when the content of its inputs changes. The partition views are
-written first, from the newest databases under ``build/vrf_simd``: the abstract from the newest
-one with placed pins, the timing views from the newest placed one. While the partition is
-rebuilt, the two can come from different runs, and the script says so. Results go to
-``build/vrf_top``, and the reports of ``place-top`` to ``build/vrf_top/reports``: setup at the
-slow corner and hold at the fast corner in both modes, the cell count and utilization, the bump
-list for sign-off, and ``3_place.png``.
+written first, from the newest databases under ``build/vrf_simd``, or under the folder that
+``PARTITION_DIR`` gives to make: the abstract from the newest one with placed pins, the timing
+views from the newest placed one. While the partition is rebuilt, the two can come from
+different runs, and the script says so. Results go to ``build/vrf_top``, and the reports of
+``place-top`` to ``build/vrf_top/reports``: setup at the slow corner and hold at the fast corner
+in both modes, the cell count and utilization, the bump list for sign-off, and
+``3_place.png``. Set ``TOP_IMAGE_WIDTH`` for a picture of another width than 1,600 pixels.

@@ -1,7 +1,5 @@
 # vrf_top flow
 
-# Run from the repository root: make -f flow/vrf_top.mk place-top
-
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -16,6 +14,9 @@ STAMPS := $(TOP_BUILD)/stamps
 ORFS_WORK := $(TOP_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/vrf_top/base
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# Give the unused cells on make's command line
+# The platform overwrites DONT_USE_CELLS. DFFHQx4 is added because it has no scan twin.
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PARTITION_DIR VIEWS_DIR TOP_BUILD

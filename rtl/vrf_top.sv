@@ -591,9 +591,11 @@ module vrf_top (
   );
 
   // Memory and LDS links
+  // The link stage stages rst_n with its own two registers, at the far side of the die.
   link_stage u_link (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .mem_ret_valid  (mem_ret_valid),
     .mem_ret_ready  (mem_ret_ready),
     .mem_ret_simd   (mem_ret_simd),

@@ -16,3 +16,9 @@ top_06_scan_enable_repair,3_place,-504.3,-299961.6,0.2,not run,not run,7751
 09_final_place,7_place (global route stopped after 30 min without a result),-66.5,-23176.0,-2.1,not run (global route unfinished),not run,14577.9
 top_07_test_mode_repair,3_place,-513.9,-307324.1,0.2,not run,not run,7149
 10_relay_budgets,7_place,-4.9,-88.6,-8.7,not run,not run,14456.2
+top_08_registered_link_handshake,3_place,-563.0,-576577.6,0.2,not run,not run,8109
+top_09_gated_link_registers,3_place,-26.9,-26.9,0.3,not run,not run,6235
+top_10_east_chain_ports,3_place,-150.7,-547.4,0.3,not run,not run,6272
+top_11_local_link_reset,3_place,-107.9,-609.0,0.3,not run,not run,6226
+11_routability_and_first_tree,10_global_route (one pass; overflow passes stopped),-29.9,-648.3,-116.1,239072,not run,17903
+top_12_sizing_after_slew_repair,3_place,20.5,0.0,0.3,not run,not run,6227

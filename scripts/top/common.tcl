@@ -4,7 +4,7 @@ set top_build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$top_build/views"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set vt_flavours {L R}
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(OMP_NUM_THREADS)] ? $::env(OMP_NUM_THREADS) : 4}]
 
 # Physical views
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -26,6 +26,13 @@ proc read_corner {role} {
   }
   read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
   read_liberty $views_dir/vrf_simd_$role.lib
+}
+
+# Keep repair to the platform's cells
+# The flow's own sessions apply the platform's list of unused cells, less the scan flops, which
+# the netlist holds by now. DFFHQx4 has no scan twin.
+proc keep_platform_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 }
 
 # Parasitics estimate of the kit

@@ -36,22 +36,32 @@ puts "floorplan: $flops flops, [format %.0f [expr {100 * $link_share}]]% of them
 
 # Strips, margins and channels
 # The height is two partitions, the channel and two margins for the ALU port buffers. Each strip
-# holds its share of the cells at half density, after a growth of 75% by scan, port buffers and
-# repair, which is what the first placements added. The west strip also holds the memory column.
-# The die is widened further where the strips alone would give an outline under 1.2:1.
-set channel 8.0
+# holds its share of the cells at half density, after a growth by scan, port buffers and repair:
+# 2.0 times in the west strip, as placed, and 2.6 times in the east strip, the area that the link
+# stage took before its registers were gated. Placement now grows the link stage 1.8 times, and
+# the lower density keeps legalization from moving the repeaters of the row and store buses
+# away from their wires. The west strip also holds the memory column. The die is widened further
+# where the strips alone would give an outline under 1.2:1.
 set edge_margin 10.0
 set aspect 1.2
-set growth 1.75
+set east_growth 2.6
+set west_growth 2.0
 set density 0.5
 set memory_column [expr {$memory_width + 3.0}]
+
+# Channels
+# place_macro snaps a partition up to one M5 pitch further out, so the channel is asked 0.05 um
+# under its 8 um limit.
+set channel 7.95
+
+# Outline
 set site_width 0.054
 set row_height 0.27
 set die_height [expr {$row_height * ceil((2 * $edge_margin + 2 * $partition_height + $channel) / $row_height)}]
 set core_inset 1.08
 set strip_height [expr {$die_height - 2 * $core_inset}]
-set east_strip [expr {$growth * $cell_area * $link_share / ($density * $strip_height)}]
-set west_strip [expr {$memory_column + $growth * $cell_area * (1 - $link_share) / ($density * $strip_height)}]
+set east_strip [expr {$east_growth * $cell_area * $link_share / ($density * $strip_height)}]
+set west_strip [expr {$memory_column + $west_growth * $cell_area * (1 - $link_share) / ($density * $strip_height)}]
 set die_width [expr {2 * $partition_width + $channel + $west_strip + $east_strip}]
 if {$die_width < $aspect * $die_height} {
   set extra [expr {$aspect * $die_height - $die_width}]
@@ -60,8 +70,6 @@ if {$die_width < $aspect * $die_height} {
 }
 set die_width [expr {$site_width * ceil((2 * $partition_width + $channel + $west_strip + $east_strip) / $site_width)}]
 puts "floorplan: west strip [format %.1f $west_strip] um, east strip [format %.1f $east_strip] um"
-
-# Outline
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]

@@ -5,6 +5,7 @@ read_corner slow
 read_db $top_build/2_floorplan.odb
 read_sdc constraints/vrf_top.func.sdc
 set_parasitics
+keep_platform_cells
 
 # Place globally
 # Routability-driven placement inflated the cells beyond the free area of the strips and

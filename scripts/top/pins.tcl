@@ -81,6 +81,21 @@ put_group {clk} west $middle up
 put_group {rst_n ctl_rst_n ctl_phase test_mode scan_en} west [expr {$middle + 1}] up
 put_group {sclr_*} west [expr {$middle + 4}] up
 put_group {axi_*} west [expr {$middle - 2}] down
+
+# Give the east strip its own chain ports
+# The top's own chains take the flops of the half of the die where their ports stand. The link
+# stage's flops fill chains of at most 500 flops on the east edge, between the two links, and
+# the other top chains keep their ports on the west edge.
+set east_chains [expr {min(11, int(ceil($link_flops / 500.0)))}]
+set east_scan_in {}
+set east_scan_out {}
+for {set chain [expr {172 - $east_chains}]} {$chain < 172} {incr chain} {
+  lappend east_scan_in "scan_in\\\[$chain\\\]"
+  lappend east_scan_out "scan_out\\\[$chain\\\]"
+}
+put_group $east_scan_in east [expr {$middle + 2}] up 0.096
+put_group $east_scan_out east [expr {$middle - 2}] down 0.096
+puts "pins: [llength $east_scan_in] top scan chains on the east edge"
 put_group {scan_in*} west [expr {$middle + 22}] up 0.096
 put_group {scan_out*} west [expr {$middle - 28}] down 0.096
 

@@ -29,8 +29,8 @@ if {$report eq "image"} {
   set die [$block getDieArea]
   set die_width [ord::dbu_to_microns [$die xMax]]
   set die_height [ord::dbu_to_microns [$die yMax]]
-  set image_scale [expr {1600.0 / $die_width}]
-  set image_width 1600
+  set image_width [expr {[info exists ::env(TOP_IMAGE_WIDTH)] ? $::env(TOP_IMAGE_WIDTH) : 1600}]
+  set image_scale [expr {double($image_width) / $die_width}]
   set image_height [expr {int(ceil($die_height * $image_scale))}]
   set image_rows [lrepeat $image_height [string repeat [binary format c3 {24 24 32}] $image_width]]
   set colours [dict create \

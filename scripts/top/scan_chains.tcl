@@ -42,24 +42,46 @@ set chains [expr {min([llength $chain_inputs], [llength $chain_outputs])}]
 if {$chains == 0} { error "scan_chains: no free scan ports" }
 
 # Order the scan flops by location
-# Flops are taken in columns 20 um wide, up one column and down the next (lsort is stable),
-# and the order is cut into equal chains.
-set flops {}
+# Flops are taken in columns 20 um wide, up one column and down the next (lsort is stable).
+# Each chain takes flops from the half of the die where its ports stand, and the flops of a half
+# are cut into equal chains.
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+proc port_side {name} {
+  global block die_centre
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {[$box xMin] < $die_centre ? "west" : "east"}]
+}
+array set side_flops {west {} east {}}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   if {[[$inst findITerm SI] getNet] ne "NULL"} continue
   lassign [$inst getLocation] x y
   set column [expr {int([ord::dbu_to_microns $x] / 20.0)}]
   set key [expr {$column % 2 ? -$y : $y}]
-  lappend flops [list $column $key $inst]
+  lappend side_flops([expr {$x < $die_centre ? "west" : "east"}]) [list $column $key $inst]
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-set length [expr {int(ceil([llength $flops] / double($chains)))}]
+array set side_chains {west {} east {}}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set side [port_side [lindex $chain_inputs $chain]]
+  if {[port_side [lindex $chain_outputs $chain]] ne $side} {
+    error "scan_chains: [lindex $chain_inputs $chain] and [lindex $chain_outputs $chain] stand on different edges"
+  }
+  lappend side_chains($side) $chain
+}
+foreach side {west east} {
+  set count [llength $side_chains($side)]
+  if {$count == 0 && [llength $side_flops($side)] > 0} { error "scan_chains: no chain ports on the $side edge" }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $side_flops($side)]]
+  set length [expr {int(ceil([llength $ordered] / double(max($count, 1))))}]
+  puts "scan_chains: [llength $ordered] flops in the $side half, $count chains of up to $length"
+  foreach chain $side_chains($side) index [lsearch -all $side_chains($side) *] {
+    set chain_members($chain) [lrange $ordered [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+  }
+}
 
 # Connect each chain from its scan_in port to its scan_out port
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set members $chain_members($chain)
   set input [$block findBTerm [lindex $chain_inputs $chain]]
   if {[$input getNet] eq "NULL"} { $input connect [odb::dbNet_create $block [$input getName]] }
   set previous [$input getNet]
