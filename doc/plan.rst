@@ -336,6 +336,17 @@ macros are balanced against the partitions' insertion, which the top takes from 
 timing view. The clock gates of the partition take ``scan_en`` on their test input, so every
 branch runs in scan shift.
 
+In the partition the tree is built by the clock tree builder from the ``clk`` pin, with leaf
+clusters of at most 12 sinks within 20 um and buffers of the LVT flavour. The SRAM clock pins
+are taken off the clock net while the tree is built, since the builder would give the 16 macros
+a branch of their own, and each is then joined to the nearest leaf buffer that reaches the
+``clk`` pin through buffers only. The builder also gives the 36 clock gates a branch of their
+own, about 150 ps ahead of the flops, which their enable paths must allow for. Run 11 measured
+the flops' arrival at 269 to 472 ps from ``clk`` at the slow corner, mean 403 ps.
+
+The global router gives every clock net the clock layer range, M5 and M6, since it cannot hold
+the leaf nets alone to other layers. The leaf nets reach their pins through via stacks.
+
 Power plan
 ----------
 

@@ -24,7 +24,8 @@ floorplan-simd: $(SIMD_BUILD)/5_pdn.odb
 place-simd: $(SIMD_BUILD)/reports/7_place.png $(SIMD_BUILD)/reports/7_check_floorplan.rpt
 congestion-simd: $(SIMD_BUILD)/reports/7_congestion.rpt
 route-simd: $(SIMD_BUILD)/10_route.odb
-final-simd: $(SIMD_BUILD)/final.gds $(SIMD_BUILD)/vrf_simd_slow.lib $(SIMD_BUILD)/vrf_simd_fast.lib
+final-simd: $(SIMD_BUILD)/final.gds $(SIMD_BUILD)/vrf_simd_slow.lib $(SIMD_BUILD)/vrf_simd_typical.lib \
+            $(SIMD_BUILD)/vrf_simd_fast.lib
 
 # Each stage depends on a hash of its own inputs, which is rewritten only when their content
 # changes, so a touched but unchanged file remakes nothing.

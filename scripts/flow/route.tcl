@@ -56,25 +56,15 @@ set reports $build_dir/reports
 file mkdir $reports
 mark_leaf_nets SIGNAL
 # Keep going with overflow left, so that its place shows in the congestion report and the
-# detailed router, and the run records it.
-global_route -congestion_iterations 2 -allow_congestion -verbose \
+# detailed router, and the run records it. The overflow passes of the global router took over
+# five minutes each on this partition without clearing it, so none is run.
+global_route -congestion_iterations 0 -allow_congestion -verbose \
     -congestion_report_file $reports/10_congestion.rpt
 mark_leaf_nets CLOCK
 
-# repair on the global route
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -skip_last_gasp -max_passes 3
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-mark_leaf_nets SIGNAL
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/10_congestion_incremental.rpt
-mark_leaf_nets CLOCK
-check_placement -verbose
-
+# Report timing on the global route
+# Repair is left to a later stage while the global route overflows: the parasitics of detoured
+# nets mean little, and repair_design did not finish its first pass in 20 minutes here.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -82,16 +72,21 @@ write_db $build_dir/10_global_route.odb
 
 # Fill the rows before detailed routing
 # Decap cells added after routing can break spacing to the wires.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt flavour needs its own fillers, since the rows take the implant of their cells.
+set fillers {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route in detail for a bounded number of passes
-# The global route still overflows, so the router is stopped after its first repair passes and
-# the violations it leaves are reported rather than searched out for hours.
-detailed_route -output_drc $reports/10_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter 3 -save_guide_updates -verbose 1
+# Route in detail for one pass
+# The global route still overflows, so the router stops after its first pass, which took about
+# an hour here, and the violations it leaves are reported rather than searched out for hours.
+detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 1 -save_guide_updates -verbose 1
 check_antennas -report_file $reports/10_antenna.rpt
 
 write_db $build_dir/10_route.odb

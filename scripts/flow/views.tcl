@@ -4,7 +4,7 @@ source scripts/flow/common.tcl
 
 # One corner a session, so that the fast view carries only fast delays
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 source $platform_dir/liberty_suppressions.tcl
 foreach file [corner_libraries $tag] {
     read_liberty $file
