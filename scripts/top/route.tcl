@@ -1,0 +1,178 @@
+# vrf_top routing
+
+source scripts/top/common.tcl
+
+# Read both corners
+define_corners slow fast
+foreach role {slow fast} suffix {SS FF} {
+  foreach vt $vt_flavours {
+    foreach name [list AO_${vt}VT_${suffix}_nldm_211120.lib.gz INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz \
+                       OA_${vt}VT_${suffix}_nldm_211120.lib.gz SEQ_${vt}VT_${suffix}_nldm_220123.lib \
+                       SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz] {
+      read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  read_liberty -corner $role $platform/lib/NLDM/fakeram7_256x32.lib
+  read_liberty -corner $role $views_dir/vrf_simd_$role.lib
+}
+read_db $top_build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/vrf_top.func.sdc
+set_parasitics
+set_propagated_clock [all_clocks]
+keep_platform_cells
+set block [ord::get_db_block]
+set reports $top_build/reports
+file mkdir $reports
+set stage_start [clock seconds]
+
+# Find the divider's toggle register
+# It is clocked early on purpose and counts in no domain's skew. It has QN only, so the bypass
+# mux sees it through an inverter.
+set pin [[$block findInst u_clock_divider.u_clock_mux] findITerm B1]
+while {1} {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set divider_flop [$iterm getInst] }
+  }
+  if {[[$divider_flop getMaster] isSequential]} break
+  set pin [$divider_flop findITerm A]
+}
+
+# Report the clock arrival at the registers of each clock
+# Arrivals are the latest rising edges at the slow corner. Memories and partitions are reported
+# at their clock pins.
+proc report_clocks {stage} {
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || $inst eq $::divider_flop} continue
+    set kind [expr {[$master getName] eq "vrf_simd" ? "partitions" : [$master isBlock] ? "memories" : "registers"}]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set latest ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop} [$path tag] - clock]} continue
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+      if {$latest eq "" || $time > [lindex $latest 1]} { set latest [list $clock $time] }
+    }
+    $paths finish
+    if {$latest ne ""} { dict lappend arrivals "[lindex $latest 0] $kind" [lindex $latest 1] }
+  }
+  dict for {key times} $arrivals {
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    puts [format "%s: %-20s %5d pins, insertion %.1f to %.1f ps, mean %.1f, skew %.1f" $stage $key \
+      [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+}
+
+# Report the worst and total slack of both sides
+proc report_slack {stage} {
+  foreach side {max min} name {setup hold} {
+    puts [format "%s: %s worst %.1f ps, total %.1f ps" $stage $name \
+      [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+  }
+}
+
+# Sort the clock nets into upper and leaf levels
+# A leaf net reaches a register, clock gate, memory or partition clock pin. Every other clock
+# net lies above the last buffer level and is held to M6 and M7.
+set upper_nets {}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential] || [regexp {^(SDF|DFF|ICG|AO22)} [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    lappend leaf_nets $net
+  } else {
+    lappend upper_nets $net
+  }
+}
+puts "route: [llength $upper_nets] upper and [llength $leaf_nets] leaf clock nets"
+
+# Mark the leaf nets as signals for global routing
+# Global routing gives every clock net the clock layers, so the leaf nets run as signals there
+# and are marked back before repair and detailed routing.
+proc mark_leaf_nets {type} {
+  foreach net $::leaf_nets {
+    $net setSigType $type
+  }
+}
+
+# Take the tree's non-default rules off
+# Global routing dropped them one net at a time to ease congestion, and began its congestion
+# iterations again after each drop, three rounds of ten in 45 minutes without an end.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# Route globally
+# Signals start at M2, the platform's lowest routing layer, since M1 holds the cell pins and
+# rails. M8 and M9 carry the supply only. Congestion is allowed, so that routing always ends and
+# the overflow shows in the congestion report. Each congestion iteration takes about a minute
+# here, so they are held to ten and the detailed router takes what overflow is left.
+set_routing_layers -signal M2-M7 -clock M6-M7
+foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+mark_leaf_nets SIGNAL
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_congestion.rpt
+mark_leaf_nets CLOCK
+puts "route: global route after [expr {[clock seconds] - $stage_start}] s"
+estimate_parasitics -global_routing
+report_clocks "global route"
+report_slack "global route"
+
+# Repair on the global route
+# scan_en is freed for hold repair only, as after the tree.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_last_gasp -max_passes 3
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Route the repaired nets again
+mark_leaf_nets SIGNAL
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_incremental.rpt
+mark_leaf_nets CLOCK
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_clocks "repaired"
+report_slack "repaired"
+report_clock_skew
+write_db $top_build/5_1_global_route.odb
+puts "route: repaired on the global route after [expr {[clock seconds] - $stage_start}] s"
+
+# Fill the rows before detailed routing
+# Decap cells added after routing can break spacing to the wires.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Route in detail
+# The iterations are bounded, so that routing ends and leaves its violations in the report.
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 20 -save_guide_updates -verbose 1
+puts "route: detailed route after [expr {[clock seconds] - $stage_start}] s"
+check_antennas -report_file $reports/5_antenna.rpt
+
+# Write the database and DEF
+# Both are written before any extraction, which drops the router's patches.
+write_db $top_build/5_route.odb
+write_def $top_build/5_route.def
+puts "route: wrote $top_build/5_route.odb after [expr {[clock seconds] - $stage_start}] s"
