@@ -347,6 +347,13 @@ the flops' arrival at 269 to 472 ps from ``clk`` at the slow corner, mean 403 ps
 The global router gives every clock net the clock layer range, M5 and M6, since it cannot hold
 the leaf nets alone to other layers. The leaf nets reach their pins through via stacks.
 
+The 595 ps of insertion are shared out between the levels. The top's trunk from the west edge
+to the partition pins crosses about 330 um of die and needs about 250 ps, which leaves the
+partition about 330 ps from its ``clk`` pin to its flops, with at most 60 ps of spread so that
+the top's registers, balanced to the partitions' mean, stay within the 100 ps skew. The first
+trees miss both shares: the top's trunk reached the partition pins at 284 ps (top run 14) and
+the partition's flops sit about 400 ps behind their pin with 200 ps of spread (run 11).
+
 Power plan
 ----------
 

@@ -9,7 +9,8 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 **Status: not signed off.** Both levels are placed on their designed floorplans within the
 placement timing goal (partition run 12, top run 12). The partition has been taken through scan
 stitching, clock tree and global routing, where it overflows badly (record 12), and through one
-pass of detailed routing; the top has no clock tree or routing yet. Neither level has had a
+pass of detailed routing; the top has a first clock tree on a copy of its placement, but no
+routing yet. Neither level has had a
 full `signoff run`. Every known miss is listed in `signoff/pending`. Figures are from commit
 COMMIT_ID and the runs named below.
 
@@ -39,7 +40,7 @@ the SRAM paths rest on the typical-only SRAM view and are estimates.
 | SLVT share | at most 35% | 2.7% partition, 0% top | partition run 10, top run 12 |
 | channels between partitions | at most 8 um | 7.92 and 7.94 um | top run 12 |
 | die outline | about 1.2:1 | 1.33:1 (run 10 partition), 1.44:1 (run 12 partition) | top runs 12 and 13 |
-| clock skew, insertion | 100 ps; 595 ps and 700 ps | partition flops alone spread over 200 ps, mean 403 ps | partition run 11 |
+| clock skew, insertion | 100 ps; 595 ps and 700 ps | partition flops alone spread over 200 ps, mean 403 ps; top registers at 703 ps, `ctl_clk` 659 ps (estimates) | partition run 11, top run 14 |
 | routing, DRC, LVS, IR drop, sign-off | pass | not run yet | |
 
 ## Using the repository
