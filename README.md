@@ -7,12 +7,12 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
 **Status: not signed off.** Both levels are placed on their designed floorplans within the
-placement timing goal (partition run 12, top run 12). The partition has been taken through scan
-stitching, clock tree and global routing, where it overflows badly (record 12), and through one
-pass of detailed routing; the top has a first clock tree on a copy of its placement, but no
-routing yet. Neither level has had a
-full `signoff run`. Every known miss is listed in `signoff/pending`. Figures are from commit
-COMMIT_ID and the runs named below.
+placement timing goal (partition run 12, top runs 12 and 13). The partition has been taken
+through scan stitching, clock tree and global routing, where it overflows badly (record 12),
+and into its first pass of detailed routing. The top has a first clock tree on a copy of its
+placement, but no routing yet. Neither level has had a full `signoff run`. Every known miss is
+listed in `signoff/pending`. The figures come from the runs named below, made with the scripts
+of this commit except where a record says otherwise.
 
 ![placed partition](runs/vrf_simd_placed.png)
 
@@ -28,9 +28,9 @@ the SRAM paths rest on the typical-only SRAM view and are estimates.
 | mutants caught (all, control) | 85%, 70% | 97%, 95% (29 of 30 with 1 equivalent, 19 of 20) | `make test` |
 | line and branch coverage | 90% | 99.0%, 97.7% | `make test` |
 | four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state` |
-| scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on the placements of partition run 10 and top run 12 |
+| scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on the placement of partition run 10 and a top placement made before top run 12 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183 | partition run 12 |
-| partition cells, after clock tree and hold repair | | about 140,000 (19,546 hold buffers) | partition run 12 |
+| partition cells, after clock tree and hold repair | | 137,414 (19,546 hold buffers) | partition run 12 |
 | partition utilization | 56% | 56.0% at floorplan, 58% placed, 61% after the clock tree | partition run 12 |
 | partition setup WNS at SS, placed | no worse than -62 ps at this stage | -1.6 ps | partition run 12 |
 | partition setup and hold after the clock tree | clean | -82.9 ps, -98.1 ps | partition run 12 |
