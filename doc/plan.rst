@@ -270,7 +270,9 @@ are flip-flops, 36 are clock gates and 16 are SRAMs (run 02 in the run records).
 requirements estimate 29,000 cells for a partition and 14,000 for the top. The count
 with two staging rows was 50,902 against 40,799 with one, at an unbuffered mapping, so
 ``STAGING_ROWS`` is set to 1, the nearest to the estimate within its range. The planned size of
-the partition is corrected to 58,000 synthesized cells and that of the top to 28,000. Placement
+the partition is corrected to 58,000 synthesized cells and that of the top to 28,000. With the
+per-lane scalar select registers kept apart in modules of their own (run 14), the partition
+synthesizes to 58,324 cells with 12,654 flip-flops. Placement
 adds buffers for the 100 ps slew limit on every long net, chiefly the staging outputs that
 reach the operand stage in the north band and the relay feedthroughs, so the placed partition
 holds far more cells than it synthesizes. The run records give the placed counts.

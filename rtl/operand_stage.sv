@@ -70,11 +70,23 @@ module operand_stage #(
         end
     end
 
+    // Keep one scalar select register for each lane
+    // Each copy drives only its own lane's multiplexers. The copies sit in modules of their own
+    // so that synthesis does not merge them.
+    for (genvar k = 0; k < 3; k++) begin : g_scalar_select
+        for (genvar l = 0; l < 16; l++) begin : g_lane
+            select_register u_select (
+                .clk    (clk),
+                .select (bank_scalar[k]),
+                .copy   (select_scalar[k][l])
+            );
+        end
+    end
+
     // Register the selects
     always_ff @(posedge clk) begin
         select_result <= from_result;
         for (int k = 0; k < 3; k++) begin
-            select_scalar[k] <= {16{bank_scalar[k]}};
             for (int q = 0; q < 4; q++) begin
                 for (int r = 0; r < STAGING_ROWS; r++) begin
                     select_stage[k][q][r] <= {16{(phase == 2'(q)) & bank_use[k] & (bank_row == (r != 0))}} & ~from_result[k];

@@ -63,6 +63,23 @@ global route did not finish its first pass in 20 minutes, so both were dropped f
 stage. Run 12 is detail-routed as it stands, for a bounded number of passes, to take the design
 through to GDS and sign-off for the first time.
 
+Detailed routing
+----------------
+
+The detailed router was started on the global route with its overflow, for one pass. Pin
+access took 15 minutes, and the first pass reached 60% of its work in 55 minutes with 141,932
+violations, holding 42.6 GB of memory on eight threads. It was stopped there, since it could not
+have ended with time left for the finishing stage and a sign-off run, so run 12 has no routed
+database and no GDS.
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 79716 violations.
+        Completing 50% with 138446 violations.
+        Completing 60% with 141932 violations.
+        elapsed time = 00:54:46, memory = 42571.73 (MB).
+
 Fix
 ---
 

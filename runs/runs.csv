@@ -22,7 +22,8 @@ top_10_east_chain_ports,3_place,-150.7,-547.4,0.3,not run,not run,6272
 top_11_local_link_reset,3_place,-107.9,-609.0,0.3,not run,not run,6226
 11_routability_and_first_tree,10_global_route (one pass; overflow passes stopped),-29.9,-648.3,-116.1,239072,not run,17903
 top_12_sizing_after_slew_repair,3_place,20.5,0.0,0.3,not run,not run,6227
-12_wider_channels,10_global_route,-67.9,not measured,-106.9,200569,not run,18371
+12_wider_channels,10_route (first detailed pass stopped at 60%),-67.9,not measured,-106.9,200569,141932 (router at 60% of its first pass),18371
 13_bank_row_channels,7_place (stopped in setup repair),-2009.7,not measured,not run,not run,not run,not measured
 top_13_run12_partition,3_place,-36.5,-380.9,-37.1,not run,not run,6279
 top_14_clock_tree_trial,4_cts (global route stopped),-173.7,-15793,-181.2,not run,not run,not measured
+14_select_registers,6_scan,not run,not run,not run,not run,not run,not measured

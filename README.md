@@ -8,11 +8,11 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 
 **Status: not signed off.** Both levels are placed on their designed floorplans within the
 placement timing goal (partition run 12, top runs 12 and 13). The partition has been taken
-through scan stitching, clock tree and global routing, where it overflows badly (record 12),
-and into its first pass of detailed routing. The top has a first clock tree on a copy of its
-placement, but no routing yet. Neither level has had a full `signoff run`. Every known miss is
-listed in `signoff/pending`. The figures come from the runs named below, made with the scripts
-of this commit except where a record says otherwise.
+through scan stitching, clock tree and global routing, where it overflows badly (record 12).
+Its first pass of detailed routing was stopped at 60% with 141,932 violations. The top has a
+first clock tree on a copy of its placement, but no routing yet. Neither level has had a full
+`signoff run`. Every known miss is listed in `signoff/pending`. The figures come from the runs
+named below, made with the scripts of this commit except where a record says otherwise.
 
 ![placed partition](runs/vrf_simd_placed.png)
 
@@ -29,16 +29,16 @@ the SRAM paths rest on the typical-only SRAM view and are estimates.
 | line and branch coverage | 90% | 99.0%, 97.7% | `make test` |
 | four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state` |
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on the placement of partition run 10 and a top placement made before top run 12 |
-| partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183 | partition run 12 |
+| partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183; 58,324 with the per-lane select registers kept apart | partition runs 12 and 14 |
 | partition cells, after clock tree and hold repair | | 137,414 (19,546 hold buffers) | partition run 12 |
-| partition utilization | 56% | 56.0% at floorplan, 58% placed, 61% after the clock tree | partition run 12 |
+| partition utilization | 56% | 56.0% at floorplan, 58.4% placed, 61% after the clock tree | partition run 12 |
 | partition setup WNS at SS, placed | no worse than -62 ps at this stage | -1.6 ps | partition run 12 |
 | partition setup and hold after the clock tree | clean | -82.9 ps, -98.1 ps | partition run 12 |
 | partition global route overflow | none | 200,569 | partition run 12 |
 | top setup WNS at SS, placed | no worse than -62 ps at this stage | +20.5 ps (partition of run 10) | top run 12 |
 | top hold at FF, placed | clean | +0.3 ps | top run 12 |
-| SLVT share | at most 35% | 2.7% partition, 0% top | partition run 10, top run 12 |
-| channels between partitions | at most 8 um | 7.92 and 7.94 um | top run 12 |
+| SLVT share | at most 35% | 3.6% partition, 0% top | partition run 12, top run 13 |
+| channels between partitions | at most 8 um | 7.92 and 7.94 um | top run 13 |
 | die outline | about 1.2:1 | 1.33:1 (run 10 partition), 1.44:1 (run 12 partition) | top runs 12 and 13 |
 | clock skew, insertion | 100 ps; 595 ps and 700 ps | partition flops alone spread over 200 ps, mean 403 ps; top registers at 703 ps, `ctl_clk` 659 ps (estimates) | partition run 11, top run 14 |
 | routing, DRC, LVS, IR drop, sign-off | pass | not run yet | |
@@ -80,8 +80,6 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   arrival spreads over 200 ps and scan links between gated groups miss hold by up to 116 ps
   after hold repair. Stitching each gate's flops together was tried on run 12's placement and
   cost three times the scan wire.
-- Synthesis merges the 16 per-lane copies of each operand's scalar select register, which the
-  plan wants kept apart.
 - Two mutants survive and are taken as invisible at the ports: the store handshake with
   `st_valid` stuck at 1 (the top never raises `st_ready` to a partition that offers nothing)
   and a one-cycle shift of the reset hold while `ctl_clk` is stopped and the control domain is
