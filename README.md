@@ -28,7 +28,7 @@ the SRAM paths rest on the typical-only SRAM view and are estimates.
 | mutants caught (all, control) | 85%, 70% | 97%, 95% (29 of 30 with 1 equivalent, 19 of 20) | `make test` |
 | line and branch coverage | 90% | 99.0%, 97.7% | `make test` |
 | four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state` |
-| scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on the placement of partition run 10 and a top placement made before top run 12 |
+| scan shift through every chain from the top ports | all chains | 172 of 172 (partition chains 315 to 316 flops, top chains 357 to 485) | `make scan-shift`, on partition run 12 and top run 13 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183; 58,324 with the per-lane select registers kept apart | partition runs 12 and 14 |
 | partition cells, after clock tree and hold repair | | 137,414 (19,546 hold buffers) | partition run 12 |
 | partition utilization | 56% | 56.0% at floorplan, 58.4% placed, 61% after the clock tree | partition run 12 |
