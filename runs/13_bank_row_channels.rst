@@ -26,6 +26,19 @@ Outcome
 -------
 
 The run was stopped in setup repair to free the machine for the detailed routing of run 12,
-so neither its global route nor its clock tree was seen. The placement showed a setup miss of
-2 ns that runs 10 to 12 never had, which was not diagnosed. The partition outline, 1.09:1, would
+so neither its global route nor its clock tree was seen. The partition outline, 1.09:1, would
 bring the top close to the planned 1.2:1. The change is not in the flow scripts.
+
+The 2 ns miss was traced afterwards by repeating the timing-driven global placement of run 13
+with slew repair, on the RTL of run 14. Every failing endpoint is a scan enable pin of the
+operand register, reached from the ``scan_en`` port through its 12,654-load buffer tree:
+
+::
+
+    u_operand.opd_src1[510]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L) 1158.68 3805.76 -2647.08 (VIOLATED)
+    Startpoint: scan_en (input port clocked by clk)
+
+The flow leaves ``scan_en`` free so that hold repair sees the shift paths, and so these are
+shift-mode paths timed at the functional period, which mode ``func`` holds off by case
+analysis. The miss is not a fault of the floorplan. The placement stage should time setup with
+``scan_en`` held, as the top's placement already does, and keep it free for hold repair only.
