@@ -9,6 +9,7 @@
             "rtl/operand_stage.sv",
             "rtl/reset_stages.sv",
             "rtl/return_port.sv",
+            "rtl/select_chain.sv",
             "rtl/select_register.sv",
             "rtl/sgpr_file.sv",
             "rtl/simd_bank.sv",

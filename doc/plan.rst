@@ -162,6 +162,14 @@ The selects are registered one cycle ahead, one copy for each operand and lane, 
 flip-flop drives the 32 mux bits of its lane only. In a cycle with no quarter to deliver all
 selects are clear and the operands are zero.
 
+The staged data of the four banks is gathered by a chain of AND-OR stages (``select_chain``),
+one for each bank, from bank 3 to bank 0. Each stage adds its bank's selected lanes to the bus
+from the bank below, and only the last stage's bus meets ``res`` and the scalar value in front
+of the operand register. The stages are kept as modules of their own through synthesis. A flat
+mux put every bank's staging outputs on wires of their own to the north band, three times the
+vertical wiring that the channels can carry (run 15). The store data register and the merge into
+the return holding register gather the banks' read data through chains of the same kind.
+
 Result and write register
 -------------------------
 

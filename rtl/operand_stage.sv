@@ -45,6 +45,7 @@ module operand_stage #(
     logic [31:0] scalar_operand;
     logic [2:0][511:0] operand;
     logic [2:0][511:0] operand_next;
+    logic [4*STAGING_ROWS:0][1535:0] chain;
     logic [2:0]  expected;
 
     // Pick the bank delivered next
@@ -96,18 +97,35 @@ module operand_stage #(
         select_quarter <= phase;
     end
 
-    // Multiplex the operands
+    // Chain the staged data from bank 3 to bank 0
+    // Each stage is kept apart through synthesis, so that it is placed beside its bank and only
+    // one bus per lane half runs north through the channels, not one from every bank.
+    for (genvar q = 3; q >= 0; q--) begin : g_stage_bank
+        for (genvar r = 0; r < STAGING_ROWS; r++) begin : g_row
+            localparam int STAGE = (3 - q) * STAGING_ROWS + r;
+
+            select_chain #(
+                .LANES     (48),
+                .LANE_BITS (32),
+                .FIRST     (STAGE == 0)
+            ) u_chain (
+                .chain_in  (chain[STAGE]),
+                .select    ({select_stage[2][q][r], select_stage[1][q][r], select_stage[0][q][r]}),
+                .data      ({stage_data[q][r][2], stage_data[q][r][1], stage_data[q][r][0]}),
+                .chain_out (chain[STAGE + 1])
+            );
+        end
+    end
+
+    assign chain[0] = '0;
+
+    // Add the result and scalar lanes
     always_comb begin
         for (int k = 0; k < 3; k++) begin
             for (int l = 0; l < 16; l++) begin
-                operand_next[k][32*l +: 32] = ({32{select_result[k][l]}} & res_data[32*l +: 32])
+                operand_next[k][32*l +: 32] = chain[4 * STAGING_ROWS][512*k + 32*l +: 32]
+                                            | ({32{select_result[k][l]}} & res_data[32*l +: 32])
                                             | ({32{select_scalar[k][l]}} & scalar_operand);
-                for (int q = 0; q < 4; q++) begin
-                    for (int r = 0; r < STAGING_ROWS; r++) begin
-                        operand_next[k][32*l +: 32] = operand_next[k][32*l +: 32]
-                                                    | ({32{select_stage[k][q][r][l]}} & stage_data[q][r][k][32*l +: 32]);
-                    end
-                end
             end
         end
     end

@@ -48,6 +48,7 @@ module return_port (
     logic [15:0]     merge_self;
     logic [3:0][15:0] merge_bank;
     logic [511:0]    hold_next;
+    logic [4:0][511:0] chain;
     logic            hold_enable;
     logic            hold_clock_west;
     logic            hold_clock_east;
@@ -115,13 +116,28 @@ module return_port (
         end
     end
 
+    // Chain the old rows from bank 3 to bank 0
+    // Each stage is kept apart through synthesis and placed beside its bank.
+    for (genvar q = 3; q >= 0; q--) begin : g_chain
+        select_chain #(
+            .LANES     (16),
+            .LANE_BITS (32),
+            .FIRST     (q == 3)
+        ) u_chain (
+            .chain_in  (chain[3 - q]),
+            .select    (merge_bank[q]),
+            .data      (bank_data[q]),
+            .chain_out (chain[4 - q])
+        );
+    end
+
+    assign chain[0] = '0;
+
     always_comb begin
         for (int l = 0; l < 16; l++) begin
-            hold_next[32*l +: 32] = ({32{~merge_capture}} & ret_data[32*l +: 32])
+            hold_next[32*l +: 32] = chain[4][32*l +: 32]
+                                  | ({32{~merge_capture}} & ret_data[32*l +: 32])
                                   | ({32{merge_self[l]}} & hold_data[32*l +: 32]);
-            for (int q = 0; q < 4; q++) begin
-                hold_next[32*l +: 32] = hold_next[32*l +: 32] | ({32{merge_bank[q][l]}} & bank_data[q][32*l +: 32]);
-            end
         end
     end
 

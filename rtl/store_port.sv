@@ -52,6 +52,7 @@ module store_port (
     logic [511:0]     data_next;
     logic             data_clock_west;
     logic             data_clock_east;
+    logic [4:0][511:0] chain;
     logic [255:0]     data_west;
     logic [255:0]     data_east;
 
@@ -119,12 +120,23 @@ module store_port (
         end
     end
 
-    always_comb begin
-        data_next = 512'd0;
-        for (int q = 0; q < 4; q++) begin
-            data_next = data_next | ({512{bank_select[q]}} & bank_data[q]);
-        end
+    // Chain the read data from bank 3 to bank 0
+    // Each stage is kept apart through synthesis and placed beside its bank.
+    for (genvar q = 3; q >= 0; q--) begin : g_chain
+        select_chain #(
+            .LANES     (16),
+            .LANE_BITS (32),
+            .FIRST     (q == 3)
+        ) u_chain (
+            .chain_in  (chain[3 - q]),
+            .select    ({16{bank_select[q]}}),
+            .data      (bank_data[q]),
+            .chain_out (chain[4 - q])
+        );
     end
+
+    assign chain[0] = '0;
+    assign data_next = chain[4];
 
     clock_gate u_gate_west (
         .clk         (clk),
