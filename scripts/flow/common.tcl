@@ -31,6 +31,10 @@ set y_grid 2.16
 set south_band 10.8
 set north_band 21.6
 
+# Horizontal routing channels between the macro rows. Without them every wire from a channel to
+# its edge, and every relay, crossed an outer macro column on M6 alone.
+set bank_gap 10.8
+
 # Macro halos, wider on the x sides for the SRAM pins that leave on M4, one on each track.
 set halo_x 3.0
 set halo_y 1.08

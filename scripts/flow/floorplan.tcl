@@ -46,11 +46,12 @@ if {$macro_count != 16} {
 puts [format "synthesized cells %.1f um2, %d flops (scan swap adds %.1f um2), macros %.1f um2" \
     $cell_area $flop_count $scan_growth $macro_area]
 
-# Core height follows the four stacked macros, the south band for clock, reset and scan, and
-# the north band for the ALU pins, operand register and forwarding mux.
+# Core height follows the four stacked macros with the routing channels between them, the south
+# band for clock, reset and scan, and the north band for the ALU pins, operand register and
+# forwarding mux.
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set macro_pitch_y [snap_up $macro_height $y_grid]
+set macro_pitch_y [snap_up [expr {$macro_height + $bank_gap}] $y_grid]
 set stack_height [expr {3 * $macro_pitch_y + $macro_height}]
 set core_height [snap_up [expr {$south_band + $stack_height + $north_band}] $y_grid]
 

@@ -42,8 +42,9 @@ lappend column_x [snap [expr {[lindex $column_x 0] + $macro_width + $channel}] $
 lappend column_x [snap_up [expr {[lindex $column_x 1] + $macro_width}] $x_grid]
 lappend column_x [snap [expr {[lindex $column_x 2] + $macro_width + $channel}] $x_grid]
 
-# Bank 0 is the top row, bank 3 the bottom one, under a free north band.
-set pitch_y [snap_up $macro_height $y_grid]
+# Bank 0 is the top row, bank 3 the bottom one, under a free north band, with a routing
+# channel between rows.
+set pitch_y [snap_up [expr {$macro_height + $bank_gap}] $y_grid]
 foreach inst $macros {
     set name [$inst getName]
     if {![regexp {u_bank(\d)\W+u_sram_(lo|hi)_(west|east)\W} $name -> bank half side]} {

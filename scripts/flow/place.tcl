@@ -5,8 +5,10 @@ source scripts/flow/common.tcl
 read_db $build_dir/6_scan.odb
 read_corners
 
-# The scan controls stay free here, so that repair sees the shift paths too.
-set ::flow_scan_free 1
+# Time placement with the scan controls held, as in mode func
+# Left free, scan_en reaches every flop's scan enable through one tree, and at the functional
+# period those shift paths drew the timing-driven placement (run 13).
+set ::flow_scan_free 0
 read_constraints $func_sdc
 set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -26,8 +28,12 @@ estimate_parasitics -placement
 
 # Buffer every port at its pin, so that the nets behind the ports are repaired like the
 # others, and repair slew, capacitance and fanout.
+# Buffering and repair leave a net under case analysis as it is, so the scan controls are
+# freed for them.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_design_area
 
 # legalize
