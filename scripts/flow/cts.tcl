@@ -119,8 +119,21 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# repair hold, then setup, with the tree in place
+# Repair the scan links' slew
+# The chains are stitched after placement, so their nets have had no repair yet.
+repair_design -slew_margin 5 -cap_margin 5
+
+# Repair hold with the scan controls free
+# One HB delay cell does the work of several small buffers on a scan link between two clock
+# gates' branches. The platform bars every *xp* cell, so these four are freed here.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+# Repair setup with the scan controls held
+# Left free, the shift paths through the scan_en tree are timed at the functional period.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_worst_slack -max
 repair_timing -setup -skip_last_gasp -max_passes 3
 detailed_placement
 check_placement -verbose
