@@ -280,7 +280,8 @@ with two staging rows was 50,902 against 40,799 with one, at an unbuffered mappi
 ``STAGING_ROWS`` is set to 1, the nearest to the estimate within its range. The planned size of
 the partition is corrected to 58,000 synthesized cells and that of the top to 28,000. With the
 per-lane scalar select registers kept apart in modules of their own (run 14), the partition
-synthesizes to 58,324 cells with 12,654 flip-flops. Placement
+synthesizes to 58,324 cells with 12,654 flip-flops, and with the bank select chains (run 16) to
+69,112 cells, since each chain stage maps to one AND-OR gate for each bit. Placement
 adds buffers for the 100 ps slew limit on every long net, chiefly the staging outputs that
 reach the operand stage in the north band and the relay feedthroughs, so the placed partition
 holds far more cells than it synthesizes. The run records give the placed counts.
@@ -292,13 +293,17 @@ the testbench measures 4.0 cycles per operation on every SIMD.
 Partition floorplan
 -------------------
 
-The partition is a rectangle whose height follows the four macros stacked in a column, a north
-band of 21.6 um for the ALU pins, the operand register and the forwarding mux, and a south band
-of 10.8 um for the clock, reset and scan pins. Its width is found from the synthesized cell area,
+The partition is a rectangle whose height follows the four macros stacked in a column with a
+routing channel of 10.8 um between each two rows, a north band of 21.6 um for the ALU pins, the
+operand register and the forwarding mux, and a south band of 10.8 um for the clock, reset and
+scan pins. Its width is found from the synthesized cell area,
 grown by the scan flops and by the placement repair measured on the first placement, the taps
 and the macros, at the 56% utilization of the requirements. Run 02 gave a die of 288.144 x
-235.44 um, and runs 04 to 11 one of 309.744 x 235.44 um with a north band of 30 um. Run 12 gives
-321.408 x 226.8 um.
+235.44 um, and runs 04 to 11 one of 309.744 x 235.44 um with a north band of 30 um. Run 12 gave
+321.408 x 226.8 um without the channels between the rows, and run 16 gives 286.416 x 259.2 um.
+Without those channels every wire from a bank to the east or west edge, and every relay, crossed
+the outer macro columns on M6 alone, and the horizontal global-route overflow of run 12 was about
+67,000 before the clock tree; run 15 brought it to 5,277.
 
 The width left by the four macro columns is shared out as 8% for each outer strip and 42% for
 each channel. The first global routes (run 11) overflowed in the channels and over the outer

@@ -49,7 +49,7 @@ Die size
 --------
 
 The height is set by the partitions and the width by the strips. The current partition
-abstract measures 309.744 x 235.44 um:
+abstract measures 286.416 x 259.2 um:
 
 .. list-table::
    :header-rows: 1
@@ -59,39 +59,42 @@ abstract measures 309.744 x 235.44 um:
      - um
      - source
    * - channels between partitions
-     - 7.92 and 7.944
+     - 7.968 and 7.944
      - 7.95 um asked, snapped to the tracks by ``place_macro``
    * - north and south margins
      - 10
      - 2,052 port buffers per partition, about 2 rows at full density
    * - die height
-     - 498.96
-     - 2 x 235.44 + 7.95 + 2 x 10, rounded to rows
+     - 546.48
+     - 2 x 259.2 + 7.95 + 2 x 10, rounded to rows
    * - east strip
-     - 24.0
-     - link stage cells grown 2.6 times, at 50% density
+     - 59.2
+     - at least 58 um for its vertical wiring, then widened to 1.2:1
    * - west strip
-     - 15.9
-     - memory column of 11.4 um, then the other cells grown 2.0 times, at 50% density
+     - 15.8
+     - memory column of 11.4 um and the other cells grown 2.0 times at 50% density, then
+       widened to 1.2:1
    * - die width
-     - 667.332
-     - 2 x 309.744 + 7.95 + 15.9 + 24.0, rounded to sites
+     - 655.776
+     - 2 x 286.416 + 7.95 + 15.8 + 59.2, rounded to sites
 
 The synthesized top has 19,814 cells and 2,851 um2 of cell area, with 5,441 flops, 80% of them
 in the link stage, whose wide registers load through eight clock gates. The link stage gets its
 share of the cells in the east strip, and the west strip takes the rest and the memory column.
-Each strip holds its cells at 50% density over the strip height of 496.8 um, after a growth by
-scan flops, port buffers and repair. The west strip is sized for 2.0 times its cells. The east
-strip is sized for 2.6 times, the area that the link stage took before its registers were
-gated. Placement now grows the link stage 1.8 times, chiefly with repeaters of the row and store
-buses that run the length of the strip, so the strip runs at about 35% and legalization leaves
-the repeaters next to their wires. Where the strips alone give an outline under 1.2:1, both
-strips are widened in the same proportion up to 1.2:1.
+Each strip holds its cells at 50% density over the strip height, after a growth by scan flops,
+port buffers and repair. The west strip is sized for 2.0 times its cells. The east strip is
+sized for 2.6 times, the area that the link stage took before its registers were gated, but at
+least 58 um wide for its wiring. Where the strips alone give an outline under 1.2:1, both strips
+are widened in proportion to their share of the flops up to 1.2:1.
 
-With the planned partition of about 274 x 232 um the rule gives 1.2:1. The current partition
-is 309.744 um wide, so the array alone is 1.31:1 and the die is 1.34:1. Keeping 1.2:1 would add
-57 um of height that holds no logic, so the die is left at the size that the partitions and the
-strips need.
+The east strip needs its width for its wiring rather than for its cells. The row and store
+buses of the link stage run the length of the strip, and the store multiplexers of both rows
+meet at the middle channel, where the south row's store pins (y 135 to 266 um) and the north
+row's (y 280 to 411 um) converge. About 2,900 nets cross the strip at mid-height, and M3, M5 and
+M7 give about 50 vertical tracks per um there. In the 24 um strip of the previous outline that
+was 2.4 times the tracks, and global routing could not converge. The current partition is
+narrower and taller than before, so the array alone is 1.06:1, and the strips of 59.2 and 15.8
+um bring the die to 1.2:1.
 
 Memories
 --------
@@ -145,8 +148,8 @@ Channels
 --------
 
 The vertical channels carry the relay groups straight across, one pin pair every 0.110 um of
-the partition edge (2,084 slots in 229 um), which is one M4 track in 2.3. Their 7.92 um give 220
-M3, 165 M5 and 123 M7 tracks for the vertical wiring of the tie cells and buffers in the channel.
+the partition edge (2,084 slots in 229 um), which is one M4 track in 2.3. Their 7.968 um give 221
+M3, 166 M5 and 124 M7 tracks for the vertical wiring of the tie cells and buffers in the channel.
 
 The middle channel is where the two rows meet. Both rows turn their ``clk``, reset, scan control
 and scan chain pins into it, so it carries the 320 scan chain nets of the four partitions
@@ -160,12 +163,47 @@ Clock
 
 ``clk`` enters at the middle of the west edge and runs along the middle channel to the clock
 root at the die centre, at the crossing of the channels. The four partition clock pins lie at
-the middle of the partition edges that face the middle channel, 159 um east and west of the
-root, so one branch serves each column. The trunks to the strips run along the middle channel
-and up and down each strip. Clock nets above the last buffer level are kept to M6 (along the
-channel) and M7 (along the strips) when the tree is built. ``ctl_clk`` leaves the bypass mux in
-the west strip and clocks only the AXI4-Lite slave with its status and drop registers, and the
-control reset stages.
+the middle of the partition edges that face the middle channel, about 145 um east and west of
+the root, so one branch serves each column. ``ctl_clk`` leaves the bypass mux in the west strip
+and clocks only the AXI4-Lite slave with its status and drop registers, and the control reset
+stages.
+
+The trunk is placed by the flow, not by the tree builder. Its buffers are ``BUFx24`` of the SLVT
+flavour, one every 170 um of M6 at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - buffer
+     - drives
+   * - ``clk_port``
+     - the trunk, from next to the port
+   * - ``clk_trunk_1``
+     - the rest of the trunk, to the root
+   * - ``clk_root``
+     - the two arms along the middle channel
+   * - ``clk_column_west``, ``clk_column_east``
+     - the clk pins of the two partitions of a column
+   * - ``clk_strip_root``
+     - the two lines to the strip hubs, each with one repeater
+   * - group roots
+     - at each hub, one ``BUFx16f`` for each group of top registers
+
+The partitions' arms carry no other load, and the column buffer keeps each arm a clock net: a
+net that reaches only block pins is estimated and routed as a signal, with 32 ohm/um instead of
+the 12 ohm/um of M6. The strip lines end at the hubs in the group roots themselves, without a hub
+buffer. The tree builder grows the groups' trees from their roots with LVT buffers, and the
+memories and the bypass input of the control clock mux are joined to them afterwards.
+
+Each group of top registers is then delayed by ``BUFx4`` buffers ahead of its root until its
+mean arrival equals that of the partition's registers, the partition clk pins' arrival plus the
+partition's own insertion. The clocked partition view gives that insertion: the mean arrival at
+the partition's registers in a database with a built tree, or the planned 330 ps before it. The
+planned figure is for the slow corner. The views of the other corners scale it as the top's own
+tree scales, to 0.79 at the typical corner and 0.72 at the fast one.
+Clock nets above the last buffer level are kept to M6 (along the channel) and M7 (along the
+strips) when the design is routed.
 
 Power
 -----
@@ -203,6 +241,33 @@ works on func paths and not on ``scan_en``. Slew and load are repaired once more
 repair, because legalization moves some repeaters away from their wires, and a last setup
 repair by sizing alone leaves every repeater where it stands.
 
+Routing
+-------
+
+Global routing uses M2 to M7 for signals and M6 and M7 for the clock nets above the last buffer
+level. The leaf clock nets are routed as signals, since the router gives every clock net the
+clock layers. The tree's non-default rules are taken off first: the router dropped them one net
+at a time to ease congestion and began its congestion iterations again after each drop.
+
+The router's cost follows its overflow. The GCell grid is the router's default of 0.57 um, about
+a million GCells, and a session needs about 2.7 GB. Each congestion iteration takes one to two
+minutes, and the router runs all of them unless the overflow reaches zero. On the previous
+outline, with a 24 um east strip, the first pass overflowed 435,000 times, most of it in the
+middle of the east strip, and ten congestion iterations raised that to 516,000 in 23 minutes. The
+partitions' abstracts, with M1 to M6 blocked over each partition and 5,536 pins on its edges,
+are not the cause: opening their M4 and M5 edges by one GCell changed the overflow by 1%.
+
+The 1.2:1 outline gives the east strip the width it needs, and the vertical layers are derated
+less than the others, by 0.10 on M3 and 0.05 on M5 and M7, against 0.30, 0.20 and 0.15 on the
+horizontal layers M2, M4 and M6. On the placement before repair, the first pass then overflowed
+54,000 times and four congestion iterations left 2,600. With M3, M5 and M7 derated by 0.25,
+0.15 and 0.10, the first pass overflowed 77,000 times and four iterations left 11,000. The
+router writes its congestion report every second iteration, so that its progress shows.
+
+That is not yet enough for the placed and repaired netlist with its clock tree. On the partition
+of run 16, two congestion iterations left at least 92,000 of overflow, nearly all in the east
+strip between y 220 and 320 um, where the store multiplexers of both rows meet.
+
 Running the flow
 ----------------
 
@@ -210,15 +275,32 @@ Run the stages from the repository root:
 
 .. code-block:: sh
 
-   make -f flow/vrf_top.mk synth-top
-   make -f flow/vrf_top.mk floorplan-top
-   make -f flow/vrf_top.mk place-top
+   make synth-top
+   make floorplan-top
+   make place-top
+   make cts-top
+   make route-top
+   make finish-top
 
-Each stage is redone only when the content of its inputs changes. The partition views are
-written first, from the newest databases under ``build/vrf_simd``, or under the folder that
-``PARTITION_DIR`` gives to make: the abstract from the newest one with placed pins, the timing
-views from the newest placed one. While the partition is rebuilt, the two can come from
-different runs, and the script says so. Results go to ``build/vrf_top``, and the reports of
-``place-top`` to ``build/vrf_top/reports``: setup at the slow corner and hold at the fast corner
-in both modes, the cell count and utilization, the bump list for sign-off, and
-``3_place.png``. Set ``TOP_IMAGE_WIDTH`` for a picture of another width than 1,600 pixels.
+Each stage is redone only when the content of its inputs changes. ``flow/vrf_top.mk`` holds the
+stages up to placement and ``flow/vrf_top_route.mk`` the rest, and the root ``Makefile``
+includes both. The partition views are written first, from the newest databases under
+``build/vrf_simd``, or under the folder that ``PARTITION_DIR`` gives to make: the abstract from
+the newest one with placed pins, the timing views from the newest placed one. While the
+partition is rebuilt, the two can come from different runs, and the script says so.
+
+Each corner has two timing views. ``views/vrf_simd_CORNER.lib`` times the partition with an
+ideal clock and serves placement, where the top's clocks are ideal too.
+``views/clocked/vrf_simd_CORNER.lib`` counts every clock arc from the clk pin, with the
+partition's own insertion, and serves the clock tree and routing stages, whose clocks are
+propagated. Beside it, ``vrf_simd_CORNER.insertion`` gives that insertion in ps. Before the
+partition has a tree, its clk pin would load the top's tree with every register pin inside, so
+the views are then written with one buffer on clk, in the session only.
+
+Results go to ``build/vrf_top``, or to the folder that ``TOP_BUILD`` gives. The reports of
+``place-top`` go to ``build/vrf_top/reports``: setup at the slow corner and hold at the fast
+corner in both modes, the cell count and utilization, the bump list for sign-off, and
+``3_place.png``. Set ``TOP_IMAGE_WIDTH`` for a picture of another width than 1,600 pixels. The
+later stages write their databases, ``4_cts.odb``, ``5_route.odb``, ``final.odb`` and
+``final.gds``, and their logs print the clock arrivals, the slack, the overflow of global
+routing with its time and memory, and the violations left by detailed routing.

@@ -21,8 +21,9 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export PARTITION_DIR VIEWS_DIR TOP_BUILD
 
-VIEWS := $(VIEWS_DIR)/vrf_simd.lef $(VIEWS_DIR)/vrf_simd_slow.lib $(VIEWS_DIR)/vrf_simd_typical.lib \
-         $(VIEWS_DIR)/vrf_simd_fast.lib
+IDEAL_VIEWS := $(VIEWS_DIR)/vrf_simd.lef $(foreach corner,slow typical fast,$(VIEWS_DIR)/vrf_simd_$(corner).lib)
+CLOCKED_VIEWS := $(foreach corner,slow typical fast,$(VIEWS_DIR)/clocked/vrf_simd_$(corner).lib)
+VIEWS := $(IDEAL_VIEWS) $(CLOCKED_VIEWS)
 CONSTRAINTS := constraints/vrf_top.func.sdc constraints/vrf_top.shift.sdc
 FLOORPLAN_SCRIPTS := scripts/top/common.tcl scripts/top/floorplan.tcl scripts/top/macros.tcl \
                      scripts/top/pins.tcl scripts/top/power.tcl scripts/top/scan.tcl
@@ -50,7 +51,8 @@ views-top: $(VIEWS)
 $(VIEWS_DIR)/vrf_simd.lef: $(STAMPS)/views.md5
 	PARTITION_VIEW=lef $(OPENROAD) scripts/top/partition_views.tcl
 
-$(VIEWS_DIR)/vrf_simd_%.lib: $(STAMPS)/views.md5
+# Write the ideal and the clocked view of a corner in one session
+$(VIEWS_DIR)/vrf_simd_%.lib $(VIEWS_DIR)/clocked/vrf_simd_%.lib: $(STAMPS)/views.md5
 	PARTITION_VIEW=$* $(OPENROAD) scripts/top/partition_views.tcl
 
 # List the partition's ports
@@ -73,7 +75,8 @@ $(TOP_BUILD)/1_synth.v: $(STAMPS)/synth.md5 | $(VIEWS)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # Floorplan, macros, pins, power grid and scan flops
-$(eval $(call content,floorplan,$(TOP_BUILD)/1_synth.v $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) $(VIEWS)))
+# Placement times the top with ideal clocks, so only the ideal views are its inputs.
+$(eval $(call content,floorplan,$(TOP_BUILD)/1_synth.v $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS) $(IDEAL_VIEWS)))
 
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 

@@ -9,7 +9,7 @@ PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
 .PHONY: cts-top route-top finish-top
 
 # Clock tree
-$(eval $(call content,cts,$(TOP_BUILD)/3_place.odb $(CTS_SCRIPTS) constraints/vrf_top.func.sdc $(VIEWS)))
+$(eval $(call content,cts,$(TOP_BUILD)/3_place.odb $(CTS_SCRIPTS) constraints/vrf_top.func.sdc $(CLOCKED_VIEWS)))
 
 cts-top: $(TOP_BUILD)/4_cts.odb
 
@@ -17,7 +17,7 @@ $(TOP_BUILD)/4_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) scripts/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/4_cts.log
 
 # Global and detailed routing
-$(eval $(call content,route,$(TOP_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) constraints/vrf_top.func.sdc))
+$(eval $(call content,route,$(TOP_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) constraints/vrf_top.func.sdc $(CLOCKED_VIEWS)))
 
 route-top: $(TOP_BUILD)/5_route.odb
 
@@ -25,8 +25,9 @@ $(TOP_BUILD)/5_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) scripts/top/route.tcl 2>&1 | tee $(TOP_BUILD)/5_route.log
 
 # Final database, netlists, DEF and GDS
-# The partition's GDS is merged into the top's, so it is an input of this stage.
-$(eval $(call content,finish,$(TOP_BUILD)/5_route.odb $(FINISH_SCRIPTS) $(PARTITION_GDS)))
+# The partition's GDS is merged into the top's, so it is an input of this stage once it exists.
+# Without it, finish.tcl stops unless TOP_GDS_WITHOUT_PARTITION=1 is set.
+$(eval $(call content,finish,$(TOP_BUILD)/5_route.odb $(FINISH_SCRIPTS) $(wildcard $(PARTITION_GDS))))
 
 finish-top: $(TOP_BUILD)/final.gds
 

@@ -6,17 +6,8 @@ source scripts/top/common.tcl
 # Hold is repaired at the fast corner and setup at the slow one in the same session. The SDC
 # applies the slow corner's derates to both.
 define_corners slow fast
-foreach role {slow fast} suffix {SS FF} {
-  foreach vt $vt_flavours {
-    foreach name [list AO_${vt}VT_${suffix}_nldm_211120.lib.gz INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz \
-                       OA_${vt}VT_${suffix}_nldm_211120.lib.gz SEQ_${vt}VT_${suffix}_nldm_220123.lib \
-                       SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz] {
-      read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-  }
-  read_liberty -corner $role $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $role $views_dir/vrf_simd_$role.lib
-}
+read_corner slow slow clocked/
+read_corner fast fast clocked/
 read_db $top_build/3_place.odb
 read_sdc constraints/vrf_top.func.sdc
 set_parasitics
@@ -57,7 +48,9 @@ puts "cts: [llength $partition_pins] partition, [llength $memory_pins] memory an
 # Place a clock buffer that drives a new net of its own name
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { error "cts: no master $master" }
+  set inst [odb::dbInst_create $block $cell $name]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -67,15 +60,23 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
+# Trunk buffers
+# The trunk takes the strongest buffer of the fast flavour, one stage every 120 um of M6. At
+# 170 um the slew at the next buffer was 80 ps, over the clock limit of 60 ps, and the tree
+# builder's wire repair put a BUFx16f into each span.
+set trunk_buffer BUFx24_ASAP7_75t_$clock_flavour
+set group_buffer BUFx16f_ASAP7_75t_$clock_flavour
+
 # Run a clock wire from one point to another with a repeater every pitch
 proc repeat_line {name x0 y0 x1 y1 input} {
-  set pitch 170.0
+  global trunk_buffer
+  set pitch 120.0
   set steps [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / $pitch)))}]
   set net $input
   for {set step 1} {$step < $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
     set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
-    set net [clock_buffer ${name}_$step BUFx24_ASAP7_75t_L $x $y $net]
+    set net [clock_buffer ${name}_$step $trunk_buffer $x $y $net]
   }
   return $net
 }
@@ -134,15 +135,20 @@ foreach group [lsort [array names group_pins]] {
 }
 
 # Run the trunk from the port to the root
-# The port's driver is weak, so the first buffer stands next to the port.
+# The port's driver is weak, so the first buffer stands next to the port. Two buffers stand at
+# the root, one for the partitions and one for the strips, so that the partitions' arms carry no
+# other load.
 set port_x [expr {$port_x + 5.0}]
-set trunk [clock_buffer clk_port BUFx24_ASAP7_75t_L $port_x $port_y $clock_net]
+set trunk [clock_buffer clk_port $trunk_buffer $port_x $port_y $clock_net]
 set trunk [repeat_line clk_trunk $port_x $port_y $root_x $root_y $trunk]
-set root_net [clock_buffer clk_root BUFx24_ASAP7_75t_L $root_x $root_y $trunk]
+set root_net [clock_buffer clk_root $trunk_buffer $root_x $root_y $trunk]
+set strip_root_net [clock_buffer clk_strip_root $trunk_buffer $root_x $root_y $trunk]
 
 # Branch from the root to the partitions
 # One arm runs along the middle channel to each column of partitions, where one buffer drives
-# the clk pins of the two partitions that face each other across the channel.
+# the clk pins of the two partitions that face each other across the channel. Without that
+# buffer the arm would reach block pins only, and both parasitics estimation and the router
+# would take it for a signal net.
 foreach side {west east} {
   set column_pins {}
   foreach iterm $partition_pins {
@@ -152,29 +158,20 @@ foreach side {west east} {
   lassign [bbox_um [lindex $column_pins 0]] x0 - x1
   set column_x [expr {($x0 + $x1) / 2}]
   set arm [repeat_line clk_arm_$side $root_x $root_y $column_x $root_y $root_net]
-  set column_net [clock_buffer clk_column_$side BUFx24_ASAP7_75t_L $column_x $root_y $arm]
+  set column_net [clock_buffer clk_column_$side $trunk_buffer $column_x $root_y $arm]
   foreach iterm $column_pins { $iterm connect $column_net }
 }
 
 # Branch from the root to the strip hubs and the group roots
-# Each group root drives its group's pins, and the tree builder grows the group's tree from it.
-# The divider's root is fed from ahead of the west hub, since the control clock passes the
-# toggle register and the bypass mux before its own tree.
+# Each strip line ends at its hub, where it drives the group roots of that side. Each group root
+# drives its group's pins, and the tree builder grows the group's tree from it.
 foreach side {west east} {
-  set line($side) [repeat_line clk_strip_$side $root_x $root_y $hub_x($side) $root_y $root_net]
-  set hub_net($side) [clock_buffer clk_hub_$side BUFx24_ASAP7_75t_L $hub_x($side) $root_y $line($side)]
+  set line($side) [repeat_line clk_strip_$side $root_x $root_y $hub_x($side) $root_y $strip_root_net]
 }
 set tree_nets {}
 foreach group [lsort [array names group_pins]] {
-  if {$group eq "divider"} {
-    set feed $line(west)
-    set x $hub_x(west)
-  } else {
-    set side [lindex [split $group _] 0]
-    set feed $hub_net($side)
-    set x $hub_x($side)
-  }
-  set net [clock_buffer clk_$group BUFx16f_ASAP7_75t_L $x $root_y $feed]
+  set side [expr {$group eq "divider" ? "west" : [lindex [split $group _] 0]}]
+  set net [clock_buffer clk_$group $group_buffer $hub_x($side) $root_y $line($side)]
   foreach iterm $group_pins($group) { $iterm connect $net }
   lappend tree_nets clk_$group
 }
@@ -188,12 +185,99 @@ foreach inst [$block getInsts] {
 lappend tree_nets [[[[$bypass_pin getInst] findITerm Y] getNet] getName]
 puts "cts: trees for [llength $tree_nets] nets"
 
+# List the trunk nets
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clk_(port|root|strip_root|trunk_\d+|arm_\w+_\d+|column_\w+|strip_(west|east)_\d+)$} [$net getName]]} {
+    lappend trunk_nets $net
+  }
+}
+
 # Build the group trees
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
+# The trees take the fast flavour's buffers too. In LVT the deepest gated tree came 45 ps after
+# the others, more than the delay buffers can take from the rest of the insertion. The flavour
+# is freed for the tree builder only.
+set buffers [lmap size {4 8 12 16f} {string cat BUFx${size}_ASAP7_75t_ $clock_flavour}]
+unset_dont_use $buffers
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $group_buffer -buf_list $buffers \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load -repair_clock_nets
+set_dont_use $buffers
+
+# Count the wire repair's buffers in the trunk
+set repaired 0
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(wire|load_slew)\d+$} [[$iterm getInst] getName]]} { incr repaired }
+  }
+}
+puts "cts: $repaired wire repair buffers in the trunk"
 puts "cts: trees built after [expr {[clock seconds] - $stage_start}] s"
+
+# Move stray registers to the nearest leaf of their own tree
+# The tree builder's clusters take a few registers 100 to 200 um from their leaf buffer, and the
+# repair of long clock wires then puts one or two buffers ahead of them, up to 130 ps late. Every
+# register behind such a buffer, or more than 40 um from its leaf, is moved to the nearest leaf
+# buffer of the same tree, and the buffers left without a load are removed.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] - tree]} { dict lappend leaves $tree $inst }
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} continue
+  set leaf $driver
+  set repaired 0
+  while {[regexp {^(wire|load_slew)\d+$} [$leaf getName]]} {
+    set repaired 1
+    set leaf ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    if {$leaf eq ""} break
+    set driver $leaf
+  }
+  if {$leaf eq "" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] - tree]} continue
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {!$repaired && abs($x - $leaf_x) + abs($y - $leaf_y) <= [ord::microns_to_dbu 40.0]} continue
+    set best ""
+    set best_distance 1e18
+    foreach candidate [dict get $leaves $tree] {
+      lassign [$candidate getLocation] cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $candidate
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+}
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(wire|load_slew)\d+$} [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+    set changed 1
+  }
+}
+puts "cts: $moved stray registers moved to the nearest leaf, $removed clock repair buffers removed"
 
 # Join each memory clock pin to the nearest leaf of the west tree
 # A leaf buffer of the west group drives registers and reaches the port through buffers only,
@@ -243,7 +327,7 @@ proc rise_arrival {pin} {
 }
 
 # Sort the clock pins of the timing graph by group
-# Registers under the clock gates count for the gate group of their half.
+# Registers under a clock gate count for the group of their gate.
 proc clock_pins {} {
   global block group_pins divider_flop root_x partition_pins memory_pins
   set free [dict create]
@@ -271,6 +355,8 @@ proc clock_pins {} {
         continue
       } elseif {[dict exists $free [$inst getName]]} {
         set group [dict get $free [$inst getName]]
+      } elseif {[dict exists $::gate_of [$inst getName]]} {
+        set group [dict get $::gate_of [$inst getName]]
       } else {
         lassign [bbox_um $inst] x
         set group [expr {$x < $root_x ? "west" : "east"}]_gates
@@ -286,14 +372,23 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Find the clock input of a group's root
+# A gate group is delayed ahead of its clock gate, every other group ahead of its root buffer.
+proc group_input {group} {
+  global block
+  if {[dict exists $::gate_inst $group]} {
+    return [[$block findInst [dict get $::gate_inst $group]] findITerm CLK]
+  }
+  return [[$block findInst clk_$group] findITerm A]
+}
+
 # Give a group's root one delay buffer more or less
 proc add_delay {group} {
   global block
-  set root [$block findInst clk_$group]
-  set input [$root findITerm A]
+  set input [group_input $group]
   set net [$input getNet]
   set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_${group}_delay_*]]
-  lassign [$root getLocation] x y
+  lassign [[$input getInst] getLocation] x y
   $input disconnect
   $input connect [clock_buffer clk_${group}_delay_$count BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] \
     [ord::dbu_to_microns $y] $net]
@@ -301,7 +396,7 @@ proc add_delay {group} {
 
 proc remove_delay {group} {
   global block
-  set input [[$block findInst clk_$group] findITerm A]
+  set input [group_input $group]
   set net [$input getNet]
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
   if {![string match clk_${group}_delay_* [$driver getName]]} { return 0 }
@@ -347,20 +442,72 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance the groups against the partitions
-# A partition clocks its registers about 370 ps after its clk pin at the slow corner, and its
-# timing views must include that insertion. Each group's mean arrival is brought to that of the
-# partition registers by delay buffers ahead of the group root, the control clock's registers
-# by delaying the divider. Each round adds the buffers that the last round's delay per buffer
-# asks for.
-set partition_insertion [expr {[info exists ::env(PARTITION_INSERTION)] ? $::env(PARTITION_INSERTION) : 370.0}]
-set groups {west_free east_free east_gates divider}
+# The slow view gives the mean clock arrival at the partition's registers after its clk pin,
+# from its built tree or from the planned insertion. Each group's mean arrival is brought to
+# that of the partition registers by delay buffers ahead of the group root, the control clock's
+# registers by delaying the divider. Each round adds the buffers that the last round's delay per
+# buffer asks for.
+set file [open $views_dir/clocked/vrf_simd_slow.insertion]
+set partition_insertion [string trim [read $file]]
+close $file
+puts "cts: partition registers $partition_insertion ps after the clk pin"
+# Give every clock gate a group of its own
+# The gates' trees differ in depth by up to 45 ps, which one group for all of them leaves as skew.
+set gate_inst [dict create]
+set gate_of [dict create]
+set gates [lsort [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]]
+foreach name $gates index [lsearch -all $gates *] {
+  dict set gate_inst gate_$index $name
+  set nets [list [[[$block findInst $name] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$inst getMaster] isSequential]} {
+        dict set gate_of [$inst getName] gate_$index
+      }
+    }
+  }
+  puts "cts: group gate_$index is $name"
+}
+set groups [concat {west_free east_free divider} [dict keys $gate_inst]]
 set step [dict create]
 foreach group $groups { dict set step $group 15.0 }
+dict set step root 15.0
 for {set round 1} {$round <= 4} {incr round} {
   set added [dict create]
   set pins [report_groups "cts round $round"]
   set target [expr {[mean [dict get $pins partitions]] + $partition_insertion}]
   set changed 0
+
+  # Delay the partitions when a group of top registers cannot come down to them
+  # A group that holds no delay buffer is as early as it can be. The partitions' arms are
+  # delayed ahead of the root buffer, one buffer at a time, until the latest of those groups is
+  # less than half a buffer behind them.
+  set added_root 0
+  while {$added_root < 12} {
+    set late 0.0
+    foreach group [lsearch -all -inline -not $groups divider] {
+      if {![dict exists $pins $group]} continue
+      set driver [lindex [lmap iterm [[[group_input $group] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      if {[string match clk_${group}_delay_* [$driver getName]]} continue
+      set late [expr {max($late, [mean [dict get $pins $group]] - $target)}]
+    }
+    if {$late <= [dict get $step root] / 2} break
+    set before [mean [dict get $pins partitions]]
+    add_delay root
+    incr added_root
+    estimate_parasitics -placement
+    set pins [clock_pins]
+    dict set step root [expr {max(2.0, [mean [dict get $pins partitions]] - $before)}]
+    set target [expr {[mean [dict get $pins partitions]] + $partition_insertion}]
+    set changed 1
+    puts [format "cts: partitions %.1f ps early, one delay buffer more" $late]
+  }
   foreach group $groups {
     if {![dict exists $pins $group]} continue
     set gap [expr {$target - [mean [dict get $pins $group]]}]

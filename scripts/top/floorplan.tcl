@@ -49,6 +49,13 @@ set west_growth 2.0
 set density 0.5
 set memory_column [expr {$memory_width + 3.0}]
 
+# Give the east strip room for its vertical wiring
+# About 2,900 nets cross the middle of the east strip, the link stage's row and store buses and
+# the store multiplexers of both rows, and M3, M5 and M7 give about 50 vertical tracks per um
+# there. At 24 um global routing did not converge. At 58 um it converged on the placement
+# before repair, but not yet on the repaired netlist with its clock tree.
+set east_wiring 58.0
+
 # Channels
 # place_macro snaps a partition up to one M5 pitch further out, so the channel is asked 0.05 um
 # under its 8 um limit.
@@ -60,7 +67,7 @@ set row_height 0.27
 set die_height [expr {$row_height * ceil((2 * $edge_margin + 2 * $partition_height + $channel) / $row_height)}]
 set core_inset 1.08
 set strip_height [expr {$die_height - 2 * $core_inset}]
-set east_strip [expr {$east_growth * $cell_area * $link_share / ($density * $strip_height)}]
+set east_strip [expr {max($east_wiring, $east_growth * $cell_area * $link_share / ($density * $strip_height))}]
 set west_strip [expr {$memory_column + $west_growth * $cell_area * (1 - $link_share) / ($density * $strip_height)}]
 set die_width [expr {2 * $partition_width + $channel + $west_strip + $east_strip}]
 if {$die_width < $aspect * $die_height} {

@@ -72,11 +72,82 @@ foreach lib [expr {[info exists ::env(PARTITION_MACRO_LIBS)] ? $::env(PARTITION_
 }
 read_db $chosen
 
+# Count the nets of a built tree
+set tree_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clknet_* [$net getName]]} { incr tree_nets }
+}
+
 # Clock the block without a driving cell on clk
 create_clock -name clk -period 1250 [get_ports clk]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-# Write the timing model
+# Write the timing model with an ideal clock
+# Placement times the top with ideal clocks, so it reads this view.
 write_timing_model -library_name vrf_simd_$view $views_dir/vrf_simd_$view.lib
 puts "partition_views: wrote $views_dir/vrf_simd_$view.lib"
+
+# Give the clocked view the partition's clock insertion
+# From the clock tree on, the top's registers are balanced against the partition's, so every
+# clock arc of this view counts from the clk pin. A database with a built tree is timed with
+# propagated clocks, and the mean arrival at its registers is measured. Before the tree, the
+# planned insertion at the slow corner, PARTITION_INSERTION in ps, is given as clock latency. At
+# the other corners it is scaled as the top's own tree scales, to 0.79 at the typical corner and
+# 0.72 at the fast one. Kept at the slow figure, it made every input of the partition miss hold
+# at the fast corner by about 130 ps.
+if {$tree_nets > 0} {
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match {*^ (clock prop*} [$path tag]]} { lappend arrivals [sta::time_sta_ui [$path arrival]] }
+    }
+    $paths finish
+  }
+  if {[llength $arrivals] == 0} { error "partition_views: no clock arrival at the partition's registers" }
+  set arrivals [lsort -real $arrivals]
+  set insertion [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  puts [format "partition_views: built tree of %d nets, %d register pins at %.1f to %.1f ps" $tree_nets \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+} else {
+  set planned [expr {[info exists ::env(PARTITION_INSERTION)] ? $::env(PARTITION_INSERTION) : 330.0}]
+  set insertion [expr {$planned * [dict get {slow 1.0 typical 0.79 fast 0.72} $view]}]
+  set_clock_latency $insertion [get_clocks clk]
+  puts "partition_views: no tree, planned insertion"
+}
+
+# Record the mean clock arrival at the partition's registers
+# The top's tree takes its target from this file.
+file mkdir $views_dir/clocked
+set file [open $views_dir/clocked/vrf_simd_$view.insertion w]
+puts $file [format %.1f $insertion]
+close $file
+puts [format "partition_views: mean clock insertion %.1f ps" $insertion]
+
+# Write the clocked timing model
+write_timing_model -library_name vrf_simd_$view $views_dir/clocked/vrf_simd_$view.lib
+puts "partition_views: wrote $views_dir/clocked/vrf_simd_$view.lib"
+
+# Give the clk pin of a block without a tree the load of a tree's root
+# Before the tree, clk reaches every register pin directly, and the view gives the clk pin their
+# sum, about 2 pF, which no top tree can drive. The clocked view takes the input of the
+# partition's own root buffer, BUFx16f, instead. A buffer added to the database in this session
+# would give the pin the right load, but its delay into the register pins entered the view's
+# clock tree path and took 436 ps from every setup check at the partition's inputs.
+if {$tree_nets == 0} {
+  set root_load [get_property [get_lib_pins */BUFx16f_ASAP7_75t_L/A] capacitance]
+  set file [open $views_dir/clocked/vrf_simd_$view.lib]
+  set text [read $file]
+  close $file
+  if {![regsub {(pin\("clk"\) \{[^\}]*?capacitance : )[0-9.]+} $text "\\1[format %.4f $root_load]" text]} {
+    error "partition_views: no clk pin capacitance in the clocked view"
+  }
+  set file [open $views_dir/clocked/vrf_simd_$view.lib w]
+  puts -nonewline $file $text
+  close $file
+  puts "partition_views: clk pin of the clocked view set to [format %.4f $root_load] fF"
+}

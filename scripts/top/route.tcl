@@ -4,17 +4,8 @@ source scripts/top/common.tcl
 
 # Read both corners
 define_corners slow fast
-foreach role {slow fast} suffix {SS FF} {
-  foreach vt $vt_flavours {
-    foreach name [list AO_${vt}VT_${suffix}_nldm_211120.lib.gz INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz \
-                       OA_${vt}VT_${suffix}_nldm_211120.lib.gz SEQ_${vt}VT_${suffix}_nldm_220123.lib \
-                       SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz] {
-      read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-  }
-  read_liberty -corner $role $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $role $views_dir/vrf_simd_$role.lib
-}
+read_corner slow slow clocked/
+read_corner fast fast clocked/
 read_db $top_build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/vrf_top.func.sdc
@@ -68,6 +59,15 @@ proc report_clocks {stage} {
   }
 }
 
+# Report the elapsed time and the session's peak memory
+proc report_progress {stage} {
+  set file [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $file] - peak
+  close $file
+  puts [format "route: %s after %d s, peak memory %.1f GB" $stage [expr {[clock seconds] - $::stage_start}] \
+    [expr {$peak / 1048576.0}]]
+}
+
 # Report the worst and total slack of both sides
 proc report_slack {stage} {
   foreach side {max min} name {setup hold} {
@@ -119,17 +119,24 @@ foreach net [$block getNets] {
 # Route globally
 # Signals start at M2, the platform's lowest routing layer, since M1 holds the cell pins and
 # rails. M8 and M9 carry the supply only. Congestion is allowed, so that routing always ends and
-# the overflow shows in the congestion report. Each congestion iteration takes about a minute
-# here, so they are held to ten and the detailed router takes what overflow is left.
+# the overflow shows in the congestion report, written every second iteration to show progress.
+# Each congestion iteration takes one to two minutes here, so they are held to ten and the
+# detailed router takes what overflow is left.
 set_routing_layers -signal M2-M7 -clock M6-M7
-foreach {layer adjustment} {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.10} {
+
+# Keep the vertical layers' derating low
+# The link stage's buses and the store multiplexers of both rows need nearly every vertical
+# track of M3, M5 and M7 in the middle of the east strip. On a placement before repair, with M3
+# derated by 0.25, M5 by 0.15 and M7 by 0.10, the first pass overflowed 77,000 times and four
+# congestion iterations left 11,000. With 0.10, 0.05 and 0.05 they left 2,600.
+foreach {layer adjustment} {M2 0.30 M3 0.10 M4 0.20 M5 0.05 M6 0.15 M7 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 mark_leaf_nets SIGNAL
 global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $reports/5_congestion.rpt
+  -congestion_report_file $reports/5_congestion.rpt -congestion_report_iter_step 2
 mark_leaf_nets CLOCK
-puts "route: global route after [expr {[clock seconds] - $stage_start}] s"
+report_progress "global route"
 estimate_parasitics -global_routing
 report_clocks "global route"
 report_slack "global route"
@@ -155,7 +162,7 @@ report_clocks "repaired"
 report_slack "repaired"
 report_clock_skew
 write_db $top_build/5_1_global_route.odb
-puts "route: repaired on the global route after [expr {[clock seconds] - $stage_start}] s"
+report_progress "repair on the global route"
 
 # Fill the rows before detailed routing
 # Decap cells added after routing can break spacing to the wires.
@@ -168,7 +175,7 @@ check_placement -verbose
 # The iterations are bounded, so that routing ends and leaves its violations in the report.
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 20 -save_guide_updates -verbose 1
-puts "route: detailed route after [expr {[clock seconds] - $stage_start}] s"
+report_progress "detailed route"
 check_antennas -report_file $reports/5_antenna.rpt
 
 # Write the database and DEF
