@@ -3,6 +3,7 @@
 
 CTS_SCRIPTS := scripts/top/common.tcl scripts/top/cts.tcl
 ROUTE_SCRIPTS := scripts/top/common.tcl scripts/top/route.tcl
+DETAIL_ROUTE_SCRIPTS := scripts/top/common.tcl scripts/top/detail_route.tcl
 FINISH_SCRIPTS := scripts/top/common.tcl scripts/top/finish.tcl
 PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
 
@@ -16,13 +17,19 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/4_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) scripts/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/4_cts.log
 
-# Global and detailed routing
+# Global routing
 $(eval $(call content,route,$(TOP_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) constraints/vrf_top.func.sdc $(CLOCKED_VIEWS)))
+
+$(TOP_BUILD)/5_1_global_route.odb: $(STAMPS)/route.md5
+	$(OPENROAD) scripts/top/route.tcl 2>&1 | tee $(TOP_BUILD)/5_1_global_route.log
+
+# Detailed routing
+$(eval $(call content,detail_route,$(TOP_BUILD)/5_1_global_route.odb $(DETAIL_ROUTE_SCRIPTS)))
 
 route-top: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_route.odb: $(STAMPS)/route.md5
-	$(OPENROAD) scripts/top/route.tcl 2>&1 | tee $(TOP_BUILD)/5_route.log
+$(TOP_BUILD)/5_route.odb: $(STAMPS)/detail_route.md5
+	$(OPENROAD) scripts/top/detail_route.tcl 2>&1 | tee $(TOP_BUILD)/5_route.log
 
 # Final database, netlists, DEF and GDS
 # The partition's GDS is merged into the top's, so it is an input of this stage once it exists.

@@ -89,7 +89,8 @@ sdc = ["constraints/vrf_top.shift.sdc"]
 [[macro]]
 name = "vrf_simd"
 lef = "build/vrf_top/views/vrf_simd.lef"
-lib = { slow = "build/vrf_top/views/vrf_simd_slow.lib", typical = "build/vrf_top/views/vrf_simd_typical.lib", fast = "build/vrf_top/views/vrf_simd_fast.lib" }
+gds = "build/vrf_simd/final.gds"
+lib = { slow = "build/vrf_top/views/clocked/vrf_simd_slow.lib", typical = "build/vrf_top/views/clocked/vrf_simd_typical.lib", fast = "build/vrf_top/views/clocked/vrf_simd_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,4 +1,4 @@
-# vrf_top routing
+# vrf_top global routing
 
 source scripts/top/common.tcl
 
@@ -141,45 +141,8 @@ estimate_parasitics -global_routing
 report_clocks "global route"
 report_slack "global route"
 
-# Repair on the global route
-# scan_en is freed for hold repair only, as after the tree.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 0 -skip_last_gasp -max_passes 3
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
-
-# Route the repaired nets again
-mark_leaf_nets SIGNAL
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_incremental.rpt
-mark_leaf_nets CLOCK
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-report_clocks "repaired"
-report_slack "repaired"
-report_clock_skew
+# Write the global route
+# Repair on the global route is left for a later stage while the global route overflows, since
+# the parasitics of detoured nets mean little.
 write_db $top_build/5_1_global_route.odb
-report_progress "repair on the global route"
-
-# Fill the rows before detailed routing
-# Decap cells added after routing can break spacing to the wires.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
-# Route in detail
-# The iterations are bounded, so that routing ends and leaves its violations in the report.
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 20 -save_guide_updates -verbose 1
-report_progress "detailed route"
-check_antennas -report_file $reports/5_antenna.rpt
-
-# Write the database and DEF
-# Both are written before any extraction, which drops the router's patches.
-write_db $top_build/5_route.odb
-write_def $top_build/5_route.def
-puts "route: wrote $top_build/5_route.odb after [expr {[clock seconds] - $stage_start}] s"
+report_progress "global route written"
