@@ -84,9 +84,12 @@ global_connect
 check_placement -verbose
 
 # Route in detail for one pass
-# The global route still overflows, so the router stops after its first pass, which took about
-# an hour here, and the violations it leaves are reported rather than searched out for hours.
-detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 1 -save_guide_updates -verbose 1
+# The global route still overflows, so the router stops after its first pass and the violations
+# it leaves are reported rather than searched out for hours. The first pass took 88 minutes on
+# eight threads after 12 minutes of pin access (run 16), and a second pass ran slower still, so
+# the router gets 14 threads.
+set_thread_count 14
+detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 0 -save_guide_updates -verbose 1
 check_antennas -report_file $reports/10_antenna.rpt
 
 write_db $build_dir/10_route.odb
