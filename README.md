@@ -6,42 +6,43 @@ cycle to its ALU and taking results, load returns and store reads in the free sl
 It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The partition
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
-**Status: not signed off.** Both levels are placed on their designed floorplans within the
-placement timing goal (partition run 12, top runs 12 and 13). The partition has been taken
-through scan stitching, clock tree and global routing, where it overflows badly (record 12).
-Its first pass of detailed routing was stopped at 60% with 141,932 violations. The top has a
-first clock tree on a copy of its placement, but no routing yet. Neither level has had a full
-`signoff run`. Every known miss is listed in `signoff/pending`. The figures come from the runs
-named below, made with the scripts of this commit except where a record says otherwise.
+**Status: not signed off.** The partition is taken from RTL through placement, scan stitching,
+clock tree and global routing with the committed scripts (run 16), and its detailed routing
+was started on that global route: its first pass left 96,850 violations, and no routed database was written. The top is floorplanned at 1.2:1 around that partition, placed, given its clock
+tree and routed globally (top runs 15 and 16); its detailed routing has not been run to the end.
+Every known miss is listed in `signoff/pending`. The figures come from the runs named below,
+made with the scripts of this commit except where a record says otherwise.
 
 ![placed partition](runs/vrf_simd_placed.png)
 
 ## Targets and results
 
 The figures below come from the runs named in the last column (records in `runs/`). Figures of
-the SRAM paths rest on the typical-only SRAM view and are estimates.
+the SRAM paths rest on the typical-only SRAM view and are estimates. Clock and slack figures
+before detailed routing use placement or global-route parasitics.
 
 | target | required | measured | run |
 |---|---|---|---|
 | sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
-| bench runs passing | all | 12 of 12 | `make test` |
-| mutants caught (all, control) | 85%, 70% | 97%, 95% (29 of 30 with 1 equivalent, 19 of 20) | `make test` |
+| bench runs passing | all | 15 of 15 | `make test` |
+| mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% (2 survivors, listed below) | `make test` |
 | line and branch coverage | 90% | 99.0%, 97.7% | `make test` |
-| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state` |
-| scan shift through every chain from the top ports | all chains | 172 of 172 (partition chains 315 to 316 flops, top chains 357 to 485) | `make scan-shift`, on partition run 12 and top run 13 |
-| partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 58,183; 58,324 with the per-lane select registers kept apart | partition runs 12 and 14 |
-| partition cells, after clock tree and hold repair | | 137,414 (19,546 hold buffers) | partition run 12 |
-| partition utilization | 56% | 56.0% at floorplan, 58.4% placed, 61% after the clock tree | partition run 12 |
-| partition setup WNS at SS, placed | no worse than -62 ps at this stage | -1.6 ps | partition run 12 |
-| partition setup and hold after the clock tree | clean | -82.9 ps, -98.1 ps | partition run 12 |
-| partition global route overflow | none | 200,569 | partition run 12 |
-| top setup WNS at SS, placed | no worse than -62 ps at this stage | +20.5 ps (partition of run 10) | top run 12 |
-| top hold at FF, placed | clean | +0.3 ps | top run 12 |
-| SLVT share | at most 35% | 3.6% partition, 0% top | partition run 12, top run 13 |
-| channels between partitions | at most 8 um | 7.92 and 7.94 um | top run 13 |
-| die outline | about 1.2:1 | 1.33:1 (run 10 partition), 1.44:1 (run 12 partition) | top runs 12 and 13 |
-| clock skew, insertion | 100 ps; 595 ps and 700 ps | partition flops alone spread over 200 ps, mean 403 ps; top registers at 703 ps, `ctl_clk` 659 ps (estimates) | partition run 11, top run 14 |
-| routing, DRC, LVS, IR drop, sign-off | pass | not run yet | |
+| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on partition run 16 and top run 15 |
+| scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 16 and top run 15 |
+| partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 69,112 with the bank select chains | partition run 16 |
+| partition cells after clock tree and repair | | 132,171 | partition run 16 |
+| partition utilization | 56% | 55.9% at floorplan, 56% placed, 58.4% after the clock tree | partition run 16 |
+| partition setup and hold after the clock tree | clean | -5.2 ps, -100.5 ps (about 12,000 scan inputs) | partition run 16 |
+| partition global route overflow | none | 94,462 (200,569 in run 12) | partition run 16 |
+| partition detailed route violations | none | 96,850 after the first pass (no database written) | partition run 16 |
+| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | 343 to 556 ps from the partition's `clk` pin (slow corner) | partition run 16 |
+| SLVT share | at most 35% | 5.7% partition | partition run 16 |
+| die outline | about 1.2:1 | 655.776 x 546.48 um, 1.200:1 | top run 15 |
+| channels between partitions | at most 8 um | 7.968 and 7.944 um | top run 15 |
+| top global route overflow | none | 57,537 | top run 16 |
+| top setup and hold on the global route | clean | -718.9 ps (scan outputs in mode func), -210.6 ps | top run 16 |
+| `clk` insertion at the top's registers, `ctl_clk` insertion and skew | 595 ps, 700 ps, 100 ps | 611 to 782 ps; 687 ps, 12 ps | top run 16 (global route) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run at either level | |
 
 ## Using the repository
 
@@ -70,21 +71,31 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 
 ## Open items and known weaknesses
 
-- The partition does not route. Its global route overflows by 200,569 (run 12): vertically in
-  the channels, where each lane half's staging, write and merge logic sits between two walls
-  of SRAM pins, and horizontally over the outer macro columns, which wires can cross only on M6.
-  Widening the channels took 15% off the overflow. Routing channels between the macro rows
-  (run 13, stopped before its global route) are the next step, and would also bring the top
-  near its 1.2:1 outline.
-- The clock tree builder gives the 36 clock gates a branch of their own, so the flops' clock
-  arrival spreads over 200 ps and scan links between gated groups miss hold by up to 116 ps
-  after hold repair. Stitching each gate's flops together was tried on run 12's placement and
-  cost three times the scan wire.
+- The partition's global route still overflows by 94,462 (run 16), all of it vertical, in the
+  lower half of the two channels between the macro columns. Routing channels between the macro
+  rows cleared the horizontal overflow (run 15), and the bank select chains took the vertical
+  overflow from 324,094 to 94,462 (run 16). The first detailed pass left 96,850 violations.
+- The partition's clock tree spreads the flops' and SRAMs' clock arrival from 343 to 556 ps
+  (run 16), against a skew of 100 ps across both levels and about 330 ps of insertion left to
+  the partition. About 12,000 scan inputs miss hold by up to 101 ps after repair. A tree of the
+  project's own, built by recursive bisection, gave 158 ps of spread and 442 ps of mean insertion
+  on the run 15 placement and is not in the flow.
+- The top's clocked partition view gives a mean insertion of 225 ps inside the partition, while
+  the partition's own timing gives about 455 ps at the slow corner (run 16). The top's tree is
+  balanced against the view's figure, so the skew across the levels is larger than the top's
+  reports show until the two agree.
+- The top's global route overflows by 57,537 (top run 16), in the east strip around the link
+  stage and in the strips and channels, and its detailed routing has not been run to the end.
+  Its setup miss of -719 ps is at the scan outputs in mode func, whose chains cross the die.
+- Flat timing across the hierarchy and the clock layer report need routed databases of both
+  levels, so `make checks` fails on them.
 - Two mutants survive and are taken as invisible at the ports: the store handshake with
   `st_valid` stuck at 1 (the top never raises `st_ready` to a partition that offers nothing)
   and a one-cycle shift of the reset hold while `ctl_clk` is stopped and the control domain is
   in reset either way. Neither has a test.
 - The four-state simulation runs on the synthesized netlists, since Icarus cannot read the
   RTL's variable indices into multi-dimensional packed arrays.
-- The scan shift simulation takes about six minutes and has no delays, so it does not show
-  shift hold.
+- The scan shift simulation has no delays, so it does not show shift hold, which the partition
+  misses on about 12,000 scan inputs (run 16).
+- RTL freeze is not declared: the bank select chains of run 16 were an RTL change that a global
+  route called for, and the partition's routing is not yet clean.
