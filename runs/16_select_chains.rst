@@ -70,6 +70,35 @@ The second pass went at half the pace of the first, with the machine's memory fu
 swap, and was stopped at 20%, since it could not have ended in time for the finishing stage and
 a sign-off run. The routing stage now asks for one pass on 14 threads.
 
+Detailed route, second attempt (14 threads, one pass), finishing and GDS:
+
+::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 96850.
+    [INFO DRT-0267] cpu time = 11:51:45, elapsed time = 01:00:28, memory = 44531.58 (MB), peak = 47756.90 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    Maximum resident set size (kbytes): 48903068
+    [finish] done in 157 s
+    -rw-r--r-- 1 root root 235131874 Dec 20 18:09 build/simd_r16/final.gds
+
+The first pass gave the same 96,850 violations on 14 threads as on eight, in 60 minutes
+against 88. Of the violations the router lists by type, shorts, metal spacing and end-of-line
+keep-out each pass the report's cap of 10,000, followed by 7,535 end-of-line spacing and 4,679
+cut spacing markers.
+
+Clock layers on the routed database (``scripts/check/clock_layers.tcl``):
+
+::
+
+    clock_trunk_off_layer: 6620.514 um on 157 nets (limit 0 um outside M5, M6 and pin access) FAIL
+    clock_pin_access: 466.302 um in 1646 pieces at pins, longest 1.998 um (allowed up to 2.0 um per pin) INFO
+
+The routing stage holds to M5 and M6 only the clock nets that reach no register, clock gate or
+SRAM. A net that drives further clock buffers as well as a few registers counts as a leaf there,
+is routed with the signals, and lies above the last buffer level for the check. The routing
+stage must take the check's rule.
+
 Figures
 -------
 

@@ -28,7 +28,7 @@ top_13_run12_partition,3_place,-36.5,-380.9,-37.1,not run,not run,6279
 top_14_clock_tree_trial,4_cts (global route stopped),-173.7,-15793,-181.2,not run,not run,not measured
 14_select_registers,6_scan,not run,not run,not run,not run,not run,not measured
 15_bank_row_channels,7_place (global route on the placement),-31.6,not measured,not run,324094,not run,15515
-16_select_chains,10_route (one detailed pass),-5.2,not measured,-100.5,94462,pending,17078
+16_select_chains,final (one detailed pass; GDS),-5.2,not measured,-100.5,94462,96850 (router),17078
 top_15_global_route,global route trials on 3_1_global (no repair),not measured,not measured,not measured,2648 after 4 iterations (53668 first pass),not run,not measured
 top_15_partition_run16,4_cts (global route stopped for memory),-615.5,-117122,-169.4,>=92404 after 2 iterations (stopped),not run,7606
 top_16_global_route,5_1_global_route (detailed route stopped in pin access),-718.9,-139408.1,-210.6,57537,not run,not measured

@@ -171,3 +171,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock divider or clock mux, so nothing in it reads test_mode; the port keeps the scan interface the same at both levels"

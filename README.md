@@ -7,13 +7,14 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
 **Status: not signed off.** The partition is taken from RTL through placement, scan stitching,
-clock tree and global routing with the committed scripts (run 16), and its detailed routing
-was started on that global route: its first pass left 96,850 violations, and no routed database was written. The top is floorplanned at 1.2:1 around that partition, placed, given its clock
-tree and routed globally (top runs 15 and 16); its detailed routing has not been run to the end.
-Every known miss is listed in `signoff/pending`. The figures come from the runs named below,
-made with the scripts of this commit except where a record says otherwise.
+clock tree, global routing, one pass of detailed routing and GDS with the committed scripts
+(run 16). The detailed route leaves 96,850 violations, since the global route still overflows.
+The top is floorplanned at 1.2:1 around that partition, placed, given its clock tree and routed
+globally (top runs 15 and 16). Its detailed routing has not been run to the end, so the top has
+no GDS. Every known miss is listed in `signoff/pending`. The figures come from the runs named
+below, made with the scripts of this commit except where a record says otherwise.
 
-![placed partition](runs/vrf_simd_placed.png)
+![routed partition, run 16](runs/vrf_simd_routed.png)
 
 ## Targets and results
 
@@ -34,7 +35,8 @@ before detailed routing use placement or global-route parasitics.
 | partition utilization | 56% | 55.9% at floorplan, 56% placed, 58.4% after the clock tree | partition run 16 |
 | partition setup and hold after the clock tree | clean | -5.2 ps, -100.5 ps (about 12,000 scan inputs) | partition run 16 |
 | partition global route overflow | none | 94,462 (200,569 in run 12) | partition run 16 |
-| partition detailed route violations | none | 96,850 after the first pass (no database written) | partition run 16 |
+| partition detailed route violations | none | 96,850 after one pass | partition run 16 |
+| clock nets above the last buffer level off M5 and M6 | none | 6,620 um on 157 nets | `make check-clock-layers`, partition run 16 |
 | partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | 343 to 556 ps from the partition's `clk` pin (slow corner) | partition run 16 |
 | SLVT share | at most 35% | 5.7% partition | partition run 16 |
 | die outline | about 1.2:1 | 655.776 x 546.48 um, 1.200:1 | top run 15 |
@@ -74,7 +76,8 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 - The partition's global route still overflows by 94,462 (run 16), all of it vertical, in the
   lower half of the two channels between the macro columns. Routing channels between the macro
   rows cleared the horizontal overflow (run 15), and the bank select chains took the vertical
-  overflow from 324,094 to 94,462 (run 16). The first detailed pass left 96,850 violations.
+  overflow from 324,094 to 94,462 (run 16). One detailed pass left 96,850 violations, and a
+  second pass ran at half its pace with the machine's 48 GB of memory full.
 - The partition's clock tree spreads the flops' and SRAMs' clock arrival from 343 to 556 ps
   (run 16), against a skew of 100 ps across both levels and about 330 ps of insertion left to
   the partition. About 12,000 scan inputs miss hold by up to 101 ps after repair. A tree of the
@@ -87,8 +90,11 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 - The top's global route overflows by 57,537 (top run 16), in the east strip around the link
   stage and in the strips and channels, and its detailed routing has not been run to the end.
   Its setup miss of -719 ps is at the scan outputs in mode func, whose chains cross the die.
-- Flat timing across the hierarchy and the clock layer report need routed databases of both
-  levels, so `make checks` fails on them.
+- The routing stage holds to M5 and M6 only the clock nets that reach no register, clock gate or
+  SRAM, so 157 nets that drive further buffers as well as a few registers are routed with the
+  signals, and the clock layer report fails on them (run 16).
+- Flat timing across the hierarchy needs the top's routed netlist and SPEF, so `make checks`
+  fails on it.
 - Two mutants survive and are taken as invisible at the ports: the store handshake with
   `st_valid` stuck at 1 (the top never raises `st_ready` to a partition that offers nothing)
   and a one-cycle shift of the reset hold while `ctl_clk` is stopped and the control domain is
