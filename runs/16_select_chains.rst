@@ -97,7 +97,8 @@ Clock layers on the routed database (``scripts/check/clock_layers.tcl``):
 The routing stage holds to M5 and M6 only the clock nets that reach no register, clock gate or
 SRAM. A net that drives further clock buffers as well as a few registers counts as a leaf there,
 is routed with the signals, and lies above the last buffer level for the check. The routing
-stage must take the check's rule.
+stage now takes the check's rule, after this run: a clock net with any load other than a
+register or an SRAM is held to M5 and M6. Run 16 was routed before that change.
 
 Figures
 -------

@@ -14,22 +14,24 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 
 # Sort the clock nets into upper and leaf levels
-# A leaf net reaches a register, clock gate or SRAM clock pin. Every other clock net lies above
-# the last buffer level and is held to M5 and M6.
+# A leaf net reaches only registers and SRAM clock pins. A net that drives any buffer or clock
+# gate lies above the last buffer level and is held to M5 and M6, as the clock layer report
+# counts it, even where it also reaches a few registers (157 such nets were routed with the
+# signals in run 16).
 set upper_nets {}
 set leaf_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set leaf 0
+    set leaf 1
     foreach load [$net getITerms] {
         if {[$load isOutputSignal]} {
             continue
         }
         set master [[$load getInst] getMaster]
-        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
-            set leaf 1
+        if {!([$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]])} {
+            set leaf 0
             break
         }
     }
