@@ -1,10 +1,33 @@
 {
   "top": "vrf_simd",
-  "files": [],
+  "files": ["rtl/clock_gate.sv",
+           "rtl/operand_stage.sv",
+           "rtl/return_port.sv",
+           "rtl/select_chain.sv",
+           "rtl/select_register.sv",
+           "rtl/simd_bank.sv",
+           "rtl/simd_relay.sv",
+           "rtl/simd_sequencer.sv",
+           "rtl/sram_64x256.sv",
+           "rtl/store_port.sv",
+           "rtl/vrf_simd.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "vrf_top_tb", "files": [], "inc": [], "data": [], "seconds": 40,
+  "bench": {"top": "vrf_top_tb",
+            "files": ["rtl/clock_divider.sv",
+                      "rtl/control_axi.sv",
+                      "rtl/debug_bridge.sv",
+                      "rtl/issue_stage.sv",
+                      "rtl/link_stage.sv",
+                      "rtl/reset_stages.sv",
+                      "rtl/sgpr_file.sv",
+                      "rtl/sram_256x32.sv",
+                      "rtl/vrf_top.sv",
+                      "model/vrf_model.sv",
+                      "tb/vrf_stimulus.sv",
+                      "tb/vrf_top_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "instance": "dut.u_simd0",
             "defines": {"STAGING_ROWS": "1"},
             "plusargs": ["+test=workload"]},

@@ -166,6 +166,11 @@ load_ff = 5.0
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
 
+# The top's bench runs the partition in place, so the top's memory model is needed too.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
