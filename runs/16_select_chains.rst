@@ -100,6 +100,31 @@ is routed with the signals, and lies above the last buffer level for the check. 
 stage now takes the check's rule, after this run: a clock net with any load other than a
 register or an SRAM is held to M5 and M6. Run 16 was routed before that change.
 
+First full sign-off run of the partition (``signoff run signoff/vrf_simd.toml``, on the routed
+database and GDS):
+
+::
+
+    PASS  lock, size, placement, equiv, crossings, grid, corners
+    OPEN  lvs          6 of 7 items passed, 617 s
+            fail shorts: 4484 shorts: _12901_ to res_data[103], opd_src0[49] to res_data[44], ...
+    FAIL  electrical   7 of 13 items passed, 1114 s
+            fail slew/func/SS: 3134 pins over; worst _54102_/A1 0.3207 ns (at most 0.1)
+    OPEN  slack        28 of 36 items passed, 1116 s
+            fail setup/func/SS: -0.067212 ns, u_bank0.take_write$_DFF_P_/QN to u_return.hold_east[211]$_DFF_P_/D; 186 of 29568 endpoints miss
+            fail hold/func/FF: -0.084275 ns, scan_in[22] to u_bank3.g_row[0].g_slot[1].east[22]$_DFF_P_/SI; 586 of 29568 endpoints miss
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    ERROR design, bench, coverage, mutants, gatesim, rtl, macros, power, ir
+            error run: the design needs Verilog: list it in "files" ...
+
+With extracted parasitics the hold misses shrink from about 12,000 scan inputs to 586 endpoints
+at the fast corner, the worst from ``scan_in`` to the first flop of a chain. The errors came
+from the partition's design file, which listed no Verilog; it now lists the partition's RTL and,
+for the bench, the rest of the top's RTL and the bench, and a run of lock, design, bench and rtl
+alone passes. ``test_mode``, which nothing in the partition reads, is now allowed as an unread
+input.
+
 Figures
 -------
 

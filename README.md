@@ -8,7 +8,8 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 
 **Status: not signed off.** The partition is taken from RTL through placement, scan stitching,
 clock tree, global routing, one pass of detailed routing and GDS with the committed scripts
-(run 16). The detailed route leaves 96,850 violations, since the global route still overflows.
+(run 16). The detailed route leaves 96,850 violations, since the global route still overflows,
+and the first full `signoff run` of the partition lists its misses (below).
 The top is floorplanned at 1.2:1 around that partition, placed, given its clock tree and routed
 globally (top runs 15 and 16). Its detailed routing has not been run to the end, so the top has
 no GDS. Every known miss is listed in `signoff/pending`. The figures come from the runs named
@@ -33,7 +34,10 @@ before detailed routing use placement or global-route parasitics.
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 69,112 with the bank select chains | partition run 16 |
 | partition cells after clock tree and repair | | 132,171 | partition run 16 |
 | partition utilization | 56% | 55.9% at floorplan, 56% placed, 58.4% after the clock tree | partition run 16 |
-| partition setup and hold after the clock tree | clean | -5.2 ps, -100.5 ps (about 12,000 scan inputs) | partition run 16 |
+| partition setup and hold after the clock tree | clean | -5.2 ps, -100.5 ps (about 12,000 scan inputs, placement parasitics) | partition run 16 |
+| partition setup at SS and hold at FF, routed and extracted | clean | -67.2 ps (186 endpoints), -84.3 ps (586 endpoints) | `signoff run`, partition run 16 |
+| partition slew | 100 ps | 3,134 pins over at SS, worst 321 ps | `signoff run`, partition run 16 |
+| partition LVS | clean | 4,484 shorts | `signoff run`, partition run 16 |
 | partition global route overflow | none | 94,462 (200,569 in run 12) | partition run 16 |
 | partition detailed route violations | none | 96,850 after one pass | partition run 16 |
 | clock nets above the last buffer level off M5 and M6 | none | 6,620 um on 157 nets | `make check-clock-layers`, partition run 16 |
@@ -44,7 +48,7 @@ before detailed routing use placement or global-route parasitics.
 | top global route overflow | none | 57,537 | top run 16 |
 | top setup and hold on the global route | clean | -718.9 ps (scan outputs in mode func), -210.6 ps | top run 16 |
 | `clk` insertion at the top's registers, `ctl_clk` insertion and skew | 595 ps, 700 ps, 100 ps | 611 to 782 ps; 687 ps, 12 ps | top run 16 (global route) |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run at either level | |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: one full run (run 16) with lock, size, placement, equivalence, crossings, grid and corners passing, and the misses in `signoff/pending`; top: not run | partition run 16 |
 
 ## Using the repository
 
