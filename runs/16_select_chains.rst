@@ -101,7 +101,9 @@ stage now takes the check's rule, after this run: a clock net with any load othe
 register or an SRAM is held to M5 and M6. Run 16 was routed before that change.
 
 First full sign-off run of the partition (``signoff run signoff/vrf_simd.toml``, on the routed
-database and GDS):
+database and GDS). The run was stopped after 40 minutes, while the DRC deck was still working
+through its 151 windows and the slow-corner timing audits and the clock checks had not ended, so
+those checks have no result:
 
 ::
 

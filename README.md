@@ -9,7 +9,8 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 **Status: not signed off.** The partition is taken from RTL through placement, scan stitching,
 clock tree, global routing, one pass of detailed routing and GDS with the committed scripts
 (run 16). The detailed route leaves 96,850 violations, since the global route still overflows,
-and the first full `signoff run` of the partition lists its misses (below).
+and the first full `signoff run` of the partition, stopped before its DRC and clock checks
+ended, lists its misses (below).
 The top is floorplanned at 1.2:1 around that partition, placed, given its clock tree and routed
 globally (top runs 15 and 16). Its detailed routing has not been run to the end, so the top has
 no GDS. Every known miss is listed in `signoff/pending`. The figures come from the runs named
@@ -48,7 +49,7 @@ before detailed routing use placement or global-route parasitics.
 | top global route overflow | none | 57,537 | top run 16 |
 | top setup and hold on the global route | clean | -718.9 ps (scan outputs in mode func), -210.6 ps | top run 16 |
 | `clk` insertion at the top's registers, `ctl_clk` insertion and skew | 595 ps, 700 ps, 100 ps | 611 to 782 ps; 687 ps, 12 ps | top run 16 (global route) |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: one full run (run 16) with lock, size, placement, equivalence, crossings, grid and corners passing, and the misses in `signoff/pending`; top: not run | partition run 16 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: one full run (run 16), stopped with its DRC windows, clock checks and slow-corner timing audits unfinished; lock, size, placement, equivalence, crossings, grid and corners pass, and the misses are in `signoff/pending`; top: not run | partition run 16 |
 
 ## Using the repository
 
