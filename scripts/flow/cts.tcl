@@ -36,12 +36,13 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
 
-# build the tree
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Build the tree from SLVT buffers
+# They take about 45 ps off the mean insertion of the LVT tree of run 16 (456 ps).
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # Keep leaf clusters small. Each clock gate's 256 flops spread along a whole channel, and
 # clusters of 24 within 40 um left leaf nets of up to 90 um, whose delay split neighbouring
 # scan flops by over 100 ps.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -dont_use_dummy_load -repair_clock_nets
 
@@ -107,11 +108,175 @@ foreach pin $macro_pins {
         [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Time the tree at the slow corner for balancing
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# Balance the clock tree's leaf nets
+# The tree builder leaves the leaf nets' mean arrivals spread over about 170 ps, mostly
+# between branches. Each branch is delayed by clock buffers at its highest node, by the least
+# delay that all the leaves below it need to reach the target, in a few rounds.
+set balance_cell BUFx2_ASAP7_75t_L
+set balance_split_cell BUFx4_ASAP7_75t_L
+set balance_rounds 3
+set balance_quantile 0.98
+
+proc clock_sink_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]}]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Measure each clock net's own register and SRAM pins
+proc measure_clock_nets {block} {
+    set arrivals [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sum 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![clock_sink_pin $iterm]} {
+                continue
+            }
+            set arrival [pin_arrival $iterm]
+            if {$arrival ne ""} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            dict set arrivals [$net getName] [expr {$sum / $count}]
+        }
+    }
+    return $arrivals
+}
+
+# Least delay needed below a tree node, from the clock net that the node drives
+proc needed_delay {net target arrivals} {
+    global needed
+    set name [$net getName]
+    set least 1e9
+    if {[dict exists $arrivals $name]} {
+        set least [expr {$target - [dict get $arrivals $name]}]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [clock_sink_pin $iterm]} {
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set below [needed_delay [$output getNet] $target $arrivals]
+                dict set needed [$iterm getInst] $below
+                set least [expr {min($least, $below)}]
+            }
+        }
+    }
+    return $least
+}
+
+# Insert delay top-down, each node taking what its parents have not given
+proc insert_delay {net given step} {
+    global needed balance_cell inserted_count
+    set block [ord::get_db_block]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [clock_sink_pin $iterm]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pad [expr {[dict get $needed $inst] - $given}]
+        set count [expr {int(floor($pad / $step + 0.25))}]
+        set pin_name [[$iterm getMTerm] getName]
+        lassign [$inst getLocation] x y
+        set unit [$block getDbUnitsPerMicron]
+        for {set i 0} {$i < $count} {incr i} {
+            set input_net [$iterm getNet]
+            set buffer [insert_buffer -buffer_cell $balance_cell -net [$input_net getName] \
+                -load_pins [list [$inst getName]/$pin_name] \
+                -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+                -buffer_name clkbal -net_name clkbal]
+            [$iterm getNet] setSigType CLOCK
+            incr inserted_count
+        }
+        set below_given [expr {$given + max(0, $count) * $step}]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                insert_delay [$output getNet] $below_given $step
+            }
+        }
+    }
+}
+
+# Give the registers of each upper clock net a leaf buffer of their own
+# A few registers hang on nets that also drive the next buffer level, and they could not be
+# delayed without delaying that whole branch.
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set sinks {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[clock_sink_pin $iterm]} {
+            lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        } else {
+            incr branches
+        }
+    }
+    if {$branches == 0 || [llength $sinks] == 0} {
+        continue
+    }
+    insert_buffer -buffer_cell $balance_split_cell -net [$net getName] -load_pins $sinks \
+        -buffer_name clksplit -net_name clksplit
+    incr split_count
+}
+foreach net [$block getNets] {
+    if {[string match clksplit* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+puts "clock balance: $split_count upper nets gave their registers a leaf buffer"
+
+set clock_root [$block findNet clk]
+set step 20.0
+set inserted_count 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [measure_clock_nets $block]
+    set means [lsort -real [dict values $arrivals]]
+    if {$round == 1} {
+        set target [lindex $means [expr {int($balance_quantile * ([llength $means] - 1))}]]
+    }
+    puts [format "clock balance round %d: %d nets, mean arrival %.1f to %.1f ps, target %.1f ps" \
+        $round [llength $means] [lindex $means 0] [lindex $means end] $target]
+    set needed [dict create]
+    needed_delay $clock_root $target $arrivals
+    set before $inserted_count
+    insert_delay $clock_root 0.0 $step
+    puts "clock balance round $round: [expr {$inserted_count - $before}] buffers inserted"
+    if {$inserted_count == $before} {
+        break
+    }
+}
+estimate_parasitics -placement
+set arrivals [measure_clock_nets $block]
+set means [lsort -real [dict values $arrivals]]
+puts [format "clock balance: %d buffers, mean arrival %.1f to %.1f ps" $inserted_count [lindex $means 0] [lindex $means end]]
+detailed_placement
+
 write_db $build_dir/9_cts_tree.odb
 
-# Read the constraints again on the built tree
+# Read the constraints again on the balanced tree
 # The port budgets count from the mean clock arrival at the registers, which is only known now.
-set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
