@@ -17,13 +17,14 @@ SIMD_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(SIMD_THREADS) "DONT_USE_CELLS=$(SIMD_DONT_USE)" \
                  "VERILOG_FILES=$(SIMD_RTL)"
 
-.PHONY: synth-simd floorplan-simd place-simd congestion-simd route-simd final-simd simd-hash
+.PHONY: synth-simd floorplan-simd place-simd congestion-simd global-route-simd route-simd final-simd simd-hash
 
 synth-simd: $(SIMD_BUILD)/1_synth.v
 floorplan-simd: $(SIMD_BUILD)/5_pdn.odb
 place-simd: $(SIMD_BUILD)/reports/7_place.png $(SIMD_BUILD)/reports/7_check_floorplan.rpt
 congestion-simd: $(SIMD_BUILD)/reports/7_congestion.rpt
 route-simd: $(SIMD_BUILD)/10_route.odb
+global-route-simd: $(SIMD_BUILD)/10_global_route.odb
 final-simd: $(SIMD_BUILD)/final.gds $(SIMD_BUILD)/vrf_simd_slow.lib $(SIMD_BUILD)/vrf_simd_typical.lib \
             $(SIMD_BUILD)/vrf_simd_fast.lib
 
@@ -49,7 +50,8 @@ $(SIMD_BUILD)/hash/check.sha: $(SIMD_COMMON) scripts/check_floorplan.tcl
 $(SIMD_BUILD)/hash/congestion.sha: $(SIMD_COMMON) scripts/flow/congestion.tcl
 $(SIMD_BUILD)/hash/stitch.sha: $(SIMD_COMMON) scripts/flow/scan_stitch.tcl
 $(SIMD_BUILD)/hash/cts.sha: $(SIMD_COMMON) scripts/flow/cts.tcl $(SIMD_SDC)
-$(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/global_route.sha: $(SIMD_COMMON) scripts/flow/global_route.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl
 $(SIMD_BUILD)/hash/finish.sha: $(SIMD_COMMON) scripts/flow/finish.tcl
 $(SIMD_BUILD)/hash/gds.sha: scripts/flow/stream_gds.sh
 $(SIMD_BUILD)/hash/views.sha: $(SIMD_COMMON) scripts/flow/views.tcl $(SIMD_SDC)
@@ -109,7 +111,10 @@ $(SIMD_BUILD)/8_stitch.odb: $(SIMD_BUILD)/7_place.odb $(SIMD_BUILD)/hash/stitch.
 $(SIMD_BUILD)/9_cts.odb: $(SIMD_BUILD)/8_stitch.odb $(SIMD_BUILD)/hash/cts.sha
 	$(call simd_stage,cts,9_cts)
 
-$(SIMD_BUILD)/10_route.odb: $(SIMD_BUILD)/9_cts.odb $(SIMD_BUILD)/hash/route.sha
+$(SIMD_BUILD)/10_global_route.odb: $(SIMD_BUILD)/9_cts.odb $(SIMD_BUILD)/hash/global_route.sha
+	$(call simd_stage,global_route,10_global_route)
+
+$(SIMD_BUILD)/10_route.odb: $(SIMD_BUILD)/10_global_route.odb $(SIMD_BUILD)/hash/route.sha
 	$(call simd_stage,route,10_route)
 
 # final database, GDS and views
