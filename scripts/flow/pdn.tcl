@@ -24,8 +24,11 @@ add_pdn_connect -grid core_grid -layers {M5 M6}
 
 # The SRAMs' VDD and VSS run across them on M4. The core grid's M5 straps pass over the
 # macros, and this grid drops vias from them onto the M4 pins.
+# The halo above and below a macro stays under the placement halo of 1.08 um. At 2 um, the
+# rows beside the two middle macro columns got no vias over 70 um and were fed along their M1
+# and M2 rails, which gave 5.3% of static drop (run 16).
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram7_64x256 \
-    -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+    -orient {R0 MY} -halo {2.0 0.54 2.0 0.54}
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
 pdngen
