@@ -86,11 +86,13 @@ sdc = ["constraints/vrf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/vrf_top.shift.sdc"]
 
+# The routed partition's own abstract and timing views, one corner a session, with its extracted
+# clock tree in every arc
 [[macro]]
 name = "vrf_simd"
-lef = "build/vrf_top/views/vrf_simd.lef"
+lef = "build/vrf_simd/final.lef"
 gds = "build/vrf_simd/final.gds"
-lib = { slow = "build/vrf_top/views/clocked/vrf_simd_slow.lib", typical = "build/vrf_top/views/clocked/vrf_simd_typical.lib", fast = "build/vrf_top/views/clocked/vrf_simd_fast.lib" }
+lib = { slow = "build/vrf_simd/vrf_simd_slow.lib", typical = "build/vrf_simd/vrf_simd_typical.lib", fast = "build/vrf_simd/vrf_simd_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

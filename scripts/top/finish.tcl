@@ -19,6 +19,12 @@ write_verilog -include_pwr_gnd $top_build/final_pg.v
 write_def $top_build/final.def
 puts "finish: wrote $top_build/final.odb, final.v and final.def"
 
+# Extract for flat timing
+# The extraction comes after every write, since it drops the router's patches from the session.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top_build/final.spef
+puts "finish: wrote $top_build/final.spef"
+
 # Find the partition layout
 # Without it the partition cell of the GDS stays empty. That is allowed only when asked for, and
 # the merge then says so.
