@@ -499,6 +499,11 @@ are low and ``mem_st_valid`` and ``lds_st_valid`` fall from cycle C(X+2) on, so 
 by the reset ends after the quarters already sent. ``iss{s}_active`` falls in cycle C(X+5).
 Operations driven after edge X are lost.
 
+Registers hold undefined values at power-up, and the reset reaches them only through its
+register stages. In the first reset after power-up, every output is therefore undefined until
+the cycle that this section gives for it, and the store valids and ``sclr_rvalid`` can be high
+in C(X) and C(X+1) with no transfer behind them. Receivers must ignore them until C(X+2).
+
 Where ``rst_n`` is first sampled high at edge R, the scalar unit and link ports accept transfers
 from edge R+3 on, and ``iss{s}_active`` rises in cycle C(R+5). No port accepts a transfer while
 the logic behind it is in reset.

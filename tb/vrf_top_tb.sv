@@ -609,6 +609,13 @@ module vrf_top_tb;
     return cycle >= core_low_edge + 12;
   endfunction
 
+  // tell whether an output is still undefined in the power-up reset
+  // Registers hold undefined values after power-up. An output that the reset reaches through
+  // register stages is judged only from cycle X + stages of the power-up reset, where X is 1.
+  function automatic bit power_up_undefined(int stages);
+    return core_low_edge == 1 && cycle < core_low_edge + stages;
+  endfunction
+
   function automatic bit register_protected(int s, int r);
     if (load_reserved[s][r]) return 1;
     if (vdbg_protect[s] && vdbg_reg[s] == 7'(r)) return 1;
@@ -1130,6 +1137,10 @@ module vrf_top_tb;
     int q;
     bit [31:0] expected_lane;
     bit [31:0] actual_lane;
+    if (power_up_undefined(2)) begin
+      st_hold[link] = 0;
+      return;
+    end
     if (!st_valid[link]) begin
       if (st_hold[link] && !(cycle >= core_low_edge && core_high_edge < 0))
         fail($sformatf("link %0d: st_valid fell before the transfer", link));
@@ -1237,7 +1248,7 @@ module vrf_top_tb;
     scalar_write_t written;
     int s;
     int i;
-    if (sclr_rvalid && !(cycle >= core_low_edge + 2 && (core_high_edge < 0 || cycle < core_high_edge + 3))) begin
+    if (sclr_rvalid && !power_up_undefined(2) && !(cycle >= core_low_edge + 2 && (core_high_edge < 0 || cycle < core_high_edge + 3))) begin
       checks++;
       if (scalar_reads.size() == 0) fail("sclr_rvalid with no read outstanding");
       expected = scalar_reads.pop_front();
