@@ -59,10 +59,11 @@ file mkdir $reports
 mark_leaf_nets SIGNAL
 # Route with overflow passes, on four threads
 # The passes move wires off the channels between the macro columns onto M5 over the macros; run
-# 16 ran none and left 94,462 overflow, mostly vertical in the channels. The route repeats
-# exactly only at one thread count, so it is pinned.
+# 16 ran none and left 94,462 overflow, mostly vertical in the channels. Each pass takes about
+# three minutes on one core here, so twelve are run, with a congestion report every second one.
+# The route repeats exactly only at one thread count, so it is pinned.
 set_thread_count 4
-global_route -congestion_iterations 40 -allow_congestion -verbose \
+global_route -congestion_iterations 12 -congestion_report_iter_step 2 -allow_congestion -verbose \
     -congestion_report_file $reports/10_congestion.rpt
 mark_leaf_nets CLOCK
 
