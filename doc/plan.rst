@@ -352,12 +352,19 @@ timing view. The clock gates of the partition take ``scan_en`` on their test inp
 branch runs in scan shift.
 
 In the partition the tree is built by the clock tree builder from the ``clk`` pin, with leaf
-clusters of at most 12 sinks within 20 um and buffers of the LVT flavour. The SRAM clock pins
+clusters of at most 12 sinks within 20 um and buffers of the SLVT flavour. The SRAM clock pins
 are taken off the clock net while the tree is built, since the builder would give the 16 macros
 a branch of their own, and each is then joined to the nearest leaf buffer that reaches the
 ``clk`` pin through buffers only. The builder also gives the 36 clock gates a branch of their
-own, about 150 ps ahead of the flops, which their enable paths must allow for. Run 11 measured
-the flops' arrival at 269 to 472 ps from ``clk`` at the slow corner, mean 403 ps.
+own, about 150 ps ahead of the flops, which their enable paths must allow for.
+
+The builder leaves the leaf nets' mean arrivals spread over about 170 ps, mostly between
+branches, so the tree stage balances it. The few registers that hang on an upper clock net get
+a leaf buffer of their own. Then, in three rounds, every branch is delayed at its highest node
+by the least delay that all the leaves below it need to reach the 98th percentile of the leaf
+arrivals, with chains of LVT buffers. On the run 16 placement this took 1,233 buffers and
+brought the flops' and SRAMs' arrival from 307 to 502 ps (SLVT tree alone) to 428 to 498 ps
+from ``clk`` at the slow corner (run 17).
 
 The global router gives every clock net the clock layer range, M5 and M6, since it cannot hold
 the leaf nets alone to other layers. The leaf nets reach their pins through via stacks.
@@ -365,9 +372,10 @@ the leaf nets alone to other layers. The leaf nets reach their pins through via 
 The 595 ps of insertion are shared out between the levels. The top's trunk from the west edge
 to the partition pins crosses about 330 um of die and needs about 250 ps, which leaves the
 partition about 330 ps from its ``clk`` pin to its flops, with at most 60 ps of spread so that
-the top's registers, balanced to the partitions' mean, stay within the 100 ps skew. The first
-trees miss both shares: the top's trunk reached the partition pins at 284 ps (top run 14) and
-the partition's flops sit about 400 ps behind their pin with 200 ps of spread (run 11).
+the top's registers, balanced to the partitions' mean, stay within the 100 ps skew. The trees
+so far miss both shares: the top's trunk reached the partition pins at 380 ps (top run 16), and
+the partition's balanced tree puts its flops about 450 ps behind their pin with 70 ps of
+spread (run 17).
 
 Power plan
 ----------
