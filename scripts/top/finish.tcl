@@ -12,6 +12,22 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
   puts "finish: warning: detailed routing left violations in $drc_report"
 }
 
+# Rename the cells that share a net's name
+# The clock tree stage names each of its buffers after the net that the buffer drives. A
+# Verilog netlist cannot hold a cell and a wire of one name, and Yosys stops on it.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} continue
+  if {[$block findInst ${name}_cell] ne "NULL" || [$block findNet ${name}_cell] ne "NULL"} {
+    error "finish: cannot rename $name, ${name}_cell is taken"
+  }
+  $inst rename ${name}_cell
+  incr renamed
+}
+puts "finish: renamed $renamed cells that shared a net's name"
+
 # Write the final database, netlists and DEF
 write_db $top_build/final.odb
 write_verilog $top_build/final.v
