@@ -51,6 +51,13 @@ check-floorplan-global: $(SIMD_BUILD)/7_global.odb
 
 ci-flow: early-simd-global check-floorplan-global early-top
 
+# Pictures of the routed layouts for the run records (M3 to M6, and M7 at the top)
+.PHONY: layout-pictures
+
+layout-pictures: $(SIMD_BUILD)/final.gds $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/flow/layout_picture.py $(SIMD_BUILD)/final.gds runs/vrf_simd_routed.png 30,40,50,60
+	$(PYTHON_EXE) scripts/flow/layout_picture.py $(TOP_BUILD)/final.gds runs/vrf_top_routed.png 30,40,50,60,70
+
 # Sign-off of both levels and the project's own checks
 .PHONY: signoff signoff-simd signoff-top checks check-four-state check-figures check-clock-layers scan-shift flat-timing
 

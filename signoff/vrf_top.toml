@@ -1,4 +1,4 @@
-include = "signoff/vrf_top.limits.toml"
+include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top_bumps.toml"]
 design = "designs/vrf_top.json"
 
 # Budgets of the ports that the specification leaves to the design (plan, "vrf_top floorplan")
@@ -99,3 +99,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]"]
+reason = "the AXI4-Lite slave ignores the protection bits, as the interface specification states; the ports keep the standard signal set"
