@@ -66,4 +66,24 @@ congestion report (every overflowing edge, 20,000 at most; run 16's report was c
     run 17, pass 10       17,904 on 13,743 edges
 
 After the twelfth pass the router took the non-default rule off four clock nets and started
-twelve more passes, at about four minutes each on one core.
+twelve more passes, and after those off four more and started again, at about four minutes a
+pass on one core. The second round's reports read 21,224, 18,626, 17,678 and 17,717 (passes 4
+to 10), and the third round's first 18,947. Run 18, the same flow from the grid stage on, with the SRAM grid's
+narrower halo, read 16,905 after ten passes and 18,643 after eight of its second round. Run 17
+was stopped in its third round, two and a quarter hours in, and run 18 in its second, so
+neither has a global route database or a detailed route.
+
+Diagnosis
+---------
+
+The passes halve the overflow within about ten passes and then stall near 17,000 to 19,000, in
+the same lower channels. Further rounds only strip the clock nets' non-default rule and cost
+three quarters of an hour each. The global stage is left at twelve passes until the tree is
+built without that rule, which ends the rounds. What remains is a capacity miss of the
+channels between the macro columns, which the floorplan must answer (wider channels or the
+banks' staging moved off the channels' lower half), not more passes.
+
+Not run
+-------
+
+Detailed routing, the finishing stage and sign-off of run 17 and run 18.

@@ -32,3 +32,6 @@ top_14_clock_tree_trial,4_cts (global route stopped),-173.7,-15793,-181.2,not ru
 top_15_global_route,global route trials on 3_1_global (no repair),not measured,not measured,not measured,2648 after 4 iterations (53668 first pass),not run,not measured
 top_15_partition_run16,4_cts (global route stopped for memory),-615.5,-117122,-169.4,>=92404 after 2 iterations (stopped),not run,7606
 top_16_global_route,5_1_global_route (detailed route stopped in pin access),-718.9,-139408.1,-210.6,57537,not run,not measured
+16_full_signoff,final (complete sign-off run),-67.2,-3239,-92.2,94462,19514 shorts (routing check),16817
+17_balanced_tree,10_global_route (stopped in the third round of passes),-11.2,not measured,-47.1,17717 (congestion report sum),not run,17110
+top_17_detailed_route,final (two detailed passes; GDS; sign-off run),not measured,not measured,not measured,57537,200550 (router),not measured
