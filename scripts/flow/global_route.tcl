@@ -57,13 +57,26 @@ set_layer_adjustments
 set reports $build_dir/reports
 file mkdir $reports
 mark_leaf_nets SIGNAL
+# Drop the clock nets' non-default rule
+# With overflow left after its passes, the router takes the rule off a few clock nets and starts
+# all its passes again, and runs 17 and 18 spent three quarters of an hour on each such round
+# without gain.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "global_route: non-default rule taken off $ndr_nets clock nets"
+
 # Route with overflow passes, on four threads
 # The passes move wires off the channels between the macro columns onto M5 over the macros; run
-# 16 ran none and left 94,462 overflow, mostly vertical in the channels. Each pass takes about
-# three minutes on one core here, so twelve are run, with a congestion report every second one.
-# The route repeats exactly only at one thread count, so it is pinned.
+# 16 ran none and left 94,462 overflow, mostly vertical in the channels. In run 17 the overflow
+# stalled after about ten passes, at about three minutes each on one core. The route repeats
+# exactly only at one thread count, so it is pinned.
 set_thread_count 4
-global_route -congestion_iterations 12 -congestion_report_iter_step 2 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -congestion_report_iter_step 2 -allow_congestion -verbose \
     -congestion_report_file $reports/10_congestion.rpt
 mark_leaf_nets CLOCK
 
