@@ -50,3 +50,54 @@ now renames those cells. The run also failed grid/fed, since the configuration n
 sources, and structure on the six AXI4-Lite protection inputs, which the specification says are
 ignored. The configuration now includes the bump model and allows those inputs, and the run
 was started again.
+
+First sign-off run of the top
+-----------------------------
+
+``signoff run signoff/vrf_top.toml -j 4`` on the GDS and database of top run 17, with the run 16
+partition's abstract, GDS and timing views. The run was stopped at landing, about two hours in,
+with its DRC deck at a few dozen of its 726 windows and the routing, LVS, clock, constraint and
+mutant checks unfinished, so those checks have no result:
+
+::
+
+    PASS  lock, size, structure, placement, design, grid, equiv, coverage, bench, crossings,
+          macros, power, gatesim, rtl, parasitics, corners
+    FAIL  electrical   fail slew/func/SS: 2983 pins over; worst wire28690/A 0.3319 ns (at most 0.1)
+    FAIL  slack        fail setup/func/SS: -0.56262 ns, u_simd1/dbg_rdata[9] to u_debug.bridge_rdata[9]$_DFFE_PP_/D;
+                       1960 of 16174 endpoints miss
+                       fail output_setup/func/SS: -0.8928 ns, u_simd3/scan_out[36] to scan_out[156]
+                       fail hold/func/SS: -0.14212 ns, u_clock_divider.toggle$_DFF_P_/QN to
+                       u_debug.bridge_rdata[8]$_DFFE_PP_/SI; 2059 of 16174 endpoints miss
+    FAIL  ir           fail drop/VDD: 3.5874 % (at most 1.3), 25.1 mV at u_sgpr.u_sram3.u_macro (5.8, 23.28)
+                       fail drop/VSS: 4.6686 % (at most 1.3), 32.7 mV at u_sgpr.u_sram3.u_macro (5.8, 22.896)
+
+The setup miss into the debug bridge is a path from the partition's debug read data, whose
+output time now comes from the routed partition's own view, across the die to the west strip.
+The scan outputs still leave the die in mode func (record top_15). The worst hold is on a scan
+input next to the clock divider. The drop is worst at the SGPR macro in the corner of the
+15.8 um west strip, where the bumps every 50 um meet the narrowest part of the grid.
+
+Flat timing of both levels
+--------------------------
+
+``make flat-timing`` (``scripts/check/flat_timing.sh``) on the final netlists and SPEF of top
+run 17 and partition run 16, each mode and corner in its own session, 1,669,569 instances:
+
+::
+
+    func  slow setup_wns_ps                     -738.1  >=0        FAIL
+    func  slow hold_wns_ps                      -142.1  >=0        FAIL
+    func  slow clk_insertion_ps                  880.5  <=595      FAIL late min 372.2 mean 763.7 over 55819 registers, 68 memories
+    func  slow clk_skew_ps                       501.8  <=100      FAIL
+    func  slow ctl_clk_insertion_ps              653.9  <=700      PASS
+    func  slow ctl_clk_skew_ps                    15.8  <=100      PASS
+    func  fast setup_wns_ps                       63.3  >=0        PASS
+    func  fast hold_wns_ps                      -134.7  >=0        FAIL
+    func  slow parasitics                  30800/77328  0/0        FAIL unannotated/partial drivers
+    flat timing: 38 passed, 22 failed
+
+The clock spread across the levels comes from the top's tree, balanced against clocked
+partition views that gave the partition 225 ps of mean insertion, where the routed partition
+has about 450 ps. The stitched parasitics leave 30,800 of 77,328 drivers without a full
+annotation, so the flat figures are not final either.

@@ -50,8 +50,13 @@ before detailed routing use placement or global-route parasitics.
 | top global route overflow | none | 57,537 | top run 16 |
 | top detailed route violations | none | 200,550 after two passes | top run 17 |
 | top setup and hold on the global route | clean | -718.9 ps (scan outputs in mode func), -210.6 ps | top run 16 |
-| `clk` insertion at the top's registers, `ctl_clk` insertion and skew | 595 ps, 700 ps, 100 ps | 611 to 782 ps; 687 ps, 12 ps | top run 16 (global route) |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks pass (run 16); top: see below | partition run 16, top run 17 |
+| top setup and hold, routed and extracted | clean | -562.6 ps at SS (1,960 endpoints), scan outputs -892.8 ps in mode func; hold -142.1 ps | `signoff run`, top run 17 |
+| top slew | 100 ps | 2,983 pins over at SS, worst 332 ps | `signoff run`, top run 17 |
+| top static IR drop | 1.3% | 3.6% VDD, 4.7% VSS, at an SGPR macro in the west strip | `signoff run`, top run 17 |
+| flat timing across both levels, setup at SS and hold | clean | -738.1 ps; -142.1 ps (SS), -134.7 ps (FF) | `make flat-timing`, top run 17 with partition run 16 |
+| `clk` skew and insertion across both levels | 100 ps, 595 ps | 501.8 ps, up to 880.5 ps (mean 763.7) | `make flat-timing`, top run 17 with partition run 16 |
+| `ctl_clk` skew and insertion | 100 ps, 700 ps | 15.8 ps, 653.9 ps | `make flat-timing`, top run 17 with partition run 16 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks pass (run 16); top: 16 checks pass, slack, slew and IR drop fail, and the run was stopped with its DRC, LVS, routing and clock checks unfinished | partition run 16, top run 17 |
 
 ## Using the repository
 
