@@ -83,7 +83,32 @@ built without that rule, which ends the rounds. What remains is a capacity miss 
 channels between the macro columns, which the floorplan must answer (wider channels or the
 banks' staging moved off the channels' lower half), not more passes.
 
+Run 18: global route with the clock rules dropped
+-------------------------------------------------
+
+Run 18 repeats run 17 from the grid stage on, with the SRAM grid's narrower halo, and its global
+stage takes the non-default rule off the 113 clock nets that carry one (the balancing buffers'
+nets inherit it) before ten passes. The router then ends after its ten passes:
+
+::
+
+    global_route: non-default rule taken off 113 clock nets
+    M2             1213532        767127           63.21%             5 /  1 / 511
+    M3             1705906       1311735           76.89%             1 /  7 / 6369
+    M4             1320843        883723           66.91%             5 /  1 / 871
+    M5             1733647       1132569           65.33%             1 /  6 / 9172
+    M6             1372740        790115           57.56%             5 /  1 / 2295
+    Total          7346668       4885269           66.50%            17 / 16 / 19218
+    [INFO GRT-0303] Global routing runtime = 00:47:37
+    worst slack max -1567.84
+    worst slack min -103.59
+
+The router's total overflow falls from 94,462 (run 16) to 19,218. The setup figure is timed
+with the scan controls free, as the tree stage's first report is (-1,010.7 ps there), so it
+includes shift paths at the functional period and is not a functional figure.
+
 Not run
 -------
 
-Detailed routing, the finishing stage and sign-off of run 17 and run 18.
+Detailed routing, the finishing stage and sign-off of run 17 and run 18. Run 18's global route
+database is the start of the next detailed route.

@@ -34,4 +34,5 @@ top_15_partition_run16,4_cts (global route stopped for memory),-615.5,-117122,-1
 top_16_global_route,5_1_global_route (detailed route stopped in pin access),-718.9,-139408.1,-210.6,57537,not run,not measured
 16_full_signoff,final (complete sign-off run),-67.2,-3239,-92.2,94462,19514 shorts (routing check),16817
 17_balanced_tree,10_global_route (stopped in the third round of passes),-11.2,not measured,-47.1,17717 (congestion report sum),not run,17110
+18_clock_rules_dropped,10_global_route (ten passes),not measured (scan controls free),not measured,-103.6,19218,not run,not measured
 top_17_detailed_route,final (two detailed passes; GDS; sign-off run stopped),-562.6,-232900,-142.1,57537,200550 (router),not measured

@@ -9,8 +9,9 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 **Status: not signed off.** Both levels have been taken from RTL to GDS with the committed
 scripts, and `signoff run` has run on each. The partition (run 16) is routed with one detailed
 pass over an overflowing global route, and its first complete sign-off run passes 16 checks and
-fails on routing, DRC, LVS, slack, slew, clocks and IR drop. Run 17 balances its clock tree and
-adds global route passes, and is not yet routed in detail. The top (top run 17) is routed with
+fails on routing, DRC, LVS, slack, slew, clocks and IR drop. Runs 17 and 18 balance its clock tree,
+fix its grid and add global route passes, which take the overflow from 94,462 to 19,218, and
+are not yet routed in detail. The top (top run 17) is routed with
 two detailed passes, which leave 200,550 violations, most of them in the east strip around the
 link stage. Every known miss is listed in `signoff/pending`. The figures come from the runs
 named below, made with the scripts of this commit except where a record says otherwise.
@@ -41,7 +42,7 @@ before detailed routing use placement or global-route parasitics.
 | partition setup at SS and hold at FF, routed and extracted | clean | -67.2 ps (186 endpoints), -84.3 ps (586 endpoints) | `signoff run`, partition run 16 |
 | partition slew | 100 ps | 3,134 pins over at SS, worst 321 ps | `signoff run`, partition run 16 |
 | partition static IR drop | 0.7% | 5.3% VDD, 3.9% VSS (grid fault, fixed in the grid stage, not yet routed) | `signoff run`, partition run 16 |
-| partition global route overflow | none | 94,462 (run 16); run 17 in progress | partition runs 16 and 17 |
+| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes with the clock rules dropped (run 18) | partition runs 16 and 18 |
 | partition DRC and LVS | clean | 15 of 18 DRC rule items fail; 4,484 shorts | `signoff run`, partition run 16 |
 | clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 6,620 um on 157 nets; 128.9 um on 22 nets | `make check-clock-layers`, partition run 16; top run 17 |
 | SLVT share | at most 35% | 7.0% partition | partition run 17 |
@@ -87,9 +88,10 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 ## Open items and known weaknesses
 
 - The partition's global route overflowed by 94,462 in run 16, all of it vertical, in the lower
-  half of the two channels between the macro columns. Run 17 runs overflow passes, which bring
-  the congestion report's sum from more than 53,000 to 17,904 after ten passes, and is not yet
-  routed in detail. One detailed pass over the run 16 route left 96,850 violations, 4,484 LVS
+  half of the two channels between the macro columns. Runs 17 and 18 run overflow passes, which
+  bring the router's total to 19,218 after ten passes (run 18) and then stall, and are not yet
+  routed in detail. The remaining overflow is a capacity miss of those channels, which the
+  floorplan must answer. One detailed pass over the run 16 route left 96,850 violations, 4,484 LVS
   shorts and the DRC, slew and setup misses of run 16's sign-off.
 - The partition's tree of run 16 spreads the flops' and SRAMs' clock arrival from 343 to 556
   ps, and its sign-off run fails port register skew (105.4 ps) and clock pin slew (292 ps on
