@@ -55,9 +55,9 @@ First sign-off run of the top
 -----------------------------
 
 ``signoff run signoff/vrf_top.toml -j 4`` on the GDS and database of top run 17, with the run 16
-partition's abstract, GDS and timing views. The run was stopped at landing, about two hours in,
-with its DRC deck at a few dozen of its 726 windows and the routing, LVS, clock, constraint and
-mutant checks unfinished, so those checks have no result:
+partition's abstract, GDS and timing views. The run was stopped after 80 minutes, with 50 of its
+726 DRC windows done and the routing and mutant checks unfinished, so those checks have no
+result. The LVS check stopped on a memory error of the command itself:
 
 ::
 
@@ -71,6 +71,12 @@ mutant checks unfinished, so those checks have no result:
                        u_debug.bridge_rdata[8]$_DFFE_PP_/SI; 2059 of 16174 endpoints miss
     FAIL  ir           fail drop/VDD: 3.5874 % (at most 1.3), 25.1 mV at u_sgpr.u_sram3.u_macro (5.8, 23.28)
                        fail drop/VSS: 4.6686 % (at most 1.3), 32.7 mV at u_sgpr.u_sram3.u_macro (5.8, 22.896)
+    FAIL  clocks       fail port_skew/func/SS/clk: 0.22598 ns (at most 0.0625), u_clock_divider.toggle$_DFF_P_/CLK
+                       at 0.3467, mean 0.5726; 53 of 2762 port registers over
+                       fail slew/func/TT: 75.448 ps (at most 60), u_link.grant_simd[3]$_SDFF_PP0_/CLK; 34 of 5433 pins over
+    OPEN  lvs          error run: signoff itself failed (MemoryError((5537, 17263454), dtype('bool')))
+                       Unable to allocate 89.0 GiB for an array with shape (5537, 17263454) and data type bool
+    PASS  exceptions, constrained, sdc
 
 The setup miss into the debug bridge is a path from the partition's debug read data, whose
 output time now comes from the routed partition's own view, across the die to the west strip.
@@ -101,3 +107,10 @@ The clock spread across the levels comes from the top's tree, balanced against c
 partition views that gave the partition 225 ps of mean insertion, where the routed partition
 has about 450 ps. The stitched parasitics leave 30,800 of 77,328 drivers without a full
 annotation, so the flat figures are not final either.
+
+The clock checks fail on the top's own tree: the clock divider's toggle register is clocked
+226 ps ahead of the mean of the port registers, and 34 link stage registers in the congested
+east strip see 75 ps of clock slew. The LVS check could not run: the command asked for an
+89 GiB array on this 48 GB machine, perhaps because of the 5,537 nets that the dirty route
+joins, so the item is listed as a fault of the command until a cleaner top or a larger machine
+lets it run.

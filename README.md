@@ -57,7 +57,7 @@ before detailed routing use placement or global-route parasitics.
 | flat timing across both levels, setup at SS and hold | clean | -738.1 ps; -142.1 ps (SS), -134.7 ps (FF) | `make flat-timing`, top run 17 with partition run 16 |
 | `clk` skew and insertion across both levels | 100 ps, 595 ps | 501.8 ps, up to 880.5 ps (mean 763.7) | `make flat-timing`, top run 17 with partition run 16 |
 | `ctl_clk` skew and insertion | 100 ps, 700 ps | 15.8 ps, 653.9 ps | `make flat-timing`, top run 17 with partition run 16 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks pass (run 16); top: 16 checks pass, slack, slew and IR drop fail, and the run was stopped with its DRC, LVS, routing and clock checks unfinished | partition run 16, top run 17 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 16 checks pass (run 16); top: 19 checks pass; slack, slew, clocks and IR drop fail, LVS stops on a memory error of the command, and the run was stopped with 50 of its 726 DRC windows done and its routing and mutant checks unfinished | partition run 16, top run 17 |
 
 ## Using the repository
 
@@ -102,6 +102,9 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   not yet measured on a routed database with the new grid.
 - No repair runs after routing, so the detoured nets of the partition keep their slew (321 ps)
   and setup misses. Hold misses of up to 84 ps at FF remain on scan inputs after extraction.
+- The command's LVS check of the top stops with a memory error: it asks for 89 GiB on this 48 GB
+  machine (top run 17). The item stays open as a fault of the command; until it runs, the
+  top's shorts are judged only by the router's count and the partition's by its own LVS run.
 - The top's detailed route leaves 200,550 violations (top run 17), two thirds of the listed
   markers in the east strip around the link stage, where the global route overflowed most.
   Its setup miss of -719 ps is at the scan outputs in mode func, whose chains cross the die.
