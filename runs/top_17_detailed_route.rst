@@ -111,6 +111,5 @@ annotation, so the flat figures are not final either.
 The clock checks fail on the top's own tree: the clock divider's toggle register is clocked
 226 ps ahead of the mean of the port registers, and 34 link stage registers in the congested
 east strip see 75 ps of clock slew. The LVS check could not run: the command asked for an
-89 GiB array on this 48 GB machine, perhaps because of the 5,537 nets that the dirty route
-joins, so the item is listed as a fault of the command until a cleaner top or a larger machine
-lets it run.
+89 GiB array on this 48 GB machine, so the item is listed as a fault of the command until it
+can run.
