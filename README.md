@@ -8,13 +8,15 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 
 **Status: not signed off.** Both levels have been taken from RTL to GDS with the committed
 scripts, and `signoff run` has run on each. The partition (run 16) is routed with one detailed
-pass over an overflowing global route, and its first complete sign-off run passes 16 checks and
-fails on routing, DRC, LVS, slack, slew, clocks and IR drop. Runs 17 and 18 balance its clock tree,
-fix its grid and add global route passes, which take the overflow from 94,462 to 19,218, and
-are not yet routed in detail. The top (top run 17) is routed with
-two detailed passes, which leave 200,550 violations, most of them in the east strip around the
-link stage. Every known miss is listed in `signoff/pending`. The figures come from the runs
-named below, made with the scripts of this commit except where a record says otherwise.
+pass over an overflowing global route. Its first complete sign-off run passes 16 checks and
+fails on routing, DRC, LVS, slack, slew, clocks and IR drop, and on coverage, mutants and
+gate-level simulation, whose faults in the configuration and the bench are fixed since. Runs 17
+and 18 balance its clock tree, fix its grid and add global route passes, which take the overflow
+from 94,462 to 19,218, and are not yet routed in detail. The top (top run 17) is routed with two
+detailed passes, which leave 200,550 violations, most of them in the east strip around the link
+stage, and its first sign-off run passes 19 checks. Every known miss is listed in
+`signoff/pending`. The figures come from the runs named below, made with the scripts of this
+commit except where a record says otherwise.
 
 ![routed partition, run 16](runs/vrf_simd_routed.png)
 
@@ -22,7 +24,11 @@ named below, made with the scripts of this commit except where a record says oth
 
 The figures below come from the runs named in the last column (records in `runs/`). Figures of
 the SRAM paths rest on the typical-only SRAM view and are estimates. Clock and slack figures
-before detailed routing use placement or global-route parasitics.
+before detailed routing use placement or global-route parasitics. The runs were made at these
+commits: the partition's run 16 sign-off at 18fb119, with its coverage and mutant checks run
+again at 7271922 and its gate-level check at 3d1e0e5; run 17 at ec06ec6 (global route at
+2ecef93); run 18 at a4a1e54; top run 17 routed at 18fb119 and finished at 54918ef, with flat
+timing at 54918ef and its sign-off run at f955796.
 
 | target | required | measured | run |
 |---|---|---|---|
