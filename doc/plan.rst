@@ -296,19 +296,26 @@ Partition floorplan
 The partition is a rectangle whose height follows the four macros stacked in a column with a
 routing channel of 10.8 um between each two rows, a north band of 21.6 um for the ALU pins, the
 operand register and the forwarding mux, and a south band of 10.8 um for the clock, reset and
-scan pins. Its width is found from the synthesized cell area,
-grown by the scan flops and by the placement repair measured on the first placement, the taps
+scan pins. Its width is found from the synthesized cell area, grown by the scan flops, by the
+placement repair (55%) and by the clock tree with its balancing and hold buffers (15%), the taps
 and the macros, at the 56% utilization of the requirements. Run 02 gave a die of 288.144 x
 235.44 um, and runs 04 to 11 one of 309.744 x 235.44 um with a north band of 30 um. Run 12 gave
-321.408 x 226.8 um without the channels between the rows, and run 16 gives 286.416 x 259.2 um.
+321.408 x 226.8 um without the channels between the rows, and runs 16 to 18 gave 286.416 x
+259.2 um, sized without the tree's growth, which put them at 58% once the tree was built. Run 19
+gives 301.968 x 259.2 um and 56% after the tree.
 Without those channels every wire from a bank to the east or west edge, and every relay, crossed
 the outer macro columns on M6 alone, and the horizontal global-route overflow of run 12 was about
 67,000 before the clock tree; run 15 brought it to 5,277.
 
-The width left by the four macro columns is shared out as 8% for each outer strip and 42% for
-each channel. The first global routes (run 11) overflowed in the channels and over the outer
-macro columns while the outer strips stayed light, so the strips were narrowed from 15% each and
-the north band from 30 um.
+The width left by the four macro columns is shared out as 7% for each outer strip and 43% for
+each channel, which gives channels of 70.9 um in run 19. The first global routes (run 11)
+overflowed in the channels and over the outer macro columns while the outer strips stayed light,
+so the strips were narrowed from 15% each and the north band from 30 um. In run 18 the channels
+were 62.7 um wide, and about 2,200 nets crossed each channel between two bank rows (the results
+and return data on their way down to every bank, the operand chains on their way up), against
+about 2,350 vertical tracks on M3 and M5 after the router's reserve. The global route kept
+19,218 overflow there and over the two middle macro columns, where the nets that found no room
+in the channels climbed onto M5.
 
 The sixteen macros stand in four columns by lane half. From west to east they are the
 ``u_sram_lo_west`` and ``u_sram_hi_west`` macros of all four banks, facing each other across

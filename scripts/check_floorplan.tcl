@@ -50,10 +50,11 @@ if {$supply_pin_layer ne "M6"} {
     fail "supply pins on $supply_pin_layer, not M6"
 }
 
-# Check the utilization of cells, taps and macros over the core. Before placement repair, the
-# cells and the scan swap still to come are grown by the floorplan's repair allowance. The
-# margin of 2 points covers the spread of repair: the allowance came from one run, and a
-# growth 10 points off it moves the utilization by 1.3 points.
+# Check the utilization of cells, taps and macros over the core. The cells still to come are
+# counted by the floorplan's allowances: before placement repair the scan swap, the repair and
+# the tree, after it the tree alone. The margin of 2 points covers the spread of repair: each
+# allowance came from one run, and a growth 10 points off it moves the utilization by 1.3
+# points.
 set macro_area 0.0
 set tap_area 0.0
 set cell_area 0.0
@@ -83,8 +84,9 @@ foreach inst [$block getInsts] {
 if {$stage ne "place"} {
     set cell_area [expr {($cell_area + $scan_growth) * (1 + $repair_allowance)}]
 }
+set cell_area [expr {$cell_area * (1 + $tree_allowance)}]
 set utilization [expr {($macro_area + $tap_area + $cell_area) / ([$core dx] * double([$core dy]))}]
-set label [expr {$stage eq "place" ? "utilization" : "utilization after repair, as sized"}]
+set label [expr {$stage eq "place" ? "utilization with the tree, as sized" : "utilization after repair and tree, as sized"}]
 if {abs($utilization - $target_utilization) > $utilization_margin} {
     fail [format "%s %.1f%%, target %.0f%% +- %.0f" $label [expr {100 * $utilization}] \
         [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]

@@ -15,12 +15,16 @@ set max_routing_layer M6
 set supply_pin_layer M6
 
 # floorplan targets
-# The core is sized for the placed partition. The 100 ps slew limit buffers every long net,
+# The core is sized for the routed partition. The 100 ps slew limit buffers every long net,
 # above all the staging outputs that reach the north band, and this grew the synthesized and
-# scan cell area by 57% in placement, so the floorplan allows 55% for placement repair.
+# scan cell area by 57% in placement, so the floorplan allows 55% for placement repair. The
+# clock tree with its balancing and hold buffers then added 13% to the placed cells (run 18),
+# which left the channels between the macro columns short of vertical tracks at 58%, so a
+# further 15% is allowed for the tree and the repairs after it.
 set target_utilization 0.56
 set utilization_margin 0.02
 set repair_allowance 0.55
+set tree_allowance 0.15
 set scan_chains 40
 set max_chain_length 500
 

@@ -55,15 +55,15 @@ set macro_pitch_y [snap_up [expr {$macro_height + $bank_gap}] $y_grid]
 set stack_height [expr {3 * $macro_pitch_y + $macro_height}]
 set core_height [snap_up [expr {$south_band + $stack_height + $north_band}] $y_grid]
 
-# Core width gives the target utilization of the placed partition: cells, scan flops, taps and
-# macros, with the allowance for placement repair. Taps are estimated for a 25 um pitch and
-# the row ends at four macro columns.
+# Core width gives the target utilization of the routed partition: cells, scan flops, taps and
+# macros, with the allowances for placement repair and for the clock tree. Taps are estimated
+# for a 25 um pitch and the row ends at four macro columns.
 set core_width 270.0
 set tap_area_each [area_um2 [[ord::get_db] findMaster $tap_master]]
 for {set pass 0} {$pass < 3} {incr pass} {
     set rows [expr {int($core_height / $row_height)}]
     set tap_area [expr {$rows * (ceil($core_width / 25.0) + 8) * $tap_area_each}]
-    set placed_cells [expr {($cell_area + $scan_growth) * (1 + $repair_allowance)}]
+    set placed_cells [expr {($cell_area + $scan_growth) * (1 + $repair_allowance) * (1 + $tree_allowance)}]
     set used [expr {$placed_cells + $tap_area + $macro_area}]
     set core_width [snap_up [expr {$used / $target_utilization / $core_height}] $x_grid]
 }

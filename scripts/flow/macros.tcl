@@ -31,12 +31,13 @@ set macro_height [expr {double([$master getHeight]) / $dbu}]
 set column_of {lo_west 0 hi_west 1 lo_east 2 hi_east 3}
 set orient_of {lo_west MY hi_west R0 lo_east MY hi_east R0}
 
-# Share the width left by the macros: 8% for each outer strip (issue, debug, returns, stores
-# and relays), 42% for each channel (banks). Wiring estimates of the first placements ran
-# the channels at 1.2 to 1.7 times their tracks while the strips stayed light.
+# Share the width left by the macros: 7% for each outer strip (issue, debug, returns, stores
+# and relays), 43% for each channel (banks). Wiring estimates of the first placements ran
+# the channels at 1.2 to 1.7 times their tracks while the strips stayed light, and the global
+# route of run 18 left no overflow in the strips.
 set free_width [expr {$core_x1 - $core_x0 - 4 * $macro_width}]
-set strip [expr {0.08 * $free_width}]
-set channel [expr {0.42 * $free_width}]
+set strip [expr {0.07 * $free_width}]
+set channel [expr {0.43 * $free_width}]
 set column_x [list [snap [expr {$core_x0 + $strip}] $x_grid]]
 lappend column_x [snap [expr {[lindex $column_x 0] + $macro_width + $channel}] $x_grid]
 lappend column_x [snap_up [expr {[lindex $column_x 1] + $macro_width}] $x_grid]
