@@ -1,6 +1,10 @@
 include = "signoff/vrf_simd.limits.toml"
 design = "designs/vrf_simd.json"
 
+# The timing audit of the routed partition (130,000 cells) ran past its default time-out of an
+# hour beside a detailed route, so every tool gets twice the default time.
+patience = 6
+
 [files]
 synth = "build/vrf_simd/1_synth.v"
 odb = "build/vrf_simd/final.odb"

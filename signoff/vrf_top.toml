@@ -2,6 +2,10 @@ include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top_bumps.toml"]
 design = "designs/vrf_top.json"
 
 # Budgets of the ports that the specification leaves to the design (plan, "vrf_top floorplan")
+# The top reads the partitions flat, and the partition's timing audit alone ran past its
+# default time-out of an hour beside a detailed route, so every tool gets twice the default time.
+patience = 6
+
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

@@ -84,6 +84,7 @@ mark_leaf_nets CLOCK
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+puts "max slew violations: [sta::max_slew_violation_count]"
 write_db $build_dir/10_global_route.odb
 
 stage_done global_route

@@ -19,14 +19,14 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Route in detail for one pass
+# Route in detail for three passes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-# The global route still overflows, so the router stops after its first pass and the violations
-# it leaves are reported rather than searched out for hours. The first pass took 88 minutes on
-# eight threads after 12 minutes of pin access (run 16), and a second pass ran slower still, so
-# the router gets 14 threads.
+# The first pass takes about 50 minutes on 14 threads (run 18) and leaves tens of thousands of
+# markers. The router stops after three passes to bound the stage to about three hours, and
+# writes its markers after each pass.
 set_thread_count 14
-detailed_route -output_drc $reports/10_route_drc.rpt -droute_end_iter 0 -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 \
+    -save_guide_updates -verbose 1
 check_antennas -report_file $reports/10_antenna.rpt
 
 write_db $build_dir/10_route.odb
