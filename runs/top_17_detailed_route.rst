@@ -113,3 +113,12 @@ The clock checks fail on the top's own tree: the clock divider's toggle register
 east strip see 75 ps of clock slew. The LVS check could not run: the command asked for an
 89 GiB array on this 48 GB machine, so the item is listed as a fault of the command until it
 can run.
+
+LVS again with signoff 1.6d
+---------------------------
+
+``signoff run signoff/vrf_top.toml --only lvs`` on the same GDS with signoff 1.6d wrote the
+layout and then grew to 47 GB resident (75 GB virtual) in its trace, until the kernel stopped it
+for memory after about 50 minutes (``dmesg``: ``Out of memory: Killed process 23767 (python3)
+total-vm:75250764kB, anon-rss:47060756kB``). The run printed no verdict. The item stays listed
+as a fault of the command.
