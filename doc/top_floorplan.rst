@@ -78,6 +78,11 @@ abstract measures 286.416 x 259.2 um:
      - 655.776
      - 2 x 286.416 + 7.95 + 15.8 + 59.2, rounded to sites
 
+The partition of run 19 is 301.968 um wide, since its core now allows for the clock tree's
+growth. With the east strip at its least width of 58 um the die then becomes more than 670 um
+wide (over 1.22:1), and the strips need no widening. The top has not yet been built around that
+partition.
+
 The synthesized top has 19,814 cells and 2,851 um2 of cell area, with 5,441 flops, 80% of them
 in the link stage, whose wide registers load through eight clock gates. The link stage gets its
 share of the cells in the east strip, and the west strip takes the rest and the memory column.
