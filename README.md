@@ -7,16 +7,17 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
 **Status: not signed off.** Both levels have been taken from RTL to GDS with the committed
-scripts, and `signoff run` has run on each. The partition (run 16) is routed with one detailed
-pass over an overflowing global route. Its first complete sign-off run passes 16 checks and
-fails on routing, DRC, LVS, slack, slew, clocks and IR drop, and on coverage, mutants and
-gate-level simulation, whose faults in the configuration and the bench are fixed since. Runs 17
-and 18 balance its clock tree, fix its grid and add global route passes, which take the overflow
-from 94,462 to 19,218, and are not yet routed in detail. The top (top run 17) is routed with two
-detailed passes, which leave 200,550 violations, most of them in the east strip around the link
-stage, and its first sign-off run passes 19 checks. Every known miss is listed in
-`signoff/pending`. The figures come from the runs named below, made with the scripts of this
-commit except where a record says otherwise.
+scripts, and `signoff run` has run on each. The partition's first complete sign-off run (run 16,
+one detailed pass over an overflowing global route) passes 16 checks and fails on routing, DRC,
+LVS, slack, slew, clocks and IR drop. Runs 17 and 18 balance its clock tree and fix its grid:
+run 18, routed with one detailed pass, passes the IR drop limit and still fails on slew and
+slack. Run 19 sizes the core for the clock tree and widens the channels between the macro
+columns, which brings the global route overflow from 19,218 to 6,402, and is routed with three
+detailed passes, which leave 14,562 router markers (84,825 after run 18's one pass). The top
+(top run 17) is routed with two detailed passes, which leave 200,550 violations, most of them in
+the east strip around the link stage, and its first sign-off run passes 19 checks. Every known
+miss is listed in `signoff/pending`. The figures come from the runs named below, made with the
+scripts of this commit except where a record says otherwise.
 
 ![routed partition, run 16](runs/vrf_simd_routed.png)
 
@@ -27,8 +28,9 @@ the SRAM paths rest on the typical-only SRAM view and are estimates. Clock and s
 before detailed routing use placement or global-route parasitics. The runs were made at these
 commits: the partition's run 16 sign-off at 18fb119, with its coverage and mutant checks run
 again at 7271922 and its gate-level check at 3d1e0e5; run 17 at ec06ec6 (global route at
-2ecef93); run 18 at a4a1e54; top run 17 routed at 18fb119 and finished at 54918ef, with flat
-timing at 54918ef and its sign-off run at f955796.
+2ecef93); run 18 at a4a1e54, routed in detail and finished at d596ec5, with its partial
+sign-off run at 0cc2b28; run 19 at 8113eb5 (routing at 4c54589); top run 17 routed at 18fb119
+and finished at 54918ef, with flat timing at 54918ef and its sign-off run at f955796.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -41,15 +43,16 @@ timing at 54918ef and its sign-off run at f955796.
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 16 and top run 15 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 69,112 with the bank select chains | partition run 16 |
 | partition cells after clock tree and repair | | 132,708 | partition run 17 |
-| partition utilization | 56% | 55.9% at floorplan, 56% placed, 58.4% after the clock tree | partition runs 16 and 17 |
+| partition utilization | 56% | 55.9% at floorplan, 53% placed, 56% after the clock tree | partition run 19 |
 | partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | 428 to 498 ps from `clk` (placement parasitics, slow corner); 343 to 556 ps on the routed tree of run 16 | partition run 17 |
 | partition port register skew, clock pin slew | 62.5 ps, 60 ps | 105.4 ps at SS, 292 ps at TT | `signoff run`, partition run 16 |
 | partition setup and hold after the clock tree | clean | -11.2 ps, -47.1 ps (18 hold buffers) | partition run 17 |
-| partition setup at SS and hold at FF, routed and extracted | clean | -67.2 ps (186 endpoints), -84.3 ps (586 endpoints) | `signoff run`, partition run 16 |
-| partition slew | 100 ps | 3,134 pins over at SS, worst 321 ps | `signoff run`, partition run 16 |
-| partition static IR drop | 0.7% | 5.3% VDD, 3.9% VSS (grid fault, fixed in the grid stage, not yet routed) | `signoff run`, partition run 16 |
-| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes with the clock rules dropped (run 18) | partition runs 16 and 18 |
+| partition setup at SS and hold at FF, routed and extracted | clean | -224.1 ps (238 endpoints), -101.4 ps (1,952 endpoints) | `signoff run --only`, partition run 18 |
+| partition slew | 100 ps | 7,127 pins over at SS, worst 696 ps | `signoff run --only`, partition run 18 |
+| partition static IR drop | 0.7% | 0.44% VDD, 0.48% VSS | `signoff run --only`, partition run 18 |
+| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19) | partition runs 16, 18 and 19 |
 | partition DRC and LVS | clean | 15 of 18 DRC rule items fail; 4,484 shorts | `signoff run`, partition run 16 |
+| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19) | partition runs 18 and 19 |
 | clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 6,620 um on 157 nets; 128.9 um on 22 nets | `make check-clock-layers`, partition run 16; top run 17 |
 | SLVT share | at most 35% | 7.0% partition | partition run 17 |
 | die outline | about 1.2:1 | 655.776 x 546.48 um, 1.200:1 | top run 15 |
@@ -93,24 +96,26 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 
 ## Open items and known weaknesses
 
-- The partition's global route overflowed by 94,462 in run 16, all of it vertical, in the lower
-  half of the two channels between the macro columns. Runs 17 and 18 run overflow passes, which
-  bring the router's total to 19,218 after ten passes (run 18) and then stall, and are not yet
-  routed in detail. The remaining overflow is a capacity miss of those channels, which the
-  floorplan must answer. One detailed pass over the run 16 route left 96,850 violations, 4,484 LVS
-  shorts and the DRC, slew and setup misses of run 16's sign-off.
+- The partition's global route overflowed by 94,462 in run 16, all of it vertical, in the two
+  channels between the macro columns. Overflow passes brought it to 19,218 (run 18), and
+  channels widened from 62.7 to 70.9 um to 6,402 (run 19), which is left in bank row 2, in
+  channel A and over the two middle macro columns. One detailed pass left 84,825 router markers
+  on run 18, and three passes leave 14,562 on run 19, mostly end-of-line and spacing markers on
+  M2 to M4 where the channels meet the gaps between bank rows and along the north band. DRC and
+  LVS were last run on run 16 (4,484 LVS shorts).
 - The partition's tree of run 16 spreads the flops' and SRAMs' clock arrival from 343 to 556
   ps, and its sign-off run fails port register skew (105.4 ps) and clock pin slew (292 ps on
   60 pins). The balanced tree of run 17 spreads them from 428 to 498 ps before routing, at a
   mean insertion of about 450 ps against about 330 ps left to the partition.
-- The partition's static drop was 5.3% (run 16) in the rows beside the middle macro columns,
-  whose rails had no vias to the M5 straps. The grid stage now gives them vias; the drop is
-  not yet measured on a routed database with the new grid.
-- No repair runs after routing, so the detoured nets of the partition keep their slew (321 ps)
-  and setup misses. Hold misses of up to 84 ps at FF remain on scan inputs after extraction.
-- The command's LVS check of the top stops with a memory error: it asks for 89 GiB on this 48 GB
-  machine (top run 17). The item stays open as a fault of the command; until it runs, the
-  top's shorts are judged only by the router's count and the partition's by its own LVS run.
+- No repair runs after routing, so the detoured nets of the partition keep their slew (7,127
+  pins over at SS, worst 696 ps, run 18) and setup misses (-224 ps). Hold misses of up to 101 ps
+  at FF remain after extraction. A repair on the global route, as the stock flow runs it, showed
+  no progress in 20 minutes over 141,237 nets and was dropped; the repair must come after
+  detailed routing.
+- The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
+  89 GiB array, and signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top
+  run 17). The item stays open as a fault of the command; until it runs, the top's shorts are
+  judged only by the router's count and the partition's by its own LVS run.
 - The top's detailed route leaves 200,550 violations (top run 17), two thirds of the listed
   markers in the east strip around the link stage, where the global route overflowed most.
   Its setup miss of -719 ps is at the scan outputs in mode func, whose chains cross the die.
