@@ -144,6 +144,9 @@ rows beside the macro pins (above all between banks 3 and 2), and along the nort
 third pass removed only a sixth of what the second left, so further passes of the stock schedule
 are not expected to clear them in a few hours.
 
+Run 19 was finished, streamed to GDS and given its three timing views, one corner a session.
+``runs/vrf_simd_routed.png`` now shows its routed layout (``make layout-pictures``).
+
 Not run
 -------
 

@@ -19,7 +19,7 @@ the east strip around the link stage, and its first sign-off run passes 19 check
 miss is listed in `signoff/pending`. The figures come from the runs named below, made with the
 scripts of this commit except where a record says otherwise.
 
-![routed partition, run 16](runs/vrf_simd_routed.png)
+![routed partition, run 19](runs/vrf_simd_routed.png)
 
 ## Targets and results
 
