@@ -147,9 +147,28 @@ are not expected to clear them in a few hours.
 Run 19 was finished, streamed to GDS and given its three timing views, one corner a session.
 ``runs/vrf_simd_routed.png`` now shows its routed layout (``make layout-pictures``).
 
+Sign-off of run 19, in part
+---------------------------
+
+``signoff run signoff/vrf_simd.toml --only slack,electrical,placement`` on the finished database
+of run 19. Placement passes. Fewer pins break the slew limit than in run 18, but the worst ones
+are far longer, on nets that the markers left detoured, and setup and hold are worse:
+
+::
+
+    fail slew/func/SS: 5545 pins over; worst _79630_/A 2.142 ns (at most 0.1), _78995_/A1 1.541 ns
+    fail setup/func/SS: -0.86154 ns, debug_lane[1] to u_sequencer.dbg_rdata[2]; 192 of 29568 endpoints miss, by 17.48 ns in all
+    fail output_setup/func/SS: -0.57303 ns, ret_data[493] to rly_ret_out[493]; 143 of 3474 endpoints miss
+    fail hold/func/SS: -0.20155 ns, u_bank1.g_row[0].g_slot[1].east[156] to u_bank1.write_east[156]; 355 endpoints miss
+    fail hold/func/FF: -0.20112 ns, same path; 2068 of 29568 endpoints miss, by 51.34 ns in all
+    figures: die_area_um2=78270 core_area_um2=75865 cell_area_um2=17230
+
+These are the figures of a layout with 14,562 markers and no repair after routing, so they show
+where the repair must work rather than what the floorplan gives.
+
 Not run
 -------
 
-Sign-off of run 19, and routing, DRC and LVS checks of run 18. No repair follows detailed
+The rest of the sign-off of run 19, and routing, DRC and LVS checks of run 18. No repair follows detailed
 routing yet, so slew and timing are not repaired after routing at either run. The top has not
 been built around run 19's wider partition.

@@ -37,4 +37,4 @@ top_16_global_route,5_1_global_route (detailed route stopped in pin access),-718
 18_clock_rules_dropped,10_global_route (ten passes),not measured (scan controls free),not measured,-103.6,19218,not run,not measured
 top_17_detailed_route,final (two detailed passes; GDS; sign-off run stopped),-562.6,-232900,-142.1,57537,200550 (router),not measured
 18_detailed_route,final (one detailed pass; partial sign-off run),-224.1,-9133,-101.4,19218,84825 (router),16889
-19_wider_channels,final (three detailed passes; GDS; not signed off),not measured,not measured,not measured,6402,14562 (router),not measured
+19_wider_channels,final (three detailed passes; GDS; partial sign-off run),-861.5,-17480,-201.6,6402,14562 (router),17230

@@ -29,7 +29,8 @@ before detailed routing use placement or global-route parasitics. The runs were 
 commits: the partition's run 16 sign-off at 18fb119, with its coverage and mutant checks run
 again at 7271922 and its gate-level check at 3d1e0e5; run 17 at ec06ec6 (global route at
 2ecef93); run 18 at a4a1e54, routed in detail and finished at d596ec5, with its partial
-sign-off run at 0cc2b28; run 19 at 8113eb5 (routing at 4c54589); top run 17 routed at 18fb119
+sign-off run at 0cc2b28; run 19 at 8113eb5 (routing at 4c54589, partial sign-off run at
+bb0a718); top run 17 routed at 18fb119
 and finished at 54918ef, with flat timing at 54918ef and its sign-off run at f955796.
 
 | target | required | measured | run |
@@ -47,8 +48,8 @@ and finished at 54918ef, with flat timing at 54918ef and its sign-off run at f95
 | partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | 428 to 498 ps from `clk` (placement parasitics, slow corner); 343 to 556 ps on the routed tree of run 16 | partition run 17 |
 | partition port register skew, clock pin slew | 62.5 ps, 60 ps | 105.4 ps at SS, 292 ps at TT | `signoff run`, partition run 16 |
 | partition setup and hold after the clock tree | clean | -11.2 ps, -47.1 ps (18 hold buffers) | partition run 17 |
-| partition setup at SS and hold at FF, routed and extracted | clean | -224.1 ps (238 endpoints), -101.4 ps (1,952 endpoints) | `signoff run --only`, partition run 18 |
-| partition slew | 100 ps | 7,127 pins over at SS, worst 696 ps | `signoff run --only`, partition run 18 |
+| partition setup at SS and hold at FF, routed and extracted | clean | -861.5 ps (192 endpoints), -201.1 ps (2,068 endpoints); run 18: -224.1 ps, -101.4 ps | `signoff run --only`, partition runs 19 and 18 |
+| partition slew | 100 ps | 5,545 pins over at SS, worst 2.14 ns; run 18: 7,127 pins, worst 696 ps | `signoff run --only`, partition runs 19 and 18 |
 | partition static IR drop | 0.7% | 0.44% VDD, 0.48% VSS | `signoff run --only`, partition run 18 |
 | partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19) | partition runs 16, 18 and 19 |
 | partition DRC and LVS | clean | 15 of 18 DRC rule items fail; 4,484 shorts | `signoff run`, partition run 16 |
@@ -107,9 +108,9 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   ps, and its sign-off run fails port register skew (105.4 ps) and clock pin slew (292 ps on
   60 pins). The balanced tree of run 17 spreads them from 428 to 498 ps before routing, at a
   mean insertion of about 450 ps against about 330 ps left to the partition.
-- No repair runs after routing, so the detoured nets of the partition keep their slew (7,127
-  pins over at SS, worst 696 ps, run 18) and setup misses (-224 ps). Hold misses of up to 101 ps
-  at FF remain after extraction. A repair on the global route, as the stock flow runs it, showed
+- No repair runs after routing, so the detoured nets of the partition keep their slew (5,545
+  pins over at SS, worst 2.14 ns, run 19) and setup misses (-861.5 ps). Hold misses of up to
+  202 ps remain after extraction. A repair on the global route, as the stock flow runs it, showed
   no progress in 20 minutes over 141,237 nets and was dropped; the repair must come after
   detailed routing.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
