@@ -28,10 +28,10 @@ the SRAM paths rest on the typical-only SRAM view and are estimates. Clock and s
 before detailed routing use placement or global-route parasitics. The runs were made at these
 commits: the partition's run 16 sign-off at 18fb119, with its coverage and mutant checks run
 again at 7271922 and its gate-level check at 3d1e0e5; run 17 at ec06ec6 (global route at
-2ecef93); run 18 at a4a1e54, routed in detail and finished at d596ec5, with its partial
-sign-off run at 0cc2b28; run 19 at 8113eb5 (routing at 4c54589, partial sign-off run at
-bb0a718); top run 17 routed at 18fb119
-and finished at 54918ef, with flat timing at 54918ef and its sign-off run at f955796.
+2ecef93); run 18 at a4a1e54, routed in detail and finished at d596ec5, with its partial sign-off
+run at 8113eb5; run 19 at 8113eb5 (routing at 4c54589, partial sign-off run at 09067a0); top run
+17 routed at 18fb119 and finished at 54918ef, with flat timing at 54918ef and its sign-off run
+at f955796.
 
 | target | required | measured | run |
 |---|---|---|---|
