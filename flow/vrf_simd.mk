@@ -17,7 +17,7 @@ SIMD_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(SIMD_THREADS) "DONT_USE_CELLS=$(SIMD_DONT_USE)" \
                  "VERILOG_FILES=$(SIMD_RTL)"
 
-.PHONY: synth-simd floorplan-simd place-simd congestion-simd global-route-simd route-simd final-simd simd-hash
+.PHONY: synth-simd floorplan-simd place-simd congestion-simd global-route-simd route-simd repair-simd final-simd simd-hash
 
 synth-simd: $(SIMD_BUILD)/1_synth.v
 floorplan-simd: $(SIMD_BUILD)/5_pdn.odb
@@ -25,6 +25,7 @@ place-simd: $(SIMD_BUILD)/reports/7_place.png $(SIMD_BUILD)/reports/7_check_floo
 congestion-simd: $(SIMD_BUILD)/reports/7_congestion.rpt
 route-simd: $(SIMD_BUILD)/10_route.odb
 global-route-simd: $(SIMD_BUILD)/10_global_route.odb
+repair-simd: $(SIMD_BUILD)/12_repair_route.odb
 final-simd: $(SIMD_BUILD)/final.gds $(SIMD_BUILD)/vrf_simd_slow.lib $(SIMD_BUILD)/vrf_simd_typical.lib \
             $(SIMD_BUILD)/vrf_simd_fast.lib
 
@@ -52,6 +53,8 @@ $(SIMD_BUILD)/hash/stitch.sha: $(SIMD_COMMON) scripts/flow/scan_stitch.tcl
 $(SIMD_BUILD)/hash/cts.sha: $(SIMD_COMMON) scripts/flow/cts.tcl $(SIMD_SDC)
 $(SIMD_BUILD)/hash/global_route.sha: $(SIMD_COMMON) scripts/flow/global_route.tcl $(SIMD_SDC)
 $(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl
+$(SIMD_BUILD)/hash/repair.sha: $(SIMD_COMMON) scripts/flow/repair.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/repair_route.sha: $(SIMD_COMMON) scripts/flow/repair_route.tcl
 $(SIMD_BUILD)/hash/finish.sha: $(SIMD_COMMON) scripts/flow/finish.tcl
 $(SIMD_BUILD)/hash/gds.sha: scripts/flow/stream_gds.sh
 $(SIMD_BUILD)/hash/views.sha: $(SIMD_COMMON) scripts/flow/views.tcl $(SIMD_SDC)
@@ -117,13 +120,20 @@ $(SIMD_BUILD)/10_global_route.odb: $(SIMD_BUILD)/9_cts.odb $(SIMD_BUILD)/hash/gl
 $(SIMD_BUILD)/10_route.odb: $(SIMD_BUILD)/10_global_route.odb $(SIMD_BUILD)/hash/route.sha
 	$(call simd_stage,route,10_route)
 
+# repair after routing
+$(SIMD_BUILD)/11_repair.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/repair.sha
+	$(call simd_stage,repair,11_repair)
+
+$(SIMD_BUILD)/12_repair_route.odb: $(SIMD_BUILD)/11_repair.odb $(SIMD_BUILD)/hash/repair_route.sha
+	$(call simd_stage,repair_route,12_repair_route)
+
 # final database, GDS and views
-$(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/finish.sha
-	$(call simd_stage,finish,11_finish)
+$(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/12_repair_route.odb $(SIMD_BUILD)/hash/finish.sha
+	$(call simd_stage,finish,13_finish)
 
 $(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/final.odb $(SIMD_BUILD)/hash/gds.sha
 	SIMD_BUILD=$(SIMD_BUILD) scripts/flow/stream_gds.sh
 
 $(SIMD_BUILD)/vrf_simd_%.lib: $(SIMD_BUILD)/final.odb $(SIMD_BUILD)/hash/views.sha
-	VIEW_CORNER=$* $(SIMD_OPENROAD) scripts/flow/views.tcl > $(SIMD_LOGS)/12_view_$*.log 2>&1 \
-	    || (tail -30 $(SIMD_LOGS)/12_view_$*.log; exit 1)
+	VIEW_CORNER=$* $(SIMD_OPENROAD) scripts/flow/views.tcl > $(SIMD_LOGS)/14_view_$*.log 2>&1 \
+	    || (tail -30 $(SIMD_LOGS)/14_view_$*.log; exit 1)

@@ -38,3 +38,4 @@ top_16_global_route,5_1_global_route (detailed route stopped in pin access),-718
 top_17_detailed_route,final (two detailed passes; GDS; sign-off run stopped),-562.6,-232900,-142.1,57537,200550 (router),not measured
 18_detailed_route,final (one detailed pass; partial sign-off run),-224.1,-9133,-101.4,19218,84825 (router),16889
 19_wider_channels,final (three detailed passes; GDS; partial sign-off run),-861.5,-17480,-201.6,6402,14562 (router),17230
+20_post_route_repair,11_repair (repair and global route of the changes; not routed in detail),-645.6 (estimate),not measured,-32.7 (estimate),40491 (changed nets),not run,not measured

@@ -2,13 +2,13 @@
 
 source scripts/flow/common.tcl
 
-read_db $build_dir/10_route.odb
+read_db $build_dir/12_repair_route.odb
 set reports $build_dir/reports
 file mkdir $reports
 
 # check the routed layout
 check_placement -verbose
-set drc_report $reports/10_route_drc.rpt
+set drc_report $reports/12_repair_route_drc.rpt
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
     puts "finish: warning: detailed routing left violations in $drc_report"
 }

@@ -76,6 +76,7 @@ at f955796.
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutant checks of the top |
 | `make place-simd` | synthesis, floorplan and placement of the partition |
 | `make route-simd` | the partition through scan stitching, clock tree, global and detailed routing |
+| `make repair-simd` | slew, hold and setup repair on the extracted routed partition, then its routing again |
 | `make final-simd` | the partition's final database, GDS, abstract and timing views |
 | `make place-top` | synthesis, floorplan and placement of the top |
 | `make early` | `signoff run --early` on both levels and the floorplan check |
