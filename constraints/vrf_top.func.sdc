@@ -100,9 +100,11 @@ set_output_delay {*}$core -max 625 [get_ports ctl_phase]
 set_output_delay {*}$core -min 0 [get_ports ctl_phase]
 
 # Scan ports
-# The scan controls are held by case analysis above, and their delays only bound them. The
-# chains carry no data in operation, and the top's own chains end at flops anywhere in the two
-# strips, up to 650 um from the west edge, so the outside gets only 100 ps of their cycle.
+# The scan controls are held by case analysis above, and their delays only bound them. Every
+# scan output leaves through an AND gate with test_mode, so the outputs are constant in
+# operation and their delays apply in mode shift. The top's own chains start at flops anywhere
+# in the two strips, up to 650 um from the west edge, so the outside gets only 100 ps of the
+# scan inputs' cycle.
 set_input_delay {*}$core -max 625 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max 100 [get_ports scan_in*]

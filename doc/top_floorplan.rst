@@ -49,7 +49,7 @@ Die size
 --------
 
 The height is set by the partitions and the width by the strips. The current partition
-abstract measures 286.416 x 259.2 um:
+abstract, that of run 19, measures 301.968 x 259.2 um:
 
 .. list-table::
    :header-rows: 1
@@ -68,20 +68,18 @@ abstract measures 286.416 x 259.2 um:
      - 546.48
      - 2 x 259.2 + 7.95 + 2 x 10, rounded to rows
    * - east strip
-     - 59.2
-     - at least 58 um for its vertical wiring, then widened to 1.2:1
+     - 58.0
+     - its least width for its vertical wiring
    * - west strip
-     - 15.8
-     - memory column of 11.4 um and the other cells grown 2.0 times at 50% density, then
-       widened to 1.2:1
+     - 15.5
+     - memory column of 11.4 um and the other cells grown 2.0 times at 50% density
    * - die width
-     - 655.776
-     - 2 x 286.416 + 7.95 + 15.8 + 59.2, rounded to sites
+     - 685.422
+     - 2 x 301.968 + 7.95 + 15.5 + 58.0, rounded to sites
 
 The partition of run 19 is 301.968 um wide, since its core now allows for the clock tree's
-growth. With the east strip at its least width of 58 um the die then becomes more than 670 um
-wide (over 1.22:1), and the strips need no widening. The top has not yet been built around that
-partition.
+growth. With both strips at their least widths the die is 685.422 x 546.48 um, 1.25:1, so the
+strips need no widening.
 
 The synthesized top has 19,814 cells and 2,851 um2 of cell area, with 5,441 flops, 80% of them
 in the link stage, whose wide registers load through eight clock gates. The link stage gets its
@@ -97,9 +95,8 @@ buses of the link stage run the length of the strip, and the store multiplexers 
 meet at the middle channel, where the south row's store pins (y 135 to 266 um) and the north
 row's (y 280 to 411 um) converge. About 2,900 nets cross the strip at mid-height, and M3, M5 and
 M7 give about 50 vertical tracks per um there. In the 24 um strip of the previous outline that
-was 2.4 times the tracks, and global routing could not converge. The current partition is
-narrower and taller than before, so the array alone is 1.06:1, and the strips of 59.2 and 15.8
-um bring the die to 1.2:1.
+was 2.4 times the tracks, and global routing could not converge. With the array at 1.12:1, the
+strips of 58.0 and 15.5 um bring the die to 1.25:1.
 
 Memories
 --------
@@ -168,7 +165,7 @@ Clock
 
 ``clk`` enters at the middle of the west edge and runs along the middle channel to the clock
 root at the die centre, at the crossing of the channels. The four partition clock pins lie at
-the middle of the partition edges that face the middle channel, about 145 um east and west of
+the middle of the partition edges that face the middle channel, about 155 um east and west of
 the root, so one branch serves each column. ``ctl_clk`` leaves the bypass mux in the west strip
 and clocks only the AXI4-Lite slave with its status and drop registers, and the control reset
 stages.
@@ -206,9 +203,21 @@ mean arrival equals that of the partition's registers, the partition clk pins' a
 partition's own insertion. The clocked partition view gives that insertion: the mean arrival at
 the partition's registers in a database with a built tree, or the planned 330 ps before it. The
 planned figure is for the slow corner. The views of the other corners scale it as the top's own
-tree scales, to 0.79 at the typical corner and 0.72 at the fast one.
-Clock nets above the last buffer level are kept to M6 (along the channel) and M7 (along the
-strips) when the design is routed.
+tree scales, to 0.79 at the typical corner and 0.72 at the fast one. A routed partition is
+timed on its extracted parasitics with the derates of each corner, and its own clocked views
+are used as they stand. The placement estimate gave the routed tree of run 19 about half of its
+insertion, 241 ps against 443 ps. Clock nets above the last buffer level are kept to M6 (along
+the channel) and M7 (along the strips) when the design is routed.
+
+The divider's toggle register captures the reset ports, so it is a port register of ``clk`` and
+is balanced to the same mean as the others, in a group of its own. The control domain's
+registers then see ``clk`` later by the toggle register's clock-to-output, its inverter, the
+clock mux and their own tree, 263 ps at global route on the partition of run 19. The inverter is
+an ``INVx4``, since the synthesized ``INVx1`` alone took 97 ps of that delay. Hold repair is kept
+off the paths between ``clk`` and ``ctl_clk``: in a session with both corners, the divided clock
+gets the slow corner's latency up to the divider at the fast corner too, and repair padded those
+paths until setup into the error counters missed by 374 ps. They miss hold by up to 311 ps at
+the slow corner, so the two domains are not yet balanced.
 
 Power
 -----
@@ -233,8 +242,31 @@ synthesis has none of them:
   the flops of the half of the die where its ports stand, so the nine chains of the east strip
   never cross the partitions. Flops are taken in columns 20 um wide, up one column and down the
   next. Each chain inverts its data, because the scan flops have ``QN`` only.
+- Every ``scan_out`` port, of the partitions' chains and of the top's own, then leaves through
+  an ``AND2x2`` with ``test_mode`` beside the port. In mode func ``test_mode`` is held low, so
+  the scan outputs are constant. In mode shift it is held high, and the outputs are timed
+  against the shift period.
 - ``scan_en`` is split into 20 um tiles, one ``BUFx4`` driving the ``SE`` pins of each tile,
   before the ports are buffered and the design is repaired.
+
+Before global placement, the link stage is split into two halves, each fenced into its half of
+the east strip. The north half takes the memory link, whose ports stand on the north half of the
+east edge, and the return bus of the north row. The south half takes the LDS link and the south
+row's return bus. Within each half, the store path takes the west column of the strip, beside
+the partitions' store pins, and the return path the east column, beside the return ports, so
+that the nets that cross the middle of the strip spread over its whole width. A register joins
+its fence by name, and a logic cell joins it when all its loads or all its drivers are in that
+fence. Arbitration, ready and reset logic serves both halves, so it joins none and is placed in
+a 12 um band between the halves. The fences are taken off after global placement, so that
+repair and legalization use the whole strip.
+
+Synthesis builds each bit of a store multiplexer from an ``AO22`` of SIMD 1 and 2 that feeds
+the ``C`` input of an ``AO221`` with SIMD 0 and 3, so both cells take one input from each row.
+Before the fences are set, the terms of SIMD 1 and SIMD 3 are swapped between the two cells,
+which keeps the function. The ``AO221`` then holds the two terms of its link's row and stays
+in that link's half, and the ``AO22`` holds those of the other row and is fenced into the other
+half. Only the ``AO22`` output crosses the middle of the strip, so the store buses cross it with
+1,080 nets instead of 2,160.
 
 Global placement uses the density target alone. The routability mode of the placer inflated
 the cells beyond the free area of the strips and diverged, and the timing mode did not finish
@@ -271,7 +303,15 @@ router writes its congestion report every second iteration, so that its progress
 
 That is not yet enough for the placed and repaired netlist with its clock tree. On the partition
 of run 16, two congestion iterations left at least 92,000 of overflow, nearly all in the east
-strip between y 220 and 320 um, where the store multiplexers of both rows meet.
+strip between y 220 and 320 um, where the store multiplexers of both rows meet. The placement
+had pulled the LDS link's return registers into the north half and every store multiplexer to
+the middle, and 2,911 nets crossed the middle of the strip.
+
+With the link stage fenced by half and path and the store multiplexers regrouped by row, 2,224
+nets cross the middle on the partition of run 19. Ten congestion iterations then leave 20,250
+of overflow, against 57,537 before. What is left lies within 13 um of the partitions'
+east edge between y 200 and 325 um, where the crossing outputs of the store multiplexers and
+their repeaters meet the partitions' store pins nearest the middle.
 
 Running the flow
 ----------------

@@ -27,7 +27,8 @@ VIEWS := $(IDEAL_VIEWS) $(CLOCKED_VIEWS)
 CONSTRAINTS := constraints/vrf_top.func.sdc constraints/vrf_top.shift.sdc
 FLOORPLAN_SCRIPTS := scripts/top/common.tcl scripts/top/floorplan.tcl scripts/top/macros.tcl \
                      scripts/top/pins.tcl scripts/top/power.tcl scripts/top/scan.tcl
-GLOBAL_SCRIPTS := scripts/top/common.tcl scripts/top/global_place.tcl scripts/top/scan_chains.tcl
+GLOBAL_SCRIPTS := scripts/top/common.tcl scripts/top/global_place.tcl scripts/top/link_regions.tcl \
+                  scripts/top/scan_chains.tcl
 PLACE_SCRIPTS := scripts/top/common.tcl scripts/top/place.tcl
 REPORT_SCRIPTS := scripts/top/common.tcl scripts/top/reports.tcl
 

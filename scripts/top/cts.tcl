@@ -104,7 +104,7 @@ puts [format "cts: root at %.1f %.1f, hubs at x %.1f and %.1f" $root_x $root_y $
 
 # Sort the register sinks into groups
 # Registers and clock gates go to the hub of their half of the die. The divider's toggle register
-# gets a group of its own, so that the control clock can be timed apart from it.
+# gets a group of its own, since its delay also moves the control domain's clock.
 # The toggle register has QN only, so the mux sees it through an inverter.
 set pin [[$bypass_pin getInst] findITerm B1]
 while {1} {
@@ -115,6 +115,24 @@ while {1} {
   set pin [$divider_flop findITerm A]
 }
 puts "cts: divider register [$divider_flop getName]"
+
+# Strengthen the divider's inverter
+# The toggle register is clocked with the port registers, so the control domain comes after
+# clk by the toggle's clock-to-output, its inverter, the clock mux and the control tree. The
+# synthesized INVx1 took 97 ps of that at the slow corner.
+set pin [[$bypass_pin getInst] findITerm B1]
+while {1} {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {[[$driver getMaster] isSequential]} break
+  if {[regexp {^INVx[0-9p]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] - flavour]} {
+    $driver swapMaster [[ord::get_db] findMaster INVx4_ASAP7_75t_$flavour]
+    puts "cts: [$driver getName] in the divider path is now INVx4"
+  }
+  set pin [$driver findITerm A]
+}
+
 array unset group_pins
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -346,11 +364,13 @@ proc clock_pins {} {
     foreach pin [all_registers -clock $clock -clock_pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]] || $inst eq $divider_flop} {
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
         continue
+      } elseif {$inst eq $divider_flop} {
+        set group divider
       } elseif {$clock eq "ctl_clk"} {
         dict set control $inst 1
-        set group divider
+        set group control
       } elseif {[dict exists $control $inst]} {
         continue
       } elseif {[dict exists $free [$inst getName]]} {
@@ -421,7 +441,7 @@ proc report_groups {stage} {
   set partitions [lsort -real [dict get $pins partitions]]
   set registers {}
   dict for {group arrivals} $pins {
-    if {$group ni {partitions memories divider}} { lappend registers {*}$arrivals }
+    if {$group ni {partitions memories control}} { lappend registers {*}$arrivals }
   }
   set registers [lsort -real $registers]
   set flops_early [expr {[lindex $partitions 0] + $partition_insertion}]
@@ -430,9 +450,9 @@ proc report_groups {stage} {
   set late [expr {max([lindex $registers end], $flops_late)}]
   puts [format "%s: clk insertion %.1f ps at the top registers, %.1f ps at the partition registers, skew %.1f ps across the levels" \
     $stage [lindex $registers end] $flops_late [expr {$late - $early}]]
-  set control [lsort -real [dict get $pins divider]]
-  puts [format "%s: ctl_clk insertion %.1f ps, skew %.1f ps" $stage [lindex $control end] \
-    [expr {[lindex $control end] - [lindex $control 0]}]]
+  set control [lsort -real [dict get $pins control]]
+  puts [format "%s: ctl_clk insertion %.1f ps, skew %.1f ps, toggle register at %.1f ps" $stage [lindex $control end] \
+    [expr {[lindex $control end] - [lindex $control 0]}] [lindex [dict get $pins divider] 0]]
   return $pins
 }
 
@@ -444,8 +464,9 @@ estimate_parasitics -placement
 # Balance the groups against the partitions
 # The slow view gives the mean clock arrival at the partition's registers after its clk pin,
 # from its built tree or from the planned insertion. Each group's mean arrival is brought to
-# that of the partition registers by delay buffers ahead of the group root, the control clock's
-# registers by delaying the divider. Each round adds the buffers that the last round's delay per
+# that of the partition registers by delay buffers ahead of the group root. The divider's toggle
+# register captures the reset ports, so it is brought there too, and the control domain follows
+# it by the divider's own delay. Each round adds the buffers that the last round's delay per
 # buffer asks for.
 set file [open $views_dir/clocked/vrf_simd_slow.insertion]
 set partition_insertion [string trim [read $file]]
@@ -476,7 +497,7 @@ foreach name $gates index [lsearch -all $gates *] {
 }
 set groups [concat {west_free east_free divider} [dict keys $gate_inst]]
 set step [dict create]
-foreach group $groups { dict set step $group 15.0 }
+foreach group $groups { dict set step $group 25.0 }
 dict set step root 15.0
 for {set round 1} {$round <= 4} {incr round} {
   set added [dict create]
@@ -590,10 +611,25 @@ while {[$pin getInst] ne $divider_flop} {
 
 # Repair hold on the func and shift paths
 # scan_en is freed, so that the scan paths from each QN to the next SI get hold repair too.
-# test_mode stays held, so that the control domain keeps its divided clock.
+# test_mode stays held, so that the control domain keeps its divided clock. With the partition's
+# routed insertion of 443 ps, most port inputs miss hold at the fast corner, and the repair can
+# reach its buffer limit (RSZ-0060). The buffers placed up to then are kept, and the stage goes
+# on to setup repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Keep hold repair off the crossings between clk and ctl_clk
+# With both corners in one session, the divided control clock gets the slow corner's latency up
+# to the divider at the fast corner too. Repair then padded these paths for misses that the fast
+# corner alone does not show, and at global route the pads made setup into the error counters
+# miss by 374 ps. The exceptions stay in this session, whose closing slack leaves these paths
+# out. The routing stage reads the constraints afresh and times them again.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20} message]} {
+  if {![string match *RSZ-0060* $message]} { error $message }
+  puts "cts: hold repair stopped at its buffer limit"
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup on the worst endpoints

@@ -7,10 +7,27 @@ read_sdc constraints/vrf_top.func.sdc
 set_parasitics
 keep_platform_cells
 
+# Fence the halves of the link stage
+source scripts/top/link_regions.tcl
+
 # Place globally
 # Routability-driven placement inflated the cells beyond the free area of the strips and
 # diverged, so the density target alone spreads them.
 global_placement -density 0.70 -pad_left 1 -pad_right 1
+
+# Take the fences off
+foreach side [lsort [array names link_group]] {
+  set region [$link_group($side) getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set outside 0
+  foreach inst [$link_group($side) getInsts] {
+    lassign [$inst getLocation] x y
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { incr outside }
+  }
+  puts "global_place: $outside of [llength [$link_group($side) getInsts]] cells outside the $side fence"
+  odb::dbGroup_destroy $link_group($side)
+  odb::dbRegion_destroy $region
+}
 
 # Stitch the scan chains
 source scripts/top/scan_chains.tcl

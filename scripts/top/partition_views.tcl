@@ -78,10 +78,27 @@ foreach net [[ord::get_db_block] getNets] {
   if {[string match clknet_* [$net getName]]} { incr tree_nets }
 }
 
-# Clock the block without a driving cell on clk
-create_clock -name clk -period 1250 [get_ports clk]
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# Time a routed partition on its extracted parasitics
+# A routed partition's folder holds its SPEF, the constraints of each corner without driving
+# cells, and the clocked view that its own flow wrote from them. The placement estimate gave the
+# routed tree about half of its insertion, so both views and the insertion are taken from the
+# extracted parasitics, with the derates of the corner.
+set spef $partition_dir/final.spef
+set routed_view $partition_dir/vrf_simd_$view.lib
+set view_sdc $partition_dir/views_$view.sdc
+set routed [expr {[file tail $chosen] eq "final.odb" && [file exists $spef] && [file exists $routed_view] && [file exists $view_sdc]}]
+if {$routed} {
+  set ::env(SIGNOFF_ROLE) $view
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  read_spef $spef
+  puts "partition_views: $view corner timed on $spef with $view_sdc"
+} else {
+  # Clock the block without a driving cell on clk
+  create_clock -name clk -period 1250 [get_ports clk]
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the timing model with an ideal clock
 # Placement times the top with ideal clocks, so it reads this view.
@@ -129,7 +146,14 @@ close $file
 puts [format "partition_views: mean clock insertion %.1f ps" $insertion]
 
 # Write the clocked timing model
-write_timing_model -library_name vrf_simd_$view $views_dir/clocked/vrf_simd_$view.lib
+# A routed partition's own clocked view is copied as it stands.
+if {$routed} {
+  file copy -force $routed_view $views_dir/clocked/vrf_simd_$view.lib
+  file mtime $views_dir/clocked/vrf_simd_$view.lib [clock seconds]
+  puts "partition_views: copied $routed_view"
+} else {
+  write_timing_model -library_name vrf_simd_$view $views_dir/clocked/vrf_simd_$view.lib
+}
 puts "partition_views: wrote $views_dir/clocked/vrf_simd_$view.lib"
 
 # Give the clk pin of a block without a tree the load of a tree's root

@@ -18,8 +18,8 @@ file mkdir $reports
 set stage_start [clock seconds]
 
 # Find the divider's toggle register
-# It is clocked early on purpose and counts in no domain's skew. It has QN only, so the bypass
-# mux sees it through an inverter.
+# It is a port register of clk, but it also drives the control clock, so it is reported apart.
+# It has QN only, so the bypass mux sees it through an inverter.
 set pin [[$block findInst u_clock_divider.u_clock_mux] findITerm B1]
 while {1} {
   foreach iterm [[$pin getNet] getITerms] {
@@ -38,8 +38,9 @@ proc report_clocks {stage} {
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
-    if {[string match ICG* [$master getName]] || $inst eq $::divider_flop} continue
+    if {[string match ICG* [$master getName]]} continue
     set kind [expr {[$master getName] eq "vrf_simd" ? "partitions" : [$master isBlock] ? "memories" : "registers"}]
+    if {$inst eq $::divider_flop} { set kind "toggle" }
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     set latest ""
     while {[$paths has_next]} {
@@ -140,6 +141,16 @@ report_progress "global route"
 estimate_parasitics -global_routing
 report_clocks "global route"
 report_slack "global route"
+
+# Report the worst paths of each corner
+# The session holds both corners, so each corner's paths are written apart.
+foreach corner {slow fast} {
+  foreach side {max min} name {setup hold} {
+    report_checks -path_delay $side -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+      > $reports/5_1_${name}_$corner.txt
+  }
+}
+puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
 
 # Write the global route
 # Repair on the global route is left for a later stage while the global route overflows, since

@@ -114,3 +114,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   puts "scan_chains: [$input getName] to [$output getName], [llength $members] flops"
 }
+
+# Gate every scan output with test_mode
+# In operation test_mode is low, so each scan output is held low instead of carrying the last
+# flop of its chain, whose output delay mode func could not meet across the die. The gate stands
+# beside its port, and placement legalizes it.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set gated 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_out\[(\d+)\]$} $name - index]} continue
+  set chain_net [$bterm getNet]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+  $bterm disconnect
+  $bterm connect $gated_net
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gated_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set inset [ord::microns_to_dbu 3.0]
+  set x [expr {[$box xMin] < $die_centre ? [$box xMax] + $inset : [$box xMin] - $inset - [$gate_master getWidth]}]
+  $gate setLocation $x [$box yMin]
+  $gate setPlacementStatus PLACED
+  incr gated
+}
+puts "scan_chains: $gated scan outputs gated with test_mode"
