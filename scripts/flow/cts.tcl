@@ -271,7 +271,9 @@ estimate_parasitics -placement
 set arrivals [measure_clock_nets $block]
 set means [lsort -real [dict values $arrivals]]
 puts [format "clock balance: %d buffers, mean arrival %.1f to %.1f ps" $inserted_count [lindex $means 0] [lindex $means end]]
-detailed_placement
+
+# Legalize with the reach that the blocked gaps over the middle macro columns need
+detailed_placement -max_displacement {60 30}
 
 write_db $build_dir/9_cts_tree.odb
 
@@ -300,7 +302,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -skip_last_gasp -max_passes 3
-detailed_placement
+detailed_placement -max_displacement {60 30}
 check_placement -verbose
 
 estimate_parasitics -placement

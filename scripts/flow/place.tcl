@@ -18,6 +18,43 @@ check_constraints
 # drop the synthesis buffers, which repair sizes for the placement
 remove_buffers
 
+# Block the gaps between bank rows over the two middle macro columns
+# Run 19 placed about 5,000 cells there, three quarters of them repeaters, and their nets took
+# 85% of the vertical wiring over the middle columns in bank row 2, where only M5 is free. The
+# taps in those rows go too, since no cell is left for them to serve.
+set block [ord::get_db_block]
+set middle_macros {}
+foreach inst [$block getInsts] {
+    if {[regexp {u_bank(\d)\W+u_sram_(hi_west|lo_east)\W} [$inst getName] -> bank]} {
+        dict lappend middle_macros $bank [$inst getBBox]
+    }
+}
+set gap_boxes {}
+foreach upper {0 1 2} {
+    set x0 [lindex [lsort -integer [lmap box [dict get $middle_macros $upper] {$box xMin}]] 0]
+    set x1 [lindex [lsort -integer [lmap box [dict get $middle_macros $upper] {$box xMax}]] end]
+    set y0 [[lindex [dict get $middle_macros [expr {$upper + 1}]] 0] yMax]
+    set y1 [[lindex [dict get $middle_macros $upper] 0] yMin]
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    lappend gap_boxes [list $x0 $y0 $x1 $y1]
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach gap $gap_boxes {
+        lassign $gap x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            odb::dbInst_destroy $inst
+            incr removed_taps
+            break
+        }
+    }
+}
+puts "middle gaps blocked: [llength $gap_boxes], taps removed $removed_taps"
+
 # Place for timing and routability
 # Global routing of a timing-driven placement alone overflowed in the channels between the
 # macro columns, so the placer also spreads cells where its routing estimate is congested.
@@ -36,8 +73,10 @@ repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_design_area
 
-# legalize
-detailed_placement
+# Legalize
+# Repeaters that repair puts over the middle of the middle columns lie up to 37 um from the
+# nearest free row, beyond the legalizer's default reach of 27 um.
+detailed_placement -max_displacement {60 30}
 optimize_mirroring
 check_placement -verbose
 
@@ -47,7 +86,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -skip_buffer_removal -skip_last_gasp -max_passes 3
-    detailed_placement
+    detailed_placement -max_displacement {60 30}
     check_placement -verbose
 }
 report_design_area
