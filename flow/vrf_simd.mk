@@ -7,6 +7,13 @@ SIMD_RTL      ?= $(addprefix rtl/,clock_gate.sv operand_stage.sv return_port.sv 
 SIMD_SDC      := constraints/vrf_simd.func.sdc
 SIMD_COMMON   := scripts/flow/common.tcl
 SIMD_THREADS  := 8
+# The routed database that the final stage takes: the repair after detailed routing and its
+# route (12_repair_route), or the first detailed route (10_route) when that repair is skipped.
+SIMD_ROUTED   ?= 12_repair_route
+# Detailed routing passes of the routing stage, and the database that it routes: after the
+# repair on the global route (10_1_global_repair), or the global route itself (10_global_route)
+SIMD_ROUTE_PASSES ?= 3
+SIMD_ROUTE_FROM   ?= 10_1_global_repair
 SIMD_OPENROAD := openroad -no_init -exit -threads $(SIMD_THREADS)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
@@ -17,7 +24,7 @@ SIMD_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(SIMD_THREADS) "DONT_USE_CELLS=$(SIMD_DONT_USE)" \
                  "VERILOG_FILES=$(SIMD_RTL)"
 
-.PHONY: synth-simd floorplan-simd place-simd congestion-simd global-route-simd route-simd repair-simd final-simd simd-hash
+.PHONY: synth-simd floorplan-simd place-simd congestion-simd global-route-simd global-repair-simd route-simd repair-simd final-simd simd-hash
 
 synth-simd: $(SIMD_BUILD)/1_synth.v
 floorplan-simd: $(SIMD_BUILD)/5_pdn.odb
@@ -25,6 +32,7 @@ place-simd: $(SIMD_BUILD)/reports/7_place.png $(SIMD_BUILD)/reports/7_check_floo
 congestion-simd: $(SIMD_BUILD)/reports/7_congestion.rpt
 route-simd: $(SIMD_BUILD)/10_route.odb
 global-route-simd: $(SIMD_BUILD)/10_global_route.odb
+global-repair-simd: $(SIMD_BUILD)/10_1_global_repair.odb
 repair-simd: $(SIMD_BUILD)/12_repair_route.odb
 final-simd: $(SIMD_BUILD)/final.gds $(SIMD_BUILD)/vrf_simd_slow.lib $(SIMD_BUILD)/vrf_simd_typical.lib \
             $(SIMD_BUILD)/vrf_simd_fast.lib
@@ -52,10 +60,21 @@ $(SIMD_BUILD)/hash/congestion.sha: $(SIMD_COMMON) scripts/flow/congestion.tcl
 $(SIMD_BUILD)/hash/stitch.sha: $(SIMD_COMMON) scripts/flow/scan_stitch.tcl
 $(SIMD_BUILD)/hash/cts.sha: $(SIMD_COMMON) scripts/flow/cts.tcl $(SIMD_SDC)
 $(SIMD_BUILD)/hash/global_route.sha: $(SIMD_COMMON) scripts/flow/global_route.tcl $(SIMD_SDC)
-$(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl
-$(SIMD_BUILD)/hash/repair.sha: $(SIMD_COMMON) scripts/flow/repair.tcl $(SIMD_SDC)
+$(SIMD_BUILD)/hash/global_repair.sha: $(SIMD_COMMON) scripts/flow/repair_common.tcl scripts/flow/global_repair.tcl \
+                                     $(SIMD_SDC)
+$(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl $(SIMD_BUILD)/hash/route.passes
+$(SIMD_BUILD)/hash/repair.sha: $(SIMD_COMMON) scripts/flow/repair_common.tcl scripts/flow/repair.tcl $(SIMD_SDC)
 $(SIMD_BUILD)/hash/repair_route.sha: $(SIMD_COMMON) scripts/flow/repair_route.tcl
-$(SIMD_BUILD)/hash/finish.sha: $(SIMD_COMMON) scripts/flow/finish.tcl
+# Settings given on make's command line, kept as files whose content the stages' hashes take
+$(SIMD_BUILD)/hash/routed.name: simd-hash
+	@mkdir -p $(@D)
+	@echo $(SIMD_ROUTED) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SIMD_BUILD)/hash/route.passes: simd-hash
+	@mkdir -p $(@D)
+	@echo $(SIMD_ROUTE_PASSES) $(SIMD_ROUTE_FROM) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SIMD_BUILD)/hash/finish.sha: $(SIMD_COMMON) scripts/flow/finish.tcl $(SIMD_BUILD)/hash/routed.name
 $(SIMD_BUILD)/hash/gds.sha: scripts/flow/stream_gds.sh
 $(SIMD_BUILD)/hash/views.sha: $(SIMD_COMMON) scripts/flow/views.tcl $(SIMD_SDC)
 
@@ -71,7 +90,7 @@ $(SIMD_BUILD)/1_synth.v: $(SIMD_BUILD)/hash/synth.sha
 define simd_stage
 	@mkdir -p $(SIMD_LOGS) $(SIMD_BUILD)/reports
 	@echo "vrf_simd: $(1)"
-	$(SIMD_OPENROAD) scripts/flow/$(1).tcl > $(SIMD_LOGS)/$(2).log 2>&1 || (tail -30 $(SIMD_LOGS)/$(2).log; exit 1)
+	$(3) $(SIMD_OPENROAD) scripts/flow/$(1).tcl > $(SIMD_LOGS)/$(2).log 2>&1 || (tail -30 $(SIMD_LOGS)/$(2).log; exit 1)
 endef
 
 $(SIMD_BUILD)/2_floorplan.odb: $(SIMD_BUILD)/1_synth.v $(SIMD_BUILD)/hash/floorplan.sha
@@ -117,8 +136,11 @@ $(SIMD_BUILD)/9_cts.odb: $(SIMD_BUILD)/8_stitch.odb $(SIMD_BUILD)/hash/cts.sha
 $(SIMD_BUILD)/10_global_route.odb: $(SIMD_BUILD)/9_cts.odb $(SIMD_BUILD)/hash/global_route.sha
 	$(call simd_stage,global_route,10_global_route)
 
-$(SIMD_BUILD)/10_route.odb: $(SIMD_BUILD)/10_global_route.odb $(SIMD_BUILD)/hash/route.sha
-	$(call simd_stage,route,10_route)
+$(SIMD_BUILD)/10_1_global_repair.odb: $(SIMD_BUILD)/10_global_route.odb $(SIMD_BUILD)/hash/global_repair.sha
+	$(call simd_stage,global_repair,10_1_global_repair)
+
+$(SIMD_BUILD)/10_route.odb: $(SIMD_BUILD)/$(SIMD_ROUTE_FROM).odb $(SIMD_BUILD)/hash/route.sha
+	$(call simd_stage,route,10_route,ROUTE_PASSES=$(SIMD_ROUTE_PASSES) ROUTE_FROM=$(SIMD_ROUTE_FROM))
 
 # repair after routing
 $(SIMD_BUILD)/11_repair.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/repair.sha
@@ -128,8 +150,8 @@ $(SIMD_BUILD)/12_repair_route.odb: $(SIMD_BUILD)/11_repair.odb $(SIMD_BUILD)/has
 	$(call simd_stage,repair_route,12_repair_route)
 
 # final database, GDS and views
-$(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/12_repair_route.odb $(SIMD_BUILD)/hash/finish.sha
-	$(call simd_stage,finish,13_finish)
+$(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/$(SIMD_ROUTED).odb $(SIMD_BUILD)/hash/finish.sha
+	$(call simd_stage,finish,13_finish,SIMD_ROUTED=$(SIMD_ROUTED))
 
 $(SIMD_BUILD)/final.gds: $(SIMD_BUILD)/final.odb $(SIMD_BUILD)/hash/gds.sha
 	SIMD_BUILD=$(SIMD_BUILD) scripts/flow/stream_gds.sh

@@ -178,6 +178,17 @@ proc area_um2 {master} {
     return [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
 }
 
+# Routing layers and reserves of every global route, the incremental ones included
+# M5 carries no cell pins in the core, and its straps already count as blockages. At 0.15 it
+# held 3,316 of the 6,402 overflow of run 19, in the channels and over the middle macro columns,
+# so it gets most of its reserve back.
+proc set_global_route_layers {} {
+    global min_routing_layer max_routing_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+    set_layer_adjustments
+    set_global_routing_layer_adjustment M5 0.05
+}
+
 proc stage_done {stage} {
     puts "\[$stage\] done in [expr {[clock seconds] - $::stage_start}] s"
 }

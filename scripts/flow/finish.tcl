@@ -2,13 +2,21 @@
 
 source scripts/flow/common.tcl
 
-read_db $build_dir/12_repair_route.odb
+# The routed database: after the repair and its route unless the flow names the first route.
+set routed 12_repair_route
+if {[info exists ::env(SIMD_ROUTED)]} {
+    set routed $::env(SIMD_ROUTED)
+}
+if {$routed ni {12_repair_route 10_route}} {
+    error "finish: unknown routed database $routed"
+}
+read_db $build_dir/$routed.odb
 set reports $build_dir/reports
 file mkdir $reports
 
 # check the routed layout
 check_placement -verbose
-set drc_report $reports/12_repair_route_drc.rpt
+set drc_report $reports/${routed}_drc.rpt
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
     puts "finish: warning: detailed routing left violations in $drc_report"
 }

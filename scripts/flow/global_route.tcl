@@ -52,13 +52,7 @@ proc mark_leaf_nets {type} {
     }
 }
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-set_layer_adjustments
-
-# Give M5 back most of its reserve
-# M5 carries no cell pins in the core, and its straps already count as blockages. At 0.15 it
-# held 3,316 of the 6,402 overflow of run 19, in the channels and over the middle macro columns.
-set_global_routing_layer_adjustment M5 0.05
+set_global_route_layers
 
 set reports $build_dir/reports
 file mkdir $reports

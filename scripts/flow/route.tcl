@@ -2,7 +2,17 @@
 
 source scripts/flow/common.tcl
 
-read_db $build_dir/10_global_route.odb
+# The database to route: after the repair on the global route unless the flow names the global
+# route itself.
+set source 10_1_global_repair
+if {[info exists ::env(ROUTE_FROM)]} {
+    set source $::env(ROUTE_FROM)
+}
+if {$source ni {10_1_global_repair 10_global_route}} {
+    error "route: unknown database to route, $source"
+}
+puts "route: routing $source"
+read_db $build_dir/$source.odb
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -23,10 +33,18 @@ check_placement -verbose
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
 # The first pass takes about 50 minutes on 14 threads (run 18) and leaves tens of thousands of
 # markers. The router stops after three passes to bound the stage to about three hours, and
-# writes its markers after each pass.
+# writes its markers after each pass. The flow can name fewer passes (ROUTE_PASSES).
+set passes 3
+if {[info exists ::env(ROUTE_PASSES)]} {
+    set passes $::env(ROUTE_PASSES)
+}
+if {![string is integer -strict $passes] || $passes < 1 || $passes > 64} {
+    error "route: ROUTE_PASSES must be a count of passes from 1 to 64, not '$passes'"
+}
+puts "route: $passes detailed passes"
 set_thread_count 14
-detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 \
-    -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter [expr {$passes - 1}] -save_guide_updates -verbose 1
 check_antennas -report_file $reports/10_antenna.rpt
 
 write_db $build_dir/10_route.odb
