@@ -3,14 +3,7 @@
 source scripts/flow/common.tcl
 source scripts/flow/repair_common.tcl
 
-read_db $build_dir/10_route.odb
-read_corners
-set ::flow_scan_free 1
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_parasitics
-set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+open_for_repair $build_dir/10_route.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports

@@ -1,5 +1,18 @@
 # vrf_simd repair procedures, shared by the repair on the global route and after detailed routing
 
+# Open a database for repair, timed in both corners with the flow's constraints
+proc open_for_repair {path} {
+    global func_sdc
+    read_db $path
+    read_corners
+    set ::flow_scan_free 1
+    set ::clock_tree_built 1
+    read_constraints $func_sdc
+    set_parasitics
+    set_propagated_clock [all_clocks]
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+}
+
 # Hold the scan controls as each mode does
 # Both modes hold scan_en and test_mode, so the scan enable tree is never timed. With them free,
 # its 1.25 ns setup misses would block hold buffers everywhere on it.
