@@ -64,8 +64,11 @@ proc repair_all {} {
     set_dont_use $hold_cells
     report_repair "after hold repair"
     # Swapped pins leave the global route off their nets (GRT-0703), so pin swaps are skipped.
+    # Buffer removal is skipped too: on the global route of run 22 it removed 365 repeaters of
+    # long wires and took setup from -188.8 to -1,024.2 ps, since the global route of the
+    # changed nets is brought up to date only after the move has been judged.
     hold_scan 0
-    repair_timing -setup -skip_last_gasp -skip_pin_swap -max_passes 4
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_buffer_removal -max_passes 4
     free_scan
     report_repair "after setup repair"
 }
@@ -84,7 +87,10 @@ proc legalize_changed {block before} {
             lappend changed $inst
         }
     }
-    detailed_placement
+    # The repeaters of long wires over the macros lie up to 37 um from a free row, as in
+    # placement; with the legalizer's default reach 198 of them found no place on run 22
+    # (DPL-0036).
+    detailed_placement -max_displacement {60 30}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
             $inst setPlacementStatus PLACED
