@@ -41,3 +41,4 @@ top_17_detailed_route,final (two detailed passes; GDS; sign-off run stopped),-56
 20_post_route_repair,11_repair (repair and global route of the changes; not routed in detail),-645.6 (estimate),not measured,-32.7 (estimate),40491 (changed nets),not run,not measured
 top_18_global_route,5_1_global_route (fenced link stage; run 19 partition; not routed in detail),-775.4,-77090.7,-310.8,20250,not run,7721
 21_middle_gap_blockage,10_global_route (gaps over the middle columns blocked; M5 adjustment 0.05; not routed in detail),-1376.7 (scan_en free),not measured,-143.1,1915,not run,not measured
+top_19_global_route,5_1_global_route (rebuilt; run 22 partition at its tree stage; not routed in detail),-403.9,-31471.0,-448.3,20028,not run,not measured
