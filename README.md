@@ -9,17 +9,18 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 **Status: not signed off.** Both levels have been taken from RTL to GDS with the committed
 scripts, and `signoff run` has run on each. The partition's first complete sign-off run (run 16,
 one detailed pass over an overflowing global route) passes 16 checks and fails on routing, DRC,
-LVS, slack, slew, clocks and IR drop. Runs 17 and 18 balance its clock tree and fix its grid:
-run 18, routed with one detailed pass, passes the IR drop limit and still fails on slew and
-slack. Run 19 sizes the core for the clock tree and widens the channels between the macro
-columns, which brings the global route overflow from 19,218 to 6,402, and is routed with three
-detailed passes, which leave 14,562 router markers (84,825 after run 18's one pass). The top
-(top run 17) is routed with two detailed passes, which leave 200,550 violations, most of them in
-the east strip around the link stage, and its first sign-off run passes 19 checks. Every known
-miss is listed in `signoff/pending`. The figures come from the runs named below, made with the
-scripts of this commit except where a record says otherwise.
+LVS, slack, slew, clocks and IR drop. Runs 17 to 19 balance its clock tree, fix its grid and
+widen the channels between the macro columns; run 19, routed with three detailed passes, leaves
+14,562 router markers over a global route with 6,402 overflow. Runs 21 and 22 block the gaps
+over the two middle macro columns and free M5's reserve, which brings the global route overflow
+to 1,915; run 22, rebuilt from an empty build folder and routed with two detailed passes,
+leaves 19,577 markers. The top was last routed in detail in top run 17 (200,550 violations, its
+first sign-off run passing 19 checks); top run 19 rebuilds it through global route on the
+partition of run 22, with 20,028 overflow. The RTL is frozen (`runs/rtl_freeze.rst`). Every
+known miss is listed in `signoff/pending`. The figures come from the runs named below, made with
+the scripts of this commit except where a record says otherwise.
 
-![routed partition, run 19](runs/vrf_simd_routed.png)
+![routed partition, run 22](runs/vrf_simd_routed.png)
 
 ## Targets and results
 
@@ -31,7 +32,8 @@ again at 7271922 and its gate-level check at 3d1e0e5; run 17 at ec06ec6 (global 
 2ecef93); run 18 at a4a1e54, routed in detail and finished at d596ec5, with its partial sign-off
 run at 8113eb5; run 19 at 8113eb5 (routing at 4c54589, partial sign-off run at 09067a0); top run
 17 routed at 18fb119 and finished at 54918ef, with flat timing at 54918ef and its sign-off run
-at f955796.
+at f955796; run 21 at f343845; run 22 and top run 19 with the scripts of 6b500f7 (the repair
+stages changed after run 22 in f659ad1).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -44,23 +46,23 @@ at f955796.
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 16 and top run 15 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 69,112 with the bank select chains | partition run 16 |
 | partition cells after clock tree and repair | | 132,708 | partition run 17 |
-| partition utilization | 56% | 55.9% at floorplan, 53% placed, 56% after the clock tree | partition run 19 |
+| partition utilization | 56% | 54% placed, 57% after the clock tree, 56.7% routed (run 19: 55.9% at floorplan) | `make check-figures`, partition run 22 |
 | partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | 428 to 498 ps from `clk` (placement parasitics, slow corner); 343 to 556 ps on the routed tree of run 16 | partition run 17 |
 | partition port register skew, clock pin slew | 62.5 ps, 60 ps | 105.4 ps at SS, 292 ps at TT | `signoff run`, partition run 16 |
 | partition setup and hold after the clock tree | clean | -11.2 ps, -47.1 ps (18 hold buffers) | partition run 17 |
-| partition setup at SS and hold at FF, routed and extracted | clean | -861.5 ps (192 endpoints), -201.1 ps (2,068 endpoints); run 18: -224.1 ps, -101.4 ps | `signoff run --only`, partition runs 19 and 18 |
-| partition slew | 100 ps | 5,545 pins over at SS, worst 2.14 ns; run 18: 7,127 pins, worst 696 ps | `signoff run --only`, partition runs 19 and 18 |
+| partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; run 19: -861.5 ps, -201.1 ps | `signoff run --only slack`, partition runs 22 and 19 |
+| partition slew | 100 ps | 5,954 pins over at SS, worst 863 ps, without repair; run 19: 5,545 pins, worst 2.14 ns | `signoff run --only electrical`, partition runs 22 and 19 |
 | partition static IR drop | 0.7% | 0.44% VDD, 0.48% VSS | `signoff run --only`, partition run 18 |
-| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19) | partition runs 16, 18 and 19 |
-| partition DRC and LVS | clean | 15 of 18 DRC rule items fail; 4,484 shorts | `signoff run`, partition run 16 |
-| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19) | partition runs 18 and 19 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 6,620 um on 157 nets; 128.9 um on 22 nets | `make check-clock-layers`, partition run 16; top run 17 |
-| SLVT share | at most 35% | 7.0% partition | partition run 17 |
-| die outline | about 1.2:1 | 655.776 x 546.48 um, 1.200:1 | top run 15 |
+| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22) | partition runs 16, 18, 19, 21 and 22 |
+| partition DRC and LVS | clean | 11 of 14 DRC rule items fail in 162 of 806 windows (run 19); 1,536 shorts (run 22; run 19: 1,102) | `signoff run --only`, partition runs 19 and 22 |
+| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19); 19,577 after two passes (run 22) | partition runs 18, 19 and 22 |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 833.4 um on 170 nets (run 16: 6,620 um on 157); 128.9 um on 22 nets | `make check-clock-layers`, partition run 22; top run 17 |
+| SLVT share | at most 35% | 6.8% partition (9,543 of 140,298 cells) | `make check-figures`, partition run 22 |
+| die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1, with the wider partition of run 19 (top run 15: 1.200:1) | top run 19 |
 | channels between partitions | at most 8 um | 7.968 and 7.944 um | top run 15 |
-| top global route overflow | none | 57,537 | top run 16 |
+| top global route overflow | none | 20,028 with the link stage fenced (top run 16: 57,537) | top run 19 |
 | top detailed route violations | none | 200,550 after two passes | top run 17 |
-| top setup and hold on the global route | clean | -718.9 ps (scan outputs in mode func), -210.6 ps | top run 16 |
+| top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
 | top setup and hold, routed and extracted | clean | -562.6 ps at SS (1,960 endpoints), scan outputs -892.8 ps in mode func; hold -142.1 ps | `signoff run`, top run 17 |
 | top slew | 100 ps | 2,983 pins over at SS, worst 332 ps | `signoff run`, top run 17 |
 | top static IR drop | 1.3% | 3.6% VDD, 4.7% VSS, at an SGPR macro in the west strip | `signoff run`, top run 17 |
@@ -75,7 +77,7 @@ at f955796.
 |---|---|
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutant checks of the top |
 | `make place-simd` | synthesis, floorplan and placement of the partition |
-| `make route-simd` | the partition through scan stitching, clock tree, global and detailed routing |
+| `make route-simd` | the partition through scan stitching, clock tree, global routing, slew, hold and setup repair on the global route, and detailed routing |
 | `make repair-simd` | slew, hold and setup repair on the extracted routed partition, then its routing again |
 | `make final-simd` | the partition's final database, GDS, abstract and timing views |
 | `make place-top` | synthesis, floorplan and placement of the top |
@@ -83,6 +85,12 @@ at f955796.
 | `make -k signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
 | `make layout-pictures` | the pictures of both routed layouts in `runs/` |
 | `make checks` | the own checks: four-state reset simulation, SLVT share, utilization and channels, clock layers, scan shift through every chain, flat timing |
+
+The partition's stages take settings on make's command line, which their hashes follow:
+`SIMD_ROUTE_FROM=10_global_route` routes the global route without its repair (the repair on the
+global route takes over an hour on this partition), `SIMD_ROUTE_PASSES=N` sets the detailed
+router's passes (3 by default), and `SIMD_ROUTED=10_route` finishes the first detailed route
+without the repair after routing.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the
@@ -99,21 +107,24 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 ## Open items and known weaknesses
 
 - The partition's global route overflowed by 94,462 in run 16, all of it vertical, in the two
-  channels between the macro columns. Overflow passes brought it to 19,218 (run 18), and
-  channels widened from 62.7 to 70.9 um to 6,402 (run 19), which is left in bank row 2, in
-  channel A and over the two middle macro columns. One detailed pass left 84,825 router markers
-  on run 18, and three passes leave 14,562 on run 19, mostly end-of-line and spacing markers on
-  M2 to M4 where the channels meet the gaps between bank rows and along the north band. DRC and
-  LVS were last run on run 16 (4,484 LVS shorts).
+  channels between the macro columns. Overflow passes brought it to 19,218 (run 18), channels
+  widened from 62.7 to 70.9 um to 6,402 (run 19), and blocked gaps over the middle macro columns
+  with M5's reserve freed to 1,915 (runs 21 and 22), which is the channels' own through-traffic.
+  Two detailed passes leave 19,577 router markers on run 22 (three passes left 14,562 on run
+  19), mostly end-of-line and spacing markers on M2 to M4, 16,263 of them in the two channels
+  and 943 over the middle macro columns. DRC and LVS of run 19 found 11 of 14 DRC rule items
+  failing and 1,102 shorts.
 - The partition's tree of run 16 spreads the flops' and SRAMs' clock arrival from 343 to 556
   ps, and its sign-off run fails port register skew (105.4 ps) and clock pin slew (292 ps on
   60 pins). The balanced tree of run 17 spreads them from 428 to 498 ps before routing, at a
   mean insertion of about 450 ps against about 330 ps left to the partition.
-- No repair runs after routing, so the detoured nets of the partition keep their slew (5,545
-  pins over at SS, worst 2.14 ns, run 19) and setup misses (-861.5 ps). Hold misses of up to
-  202 ps remain after extraction. A repair on the global route, as the stock flow runs it, showed
-  no progress in 20 minutes over 141,237 nets and was dropped; the repair must come after
-  detailed routing.
+- The repair after routing (run 20, on run 19) estimates -645.6 ps of setup and -32.7 ps of hold
+  before its changes are routed in detail, which has not run. The repair on the global route
+  (run 22) cleared hold in both modes with 4,412 buffers and took the slews from 2,615 to 426,
+  but took over an hour, since every buffer brings the global route up to date over the whole
+  grid; its setup repair removed repeaters of long wires and made setup worse, and 198 repair
+  buffers found no place, so it wrote no database. Both faults are fixed in the scripts and the
+  stage has not run again, so run 22 was routed without it.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
   89 GiB array, and signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top
   run 17). The item stays open as a fault of the command; until it runs, the top's shorts are
@@ -121,12 +132,14 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 - The top's detailed route leaves 200,550 violations (top run 17), two thirds of the listed
   markers in the east strip around the link stage, where the global route overflowed most.
   Its setup miss of -719 ps is at the scan outputs in mode func, whose chains cross the die.
-- The top was placed and its tree balanced against clocked partition views of 225 ps mean
-  insertion, while the partition's own timing gives about 450 ps, so the skew across the levels
-  is larger than the top's own reports show. The top's sign-off now reads the routed
-  partition's views.
-- The insertion targets of 595 ps (`clk`) and 700 ps (`ctl_clk`) are missed: the top's clock
-  reaches the partition pins at 380 ps and the partition adds about 450 ps.
+- The top's tree is balanced against the partition's clocked view: the routed partition of run
+  19 gave 443 ps of insertion, the tree stage of run 22 310 ps (top run 19), so the top's figures
+  on the global route move once it is rebuilt on a routed partition. The insertion targets of
+  595 ps (`clk`) and 700 ps (`ctl_clk`) are missed on the routed levels (top run 17 with
+  partition run 16: up to 880.5 ps).
+- The control domain follows `clk` by the divider's delay (237 ps in top run 19), and the paths
+  into it miss hold at the top (-448.3 ps at the control reset input). Their hold repair is kept
+  off while both corners share a session; a repair with one corner loaded has not been written.
 - Two mutants of the top survive and are taken as invisible at the ports: the store handshake
   with `st_valid` stuck at 1 (the top never raises `st_ready` to a partition that offers
   nothing) and a one-cycle shift of the reset hold while `ctl_clk` is stopped and the control
@@ -136,5 +149,6 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 - The four-state simulation runs on the synthesized netlists, since Icarus cannot read the
   RTL's variable indices into multi-dimensional packed arrays.
 - The scan shift simulation has no delays, so it does not show shift hold.
-- RTL freeze is not declared. No run since the bank select chains (run 16) has called for an
-  RTL change, but neither level routes clean yet, so the floorplans may still ask for one.
+- RTL freeze is declared (`runs/rtl_freeze.rst`): the RTL last changed for the bank select
+  chains (run 16), and no run since has called for a change. After the freeze, an RTL change
+  needs a reason from a report, a review or a failing test, named in its commit.
