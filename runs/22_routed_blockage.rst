@@ -140,3 +140,37 @@ Against run 19 (three passes over 6,402 overflow), setup is 566 ps better (-295.
 2.14 ns to 863 ps, while the count of slew misses rises from 5,545 to 5,954 and the shorts from
 1,102 to 1,536 with one detailed pass fewer. The worst setup path is the sequencer's debug read
 multiplexer, whose ``OA211x2`` takes 337 ps to drive its long net.
+
+Repair after routing
+--------------------
+
+``make build/vrf_simd/11_repair.odb`` with the settings above ran the repair after routing on
+run 22's routed database, with the fixes of f659ad1 (no buffer removal, the placement's reach).
+Its extracted figures before repair equal the sign-off run's (setup -295.2 ps, hold -128.8 ps,
+5,959 slews against 5,954). From ``11_repair.log``, estimates on extracted wires and the global
+route of the changed nets:
+
+::
+
+    repair: routed: setup -295.2 ps, hold -128.8 ps (func), -27.2 ps (shift), 5959 slew violations
+    repair: after slew repair: setup -155.8 ps, hold -128.8 ps (func), -27.2 ps (shift), 887 slew violations
+    repair: after hold repair: setup -155.8 ps, hold 10.0 ps (func), 10.0 ps (shift), 887 slew violations
+    repair: after setup repair: setup -75.3 ps, hold -44.1 ps (func), 10.0 ps (shift), 885 slew violations
+    repair: 12700 new or resized cells
+    repair: wires removed from 21870 nets
+
+Setup repair after hold repair gives back 54 ps of hold in mode func. The stage's incremental
+global route of the changed nets was still running when this record was written, and the
+changes have not been routed in detail (``make repair-simd``, about as long as the routing
+stage).
+
+What is open
+------------
+
+- The repair on the global route has not run again with its fixes, and its hold repair alone
+  takes about 70 minutes, one incremental route update per buffer.
+- The changes of the repair after routing are not routed in detail, and the hold that its setup
+  repair gives back (-44.1 ps) needs another hold round.
+- The 1,915 overflow and 16,263 markers in the channels remain, a third of them in bank row 2.
+- The sign-off run's clock check, and its DRC check started beside it, had not ended when this
+  record was written; the DRC figures of run 19 stand.
