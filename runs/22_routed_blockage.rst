@@ -174,5 +174,18 @@ What is open
 - The changes of the repair after routing are not routed in detail, and the hold that its setup
   repair gives back (-44.1 ps) needs another hold round.
 - The 1,915 overflow and 16,263 markers in the channels remain, a third of them in bank row 2.
-- The sign-off run's clock check, and its DRC check started beside it, had not ended when this
-  record was written; the DRC figures of run 19 stand.
+- The sign-off run's clock check had not ended when this record was written.
+
+DRC
+---
+
+``signoff run signoff/vrf_simd.toml --only drc`` (its own ``--out``, 49 minutes) on the GDS of
+run 22: 11 of 14 rule items fail in the 162 of 806 windows that the deck ran on:
+
+::
+
+    M4.S.1 214   M4.S.2 206   M4.AUX.3 176   V4.S.1-2-3 78   M5.S.2 74   V5.S.1-2-3 24
+    V3.S.2 11    M6.S.2 4     V3.S.1 4       M3.W.1 2        M5.AUX.3 2
+
+Run 19, with a third detailed pass, failed the same number of items with fewer markers (M4.S.2
+148, M4.S.1 130, M4.AUX.3 102).

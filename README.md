@@ -54,7 +54,7 @@ stages changed after run 22 in f659ad1).
 | partition slew | 100 ps | 5,954 pins over at SS, worst 863 ps, without repair; run 19: 5,545 pins, worst 2.14 ns | `signoff run --only electrical`, partition runs 22 and 19 |
 | partition static IR drop | 0.7% | 0.44% VDD, 0.48% VSS | `signoff run --only`, partition run 18 |
 | partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22) | partition runs 16, 18, 19, 21 and 22 |
-| partition DRC and LVS | clean | 11 of 14 DRC rule items fail in 162 of 806 windows (run 19); 1,536 shorts (run 22; run 19: 1,102) | `signoff run --only`, partition runs 19 and 22 |
+| partition DRC and LVS | clean | 11 of 14 DRC rule items fail in 162 of 806 windows (M4.S.1 214, M4.S.2 206, M4.AUX.3 176); 1,536 shorts (run 19: 1,102) | `signoff run --only`, partition run 22 |
 | partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19); 19,577 after two passes (run 22) | partition runs 18, 19 and 22 |
 | clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 833.4 um on 170 nets (run 16: 6,620 um on 157); 128.9 um on 22 nets | `make check-clock-layers`, partition run 22; top run 17 |
 | SLVT share | at most 35% | 6.8% partition (9,543 of 140,298 cells) | `make check-figures`, partition run 22 |
@@ -112,8 +112,8 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   with M5's reserve freed to 1,915 (runs 21 and 22), which is the channels' own through-traffic.
   Two detailed passes leave 19,577 router markers on run 22 (three passes left 14,562 on run
   19), mostly end-of-line and spacing markers on M2 to M4, 16,263 of them in the two channels
-  and 943 over the middle macro columns. DRC and LVS of run 19 found 11 of 14 DRC rule items
-  failing and 1,102 shorts.
+  and 943 over the middle macro columns. DRC and LVS of run 22 find 11 of 14 DRC rule items
+  failing and 1,536 shorts (run 19: 1,102).
 - The partition's tree of run 16 spreads the flops' and SRAMs' clock arrival from 343 to 556
   ps, and its sign-off run fails port register skew (105.4 ps) and clock pin slew (292 ps on
   60 pins). The balanced tree of run 17 spreads them from 428 to 498 ps before routing, at a
