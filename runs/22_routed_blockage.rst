@@ -162,7 +162,8 @@ route of the changed nets:
 The slew repair inserted 4,729 buffers in 4,545 nets and resized 856 cells, the hold repair
 inserted 6,026 buffers, and the setup repair resized 1,345 cells (1,158 of them VT swaps). Setup
 repair after hold repair gives back 54 ps of hold in mode func. The stage took 1,184 s and
-wrote ``11_repair.odb``; its changes have not been routed in detail (``make repair-simd``,
+wrote ``11_repair.odb``, whose incremental global route of the changed nets reports 48,665
+overflow (run 20 on run 19: 40,491); its changes have not been routed in detail (``make repair-simd``,
 about as long as the routing stage).
 
 What is open
