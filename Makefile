@@ -59,7 +59,8 @@ layout-pictures: $(SIMD_BUILD)/final.gds $(TOP_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/flow/layout_picture.py $(TOP_BUILD)/final.gds runs/vrf_top_routed.png 30,40,50,60,70
 
 # Sign-off of both levels and the project's own checks
-.PHONY: signoff signoff-simd signoff-top checks check-four-state check-figures check-clock-layers scan-shift flat-timing
+.PHONY: signoff signoff-simd signoff-top checks check-four-state check-figures check-clock-layers \
+        check-figures-top check-clock-layers-top scan-shift flat-timing
 
 signoff: signoff-simd signoff-top checks
 
@@ -69,7 +70,8 @@ signoff-simd: $(SIMD_BUILD)/final.gds
 signoff-top: $(TOP_BUILD)/final.gds signoff-simd
 	signoff run signoff/vrf_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrf_top
 
-checks: check-four-state check-figures check-clock-layers scan-shift flat-timing
+checks: check-four-state check-figures check-clock-layers check-figures-top check-clock-layers-top scan-shift \
+        flat-timing
 
 check-four-state: $(SIMD_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v
 	scripts/check/four_state.sh
@@ -80,6 +82,14 @@ check-figures: $(SIMD_BUILD)/final.odb
 
 check-clock-layers: $(SIMD_BUILD)/final.odb
 	CHECK_ODB=$(SIMD_BUILD)/final.odb CHECK_LEVEL=vrf_simd openroad -no_init -exit -threads 1 \
+	    scripts/check/clock_layers.tcl
+
+check-figures-top: $(TOP_BUILD)/final.odb
+	CHECK_ODB=$(TOP_BUILD)/final.odb CHECK_LEVEL=vrf_top openroad -no_init -exit -threads 1 \
+	    scripts/check/floorplan_figures.tcl
+
+check-clock-layers-top: $(TOP_BUILD)/final.odb
+	CHECK_ODB=$(TOP_BUILD)/final.odb CHECK_LEVEL=vrf_top openroad -no_init -exit -threads 1 \
 	    scripts/check/clock_layers.tcl
 
 scan-shift: $(SIMD_BUILD)/8_stitch.odb
