@@ -46,15 +46,9 @@ proc note_cells {block} {
     return $before
 }
 
-# Repair slew, then hold in each mode, then setup
-# The caller has started the incremental global route, with few overflow passes: its default of
-# 50 passes on every update took most of an hour each over the partition's overflow.
-proc repair_all {} {
+# Repair hold in both modes with the hold buffers freed
+proc repair_hold {} {
     set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    hold_scan 0
-    repair_design -slew_margin 10 -cap_margin 5
-    free_scan
-    report_repair "after slew repair"
     unset_dont_use $hold_cells
     foreach value {0 1} {
         hold_scan $value
@@ -62,6 +56,17 @@ proc repair_all {} {
         free_scan
     }
     set_dont_use $hold_cells
+}
+
+# Repair slew, then hold in each mode, then setup, then hold again
+# The caller has started the incremental global route, with few overflow passes: its default of
+# 50 passes on every update took most of an hour each over the partition's overflow.
+proc repair_all {} {
+    hold_scan 0
+    repair_design -slew_margin 10 -cap_margin 5
+    free_scan
+    report_repair "after slew repair"
+    repair_hold
     report_repair "after hold repair"
     # Swapped pins leave the global route off their nets (GRT-0703), so pin swaps are skipped.
     # Buffer removal is skipped too: on the global route of run 22 it removed 365 repeaters of
@@ -71,6 +76,12 @@ proc repair_all {} {
     repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_buffer_removal -max_passes 4
     free_scan
     report_repair "after setup repair"
+
+    # Repair hold once more
+    # Setup repair swaps cells to faster flavours without looking at hold. On the global route of
+    # run 22 its 1,464 swaps took hold from +10.0 to -28.4 ps.
+    repair_hold
+    report_repair "after the second hold repair"
 }
 
 # Legalize only the new and resized cells
