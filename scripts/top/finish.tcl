@@ -28,6 +28,24 @@ foreach inst [$block getInsts] {
 }
 puts "finish: renamed $renamed cells that shared a net's name"
 
+# Rename the inner nets that carry a port's name
+# Gating a scan output moves its port onto the gate's output net, and the net from the
+# partition keeps the port's name. In a Verilog netlist both are then one wire, which joins the
+# partition's output to the gate's and closes a loop through the gate.
+set ports [dict create]
+foreach bterm [$block getBTerms] { dict set ports [$bterm getName] 1 }
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $ports $name] || [llength [$net getBTerms]] > 0} continue
+  if {[$block findNet ${name}_inner] ne "NULL"} {
+    error "finish: cannot rename net $name, ${name}_inner is taken"
+  }
+  $net rename ${name}_inner
+  incr renamed
+}
+puts "finish: renamed $renamed inner nets that carried a port's name"
+
 # Write the final database, netlists and DEF
 write_db $top_build/final.odb
 write_verilog $top_build/final.v
