@@ -236,7 +236,8 @@ puts "cts: trees built after [expr {[clock seconds] - $stage_start}] s"
 # The tree builder's clusters take a few registers 100 to 200 um from their leaf buffer, and the
 # repair of long clock wires then puts one or two buffers ahead of them, up to 130 ps late. Every
 # register behind such a buffer, or more than 40 um from its leaf, is moved to the nearest leaf
-# buffer of the same tree, and the buffers left without a load are removed.
+# buffer of the same tree. The buffers left without a load are removed, leaf buffers too: top
+# run 20 kept two leaf buffers that drove nothing, whose nets had no wire.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] - tree]} { dict lappend leaves $tree $inst }
@@ -286,7 +287,7 @@ set changed 1
 while {$changed} {
   set changed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(wire|load_slew)\d+$} [$inst getName]]} continue
+    if {![regexp {^(wire|load_slew)\d+$|^clkbuf_leaf_\d+_} [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
     odb::dbInst_destroy $inst
