@@ -117,27 +117,49 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # Gate every scan output with test_mode
 # In operation test_mode is low, so each scan output is held low instead of carrying the last
-# flop of its chain, whose output delay mode func could not meet across the die. The gate stands
-# beside its port, and placement legalizes it.
+# flop of its chain, whose output delay mode func could not meet across the die. The gate and
+# the port's own buffer stand beside the port, and placement legalizes them. buffer_ports leaves
+# these outputs alone, since test_mode holds them constant in the constraints.
 set test_mode_net [[$block findBTerm test_mode] getNet]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set gated 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^scan_out\[(\d+)\]$} $name - index]} continue
   set chain_net [$bterm getNet]
+  $bterm disconnect
+  if {[$chain_net getName] eq $name} {
+    $chain_net rename scan_out_chain_$index
+  }
+
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
   set gated_net [odb::dbNet_create $block scan_out_gated_$index]
-  $bterm disconnect
-  $bterm connect $gated_net
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm Y] connect $gated_net
+
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set inset [ord::microns_to_dbu 3.0]
-  set x [expr {[$box xMin] < $die_centre ? [$box xMax] + $inset : [$box xMin] - $inset - [$gate_master getWidth]}]
-  $gate setLocation $x [$box yMin]
+  set gate_width [$gate_master getWidth]
+  set buffer_width [$buffer_master getWidth]
+  if {[$box xMin] < $die_centre} {
+    set buffer_x [expr {[$box xMax] + $inset}]
+    set gate_x [expr {$buffer_x + $buffer_width}]
+  } else {
+    set buffer_x [expr {[$box xMin] - $inset - $buffer_width}]
+    set gate_x [expr {$buffer_x - $gate_width}]
+  }
+  $buffer setLocation $buffer_x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $gate setLocation $gate_x [$box yMin]
   $gate setPlacementStatus PLACED
   incr gated
 }
-puts "scan_chains: $gated scan outputs gated with test_mode"
+puts "scan_chains: $gated scan outputs gated with test_mode and buffered"
