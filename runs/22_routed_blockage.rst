@@ -174,7 +174,7 @@ What is open
 - The changes of the repair after routing are not routed in detail, and the hold that its setup
   repair gives back (-44.1 ps) needs another hold round.
 - The 1,915 overflow and 16,263 markers in the channels remain, a third of them in bank row 2.
-- The sign-off run's clock check had not ended when this record was written.
+- The clock check of the partial sign-off run had not ended; the full run below gives it.
 
 DRC
 ---
@@ -189,3 +189,32 @@ run 22: 11 of 14 rule items fail in the 162 of 806 windows that the deck ran on:
 
 Run 19, with a third detailed pass, failed the same number of items with fewer markers (M4.S.2
 148, M4.S.1 130, M4.AUX.3 102).
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/vrf_simd.toml -j 4 --record`` ran every check on the final database and
+GDS of run 22 in 8,662 s, beside the detailed route of top run 20. It wrote
+``runs/signoff.csv``, the figures that the record check of later runs compares against.
+
+::
+
+    PASS  lock, design, size, structure, placement, equiv, grid, coverage, bench, rtl, macros,
+          crossings, power, parasitics, corners, ir, gatesim, exceptions, constrained, sdc, mutants
+    OPEN  lvs          fail shorts: 1536 shorts: VDD to VSS to _00280_ to _00384_, ...
+    OPEN  electrical   fail slew/func/SS: 5954 pins over; worst u_return.g_chain[1].u_chain/place123174/A 0.8626 ns
+    OPEN  slack        fail setup/func/SS: -0.29523 ns; 427 of 29568 endpoints miss
+                       fail hold/func/FF: -0.12878 ns; 2507 of 29568 endpoints miss
+    OPEN  clocks       fail port_skew/func/SS/clk: 0.15431 ns (at most 0.0625), u_bank1.write_east[156]/CLK
+                       at 0.6806, mean 0.5263; 137 of 5301 port registers over
+                       fail slew/func/TT: 291.16 ps (at most 60); 6 of 12654 pins over
+    OPEN  routing      4 of 35 items passed: 0 of 146454 signal nets open; 2860 shorts
+    OPEN  drc          3 of 14 items passed (the 11 rule items above, in 162 of 806 windows)
+    SIGNOFF OPEN vrf_simd (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks,
+          electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The IR drop is 0.50% (3.5 mV), and the workload's power 133.8 mW, 77.6 mW of it in the SRAMs.
+The clock check now finishes: the partition's registers are clocked 526.3 ps after its ``clk``
+pin on average at the slow corner, against the 310 ps that its tree stage gave the top, and the
+port registers spread over 154 ps. One mutant survives, as before: the store mask register
+loaded whenever ``capture`` is stuck at 1.

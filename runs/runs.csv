@@ -42,4 +42,6 @@ top_17_detailed_route,final (two detailed passes; GDS; sign-off run stopped),-56
 top_18_global_route,5_1_global_route (fenced link stage; run 19 partition; not routed in detail),-775.4,-77090.7,-310.8,20250,not run,7721
 21_middle_gap_blockage,10_global_route (gaps over the middle columns blocked; M5 adjustment 0.05; not routed in detail),-1376.7 (scan_en free),not measured,-143.1,1915,not run,not measured
 top_19_global_route,5_1_global_route (rebuilt; run 22 partition at its tree stage; not routed in detail),-403.9,-31471.0,-448.3,20028,not run,not measured
-22_routed_blockage,final (two detailed passes without repair; GDS; partial sign-off run),-295.2,-14030,-128.8,1915,19577 (router),not measured
+22_routed_blockage,final (two detailed passes without repair; GDS; full sign-off run),-295.2,-14030,-128.8,1915,19577 (router),not measured
+23_global_repair,10_1_global_repair (repair on the global route of run 22; not routed in detail),-103.1 (estimate),not measured,-28.9 (estimate),not measured,not run,not measured
+top_20_detailed_route,final (two detailed passes; GDS; sign-off run with DRC unfinished),-901.4,-464800,-269.4,20028,95995 (router),7642.3
