@@ -12,3 +12,12 @@ vrf_simd,setup_slack_ns,-0.295233
 vrf_simd,synth_cells,69096
 vrf_simd,timed_endpoints,66084
 vrf_simd,wire_length_um,2.89163e+06
+vrf_top,bench_op_interval_cycles,4
+vrf_top,cell_area_um2,7642.31
+vrf_top,core_area_um2,371913
+vrf_top,die_area_um2,374569
+vrf_top,hold_slack_ns,-0.269392
+vrf_top,period_ns,1.25
+vrf_top,power_mw,570.816
+vrf_top,setup_slack_ns,-0.901394
+vrf_top,synth_cells,19806

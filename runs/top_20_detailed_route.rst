@@ -128,3 +128,12 @@ without one (47 GB resident); the item stays listed as a fault of the command. T
 as ``signoff run signoff/vrf_top.toml --only drc`` with its own ``--out``. Its deck takes about
 two minutes a window on one core, and the run cuts the top's GDS into 759 windows, so it needs
 about six hours on this machine; it was stopped when the session ended (below).
+
+Recorded figures
+----------------
+
+The sign-off run above was made without ``--record``, so its record check found no row for
+``vrf_top`` in ``runs/signoff.csv`` and stopped with an error. ``signoff run --only
+bench,size,placement,power,slack,parasitics --record`` on the same database then wrote the top's
+nine main figures there (setup -0.90139 ns, hold -0.26939 ns, cell area 7,642.3 um2, and power
+570.8 mW with each partition at the 133.8 mW of its own run).
