@@ -249,6 +249,24 @@ class Design:
             return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
         return [name]
 
+    def from_port(self, net, port):
+        """Tells whether a net is the port itself or is driven from it through buffers only."""
+        for _ in range(1000):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return False
+            kind, name, pin = driver
+            if kind == "port":
+                return name == port
+            if kind == "assign":
+                net = name
+                continue
+            cell, connections = self.instances[name]
+            if not (cell.startswith(("BUF", "HB")) and pin == "Y"):
+                return False
+            net = connections.get("A", "")
+        return False
+
     def trace(self, chain, visited):
         """Walks chain k back from scan_out[k]; returns flops, inversion parity and blocks passed."""
         net = f"scan_out[{chain}]"
@@ -304,6 +322,13 @@ class Design:
                 parity ^= 1
                 net = connections.get("A", "")
                 continue
+            if cell.startswith("AND2") and pin == "Y":
+                # A scan output gated with test_mode passes its chain in shift, where test_mode is 1
+                inputs = [connections.get("A", ""), connections.get("B", "")]
+                enables = [self.from_port(bit, "test_mode") for bit in inputs]
+                if enables.count(True) == 1:
+                    net = inputs[enables.index(False)]
+                    continue
             raise NetlistError(f"driven by {cell} {name}/{pin} after {length} flops")
         raise NetlistError("loops")
 

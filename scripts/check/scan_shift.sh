@@ -53,14 +53,14 @@ fi
 [[ -f $partition ]] || fail "no partition netlist $partition"
 [[ -f $report ]] || fail "no stitch report $report"
 
-# Take the newest placed top, or its synthesized netlist
+# Take the newest routed or placed top, or its synthesized netlist
 top=""
 if [[ $level == top ]]; then
     if [[ -n ${SCAN_TOP_NETLIST:-} ]]; then
         top=$SCAN_TOP_NETLIST
         echo "scan shift: top netlist $top as given"
     else
-        top_odb=$(ls -t "$top_build/3_place.odb" "$top_build/3_1_global.odb" 2> /dev/null | head -1 || true)
+        top_odb=$(ls -t "$top_build/final.odb" "$top_build/3_place.odb" "$top_build/3_1_global.odb" 2> /dev/null | head -1 || true)
         if [[ -n $top_odb ]]; then
             top=$work/vrf_top.v
             write_netlist "$top_odb" "$top"
