@@ -41,8 +41,8 @@ stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc8
 | mutants caught (all, control) | 85%, 70% | top 96.7%, 95.0%; partition 96.7%, 100% | `make test`; `signoff run`, partition run 22 and top run 20 |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test`; partition `signoff run --only coverage` |
 | gate-level bench from random and all-ones registers | all pass | partition 24 of 24, top 24 of 24 | `signoff run`, partition run 22 and top run 20 |
-| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on partition run 16 and top run 15 |
-| scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 16 and top run 15 |
+| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the synthesized netlists of partition run 22 and top run 19 |
+| scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 22 and top run 20 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 69,112 with the bank select chains | partition run 16 |
 | partition cells after clock tree and repair | | 132,708 | partition run 17 |
 | partition utilization | 56% | 54% placed, 57% after the clock tree, 56.7% routed (run 19: 55.9% at floorplan) | `make check-figures`, partition run 22 |
@@ -69,7 +69,7 @@ stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc8
 | flat timing across both levels, setup at SS and hold | clean | -859.9 ps; -235.2 ps (SS), -135.2 ps (FF) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
 | `clk` skew and insertion across both levels | 100 ps, 595 ps | 444.5 ps, up to 1,014.0 ps (mean 821.0) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
 | `ctl_clk` skew and insertion | 100 ps, 700 ps | 9.4 ps, 861.2 ps | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 21 checks pass, open on routing, DRC, LVS, slack, clocks and slew (run 22); top: 21 checks pass, open on routing, IR drop, LVS (a memory error of the command), slack, clocks, slew and levels, record not yet written, DRC unfinished (top run 20) | partition run 22, top run 20 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 21 checks pass, open on routing, DRC, LVS, slack, clocks and slew (run 22); top: 21 checks pass, open on routing, IR drop, LVS (a memory error of the command), slack, clocks, slew and levels, DRC unfinished, and the record check without figures to compare, which have been recorded since (top run 20) | partition run 22, top run 20 |
 
 ## Using the repository
 
