@@ -47,9 +47,30 @@ The congestion report that closes the stage covers only the nets that it routed 
 zero overflow does not say that the global route as a whole is clean. The stage spent most of
 its time in hold repair, where every hold buffer brings the global route up to date.
 
+Run 24: a second hold repair
+----------------------------
+
+Run 24 is the same stage with the second hold repair of ``repair_hold`` (dd60b57), on the same
+global route, in 6,398 s. Every step up to setup repair repeats run 23's figures exactly.
+
+::
+
+    repair: after setup repair: setup -97.7 ps, hold -28.4 ps (func), 10.0 ps (shift), 426 slew violations
+    [INFO RSZ-0046] Found 120 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 38 hold buffers.
+    repair: after the second hold repair: setup -97.7 ps, hold 10.0 ps (func), 10.0 ps (shift), 426 slew violations
+    repair: 9557 new or resized cells
+    repair: rerouted: setup -172.2 ps, hold 9.6 ps (func), 10.0 ps (shift), 497 slew violations
+
+The 38 buffers clear hold in both modes and leave setup where it was. After legalization and
+the incremental global route, setup reads -172.2 ps, 69 ps worse than run 23 on the same
+repairs but 38 buffers, so legalization and the incremental global route of the changed cells,
+not the repair itself, moved the worst path by that much. The path itself was not examined,
+and the figure that counts comes after detailed routing.
+
 Not run
 -------
 
-The repaired database has not been routed in detail. On this machine the router takes about
+Neither repaired database has been routed in detail. On this machine the router takes about
 45 GB on the partition whatever its thread count, so it cannot run beside a sign-off run of the
 top.

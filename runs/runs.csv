@@ -45,3 +45,4 @@ top_19_global_route,5_1_global_route (rebuilt; run 22 partition at its tree stag
 22_routed_blockage,final (two detailed passes without repair; GDS; full sign-off run),-295.2,-14030,-128.8,1915,19577 (router),not measured
 23_global_repair,10_1_global_repair (repair on the global route of run 22; not routed in detail),-103.1 (estimate),not measured,-28.9 (estimate),not measured,not run,not measured
 top_20_detailed_route,final (two detailed passes; GDS; sign-off run with DRC unfinished),-901.4,-464800,-269.4,20028,95995 (router),7642.3
+24_second_hold_repair,10_1_global_repair (run 23 with a second hold repair; not routed in detail),-172.2 (estimate),not measured,9.6 (estimate),not measured,not run,not measured

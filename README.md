@@ -32,7 +32,7 @@ run at 8113eb5; run 19 at 8113eb5 (routing at 4c54589, partial sign-off run at 0
 17 routed at 18fb119 and finished at 54918ef, with flat timing at 54918ef and its sign-off run
 at f955796; run 21 at f343845; run 22 and top run 19 with the scripts of 6b500f7 (the repair
 stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc86b6; run 23 at
-1cc86b6; top run 20 routed at 1cc86b6 and finished, signed off and timed flat at c726216.
+1cc86b6; run 24 at dd60b57; top run 20 routed at 1cc86b6 and finished, signed off and timed flat at c726216.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -49,8 +49,8 @@ stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc8
 | partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 526.3 ps from `clk` at SS on the routed tree, 122 ps of it from the `clk` pin to the tree's root; 428 to 498 ps before routing (run 17) | `signoff run`, partition run 22 |
 | partition port register skew, clock pin slew | 62.5 ps, 60 ps | 154.3 ps at SS (137 of 5,301 registers over), 291.2 ps at TT (6 pins) | `signoff run`, partition run 22 |
 | partition setup and hold after the clock tree | clean | -11.2 ps, -47.1 ps (18 hold buffers) | partition run 17 |
-| partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; repair on the global route estimates -103.1 ps and -28.9 ps before detailed routing (run 23) | `signoff run`, partition run 22 |
-| partition slew | 100 ps | 5,954 pins over at SS, worst 863 ps, without repair; 497 estimated after the repair on the global route (run 23) | `signoff run`, partition run 22 |
+| partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; repair on the global route estimates -172.2 ps and +9.6 ps before detailed routing (run 24) | `signoff run`, partition run 22 |
+| partition slew | 100 ps | 5,954 pins over at SS, worst 863 ps, without repair; 497 estimated after the repair on the global route (runs 23 and 24) | `signoff run`, partition run 22 |
 | partition static IR drop | 0.7% | 0.50% | `signoff run`, partition run 22 |
 | partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22) | partition runs 16, 18, 19, 21 and 22 |
 | partition DRC, LVS and routing check | clean | 11 of 14 DRC rule items fail in 162 of 806 windows (M4.S.1 214, M4.S.2 206, M4.AUX.3 176); 1,536 shorts in LVS; routing check 2,860 shorts, no open net | `signoff run`, partition run 22 |
@@ -123,9 +123,10 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   117 um.
 - The repair on the global route now completes (run 23, 101 minutes): setup -103.1 ps, hold
   -28.9 ps and 497 slews on its estimates, where setup repair's flavour swaps gave back 38 ps of
-  hold. Both repair stages now end with a second hold repair, whose first run was still going
-  when these figures were written. No repaired database has been routed in detail: the router
-  takes about 45 GB on the partition, which leaves no room for any other run on this machine.
+  hold. Both repair stages now end with a second hold repair, which in run 24 cleared hold with
+  38 buffers (+9.6 ps) while setup read -172.2 ps after legalization and the global route of the
+  changes. No repaired database has been routed in detail: the router takes about 45 GB on the
+  partition, which leaves no room for any other run on this machine.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
   89 GiB array, signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top run 17),
   and under a 28 GB limit on top run 20 it stopped with a memory error. The item stays open as a
