@@ -125,9 +125,12 @@ LVS and DRC
 
 The LVS trace stopped with ``MemoryError`` under the 28 GB limit, as it did on top run 17
 without one (47 GB resident); the item stays listed as a fault of the command. The DRC check ran
-as ``signoff run signoff/vrf_top.toml --only drc`` with its own ``--out``. Its deck takes about
-two minutes a window on one core, and the run cuts the top's GDS into 759 windows, so it needs
-about six hours on this machine; it was stopped when the session ended (below).
+as ``signoff run signoff/vrf_top.toml --only drc`` with its own ``--out``. The run spends about
+45 minutes on one core cutting the top's GDS into 759 windows, and its deck then takes about 1.7
+minutes a window on one core: about seven hours at four cores, and about two and a half hours
+at fourteen. The run on four cores was stopped after 65 windows, to start it again on more
+cores, and the second start was stopped before its first window, to free the machine for the
+detailed route of run 25. The top's DRC has no result.
 
 Recorded figures
 ----------------

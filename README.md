@@ -11,8 +11,8 @@ committed scripts, and `signoff run` has run on each. The partition's full sign-
 22 (two detailed passes over a global route with 1,915 overflow, no timing repair) passes 21
 checks and is open on routing, DRC, LVS, slack, clocks and slew. The top of top run 20, routed in
 detail on that partition's tree stage and signed off against its routed views, passes 21 checks
-and is open on routing, IR drop, LVS, slack, clocks, slew and levels; its DRC check needs about
-six hours on this machine and did not finish, and its LVS check cannot run here (a fault of the
+and is open on routing, IR drop, LVS, slack, clocks, slew and levels; its DRC check, about
+two and a half hours on fourteen cores, has no result, and its LVS check cannot run here (a fault of the
 command, listed). The repair on the global route now completes (run 23) but has not been routed
 in detail. The RTL is frozen (`runs/rtl_freeze.rst`). Every known miss is listed in
 `signoff/pending`. The figures come from the runs named below, made with the scripts of this
@@ -132,8 +132,9 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   and under a 28 GB limit on top run 20 it stopped with a memory error. The item stays open as a
   fault of the command; until it runs, the top's shorts are judged by its routing check (31,362
   shorts, top run 20) and the partition's by its own LVS run.
-- The top's DRC check cuts its GDS into 759 windows of about two minutes each, so it needs about
-  six hours on this machine and has not finished on any top.
+- The top's DRC check spends about 45 minutes cutting its GDS into 759 windows, of about 1.7
+  core-minutes each, so it needs about two and a half hours of the whole machine, and has not
+  finished on any top.
 - The top's detailed route leaves 95,995 violations (top run 20), 94% of the listed markers in
   the 58 um east strip around the link stage.
 - The top's tree is balanced against the partition's clocked view, which top run 19 took from
