@@ -9,14 +9,15 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 **Status: not signed off.** Both levels have been taken from RTL to routed GDS with the
 committed scripts, and `signoff run` has run on each. The partition's full sign-off run on run
 22 (two detailed passes over a global route with 1,915 overflow, no timing repair) passes 21
-checks and is open on routing, DRC, LVS, slack, clocks and slew. The top of top run 20, routed in
-detail on that partition's tree stage and signed off against its routed views, passes 21 checks
-and is open on routing, IR drop, LVS, slack, clocks, slew and levels; its DRC check, about
-two and a half hours on fourteen cores, has no result, and its LVS check cannot run here (a fault of the
-command, listed). The repair on the global route now completes (run 23) but has not been routed
-in detail. The RTL is frozen (`runs/rtl_freeze.rst`). Every known miss is listed in
-`signoff/pending`. The figures come from the runs named below, made with the scripts of this
-commit except where a record says otherwise.
+checks and is open on routing, DRC, LVS, slack, clocks and slew. The top of top run 20, routed
+in detail on that partition's tree stage and signed off against its routed views, passes 21
+checks and is open on routing, IR drop, LVS, slack, clocks, slew and levels. Its DRC check,
+about two and a half hours of the whole machine, has no result, and its LVS check cannot run
+here (a fault of the command, listed). The repair on the global route now completes (runs 23
+and 24), and the first detailed pass over its result leaves 97,906 violations against 70,580
+without it (run 25, second pass unfinished). The RTL is frozen (`runs/rtl_freeze.rst`). Every
+known miss is listed in `signoff/pending`. The figures come from the runs named below, made
+with the scripts of this commit except where a record says otherwise.
 
 ![routed partition, run 22](runs/vrf_simd_routed.png)
 
@@ -32,7 +33,8 @@ run at 8113eb5; run 19 at 8113eb5 (routing at 4c54589, partial sign-off run at 0
 17 routed at 18fb119 and finished at 54918ef, with flat timing at 54918ef and its sign-off run
 at f955796; run 21 at f343845; run 22 and top run 19 with the scripts of 6b500f7 (the repair
 stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc86b6; run 23 at
-1cc86b6; run 24 at dd60b57; top run 20 routed at 1cc86b6 and finished, signed off and timed flat at c726216.
+1cc86b6; run 24 at dd60b57; run 25 at 6060b1b; top run 20 routed at 1cc86b6 and finished,
+signed off and timed flat at c726216.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -125,7 +127,8 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   -28.9 ps and 497 slews on its estimates, where setup repair's flavour swaps gave back 38 ps of
   hold. Both repair stages now end with a second hold repair, which in run 24 cleared hold with
   38 buffers (+9.6 ps) while setup read -172.2 ps after legalization and the global route of the
-  changes. No repaired database has been routed in detail: the router takes about 45 GB on the
+  changes. Its first detailed pass leaves 97,906 violations, against 70,580 without the repair
+  (run 25); the second pass did not end within the session. The router takes about 45 GB on the
   partition, which leaves no room for any other run on this machine.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
   89 GiB array, signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top run 17),
