@@ -30,6 +30,7 @@ buffers explain, has not been examined.
 Not finished
 ------------
 
-The second pass was still running when the session had to end, so the run has no final marker
-count, no final database, and no sign-off run. Its figures before routing are in the record of
-runs 23 and 24.
+The second pass had reached 40% of its regions with 81,210 violations left when it was stopped,
+so that the session's last checks could run before it ended. The run has no final marker count,
+no routed database and no sign-off run. Its figures before routing are in the record of runs 23
+and 24.

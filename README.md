@@ -15,7 +15,7 @@ checks and is open on routing, IR drop, LVS, slack, clocks, slew and levels. Its
 about two and a half hours of the whole machine, has no result, and its LVS check cannot run
 here (a fault of the command, listed). The repair on the global route now completes (runs 23
 and 24), and the first detailed pass over its result leaves 97,906 violations against 70,580
-without it (run 25, second pass unfinished). The RTL is frozen (`runs/rtl_freeze.rst`). Every
+without it (run 25, second pass stopped). The RTL is frozen (`runs/rtl_freeze.rst`). Every
 known miss is listed in `signoff/pending`. The figures come from the runs named below, made
 with the scripts of this commit except where a record says otherwise.
 
@@ -128,7 +128,7 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   hold. Both repair stages now end with a second hold repair, which in run 24 cleared hold with
   38 buffers (+9.6 ps) while setup read -172.2 ps after legalization and the global route of the
   changes. Its first detailed pass leaves 97,906 violations, against 70,580 without the repair
-  (run 25); the second pass did not end within the session. The router takes about 45 GB on the
+  (run 25); the second pass was stopped at 40% to end the session. The router takes about 45 GB on the
   partition, which leaves no room for any other run on this machine.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
   89 GiB array, signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top run 17),
