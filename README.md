@@ -119,7 +119,8 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   shorts in the routing check, 1,536 in LVS, and 11 of 14 DRC rule items failing.
 - The partition's registers are clocked 526 ps after its `clk` pin on average (run 22, slow
   corner), against about 330 ps that the 595 ps target leaves it, and its port registers spread
-  over 154 ps. Of the latest path, 122 ps lie between the `clk` pin and the tree's root, through
+  over 154 ps. Of the latest clock path (to `u_bank1.write_east[156]`, 735 ps, read in sta on
+  the final database and SPEF), 122 ps lie between the `clk` pin and the tree's root, through
   three buffers that the tree builder's wire repair put there, about 100 ps in balancing buffers,
   and 190 ps in the wire of one upper-level net after a clock gate, whose ten loads span 53 by
   117 um.
@@ -128,8 +129,8 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   hold. Both repair stages now end with a second hold repair, which in run 24 cleared hold with
   38 buffers (+9.6 ps) while setup read -172.2 ps after legalization and the global route of the
   changes. Its first detailed pass leaves 97,906 violations, against 70,580 without the repair
-  (run 25); the second pass was stopped at 40% to end the session. The router takes about 45 GB on the
-  partition, which leaves no room for any other run on this machine.
+  (run 25), and the second pass was stopped at 40% to end the session. The router takes about
+  45 GB on the partition, which leaves no room for any other run on this machine.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
   89 GiB array, signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top run 17),
   and under a 28 GB limit on top run 20 it stopped with a memory error. The item stays open as a
@@ -142,7 +143,7 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   the 58 um east strip around the link stage.
 - The top's tree is balanced against the partition's clocked view, which top run 19 took from
   the tree stage of run 22 (310 ps). The routed partition clocks its registers 216 ps later, so
-  the top run 20 misses setup by 901 ps from the partitions' debug read data and hold by 194 ps
+  top run 20 misses setup by 901 ps from the partitions' debug read data and hold by 194 ps
   into their result inputs. Flat timing spreads `clk` over 444.5 ps, up to 1,014 ps. The top has
   to be rebuilt on the routed partition's views once the partition's own insertion is down.
 - The control domain follows `clk` at the top's registers by the divider's delay (`ctl_clk` at
@@ -150,7 +151,7 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   register and cannot be clocked earlier than the other port registers; clocking it ahead needs
   the reset inputs registered in front of it.
 - The flat timing script's stitched parasitics leave 32,352 of 77,264 drivers unannotated or
-  partial, most of them the partitions' port buffers, so its figures are not final.
+  partial, among them the partitions' port buffers, so its figures are not final.
 - Two mutants of the top survive and are taken as invisible at the ports: the store handshake
   with `st_valid` stuck at 1 (the top never raises `st_ready` to a partition that offers
   nothing) and a one-cycle shift of the reset hold while `ctl_clk` is stopped and the control
