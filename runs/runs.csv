@@ -44,6 +44,6 @@ top_18_global_route,5_1_global_route (fenced link stage; run 19 partition; not r
 top_19_global_route,5_1_global_route (rebuilt; run 22 partition at its tree stage; not routed in detail),-403.9,-31471.0,-448.3,20028,not run,not measured
 22_routed_blockage,final (two detailed passes without repair; GDS; full sign-off run),-295.2,-14030,-128.8,1915,19577 (router),not measured
 23_global_repair,10_1_global_repair (repair on the global route of run 22; not routed in detail),-103.1 (estimate),not measured,-28.9 (estimate),not measured,not run,not measured
-top_20_detailed_route,final (two detailed passes; GDS; sign-off run with DRC unfinished),-901.4,-464800,-269.4,20028,95995 (router),7642.3
+top_20_detailed_route,final (two detailed passes; GDS; sign-off run with DRC and LVS run apart),-901.4,-464800,-269.4,20028,95995 (router); 10898 (DRC in 759 of 3795 windows),7642.3
 24_second_hold_repair,10_1_global_repair (run 23 with a second hold repair; not routed in detail),-172.2 (estimate),not measured,9.6 (estimate),not measured,not run,not measured
 25_routed_repair,10_route (run 24 routed; first of two detailed passes; second pass stopped at 40%),not measured,not measured,not measured,not measured,97906 (router; first pass),not measured

@@ -124,13 +124,46 @@ LVS and DRC
 -----------
 
 The LVS trace stopped with ``MemoryError`` under the 28 GB limit, as it did on top run 17
-without one (47 GB resident); the item stays listed as a fault of the command. The DRC check ran
-as ``signoff run signoff/vrf_top.toml --only drc`` with its own ``--out``. The run spends about
-45 minutes on one core cutting the top's GDS into 759 windows, and its deck then takes about 1.7
-minutes a window on one core: about seven hours at four cores, and about two and a half hours
-at fourteen. The run on four cores was stopped after 65 windows, to start it again on more
-cores, and the second start was stopped before its first window, to free the machine for the
-detailed route of run 25. The top's DRC has no result.
+without one (47 GB resident). It was tried again on the same GDS with 48 GB of swap and an
+88 GB limit, as ``signoff run signoff/vrf_top.toml -j 1 --only lvs`` with its own ``--out``.
+It grew to 40 GB resident within an hour and stopped after 3,458 s in its connection step,
+which holds a mask over every traced shape for each pin::
+
+    OPEN  lvs   5 of 6 items passed, 3458 s
+          error run: signoff itself failed (MemoryError((19042357,), dtype('bool')))
+
+The item stays listed as a fault of the command.
+
+The DRC check ran as ``signoff run signoff/vrf_top.toml -j 11 --only drc`` with its own
+``--out``. Earlier starts had been stopped to free the machine, the first after 65 windows on
+four cores. This one exported and cut the GDS into 759 windows in about 37 minutes on one core,
+and took 7,066 s in all::
+
+    OPEN  drc   3 of 22 items passed, 7066 s
+          note: the deck ran on 759 of the die's 3795 windows; --seed draws others
+          note: 390703 markers lie in 20 rules that stock blocks break too, and are not judged
+
+The GDS matches the database (``gds/wires`` and ``gds/cells`` pass), and 19 rule items fail
+with 10,898 markers. They follow the router's markers: 9,662 lie in the east strip (x above
+627 um), most of the rest at its edge, and 75 in the west strip.
+
+======================  =======  ===========
+rule                    markers  east strip
+======================  =======  ===========
+M4.S.2                  3,435    3,110
+M5.S.2                  1,814    1,736
+V4.S.1-2-3              1,232    1,143
+M4.AUX.3                1,185      919
+M4.S.1                  1,032      778
+V6.S.1-2-3                474      358
+V5.S.1-2-3                461      427
+M6.S.2                    418      414
+M7.S.2                    314      308
+ten other rules           533      469
+======================  =======  ===========
+
+The V6 markers are the router's. The grid's M6 to M7 vias already use a cut pitch of 0.078 um,
+and the partition and channel markers of that rule lie at the strip's edge, near x = 626 um.
 
 Recorded figures
 ----------------

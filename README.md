@@ -11,9 +11,9 @@ committed scripts, and `signoff run` has run on each. The partition's full sign-
 22 (two detailed passes over a global route with 1,915 overflow, no timing repair) passes 21
 checks and is open on routing, DRC, LVS, slack, clocks and slew. The top of top run 20, routed
 in detail on that partition's tree stage and signed off against its routed views, passes 21
-checks and is open on routing, IR drop, LVS, slack, clocks, slew and levels. Its DRC check,
-about two and a half hours of the whole machine, has no result, and its LVS check cannot run
-here (a fault of the command, listed). The repair on the global route now completes (runs 23
+checks and is open on routing, IR drop, DRC, LVS, slack, clocks, slew and levels. Its DRC
+check, run apart on eleven cores for two hours, finds 10,898 markers in 19 rules, 89% of them
+in the east strip, and its LVS check cannot run here (a fault of the command, listed). The repair on the global route now completes (runs 23
 and 24), and the first detailed pass over its result leaves 97,906 violations against 70,580
 without it (run 25, second pass stopped). The RTL is frozen (`runs/rtl_freeze.rst`). Every
 known miss is listed in `signoff/pending`. The figures come from the runs named below, made
@@ -63,6 +63,7 @@ signed off and timed flat at c726216.
 | channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top`, top run 20 |
 | top global route overflow | none | 20,028 with the link stage fenced (top run 16: 57,537) | top run 19 |
 | top detailed route violations | none | 95,995 after two passes, 94% of the listed markers in the east strip (top run 17: 200,550) | top run 20 |
+| top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip; LVS stops with a memory error of the command | `signoff run --only drc` and `--only lvs`, top run 20 |
 | top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
 | top setup and hold, routed and extracted | clean | -901.4 ps at SS (2,660 endpoints, partition debug read data); hold -269.4 ps at SS, -194.1 ps at FF (3,086 endpoints, result data into the partitions), with the top balanced against the partition's tree stage | `signoff run`, top run 20 |
 | top slew | 100 ps | 842 pins over at SS, worst 235 ps; 172 scan outputs without a port buffer | `signoff run`, top run 20 |
@@ -71,7 +72,7 @@ signed off and timed flat at c726216.
 | flat timing across both levels, setup at SS and hold | clean | -859.9 ps; -235.2 ps (SS), -135.2 ps (FF) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
 | `clk` skew and insertion across both levels | 100 ps, 595 ps | 444.5 ps, up to 1,014.0 ps (mean 821.0) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
 | `ctl_clk` skew and insertion | 100 ps, 700 ps | 9.4 ps, 861.2 ps | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 21 checks pass, open on routing, DRC, LVS, slack, clocks and slew (run 22); top: 21 checks pass, open on routing, IR drop, LVS (a memory error of the command), slack, clocks, slew and levels, DRC unfinished, and the record check without figures to compare, which have been recorded since (top run 20) | partition run 22, top run 20 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 21 checks pass, open on routing, DRC, LVS, slack, clocks and slew (run 22); top: 21 checks pass, open on routing, IR drop, DRC (run apart), LVS (a memory error of the command), slack, clocks, slew and levels, and the record check without figures to compare, which have been recorded since (top run 20) | partition run 22, top run 20 |
 
 ## Using the repository
 
@@ -133,12 +134,13 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
   45 GB on the partition, which leaves no room for any other run on this machine.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
   89 GiB array, signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top run 17),
-  and under a 28 GB limit on top run 20 it stopped with a memory error. The item stays open as a
-  fault of the command; until it runs, the top's shorts are judged by its routing check (31,362
-  shorts, top run 20) and the partition's by its own LVS run.
-- The top's DRC check spends about 45 minutes cutting its GDS into 759 windows, of about 1.7
-  core-minutes each, so it needs about two and a half hours of the whole machine, and has not
-  finished on any top.
+  and on top run 20 it stopped with a memory error under a 28 GB limit and again, after 58
+  minutes, with 48 GB of swap under an 88 GB limit. The item stays open as a fault of the
+  command. Until it runs, the top's shorts are judged by its routing check (31,362 shorts, top
+  run 20) and the partition's by its own LVS run.
+- The top's DRC check needs about two hours of eleven cores. On top run 20 it fails 19 rule
+  items with 10,898 markers in the 759 windows that it ran on, 9,662 of them in the east strip,
+  where the router left its markers.
 - The top's detailed route leaves 95,995 violations (top run 20), 94% of the listed markers in
   the 58 um east strip around the link stage.
 - The top's tree is balanced against the partition's clocked view, which top run 19 took from
