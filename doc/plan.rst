@@ -358,20 +358,32 @@ macros are balanced against the partitions' insertion, which the top takes from 
 timing view. The clock gates of the partition take ``scan_en`` on their test input, so every
 branch runs in scan shift.
 
-In the partition the tree is built by the clock tree builder from the ``clk`` pin, with leaf
-clusters of at most 12 sinks within 20 um and buffers of the SLVT flavour. The SRAM clock pins
-are taken off the clock net while the tree is built, since the builder would give the 16 macros
-a branch of their own, and each is then joined to the nearest leaf buffer that reaches the
-``clk`` pin through buffers only. The builder also gives the 36 clock gates a branch of their
-own, about 150 ps ahead of the flops, which their enable paths must allow for.
+In the partition the trunk is placed by the tree stage's script. A BUFx24 stands at the ``clk``
+pin, one in the row gap between bank rows 3 and 2, and the root in the gap between rows 2 and
+1, beside the middle macro columns, since the gaps over those columns are blocked for cells.
+The root drives four group buffers in the two channels: the clock gates and the free
+registers of each half of the die. The clock tree builder grows a tree from each group buffer
+and from each clock gate's output, with leaf clusters of at most 12 sinks within 20 um and
+buffers of the SLVT flavour.
 
-The builder leaves the leaf nets' mean arrivals spread over about 170 ps, mostly between
+Each of the 36 clock gates of the RTL drives 256 registers spread over half the die. The tree
+stage clones every gate once for each cluster of about 32 of its registers and places each copy
+at its cluster's centre (288 gates in run 26), so that the gates sit at the leaves of the group
+trees and each drives a local tree of two levels. The copies share the gate's enable and test
+inputs. The enable paths must allow for the gates being clocked ahead of their registers (200
+ps of setup skew at the tree stage of run 26).
+
+The SRAM clock pins are taken off the clock net while the tree is built, since the builder
+would give the 16 macros a branch of their own, and each is then joined to the nearest leaf
+buffer that reaches the ``clk`` pin through buffers only.
+
+The builder leaves the leaf nets' mean arrivals spread over about 120 ps, mostly between
 branches, so the tree stage balances it. The few registers that hang on an upper clock net get
 a leaf buffer of their own. Then, in three rounds, every branch is delayed at its highest node
 by the least delay that all the leaves below it need to reach the 98th percentile of the leaf
-arrivals, with chains of LVT buffers. On the run 16 placement this took 1,233 buffers and
-brought the flops' and SRAMs' arrival from 307 to 502 ps (SLVT tree alone) to 428 to 498 ps
-from ``clk`` at the slow corner (run 17).
+arrivals, with chains of LVT buffers. In run 26 this took 493 buffers and put the flops and
+SRAMs at 413 to 467 ps from ``clk`` at the slow corner, with a mean of 438 ps (run 22, with one
+tree from the pin and the gates uncloned: 1,265 buffers, 491 to 559 ps, mean 526 ps).
 
 The global router gives every clock net the clock layer range, M5 and M6, since it cannot hold
 the leaf nets alone to other layers. The leaf nets reach their pins through via stacks.
@@ -381,8 +393,8 @@ to the partition pins crosses about 330 um of die and needs about 250 ps, which 
 partition about 330 ps from its ``clk`` pin to its flops, with at most 60 ps of spread so that
 the top's registers, balanced to the partitions' mean, stay within the 100 ps skew. The trees
 so far miss both shares: the top's trunk reached the partition pins at 380 ps (top run 16), and
-the partition's balanced tree puts its flops about 450 ps behind their pin with 70 ps of
-spread (run 17).
+the partition's balanced tree puts its flops 438 ps behind their pin on average with 53 ps of
+spread at the tree stage (run 26), and 468 ps on its global route.
 
 Power plan
 ----------

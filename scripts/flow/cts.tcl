@@ -36,15 +36,239 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
 
-# Build the tree from SLVT buffers
+# Split each clock gate by the places of its registers
+# A gate's 256 registers spread over half the die, so its tree was four levels deep behind the
+# gate, and the slowest gated branches set the balancing target of every register (a mean
+# arrival of 526 ps after the tree stage of run 22). Each gate is cloned once for every cluster
+# of about 32 registers and placed among them, so the gates sit at the leaves of the main tree
+# and each drives a small local tree.
+set gate_cluster 32
+set gate_rounds 10
+proc sink_centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+set clone_count 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set clusters [expr {max(1, int(round(double([llength $sinks]) / $gate_cluster)))}]
+    if {$clusters == 1} {
+        continue
+    }
+
+    # Seed the clusters along the longer side of the registers' bounding box
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set centres {}
+    for {set k 0} {$k < $clusters} {incr k} {
+        set first [expr {$k * [llength $sorted] / $clusters}]
+        set last [expr {($k + 1) * [llength $sorted] / $clusters - 1}]
+        lappend centres [sink_centre [lrange $sorted $first $last]]
+    }
+
+    # Refine them by nearest centre
+    for {set round 0} {$round < $gate_rounds} {incr round} {
+        set members [lrepeat $clusters {}]
+        foreach sink $sinks {
+            lassign $sink - x y
+            set best 0
+            set best_distance 1e18
+            for {set k 0} {$k < $clusters} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $k
+                }
+            }
+            lset members $best end+1 $sink
+        }
+        set centres [lmap group $members centre $centres {
+            if {[llength $group] > 0} {
+                set centre [sink_centre $group]
+            }
+            set centre
+        }]
+    }
+
+    # Keep the gate for the first cluster and clone it for the others
+    set index 0
+    foreach group $members centre $centres {
+        if {[llength $group] == 0} {
+            continue
+        }
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            foreach iterm [$gate getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$iterm isOutputSignal]} {
+                    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_$index"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clone_count
+        }
+        $clone setLocation {*}$centre
+        $clone setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "cts: $clone_count clock gate clones"
+
+# Place a clock buffer that drives a new net of its own name
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+proc bbox_um {object} {
+    set box [$object getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+# Find the root and the channel hubs
+# The root stands in the row gap below the middle of the die, beside the two middle macro
+# columns, since the gaps over those columns are blocked for cells. Each hub stands at the same
+# height in the channel between a side's two macro columns.
+set macro_x {}
+set gap_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lassign [bbox_um $inst] x0 y0 x1 y1
+        lappend macro_x [list $x0 $x1]
+        lappend gap_y $y0
+    }
+}
+set columns [lsort -unique -real -index 0 $macro_x]
+if {[llength $columns] != 4} {
+    error "cts: expected 4 macro columns, found [llength $columns]"
+}
+set rows [lsort -unique -real $gap_y]
+set middle_row [lindex $rows [expr {[llength $rows] / 2}]]
+set root_y [expr {$middle_row - $bank_gap / 2.0}]
+set root_x [expr {[lindex $columns 2 1] + 2.0}]
+set centre_x [lindex $columns 1 1]
+set hub_x(west) [expr {([lindex $columns 0 1] + [lindex $columns 1 0]) / 2.0}]
+set hub_x(east) [expr {([lindex $columns 2 1] + [lindex $columns 3 0]) / 2.0}]
+lassign [bbox_um [lindex [[$block findBTerm clk] getBPins] 0]] port_x0 port_y0 port_x1 port_y1
+set port_x [expr {($port_x0 + $port_x1) / 2.0}]
+set port_y [expr {$port_y1 + 2.0}]
+puts [format "cts: root at %.1f %.1f, hubs at x %.1f and %.1f" $root_x $root_y $hub_x(west) $hub_x(east)]
+
+# Sort the clock pins into groups
+# Clock gates and free registers go to the hub of their half of the die.
+array unset group_pins
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    lassign [bbox_um $inst] x
+    set side [expr {$x < $centre_x ? "west" : "east"}]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set group ${side}_gates
+    } else {
+        set group ${side}_free
+    }
+    lappend group_pins($group) $iterm
+    $iterm disconnect
+}
+foreach group [lsort [array names group_pins]] {
+    puts "cts: group $group, [llength $group_pins($group)] clock pins"
+}
+
+# Run the trunk from the clk pin to the root
+# The trunk takes the strongest SLVT buffer, one in each row gap that it crosses. The tree
+# builder's own root stood at the sinks' centre and reached the pin through three wire repair
+# buffers, 140 ps after the pin (run 22).
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set group_buffer BUFx16f_ASAP7_75t_SL
+set trunk [clock_buffer clk_port $trunk_buffer $port_x $port_y $clock_net]
+foreach row $rows {
+    if {$row >= $middle_row || $row - $bank_gap < $port_y + 10.0} {
+        continue
+    }
+    set trunk [clock_buffer clk_trunk_[incr trunk_count] $trunk_buffer $root_x [expr {$row - $bank_gap / 2.0}] $trunk]
+}
+set root_net [clock_buffer clk_root $trunk_buffer $root_x $root_y $trunk]
+
+# Branch from the root to the group roots at the hubs
+set tree_nets {}
+foreach side {west east} {
+    foreach kind {gates free} {
+        set group ${side}_$kind
+        if {![info exists group_pins($group)]} {
+            continue
+        }
+        set net [clock_buffer clk_$group $group_buffer $hub_x($side) $root_y $root_net]
+        foreach iterm $group_pins($group) {
+            $iterm connect $net
+        }
+        lappend tree_nets clk_$group
+    }
+}
+
+# List the nets behind the clock gates
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "cts: trees for [llength $tree_nets] nets"
+
+# Build the group trees from SLVT buffers
 # They take about 45 ps off the mean insertion of the LVT tree of run 16 (456 ps).
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-# Keep leaf clusters small. Each clock gate's 256 flops spread along a whole channel, and
-# clusters of 24 within 40 um left leaf nets of up to 90 um, whose delay split neighbouring
-# scan flops by over 100 ps.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers \
+# Keep leaf clusters small. Clusters of 24 within 40 um left leaf nets of up to 90 um, whose
+# delay split neighbouring scan flops by over 100 ps.
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $group_buffer -buf_list $buffers \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
     -dont_use_dummy_load -repair_clock_nets
+
+# Count the wire repair's buffers on the trunk
+set repaired 0
+foreach net [$block getNets] {
+    if {![regexp {^clk_(port|root|trunk_\d+)$} [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [regexp {^(wire|load_slew)\d+$} [[$iterm getInst] getName]]} {
+            incr repaired
+        }
+    }
+}
+puts "cts: $repaired wire repair buffers on the trunk"
 
 # Join each SRAM clock pin to the nearest leaf net of the tree
 # A leaf buffer drives scan flops and reaches the clk port through buffers only, so the macro is
@@ -192,7 +416,12 @@ proc insert_delay {net given step} {
         set pad [expr {[dict get $needed $inst] - $given}]
         set count [expr {int(floor($pad / $step + 0.25))}]
         set pin_name [[$iterm getMTerm] getName]
+        # Keep the location inside the core, since the tree builder leaves some buffers outside
+        # it until legalization.
         lassign [$inst getLocation] x y
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
         set unit [$block getDbUnitsPerMicron]
         for {set i 0} {$i < $count} {incr i} {
             set input_net [$iterm getNet]

@@ -1,0 +1,106 @@
+Run 26: clock gates cloned by register cluster, and a built trunk
+=================================================================
+
+Run 26 changes only the partition's clock tree stage (``scripts/flow/cts.tcl``) and runs it and
+the global route on the stitched placement of run 22. Two things changed.
+
+- Each clock gate is cloned once for every cluster of about 32 of its registers (nearest-centre
+  clusters seeded along the longer side of the registers' box) and each copy is placed at its
+  cluster's centre. The 36 gates of the RTL become 288 (252 copies), each driving a local tree
+  of two levels.
+- The tree from the ``clk`` pin is built by the script: a BUFx24 at the pin, one in the row gap
+  between bank rows 3 and 2, and the root in the gap between rows 2 and 1, beside the middle
+  macro columns (186.4, 124.2 um). The root drives four group buffers in the two channels
+  (clock gates and free registers of each half), and the tree builder grows a tree from each
+  group buffer and from each gate's output, listed by name.
+
+The balancing, the SRAM clock pins and the repairs after the tree are as in run 22. Both stages
+ran with SIMD_BUILD pointing at a folder of their own::
+
+    SIMD_BUILD=DIR openroad -exit scripts/flow/cts.tcl
+    SIMD_BUILD=DIR openroad -exit scripts/flow/global_route.tcl
+
+Why
+---
+
+In run 22 every register was clocked 526 ps after the pin on average at the tree stage (slow
+corner, placement parasitics), against about 330 ps that the 595 ps target leaves the
+partition. The tree builder's own root stood at the centre of the sinks and reached the pin
+through three wire repair buffers (140 ps to the root's output). Each gate's 256 registers
+spread over half the die, so every gated tree was four levels deep behind its gate, and the
+slowest of them set the balancing target (517.6 ps), to which 1,265 buffers delayed the rest.
+
+With the trunk alone (gates not cloned), the target fell to 477.6 ps. The slowest leaf nets
+were then those of the store data gate, whose registers lie 100 um from it, and of the bank 1
+write gate, whose registers reach both edges of the die.
+
+Results
+-------
+
+Figures from an sta session on each database at the slow corner. The tree stage's figures use
+placement parasitics with the clock wires estimated on M5, and the global route's use its own
+parasitics.
+
+==========================================  ====================  ====================
+figure                                      run 22                run 26
+==========================================  ====================  ====================
+clock gates                                 36                    288
+balancing target (98% of leaf net means)    517.6 ps              435.6 ps
+balancing buffers                           1,265                 493
+register and SRAM arrival, tree stage       490.6 to 558.5 ps     413.1 to 466.5 ps
+mean arrival, tree stage                    526.3 ps              438.2 ps
+mean arrival, global route                  554.1 ps              468.2 ps
+5% to 95% of arrivals, global route         526.5 to 590.2 ps     441.1 to 491.8 ps
+enable to gate setup skew (tree stage)      338.8 ps              200.4 ps
+cell area after the tree stage              42,983 um2 (57%)      42,451 um2 (56%)
+global route overflow                       1,915                 1,357
+global route wire length                    3,196,145 um          3,165,167 um
+setup and hold, func, global route          -218.7 ps, -143.1 ps  -256.2 ps, -137.1 ps
+slew violations, global route               2,615                 2,404
+==========================================  ====================  ====================
+
+The tree stage's log::
+
+    cts: 252 clock gate clones
+    cts: group east_free, 1234 clock pins
+    cts: group east_gates, 151 clock pins
+    cts: group west_free, 2204 clock pins
+    cts: group west_gates, 137 clock pins
+    cts: 0 wire repair buffers on the trunk
+    clock balance round 1: 1284 nets, mean arrival 318.5 to 443.5 ps, target 435.6 ps
+    clock balance: 493 buffers, mean arrival 415.2 to 462.6 ps
+
+The worst setup path on the global route is a relay feedthrough (``ret_mask[5]`` to
+``rly_ret_out[517]``) with two detoured nets of 228 and 137 ps, as in run 22's output setup
+misses, and not a clock path.
+
+Variants tried
+--------------
+
+Each was judged by the balancing target at the tree stage, before the repairs.
+
+==============================================================  ========
+variant                                                         target
+==============================================================  ========
+trunk and four groups, gates not cloned                         477.6 ps
+clones of 32, with a hub buffer in each channel                 425.7 ps
+clones of 32, root at the middle columns' shared edge           409.7 ps
+clones of 32, root at the west edge of the middle columns       431.2 ps
+clones of 32, root at the east edge (this run)                  435.6 ps
+clones of 16 as ICGx4 driving their registers directly          443.1 ps
+==============================================================  ========
+
+The root at the shared edge of the two middle columns stands in the blocked gap, so the
+legalizer moved it 33 um east after the balancing had been measured; its 409.7 ps was measured
+before that move and is not kept. The root is now placed where it stays. With the root at the
+west edge the south-east gates came last, and at the east edge the south-west ones, so the
+last 25 ps of the target follow the tree builder's topology rather than the root's place.
+
+Not done
+--------
+
+The run has no detailed route, extraction or sign-off run, so its clock figures are estimates.
+About 330 ps is still out of reach: the trunk takes about 150 ps from the pin to the group
+buffers' inputs, the group trees five levels to the gates, and the local trees two more.
+The next steps are fewer levels in the gate trees (the gates as the only sinks of their own
+builder run, with wider clusters) and the routed figures.
