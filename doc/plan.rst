@@ -394,7 +394,7 @@ partition about 330 ps from its ``clk`` pin to its flops, with at most 60 ps of 
 the top's registers, balanced to the partitions' mean, stay within the 100 ps skew. The trees
 so far miss both shares: the top's trunk reached the partition pins at 380 ps (top run 16), and
 the partition's balanced tree puts its flops 438 ps behind their pin on average with 53 ps of
-spread at the tree stage (run 26), and 468 ps on its global route.
+spread at the tree stage, and 389 ps once routed and extracted (run 26).
 
 Power plan
 ----------

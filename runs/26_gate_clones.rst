@@ -1,8 +1,8 @@
 Run 26: clock gates cloned by register cluster, and a built trunk
 =================================================================
 
-Run 26 changes only the partition's clock tree stage (``scripts/flow/cts.tcl``) and runs it and
-the global route on the stitched placement of run 22. Two things changed.
+Run 26 changes only the partition's clock tree stage (``scripts/flow/cts.tcl``) and runs it, the
+global route and two detailed passes on the stitched placement of run 22. Two things changed.
 
 - Each clock gate is cloned once for every cluster of about 32 of its registers (nearest-centre
   clusters seeded along the longer side of the registers' box) and each copy is placed at its
@@ -96,11 +96,54 @@ before that move and is not kept. The root is now placed where it stays. With th
 west edge the south-east gates came last, and at the east edge the south-west ones, so the
 last 25 ps of the target follow the tree builder's topology rather than the root's place.
 
+Detailed route and extraction
+-----------------------------
+
+The global route was then routed in detail without the repair on the global route, with two
+passes on 14 threads as in run 22, and finished to a database and SPEF::
+
+    SIMD_BUILD=DIR ROUTE_FROM=10_global_route ROUTE_PASSES=2 openroad -exit scripts/flow/route.tcl
+    SIMD_BUILD=DIR SIMD_ROUTED=10_route openroad -exit scripts/flow/finish.tcl
+
+::
+
+    [INFO DRT-0199]   Number of violations = 67148.
+    [INFO DRT-0199]   Number of violations = 17522.
+    [INFO DRT-0267] cpu time = 10:05:46, elapsed time = 00:49:16, memory = 42787.05 (MB), peak = 47744.71 (MB)
+    [route] done in 5375 s
+
+The clock figures below come from one sta session on each final database with the SPEF of its
+finishing stage, both corners loaded and the functional constraints, reading each register's
+and SRAM's latest clock arrival. The same session gives run 22's setup miss as its sign-off run
+did (-295.2 ps).
+
+==========================================  ====================  ====================
+figure, routed                              run 22                run 26
+==========================================  ====================  ====================
+router violations, first pass               70,580                67,148
+router violations, second pass              19,577                17,522
+of them in the two channels                 16,263                14,645
+router shorts                               not counted           2,722
+antenna violations                          not counted           0
+mean register and SRAM arrival              571.5 ps              389.4 ps
+5% and 95% of arrivals                      543.4, 611.1 ps       351.5, 422.9 ps
+earliest and latest arrival                 520.2, 735.4 ps       336.1, 574.6 ps
+enable to gate setup skew                   387.8 ps              275.0 ps
+setup and hold, func                        -295.2 ps, -129.0 ps  -287.0 ps, -140.2 ps
+==========================================  ====================  ====================
+
+The routed tree of run 26 is 79 ps faster than its global route's estimate (468.2 ps), where
+run 22's was 17 ps slower than its own (554.1 ps). The cause has not been examined. A few
+registers arrive late: the latest, ``u_bank3.take_result[8]`` at 574 ps, sets the setup
+skew, and the 5% to 95% range is 71 ps.
+
 Not done
 --------
 
-The run has no detailed route, extraction or sign-off run, so its clock figures are estimates.
-About 330 ps is still out of reach: the trunk takes about 150 ps from the pin to the group
-buffers' inputs, the group trees five levels to the gates, and the local trees two more.
-The next steps are fewer levels in the gate trees (the gates as the only sinks of their own
-builder run, with wider clusters) and the routed figures.
+Run 26 has no sign-off run, no repair on the global route or after routing, and no layout
+picture. The top has not been rebuilt on it. The mean arrival of 389 ps is still about 60 ps
+over the partition's share of the insertion, and the late registers have not been examined.
+Before routing, the trunk takes about 150 ps from the pin to the group buffers' inputs, the
+group trees five levels to the gates, and the local trees two more. The next steps are fewer
+levels in the gate trees (the gates as the only sinks of their own builder run, with wider
+clusters), the late registers, and a sign-off run.

@@ -47,4 +47,4 @@ top_19_global_route,5_1_global_route (rebuilt; run 22 partition at its tree stag
 top_20_detailed_route,final (two detailed passes; GDS; sign-off run with DRC and LVS run apart),-901.4,-464800,-269.4,20028,95995 (router); 10898 (DRC in 759 of 3795 windows),7642.3
 24_second_hold_repair,10_1_global_repair (run 23 with a second hold repair; not routed in detail),-172.2 (estimate),not measured,9.6 (estimate),not measured,not run,not measured
 25_routed_repair,10_route (run 24 routed; first of two detailed passes; second pass stopped at 40%),not measured,not measured,not measured,not measured,97906 (router; first pass),not measured
-26_gate_clones,10_global_route (clock gates cloned by register cluster; built trunk; not routed in detail),-256.2 (estimate),not measured,-137.1 (estimate),1357,not run,not measured
+26_gate_clones,final (clock gates cloned by register cluster; built trunk; two detailed passes without repair; no sign-off run),-287.0 (sta on SPEF),not measured,-140.2 (sta on SPEF),1357,17522 (router),not measured

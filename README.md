@@ -49,7 +49,7 @@ and global route) with the scripts of the commit that adds its record.
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000) | 69,112 with the bank select chains | partition run 16 |
 | partition cells after clock tree and repair | | 132,708 | partition run 17 |
 | partition utilization | 56% | 54% placed, 57% after the clock tree, 56.7% routed (run 19: 55.9% at floorplan) | `make check-figures`, partition run 22 |
-| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 526.3 ps from `clk` at SS on the routed tree, 122 ps of it from the `clk` pin to the tree's root (run 22); with the clock gates cloned by register cluster and a built trunk, mean 438.2 ps (413.1 to 466.5) at the tree stage and 468.2 ps on the global route, against 526.3 and 554.1 ps for run 22 | `signoff run`, partition run 22; sta, partition run 26 |
+| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 526.3 ps from `clk` at SS on the routed tree, 122 ps of it from the `clk` pin to the tree's root (run 22); with the clock gates cloned by register cluster and a built trunk, mean 389.4 ps (5% to 95%: 351.5 to 422.9 ps) routed and extracted, against 571.5 ps for run 22 read the same way (sta on the final database and SPEF, not sign-off) | `signoff run`, partition run 22; sta, partition run 26 |
 | partition port register skew, clock pin slew | 62.5 ps, 60 ps | 154.3 ps at SS (137 of 5,301 registers over), 291.2 ps at TT (6 pins) | `signoff run`, partition run 22 |
 | partition setup and hold after the clock tree | clean | -11.2 ps, -47.1 ps (18 hold buffers) | partition run 17 |
 | partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; repair on the global route estimates -172.2 ps and +9.6 ps before detailed routing (run 24) | `signoff run`, partition run 22 |
@@ -57,7 +57,7 @@ and global route) with the scripts of the commit that adds its record.
 | partition static IR drop | 0.7% | 0.50% | `signoff run`, partition run 22 |
 | partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22); 1,357 with the cloned clock gates (run 26) | partition runs 16, 18, 19, 21, 22 and 26 |
 | partition DRC, LVS and routing check | clean | 11 of 14 DRC rule items fail in 162 of 806 windows (M4.S.1 214, M4.S.2 206, M4.AUX.3 176); 1,536 shorts in LVS; routing check 2,860 shorts, no open net | `signoff run`, partition run 22 |
-| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19); 19,577 after two passes (run 22) | partition runs 18, 19 and 22 |
+| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19); 19,577 after two passes (run 22); 17,522 after two passes (run 26) | partition runs 18, 19, 22 and 26 |
 | clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 833.4 um on 170 nets (run 16: 6,620 um on 157); top 89.7 um on 19 nets, and two unloaded leaf nets without wire (top run 17: 128.9 um on 22 nets) | `make check-clock-layers`, partition run 22; `check-clock-layers-top`, top run 20 |
 | SLVT share | at most 35% | 6.8% partition (9,543 of 140,298 cells); 0.4% top | `make check-figures`, partition run 22; `check-figures-top`, top run 20 |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1, with the wider partition of run 19 (top run 15: 1.200:1) | top run 19 |
@@ -122,10 +122,11 @@ ASAP7 platform of OpenROAD-flow-scripts. Build results go to `build/`.
 - The partition's registers are clocked 526 ps after its `clk` pin on average (run 22, slow
   corner, routed), against about 330 ps that the 595 ps target leaves it, and its port
   registers spread over 154 ps. The tree stage now clones each clock gate for every cluster of
-  about 32 of its registers and builds the trunk from the pin (run 26): 438 ps at the tree
-  stage and 468 ps on the global route, against 526 and 554 ps for run 22, with 493 balancing
-  buffers instead of 1,265. About 150 ps still lie between the pin and the group buffers, and
-  the gate trees are five levels deep. Run 26 has not been routed in detail.
+  about 32 of its registers and builds the trunk from the pin (run 26). Routed in two passes
+  and extracted, run 26 clocks its registers 389 ps after the pin on average, against 572 ps
+  for run 22 read the same way in sta, with 493 balancing buffers instead of 1,265. About 150
+  ps still lie between the pin and the group buffers, the gate trees are five levels deep, and
+  a few registers arrive up to 575 ps. Run 26 has no sign-off run yet.
 - The repair on the global route now completes (run 23, 101 minutes): setup -103.1 ps, hold
   -28.9 ps and 497 slews on its estimates, where setup repair's flavour swaps gave back 38 ps of
   hold. Both repair stages now end with a second hold repair, which in run 24 cleared hold with
