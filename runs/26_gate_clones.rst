@@ -137,13 +137,38 @@ run 22's was 17 ps slower than its own (554.1 ps). The cause has not been examin
 registers arrive late: the latest, ``u_bank3.take_result[8]`` at 574 ps, sets the setup
 skew, and the 5% to 95% range is 71 ps.
 
+Sign-off timing
+---------------
+
+``signoff run --only clocks,slack -j 8`` ran on run 26's final database through a copy of
+``signoff/vrf_simd.toml`` that names it (the copy is not kept, and its name matches no row of
+``signoff/pending``, so the verdict reads FAIL where the project's configuration reads OPEN)::
+
+    FAIL  slack   26 of 36 items passed, 790 s
+          fail output_setup/func/SS: -0.28703 ns, ret_mask[5] to rly_ret_out[517]; 222 of 3474 endpoints miss
+          fail setup/func/SS: -0.26857 ns, debug_lane[2]$_DFF_P_/QN to u_sequencer.dbg_rdata[6]$_DFFE_PP_/D; 186 of 29820 endpoints miss
+          fail hold/func/SS: -0.11258 ns, u_bank3.g_row[0].g_slot[0].east[34]$_DFF_P_/QN to u_bank2.take_stage[25]$_DFF_P_/SI; 123 of 29820 endpoints miss
+          fail hold/func/FF: -0.13917 ns, u_bank2.g_row[0].g_slot[2].east[80]$_DFF_P_/QN to u_bank2.take_self[9]$_DFF_P_/SI; 866 of 29820 endpoints miss
+
+=============================  ===========================  ===========================
+sign-off slack                 run 22                       run 26
+=============================  ===========================  ===========================
+setup, func, SS                -295.2 ps, 427 endpoints     -268.6 ps, 186 endpoints
+output setup, func, SS         -203.0 ps, 211 endpoints     -287.0 ps, 222 endpoints
+hold, func, SS                 -102.7 ps                    -112.6 ps, 123 endpoints
+hold, func, FF                 -128.8 ps, 2,507 endpoints   -139.2 ps, 866 endpoints
+=============================  ===========================  ===========================
+
+The worst output path is the relay feedthrough that the global route detoured (above). Hold
+misses at FF fell to a third, and the worst of them are scan links between staging registers.
+
 Not done
 --------
 
-Run 26 has no sign-off run, no repair on the global route or after routing, and no layout
+Run 26 has no full sign-off run, no repair on the global route or after routing, and no layout
 picture. The top has not been rebuilt on it. The mean arrival of 389 ps is still about 60 ps
 over the partition's share of the insertion, and the late registers have not been examined.
 Before routing, the trunk takes about 150 ps from the pin to the group buffers' inputs, the
 group trees five levels to the gates, and the local trees two more. The next steps are fewer
 levels in the gate trees (the gates as the only sinks of their own builder run, with wider
-clusters), the late registers, and a sign-off run.
+clusters), the late registers, the repairs, and a full sign-off run.

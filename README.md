@@ -52,7 +52,7 @@ and global route) with the scripts of the commit that adds its record.
 | partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 526.3 ps from `clk` at SS on the routed tree, 122 ps of it from the `clk` pin to the tree's root (run 22); with the clock gates cloned by register cluster and a built trunk, mean 389.4 ps (5% to 95%: 351.5 to 422.9 ps) routed and extracted, against 571.5 ps for run 22 read the same way (sta on the final database and SPEF, not sign-off) | `signoff run`, partition run 22; sta, partition run 26 |
 | partition port register skew, clock pin slew | 62.5 ps, 60 ps | 154.3 ps at SS (137 of 5,301 registers over), 291.2 ps at TT (6 pins) | `signoff run`, partition run 22 |
 | partition setup and hold after the clock tree | clean | -11.2 ps, -47.1 ps (18 hold buffers) | partition run 17 |
-| partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; repair on the global route estimates -172.2 ps and +9.6 ps before detailed routing (run 24) | `signoff run`, partition run 22 |
+| partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; repair on the global route estimates -172.2 ps and +9.6 ps before detailed routing (run 24); run 26 without repair: -268.6 ps (186 endpoints), output setup -287.0 ps, hold -139.2 ps (866 endpoints) | `signoff run`, partition runs 22 and 26 (`--only clocks,slack`) |
 | partition slew | 100 ps | 5,954 pins over at SS, worst 863 ps, without repair; 497 estimated after the repair on the global route (runs 23 and 24) | `signoff run`, partition run 22 |
 | partition static IR drop | 0.7% | 0.50% | `signoff run`, partition run 22 |
 | partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22); 1,357 with the cloned clock gates (run 26) | partition runs 16, 18, 19, 21, 22 and 26 |
