@@ -162,6 +162,10 @@ hold, func, FF                 -128.8 ps, 2,507 endpoints   -139.2 ps, 866 endpo
 The worst output path is the relay feedthrough that the global route detoured (above). Hold
 misses at FF fell to a third, and the worst of them are scan links between staging registers.
 
+The clocks check of the same run was stopped unfinished after about an hour, to end the
+session (it took 96 minutes in run 22's full sign-off run), so run 26 has no sign-off figure
+for port register skew, insertion or clock slew.
+
 Not done
 --------
 
