@@ -28,3 +28,8 @@ macro_mw.fakeram7_64x256 = 2.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: cells, scan flops, taps and the 16 macros at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 78300

@@ -95,3 +95,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_op_interval_cycles"
 max = 4.0
+
+# outline at RTL freeze: four partitions at 56% utilization with 8 um channels fill
+# 322,100 um2; the strips and margins take the rest, with room for the link wiring
+[[goal]]
+figure = "die_area_um2"
+max = 386000
