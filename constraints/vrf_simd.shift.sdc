@@ -17,20 +17,14 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 } else {
     set corner_role flow
 }
-set aging 1.04
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
-if {$corner_role in {slow flow}} {
-    set_timing_derate -late -cell_delay [expr {1.05 * $aging}]
-    set_timing_derate -late -cell_delay [expr {1.10 * $aging}] [get_lib_cells */fakeram7_64x256]
+# The synthesis flow reads a copy of this file in its results folder, so it names the
+# derates' file by GRADE_DERATES.
+set grade_derates [file join [file dirname [info script]] grade_derates.tcl]
+if {![file exists $grade_derates] && [info exists ::env(GRADE_DERATES)]} {
+    set grade_derates $::env(GRADE_DERATES)
 }
-if {$corner_role in {fast flow}} {
-    set_timing_derate -late -clock -cell_delay [expr {1.05 * $aging}]
-}
+source $grade_derates
+apply_grade_derates $corner_role [get_lib_cells */fakeram7_64x256]
 
 # scan controls
 # shift is a scan test mode: test_mode is high throughout scan

@@ -17,31 +17,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition 60 -clock_path [all_clocks]
 set_max_transition 100 [current_design]
 
-# Variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-set sram [get_lib_cells */fakeram7_256x32]
-
-# Age the slow corner's cells and memories
-# The 4% of aging is added to the 5% on cells and to the 10% on the typical-only memory view.
-if {$corner_role eq "slow"} {
-  set_timing_derate -late -cell_delay 1.09
-  set_timing_derate -early -cell_delay 0.90 $sram
-  set_timing_derate -late -cell_delay 1.14 $sram
-} else {
-  set_timing_derate -late -cell_delay 1.05
-  set_timing_derate -early -cell_delay 0.90 $sram
-  set_timing_derate -late -cell_delay 1.10 $sram
+# Variation and aging
+# The grade's derates, written once for both levels.
+# The synthesis flow reads a copy of this file in its results folder, so it names the
+# derates' file by GRADE_DERATES.
+set grade_derates [file join [file dirname [info script]] grade_derates.tcl]
+if {![file exists $grade_derates] && [info exists ::env(GRADE_DERATES)]} {
+    set grade_derates $::env(GRADE_DERATES)
 }
-
-# Age the fast corner's capture clocks
-# Late clock paths are slowed by 4% more at the fast corner, which delays the capture edge of every
-# hold check.
-if {$corner_role eq "fast"} {
-  set_timing_derate -late -clock -cell_delay 1.09
-  set_timing_derate -late -clock -net_delay 1.09
-}
+source $grade_derates
+apply_grade_derates $corner_role [get_lib_cells */fakeram7_256x32]
 
 # Test mode
 # test_mode selects clk on the bypass mux for the whole test. scan_en stays free, so that both the

@@ -4,7 +4,7 @@ SIMD_BUILD    := build/vrf_simd
 SIMD_LOGS     := $(SIMD_BUILD)/logs
 SIMD_RTL      ?= $(addprefix rtl/,clock_gate.sv operand_stage.sv return_port.sv select_chain.sv select_register.sv \
                  simd_bank.sv simd_relay.sv simd_sequencer.sv sram_64x256.sv store_port.sv vrf_simd.sv)
-SIMD_SDC      := constraints/vrf_simd.func.sdc
+SIMD_SDC      := constraints/vrf_simd.func.sdc constraints/grade_derates.tcl
 SIMD_COMMON   := scripts/flow/common.tcl
 SIMD_THREADS  := 8
 # The routed database that the final stage takes: the repair after detailed routing and its

@@ -24,7 +24,7 @@ export PARTITION_DIR VIEWS_DIR TOP_BUILD
 IDEAL_VIEWS := $(VIEWS_DIR)/vrf_simd.lef $(foreach corner,slow typical fast,$(VIEWS_DIR)/vrf_simd_$(corner).lib)
 CLOCKED_VIEWS := $(foreach corner,slow typical fast,$(VIEWS_DIR)/clocked/vrf_simd_$(corner).lib)
 VIEWS := $(IDEAL_VIEWS) $(CLOCKED_VIEWS)
-CONSTRAINTS := constraints/vrf_top.func.sdc constraints/vrf_top.shift.sdc
+CONSTRAINTS := constraints/vrf_top.func.sdc constraints/vrf_top.shift.sdc constraints/grade_derates.tcl
 FLOORPLAN_SCRIPTS := scripts/top/common.tcl scripts/top/floorplan.tcl scripts/top/macros.tcl \
                      scripts/top/pins.tcl scripts/top/power.tcl scripts/top/scan.tcl
 GLOBAL_SCRIPTS := scripts/top/common.tcl scripts/top/global_place.tcl scripts/top/link_regions.tcl \
@@ -62,7 +62,7 @@ $(VIEWS_DIR)/vrf_simd.ports: $(VIEWS_DIR)/vrf_simd.lef
 	awk '/^  PIN /{pin = $$2} /DIRECTION/{print pin, $$2}' $< | sort > $@
 
 # Synthesis
-$(eval $(call content,synth,$(TOP_RTL) flow/vrf_top/config.mk constraints/vrf_top.func.sdc $(VIEWS_DIR)/vrf_simd.ports))
+$(eval $(call content,synth,$(TOP_RTL) flow/vrf_top/config.mk constraints/vrf_top.func.sdc constraints/grade_derates.tcl $(VIEWS_DIR)/vrf_simd.ports))
 
 synth-top: $(TOP_BUILD)/1_synth.v
 
@@ -85,8 +85,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(OPENROAD) scripts/top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
 
 # Placement and reports
-$(eval $(call content,global,$(TOP_BUILD)/2_floorplan.odb $(GLOBAL_SCRIPTS) constraints/vrf_top.func.sdc))
-$(eval $(call content,place,$(TOP_BUILD)/3_1_global.odb $(PLACE_SCRIPTS) constraints/vrf_top.func.sdc))
+$(eval $(call content,global,$(TOP_BUILD)/2_floorplan.odb $(GLOBAL_SCRIPTS) constraints/vrf_top.func.sdc constraints/grade_derates.tcl))
+$(eval $(call content,place,$(TOP_BUILD)/3_1_global.odb $(PLACE_SCRIPTS) constraints/vrf_top.func.sdc constraints/grade_derates.tcl))
 
 place-top: $(TOP_BUILD)/3_place.odb reports-top
 

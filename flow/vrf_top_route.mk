@@ -10,7 +10,7 @@ PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
 .PHONY: cts-top route-top finish-top
 
 # Clock tree
-$(eval $(call content,cts,$(TOP_BUILD)/3_place.odb $(CTS_SCRIPTS) constraints/vrf_top.func.sdc $(CLOCKED_VIEWS)))
+$(eval $(call content,cts,$(TOP_BUILD)/3_place.odb $(CTS_SCRIPTS) constraints/vrf_top.func.sdc constraints/grade_derates.tcl $(CLOCKED_VIEWS)))
 
 cts-top: $(TOP_BUILD)/4_cts.odb
 
@@ -18,7 +18,7 @@ $(TOP_BUILD)/4_cts.odb: $(STAMPS)/cts.md5
 	$(OPENROAD) scripts/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/4_cts.log
 
 # Global routing
-$(eval $(call content,route,$(TOP_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) constraints/vrf_top.func.sdc $(CLOCKED_VIEWS)))
+$(eval $(call content,route,$(TOP_BUILD)/4_cts.odb $(ROUTE_SCRIPTS) constraints/vrf_top.func.sdc constraints/grade_derates.tcl $(CLOCKED_VIEWS)))
 
 $(TOP_BUILD)/5_1_global_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) scripts/top/route.tcl 2>&1 | tee $(TOP_BUILD)/5_1_global_route.log

@@ -8,6 +8,7 @@ export PLATFORM        = asap7
 export VERILOG_FILES      ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = constraints/vrf_simd.func.sdc
+export GRADE_DERATES       = $(abspath constraints/grade_derates.tcl)
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef

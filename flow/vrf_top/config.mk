@@ -12,6 +12,7 @@ VIEWS_DIR ?= build/vrf_top/views
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(abspath $(TOP_RTL))
 export SDC_FILE = $(TOP_ROOT)/constraints/vrf_top.func.sdc
+export GRADE_DERATES = $(TOP_ROOT)/constraints/grade_derates.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Cells at the slow corner
