@@ -58,7 +58,11 @@ puts "middle gaps blocked: [llength $gap_boxes], taps removed $removed_taps"
 # Place for timing and routability
 # Global routing of a timing-driven placement alone overflowed in the channels between the
 # macro columns, so the placer also spreads cells where its routing estimate is congested.
-set place_density 0.60
+# The standard cells fill about 35% of the area that the macros leave free. At a target
+# density of 0.60 the placer packed them into the north two thirds of both channels and left
+# the south third nearly empty (run 22), where the router's end-of-line and spacing markers
+# on M2 to M4 gathered. A target near the real utilization spreads them over the channels.
+set place_density 0.45
 set_layer_adjustments
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
