@@ -1,0 +1,398 @@
+Balustrade-VRF integration guide
+================================
+
+Balustrade-VRF is the vector register file and operand delivery of one GPU compute unit. You
+place it in the chip as the hard block ``vrf_top``, which holds four copies of the hardened
+partition ``vrf_simd`` (16 ``fakeram7_64x256`` each), the scalar register file (four
+``fakeram7_256x32``), the memory and LDS links, the AXI4-Lite port and the clock and reset logic.
+It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The ports
+and their cycle behaviour are given in the interface specification.
+
+The block is not signed off. The figures below come from the runs named with them, and the
+misses that are still open are listed at the end.
+
+Outline and partitions
+----------------------
+
+The die is 685.422 x 546.48 um (374,569 um2, aspect 1.254:1) in top runs 19 and 20, against the
+outline goal of 386,000 um2 locked at RTL freeze. The four partitions stand in a 2x2 array
+with channels of 7.968 um (vertical) and 7.944 um (horizontal). A west strip of 15.5 um holds
+the issue stages, the scalar memories, the AXI4-Lite slave, the debug bridge, the reset stages
+and the clock divider. An east strip of 58.0 um holds the link stage. Margins of 10 um along
+the north and south edges hold the port buffers of the operand and result buses. The floorplan
+derives every dimension from the partition's abstract, so the outline will change whenever the
+partition changes size. Its derivation is given in the design plan, section "Sizes and
+margins".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 54
+
+   * - instance
+     - corner
+     - orientation
+     - edges
+   * - ``u_simd0``
+     - north-west
+     - R0
+     - ALU pins north, issue side west
+   * - ``u_simd1``
+     - north-east
+     - R0
+     - ALU pins north, issue side west, facing ``u_simd0``
+   * - ``u_simd2``
+     - south-west
+     - MX
+     - ALU pins south, issue side west
+   * - ``u_simd3``
+     - south-east
+     - MX
+     - ALU pins south, issue side west, facing ``u_simd2``
+
+The south row is mirrored about x, so every partition's ALU edge faces the die edge and the two
+rows face each other across the middle channel with their clock, reset and scan pins.
+
+Pins and routing layers
+-----------------------
+
+Every pin stands on the die edge on a routing track of its layer, whose pitch is 0.048 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 10 28
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - north
+     - ``opd0``, ``res0``, ``opd1``, ``res1``
+     - 4,104
+     - M5
+   * - south
+     - ``opd2``, ``res2``, ``opd3``, ``res3``
+     - 4,104
+     - M5
+   * - west
+     - ``iss*``, ``sclr_*``, ``axi_*``, ``clk``, ``rst_n``, ``ctl_rst_n``, ``ctl_phase``,
+       ``test_mode``, ``scan_en``, ``scan_in[162:0]``, ``scan_out[162:0]``
+     - 1,026
+     - M4
+   * - east
+     - ``mem_*``, ``lds_*``, ``scan_in[171:163]``, ``scan_out[171:163]``
+     - 2,184
+     - M4
+
+Each operand and result pin stands straight above (or below) the partition pin that its net
+reaches. ``clk`` is at the middle of the west edge, with the resets, ``ctl_phase``, the scalar
+unit and AXI4-Lite ports and the scan ports around it. The issue ports of SIMD 0 and 1 stand
+south of the north pair of scalar memories, and those of SIMD 2 and 3 north of the south pair.
+The memory link takes the north half of the east edge and the LDS link the south half, with the
+link stage's scan ports between them.
+
+The block routes signals on M2 to M7, and over the partitions on M7 only, since each partition
+blocks M1 to M6. Clock nets above the last buffer level use M6 and M7. M8 and M9 carry the
+block's supply straps over the whole die and no signal. The block therefore leaves no routing
+layer free for chip signals above it, and your signals must pass around it.
+
+Supply
+------
+
+The grid uses M1 and M2 rails, M5 and M6 straps in the strips, margins and channels, M7 straps
+every 10.8 um, and M8 and M9 straps every 25 um over the whole die. M7 joins the partitions' M6
+supply pins. The static drop was analysed with bumps modelled on the M9 straps, 50 um apart in
+x and y for each rail, with the VSS bumps offset by half a pitch from the VDD bumps. Each bump is
+three source points 6 um apart along its strap under a 16 um pad. The bump model that sign-off
+reads has 143 VDD and 130 VSS bumps. Your package must connect to the M9 straps at least this densely, or
+the drop figures below no longer hold.
+
+The static drop limit is 2% of the supply on each rail, counted from the bumps to every cell.
+It is shared between the levels because their drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - level
+     - share
+     - measured from
+     - measured
+   * - partition
+     - 0.7%
+     - its M6 supply pins
+     - 0.50% (run 22)
+   * - top
+     - 1.3%
+     - the bumps on M9 to the partitions' M6 pins and the top's own cells
+     - 3.36% VDD, 3.69% VSS at ``u_sgpr.u_sram3`` in the west strip (top run 20)
+
+The drop ahead of the bumps is outside this 2% and belongs to your own supply budget. The
+workload draws 570.8 mW in the sign-off of top run 20, with each partition at the 133.8 mW of
+run 22 and every SRAM taken as 2.5 mW and always active. The dynamic drop has not been measured.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - source
+     - use
+   * - ``clk``
+     - port
+     - Core clock, 800 MHz (1.25 ns) in operation and 100 MHz (10 ns) in scan shift. Every port
+       except the AXI4-Lite port is synchronous to it.
+   * - ``ctl_clk``
+     - inside
+     - ``clk`` divided by two in the clock divider and defined at the output of its bypass mux.
+       It clocks the AXI4-Lite slave, its status and drop registers and the control reset
+       stages. With ``test_mode`` high the mux passes ``clk``.
+
+``ctl_clk`` is not a port. The output ``ctl_phase`` is high in every ``clk`` cycle that ends on
+a rising edge of ``ctl_clk``, so a master clocked by ``clk`` must drive and sample the AXI4-Lite
+signals at those edges only. Every path between the two domains is timed, and neither domain
+needs a synchronizer.
+
+Both clocks are constrained with 40 ps of setup and 8 ps of hold uncertainty and a transition
+limit of 60 ps on clock pins (100 ps on data). The insertion targets, counted from the ``clk``
+port, are 595 ps for ``clk`` and 700 ps for ``ctl_clk``, with a skew of 100 ps in each domain
+across both levels. Flat timing of top run 20 with partition run 22 measures ``clk`` at up to
+1,014.0 ps (mean 821.0 ps) with 444.5 ps of skew at the slow corner, and ``ctl_clk`` at 861.2
+ps with 9.4 ps of skew. Its stitched parasitics leave 32,352 of 77,264 drivers unannotated or
+partial, so these figures are not final. Until the targets are met, balance your tree against
+the insertion of the block's own timing views rather than against the targets.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both are active low and
+synchronous to ``clk``, because the ASAP7 scan flip-flops have no asynchronous reset, so ``clk``
+must run while either is low. Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``ctl_rst_n``
+for at least 8.
+
+At power-up, hold both low and release them in either order. Registers start undefined and the
+reset reaches them through register stages, so in the first reset every output is undefined
+until the cycle that the interface specification gives for it. The store valids and
+``sclr_rvalid`` can be high in the first two cycles of that reset with no transfer behind them,
+and your receivers must ignore them until then. Where ``rst_n`` is first sampled high at edge R,
+the scalar unit and link ports accept transfers from edge R+3 on, and ``iss{s}_active`` rises in
+cycle C(R+5). Issue nothing before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Operations, returns, stores and scalar unit requests in flight are lost. Ready outputs
+       and store valids are low from cycle C(X+2), where X is the edge at which ``rst_n`` is
+       first sampled low, and ``iss{s}_active`` falls in cycle C(X+5). The AXI4-Lite slave keeps
+       working, every debug access completes with SLVERR, and ``ctl_clk`` and ``ctl_phase`` keep
+       their phase.
+   * - ``ctl_rst_n`` alone
+     - The AXI4-Lite slave drops its access in flight and holds every ready and valid output
+       low. A vector debug access already passed to the core still ends there. The core domain
+       keeps working, and ``ctl_clk`` and ``ctl_phase`` keep their phase.
+   * - both
+     - ``ctl_clk`` stops low and ``ctl_phase`` is high while both are sampled low. ``ctl_clk``
+       rises again at the first ``clk`` edge at which either reset is sampled high, and the
+       control domain stays in reset for two ``ctl_clk`` cycles more.
+
+Port budgets
+------------
+
+Each port budget is the outside's share of the cycle, counted from the mean clock arrival at
+the block's registers. An input delay is the latest arrival at the pin, and an output delay the
+time that the outside needs after the pin. Every minimum delay is 0 ps. Timing assumes that
+every input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_L`` and that every output carries
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - ports
+     - dir
+     - max (ps)
+     - clock
+   * - ``iss*`` inputs and outputs
+     - in, out
+     - 625
+     - ``clk``
+   * - ``opd*``
+     - out
+     - 440
+     - ``clk``
+   * - ``res*``
+     - in
+     - 500
+     - ``clk``
+   * - ``sclr_*``
+     - in, out
+     - 560
+     - ``clk``
+   * - ``mem_*``, ``lds_*``
+     - in, out
+     - 680
+     - ``clk``
+   * - ``rst_n``, ``ctl_rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 625
+     - ``clk``
+   * - ``ctl_phase``
+     - out
+     - 625
+     - ``clk``
+   * - ``scan_in*``, ``scan_out*``
+     - in, out
+     - 100
+     - ``clk``
+   * - ``axi_*``
+     - in, out
+     - 1,250
+     - ``ctl_clk`` (2.5 ns)
+
+In scan shift every port has 5,000 ps of the 10 ns period. The partitions' own budgets inside
+the block are derived in the design plan, section "Partition port budgets", with the same
+driver and load.
+
+Scan
+----
+
+Scan is full, with chains of at most 500 flip-flops each within one level. ``scan_in`` and
+``scan_out`` carry 172 chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 12 42
+
+   * - bits
+     - chains of
+     - chains
+     - longest chain
+   * - 40s to 40s+39
+     - ``u_simd{s}``
+     - 40 each
+     - 316 flip-flops (run 11)
+   * - 160 to 162
+     - west strip
+     - 3
+     - 357 flip-flops (top run 10)
+   * - 163 to 171
+     - east strip
+     - 9
+     - 485 flip-flops (top run 10)
+
+Hold ``test_mode`` high for the whole test. It makes ``ctl_clk`` equal to ``clk`` and opens the
+gates on the scan outputs, which are held low while ``test_mode`` is low. ``scan_en`` selects
+shift. Both reach every flip-flop and clock gate as buffered nets with no register, and the
+clock gates take ``scan_en`` on their test input, so every branch of the tree runs in shift.
+Shift runs at 100 MHz, and the shift mode times capture at the same 10 ns period. No at-speed
+capture mode is constrained. Each scan flip-flop has ``QN`` only and its ``SI`` takes the
+``QN`` of the one before, so the data inverts at every stage.
+
+A shift simulation passes data through all 172 chains from the top ports on partition run 22
+and top run 20. It has no delays, so it does not show shift hold.
+
+Figures that are estimates
+--------------------------
+
+The SRAMs have a typical view only, and their slow and fast corners are not modelled. Their
+cells are derated by 10% for variation instead of 5%, with the 4% aging derate on top as for
+every cell. Every figure that rests on this view is an estimate:
+
+- The setup slack at the slow corner and the hold slack at the fast corner of every path that
+  starts at an SRAM output or ends at an SRAM input, at both levels and in flat timing.
+- The hold requirement of the SRAM address and data inputs.
+- The workload power and the static drop, which take every SRAM as 2.5 mW and always active.
+
+The worst paths that the sign-off runs of run 22, run 26 and top run 20 name start and end at
+flip-flops or ports, not at an SRAM.
+
+Open misses
+-----------
+
+This list follows the project's list of open misses (``signoff/pending``) as it stood at
+commit 1b514be.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - figure
+   * - ``vrf_simd:routing``
+     - The routing check of run 22 fails 31 of 35 items with 19,018 router violations and 2,860
+       shorts and no open net. Two detailed passes left 19,577 markers, 16,263 of them in the
+       two channels, over a global route with 1,915 overflow. Over the repaired global route the
+       first detailed pass leaves 97,906 violations against 70,580 without the repair (run 25).
+   * - ``vrf_simd:slack``
+     - Setup -295.2 ps at SS (427 of 29,568 endpoints), output setup -203.0 ps (211 of 3,474),
+       hold -102.7 ps at SS and -128.8 ps at FF (2,507 endpoints at FF), run 22. The repair on
+       the global route estimates -103.1 ps and -28.9 ps (run 23), and -172.2 ps and +9.6 ps
+       with its second hold repair (run 24).
+   * - ``vrf_simd:clocks``
+     - Port register skew 154.3 ps at SS (137 of 5,301 port registers over 62.5 ps) and clock
+       pin slew 291.2 ps at TT (6 of 12,654 pins), run 22. With cloned clock gates and a built
+       trunk, registers and SRAMs lie at 413 to 467 ps at the tree stage and at a mean of 389 ps
+       routed, read in sta without a sign-off run (run 26).
+   * - ``vrf_simd:electrical``
+     - 5,954 pins over the 100 ps slew limit at SS, worst 863 ps, without repair (run 22). The
+       repair on the global route leaves 497 on its estimates (runs 23 and 24).
+   * - ``vrf_simd:drc``
+     - 11 of 14 rule items fail in the 162 of 806 windows that the deck ran on (M4.S.1 214,
+       M4.S.2 206, M4.AUX.3 176 and eight more), run 22.
+   * - ``vrf_simd:lvs``
+     - 1,536 shorts, one of them joining VDD and VSS, run 22.
+   * - ``vrf_top:routing``
+     - The routing check of top run 20 fails 37 of 41 items with 40,577 router violations and
+       31,362 shorts. Two detailed passes left 95,995 violations, 41,949 of the 44,393 listed
+       markers in the east strip, over a global route with 20,028 overflow (top run 19).
+   * - ``vrf_top:drc``
+     - 19 of 22 items fail with 10,898 markers in the 759 of 3,795 windows that the deck ran on,
+       9,662 of them in the east strip (top run 20).
+   * - ``vrf_top:lvs``
+     - The command's LVS trace runs out of memory on the top's GDS on this 48 GB machine (top
+       runs 17 and 20). Until it runs, the top's shorts are judged by its routing check (31,362
+       shorts, top run 20).
+   * - ``vrf_top:levels``
+     - The partition has not passed a whole run. Run 22 is open on routing, DRC, LVS, slack,
+       clocks and slew.
+   * - ``clock_skew_hierarchy``
+     - ``clk`` arrival spreads over 444.5 ps at the slow corner (569.4 to 1,014.0 ps) and 327.7
+       ps at the fast one. ``ctl_clk`` passes with 9.4 ps. Flat timing, top run 20 with
+       partition run 22.
+   * - ``clock_insertion``
+     - ``clk`` insertion up to 1,014.0 ps at the slow corner (mean 821.0 ps) against 595 ps, 526
+       ps of it inside the partition. ``ctl_clk`` 861.2 ps against 700 ps in mode func (745.0 ps
+       in mode shift). Same flat timing.
+   * - ``flat_timing``
+     - 24 of 60 items fail. Setup -859.9 ps in mode func at the slow corner, hold -235.2 ps
+       (slow) and -135.2 ps (fast) in mode func, -119.0 ps and -135.2 ps in mode shift. The
+       stitched parasitics leave 32,352 of 77,264 drivers unannotated or partial.
+   * - ``clock_layers``
+     - 833.4 um of 170 upper clock nets lie off M5 and M6 in the routed partition (run 22). In
+       the routed top, 89.7 um of 19 trunk nets lie off M6 and M7, and two leaf nets without
+       loads have no wire (top run 20).
+   * - ``vrf_top:slack``
+     - Setup -901.4 ps at SS (2,660 of 16,174 endpoints), hold -269.4 ps at SS (2,374
+       endpoints) and -194.1 ps at FF (3,086), top run 20 with the routed partition of run 22.
+       The top's tree was balanced against the partition's tree stage, 216 ps earlier than its
+       routed registers.
+   * - ``vrf_top:electrical``
+     - 842 pins over the 100 ps slew limit at SS, worst 235 ps, and 172 scan outputs with no
+       port buffer (top run 20).
+   * - ``vrf_top:ir``
+     - Static drop 3.36% on VDD and 3.69% on VSS against the top's 1.3% share, at the scalar
+       memory ``u_sgpr.u_sram3`` in the west strip (top run 20).
+   * - ``vrf_top:clocks``
+     - Port register skew 65.0 ps at SS (1 of 2,753 port registers over 62.5 ps) and clock pin
+       slew 108.2 ps at TT (17 of 5,433 pins), top run 20.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off views under ``build/handoff/LEVEL/``.
