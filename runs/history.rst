@@ -1,0 +1,100 @@
+Run history
+===========
+
+Balustrade-VRF has been taken from RTL to routed GDS at both levels, the partition ``vrf_simd``
+in runs 01 to 26 and the top ``vrf_top`` in top runs 01 to 20. Each run that decided something
+has a record of its own in this folder, and the table of runs gives their main figures.
+
+State after the latest runs
+---------------------------
+
+Both levels have been taken from RTL to routed GDS with the committed scripts, and ``signoff
+run`` has run on each. The partition's full sign-off run on run 22 (two detailed passes over a
+global route with 1,915 overflow, no timing repair) passes 21 checks and is open on routing,
+DRC, LVS, slack, clocks and slew. The top of top run 20, routed in detail on that partition's
+tree stage and signed off against its routed views, passes 21 checks and is open on routing, IR
+drop, DRC, LVS, slack, clocks, slew and levels. Its DRC check, run apart on eleven cores for two
+hours, finds 10,898 markers in 19 rules, 89% of them in the east strip, and its LVS check cannot
+run here (a fault of the command, listed). The repair on the global route now completes (runs
+23 and 24), and the first detailed pass over its result leaves 97,906 violations against 70,580
+without it (run 25, second pass stopped). The RTL is frozen (record "RTL freeze"). Every known
+miss is listed in ``signoff/pending``.
+
+Commits of the runs
+-------------------
+
+Figures of the SRAM paths rest on the typical-only SRAM view and are estimates. Clock and slack
+figures before detailed routing use placement or global-route parasitics. The runs were made at
+these commits: the partition's run 16 sign-off at 18fb119, with its coverage and mutant checks
+run again at 7271922 and its gate-level check at 3d1e0e5; run 17 at ec06ec6 (global route at
+2ecef93); run 18 at a4a1e54, routed in detail and finished at d596ec5, with its partial sign-off
+run at 8113eb5; run 19 at 8113eb5 (routing at 4c54589, partial sign-off run at 09067a0); top run
+17 routed at 18fb119 and finished at 54918ef, with flat timing at 54918ef and its sign-off run
+at f955796; run 21 at f343845; run 22 and top run 19 with the scripts of 6b500f7 (the repair
+stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc86b6; run 23 at
+1cc86b6; run 24 at dd60b57; run 25 at 6060b1b; top run 20 routed at 1cc86b6 and finished,
+signed off and timed flat at c726216, with its DRC and LVS runs at e155c46; run 26 (tree stage
+and global route) with the scripts of the commit that adds its record (22391f0), its detailed
+route recorded in 0ba23f3 and its sign-off timing in fcc64a2. The bench, coverage and mutant
+figures of ``make test`` come from a clean checkout of b8c3d8d (record "RTL freeze").
+
+Open items and known weaknesses
+-------------------------------
+
+- The partition's global route overflowed by 94,462 in run 16, all of it vertical, in the two
+  channels between the macro columns. Overflow passes brought it to 19,218 (run 18), channels
+  widened from 62.7 to 70.9 um to 6,402 (run 19), and blocked gaps over the middle macro columns
+  with M5's reserve freed to 1,915 (runs 21 and 22), which is the channels' own through-traffic.
+  Two detailed passes leave 19,577 router markers on run 22, mostly end-of-line and spacing
+  markers on M2 to M4, 16,263 of them in the two channels. Its full sign-off run finds 2,860
+  shorts in the routing check, 1,536 in LVS, and 11 of 14 DRC rule items failing.
+- The partition's registers are clocked 526 ps after its ``clk`` pin on average (run 22, slow
+  corner, routed), against about 330 ps that the 595 ps target leaves it, and its port
+  registers spread over 154 ps. The tree stage now clones each clock gate for every cluster of
+  about 32 of its registers and builds the trunk from the pin (run 26). Routed in two passes
+  and extracted, run 26 clocks its registers 389 ps after the pin on average, against 572 ps
+  for run 22 read the same way in sta, with 493 balancing buffers instead of 1,265. About 150
+  ps still lie between the pin and the group buffers, the gate trees are five levels deep, and
+  a few registers arrive up to 575 ps. Run 26 has sign-off slack figures but no full sign-off
+  run, and its clocks check was stopped unfinished.
+- The repair on the global route now completes (run 23, 101 minutes): setup -103.1 ps, hold
+  -28.9 ps and 497 slews on its estimates, where setup repair's flavour swaps gave back 38 ps of
+  hold. Both repair stages now end with a second hold repair, which in run 24 cleared hold with
+  38 buffers (+9.6 ps) while setup read -172.2 ps after legalization and the global route of the
+  changes. Its first detailed pass leaves 97,906 violations, against 70,580 without the repair
+  (run 25), and the second pass was stopped at 40% to end the session. The router takes about
+  45 GB on the partition, which leaves no room for any other run on this machine.
+- The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
+  89 GiB array, signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top run 17),
+  and on top run 20 it stopped with a memory error under a 28 GB limit and again, after 58
+  minutes, with 48 GB of swap under an 88 GB limit. The item stays open as a fault of the
+  command. Until it runs, the top's shorts are judged by its routing check (31,362 shorts, top
+  run 20) and the partition's by its own LVS run.
+- The top's DRC check needs about two hours of eleven cores. On top run 20 it fails 19 rule
+  items with 10,898 markers in the 759 windows that it ran on, 9,662 of them in the east strip,
+  where the router left its markers.
+- The top's detailed route leaves 95,995 violations (top run 20), 94% of the listed markers in
+  the 58 um east strip around the link stage.
+- The top's tree is balanced against the partition's clocked view, which top run 19 took from
+  the tree stage of run 22 (310 ps). The routed partition clocks its registers 216 ps later, so
+  top run 20 misses setup by 901 ps from the partitions' debug read data and hold by 194 ps
+  into their result inputs. Flat timing spreads ``clk`` over 444.5 ps, up to 1,014 ps. The top
+  has to be rebuilt on the routed partition's views once the partition's own insertion is down.
+- The control domain follows ``clk`` at the top's registers by the divider's delay (``ctl_clk``
+  at 861 ps in flat timing). The divider's toggle register takes both reset inputs, so it is a
+  port register and cannot be clocked earlier than the other port registers. Clocking it ahead
+  needs the reset inputs registered in front of it.
+- The flat timing script's stitched parasitics leave 32,352 of 77,264 drivers unannotated or
+  partial, among them the partitions' port buffers, so its figures are not final.
+- Two mutants of the top survive and are taken as invisible at the ports: the store handshake
+  with ``st_valid`` stuck at 1 (the top never raises ``st_ready`` to a partition that offers
+  nothing) and a one-cycle shift of the reset hold while ``ctl_clk`` is stopped and the control
+  domain is in reset either way. One mutant of the partition survives: the store mask register
+  loaded every cycle instead of on capture, which is seen only while ``st_valid`` is low, since
+  the queue head and quarter change only on a handshake. None has a test.
+- The four-state simulation runs on the synthesized netlists, since Icarus cannot read the
+  RTL's variable indices into multi-dimensional packed arrays.
+- The scan shift simulation has no delays, so it does not show shift hold.
+- RTL freeze is declared (record "RTL freeze"): the RTL last changed for the bank select chains
+  (run 16), and no run since has called for a change. After the freeze, an RTL change needs a
+  reason from a report, a review or a failing test, named in its commit.
