@@ -9,6 +9,10 @@ specification was written and got the same treatment. Rows 15 to 19 come from a 
 of the plan, which worked further cases through it after the RTL existed. Each held for the plan
 as first written, and each is handled by the specification and design as they now stand.
 
+A bench run is named by its test (``test=NAME``, with ``part`` where the test has parts). The
+tests belong to the top's bench, which ``make test`` and the sign-off bench check run. The reset
+cases are listed apart after the table, since several rows depend on them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 8 28 22
@@ -34,8 +38,8 @@ as first written, and each is handled by the specification and design as they no
      - high
      - Hazard distance is counted in windows. The destination history shifts every window, and
        an empty window enters it with no destination.
-     - bench run ``test=hazards``: dependent reads after zero, one and two empty windows, and
-       after a two-window operation
+     - bench run ``test=hazards``: dependent reads after zero to three empty windows, and after
+       a two-window operation
    * - 3
      - Debug write beside a pending result. A writes v9 and the issuer stops. A debug write in
        the next window was lost to A's later full-row write, or took the same write slot in the
@@ -51,7 +55,8 @@ as first written, and each is handled by the specification and design as they no
      - medium
      - The partition registers its slot plan straight from the top's issue register, and
        operands leave in C6.
-     - bench assertion on every operation in every run: first quarter seven cycles after issue
+     - the operand check of every bench run, which expects each operation's first quarter on
+       ``opd{s}`` seven cycles after its issue cycle
    * - 5
      - Debug access hangs AXI4-Lite. With one operation every window a debug access never found
        a free window and RVALID never rose. A debug access into a core reset was to be dropped,
@@ -69,7 +74,9 @@ as first written, and each is handled by the specification and design as they no
      - high
      - The divider is held only while both resets are asserted. After a reset of both, the
        control domain stays in reset for two ``ctl_clk`` cycles after the divider restarts.
-     - bench run ``test=resets`` (each domain alone and both), and the four-state simulation
+     - bench run ``test=resets`` (each domain alone and both), and the four-state simulation of
+       ``make check-four-state`` on the synthesized netlists of partition run 22 and top run 19
+       (``rst_n`` held 4 cycles, ``ctl_rst_n`` 8, none of 40 control outputs unknown)
    * - 7
      - Operations lost after reset. An operation issued in the first cycle after ``rst_n`` rose
        reached a partition still in reset one stage later and vanished, and the issuer waited
@@ -77,7 +84,9 @@ as first written, and each is handled by the specification and design as they no
      - medium
      - Issue report ``iss{s}_active``, driven from the last reset stage, which the issuer must
        see high. An operation that breaks an issue rule is dropped and counted.
-     - bench run ``test=resets``: issue in the first window after each reset ends
+     - bench runs ``test=resets`` and ``test=windows``, part ``restart``: issue on every SIMD in
+       the first window after a core reset and after both resets. A control reset alone does
+       not stop issue.
    * - 8
      - Store valid withdrawn. A store quarter that was not taken at once was to be read again
        later, so valid fell before the handshake and a valid-then-ready receiver never took
@@ -85,8 +94,10 @@ as first written, and each is handled by the specification and design as they no
      - medium
      - The store data register holds data and valid until the handshake, and the top's store
        arbiter changes its choice only after a transfer.
-     - bench run ``test=links``: ready delayed and toggling, four SIMDs on one link, a long
-       stall, and a core reset in mid-store
+     - bench run ``test=links``: ready delayed and toggling, four SIMDs on one link, and a long
+       stall. A core reset in mid-store is not covered. No test asserts ``rst_n`` while a store
+       quarter waits for its ready. The core reset of ``test=resets`` comes among random
+       traffic that issues stores, but the bench does not make sure that one is in flight.
    * - 9
      - Pipelined scan enable. A register on ``scan_en`` became a scan flip-flop, shifted data
        into the enable and corrupted every chain in scan shift. Sign-off of each level alone
@@ -94,7 +105,8 @@ as first written, and each is handled by the specification and design as they no
      - medium
      - ``scan_en`` and ``test_mode`` are buffered nets with no register. Chains are flushed from
        the top ports.
-     - scan shift simulation of every chain from the top ports
+     - scan shift simulation of every chain from the top ports (``make scan-shift``, 172 of 172
+       chains on partition run 22 and top run 20)
    * - 10
      - East-west tracks in the partition. With one bank per macro column, about 4,400 wires had
        to cross the middle of the partition, where the macros leave only M6: 110% of the usable
@@ -102,7 +114,8 @@ as first written, and each is handled by the specification and design as they no
      - high
      - Macro columns are arranged by lane half, with ``opd`` and ``res`` lanes pinned to match,
        so about 1,900 wires cross.
-     - global-route overflow and congestion map of the first placed partition
+     - partition run 11, the first global route of the placed partition, whose congestion
+       report places the overflow in the channels and over the outer macro columns
    * - 11
      - Cell estimates. The plan's registers, one buffer per port including the relay, and the
        SRAM input hold buffers come to about 46,000 placed cells per partition and 17,500 at the
@@ -110,7 +123,8 @@ as first written, and each is handled by the specification and design as they no
      - medium
      - Estimates restated and outlines enlarged. ``STAGING_ROWS`` is set from the first
        synthesis count.
-     - cell count at the first synthesis and utilization of the first placement
+     - partition run 02, the first synthesis and placement of the RTL (57,619 cells, 59.9%
+       utilization)
    * - 12
      - Debug access in a window with an operation. The window after two empty windows carried a
        two-source operation with a partial write, whose old-row read took the only free read
@@ -154,7 +168,8 @@ as first written, and each is handled by the specification and design as they no
      - A partial return reads its old row in any free read slot, merges it in the holding
        register, and is written in a later free write slot. The bound (16 windows under rule
        6) is stated.
-     - bench run ``test=slots``, part ``returns``: worst wait 39 cycles
+     - bench run ``test=slots``, part ``returns``, which prints the longest wait. It fails only
+       a wait over 256 cycles, so the stated bound of 64 cycles is not checked as such.
    * - 17
      - Window phase unknown to the issuer. Operations five cycles apart read bank 0 in the
        slot of an earlier write and took the wrong quarter of a forwarded result.
@@ -179,3 +194,95 @@ as first written, and each is handled by the specification and design as they no
        answers SLVERR. After a control reset the cut access ends in the core domain, and the
        next access starts only once the bridge is idle.
      - bench run ``test=windows``, part ``debug``
+
+Reset cases
+-----------
+
+Each reset is tried alone, in the middle of traffic, and with an access in the first cycle in
+which each port may take one after the reset ends. R is the edge at which the reset is first
+sampled high. In every bench run the bench also checks, through every reset, that ``ctl_phase``
+keeps its phase and is high while both resets are sampled low, that the AXI4-Lite slave holds
+its ready and valid outputs low in a control reset, and that the core ports hold their ready
+outputs and store valids low in a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - reset
+     - case
+     - covered by
+   * - ``rst_n``
+     - alone
+     - ``test=windows``, part ``restart``: four core resets of 4 to 7 cycles, one asserted in
+       each window phase. ``test=debug``: register and debug accesses while the core domain is
+       in reset.
+   * - ``rst_n``
+     - in mid-traffic
+     - ``test=resets``: operations with stores and scalar operands on every SIMD, loads on both
+       links and scalar unit requests up to the reset, and a vector debug read waiting on SIMD
+       2. A store that waits for its ready when the reset comes is not forced (see row 8).
+   * - ``rst_n``
+     - first access, issue, operand and result ports
+     - ``test=resets`` and ``test=windows``, part ``restart``: an operation on every SIMD in the
+       first window, whose strobe comes in the first cycle of ``iss{s}_active``, with its
+       operands and results checked.
+   * - ``rst_n``
+     - first access, scalar unit port
+     - ``test=resets``: a request offered through the reset must be taken at edge R+3.
+   * - ``rst_n``
+     - first access, memory and LDS returns
+     - ``test=resets``: a return on each link offered through the reset must be taken at edge
+       R+3.
+   * - ``rst_n``
+     - first access, memory and LDS stores
+     - Not covered. No store is issued in the first window after a core reset.
+   * - ``rst_n``
+     - first access, AXI4-Lite debug access
+     - Not covered. The bench starts a scalar or vector debug access only from 16 cycles after
+       the reset ends, and register accesses are made during the reset, not at its end.
+   * - ``ctl_rst_n``
+     - alone
+     - ``test=windows``, part ``debug``: a control reset of 12 cycles while a vector write or
+       read waits for windows, on every SIMD.
+   * - ``ctl_rst_n``
+     - in mid-traffic
+     - ``test=resets``: an AXI4-Lite read held by ``axi_rready`` low and a vector write in
+       flight are cut, while issue, loads, stores and scalar unit requests run.
+   * - ``ctl_rst_n``
+     - first access, AXI4-Lite port
+     - ``test=resets``: a read of ``ID`` held valid from inside the reset completes after it.
+       The interface gives no cycle at which the slave first takes an access after a control
+       reset, so only completion is checked.
+   * - ``ctl_rst_n``
+     - first access, core ports
+     - Covered only by the random traffic of ``test=resets``, which runs across the release. No
+       access is placed at the release cycle.
+   * - ``ctl_rst_n``
+     - shortest reset (8 cycles)
+     - Not covered for a control reset alone. The shortest in the bench is 12 cycles. The
+       four-state simulation holds ``ctl_rst_n`` for 8 cycles, together with ``rst_n``, at
+       power-up.
+   * - both
+     - alone, at power-up
+     - The start of every bench run (both low for 12 cycles). The gate-level bench from random
+       and all-ones registers (sign-off, partition run 22 and top run 20). The four-state
+       simulation (``rst_n`` 4 cycles, ``ctl_rst_n`` 8 cycles).
+   * - both
+     - in mid-traffic
+     - ``test=resets``: operations with stores and scalar operands on every SIMD, scalar unit
+       requests and the loads still in flight, with an AXI4-Lite read held by ``axi_rready``
+       low.
+   * - both
+     - first access, issue, operand, result, scalar unit and return ports
+     - ``test=resets``: an operation on every SIMD in the first window, and a scalar unit
+       request and a return on each link offered through the reset and taken at edge R+3.
+   * - both
+     - first access, AXI4-Lite port
+     - ``test=resets``: a read of ``ID`` offered through both resets completes after them.
+   * - both
+     - first access, memory and LDS stores
+     - Not covered. No store is issued in the first window after the resets.
+   * - both
+     - first access, AXI4-Lite debug access
+     - Not covered, for the reason given for ``rst_n`` alone.
