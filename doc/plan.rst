@@ -270,25 +270,182 @@ The macros, the clock gates and the clock divider sit behind wrappers: ``sram_64
 ``sram_256x32``, ``clock_gate`` (around the ASAP7 integrated clock gate, with ``scan_en`` on its
 test input) and ``clock_divider``. The SRAM wrappers have no write mask.
 
-Sizes
------
+Sizes and margins
+-----------------
 
-The first synthesis of the partition, with one staging row, gave 57,619 cells, of which 12,562
-are flip-flops, 36 are clock gates and 16 are SRAMs (run 02 in the run records). The
-requirements estimate 29,000 cells for a partition and 14,000 for the top. The count
-with two staging rows was 50,902 against 40,799 with one, at an unbuffered mapping, so
-``STAGING_ROWS`` is set to 1, the nearest to the estimate within its range. The planned size of
-the partition is corrected to 58,000 synthesized cells and that of the top to 28,000. With the
-per-lane scalar select registers kept apart in modules of their own (run 14), the partition
-synthesizes to 58,324 cells with 12,654 flip-flops, and with the bank select chains (run 16) to
-69,112 cells, since each chain stage maps to one AND-OR gate for each bit. Placement
-adds buffers for the 100 ps slew limit on every long net, chiefly the staging outputs that
-reach the operand stage in the north band and the relay feedthroughs, so the placed partition
-holds far more cells than it synthesizes. The run records give the placed counts.
+The main sizes follow from the frozen RTL (the RTL freeze record) and are measured in the runs
+named with them. Each margin below is the target less the measured figure, so a negative margin
+is a miss.
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements estimate 29,000 cells for a partition and 14,000 for the top. The first
+synthesis of the partition, with one staging row, gave 57,619 cells, of which 12,562 are
+flip-flops, 36 are clock gates and 16 are SRAMs (run 02). The count with two staging rows was
+50,902 against 40,799 with one, at an unbuffered mapping, so ``STAGING_ROWS`` is set to 1, the
+nearest to the estimate within its range. With the per-lane scalar select registers kept apart
+in modules of their own (run 14), the partition synthesizes to 58,324 cells with 12,654
+flip-flops, and with the bank select chains (run 16) to 69,112 cells, since each chain stage
+maps to one AND-OR gate for each bit. The planned size of the partition is therefore 69,112
+synthesized cells, 2.4 times the estimate. The sign-off size figure of runs 16 and 22 reads
+69,096 for the same RTL.
+
+The top synthesizes to 19,806 cells (top run 20), 1.4 times the estimate and within the planned
+28,000.
+
+Placement adds buffers for the 100 ps slew limit on every long net, chiefly the staging outputs
+that reach the operand stage in the north band and the relay feedthroughs. The partition holds
+132,708 cells after the clock tree and repair (run 17) and 140,298 on the final database of run
+22, about twice its synthesized count.
 
 With one staging row, every operation with a partial write takes two windows (issue rule 2),
 and full-mask operations of one to three sources run one a window. The sustained workload of
-the testbench measures 4.0 cycles per operation on every SIMD.
+the testbench measures 4.0 cycles per operation on every SIMD, which meets the limit of 4.0.
+
+Outlines
+~~~~~~~~
+
+The partition is sized for 56% utilization after the clock tree, and the top's goal takes the
+four partitions at that utilization. Both outline goals were locked at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 30 24
+
+   * - level
+     - goal (um2)
+     - outline
+     - margin
+   * - ``vrf_simd``
+     - 78,300
+     - 301.968 x 259.2 um, 78,270.1 um2 (runs 19 to 26)
+     - 29.9 um2
+   * - ``vrf_top``
+     - 386,000
+     - 685.422 x 546.48 um, 374,569 um2 (top runs 19 and 20)
+     - 11,431 um2 (3.0%)
+
+The partition's height follows the four macros stacked in a column with their channels and the
+north and south bands, and its width follows the synthesized cell area, grown by the scan flops,
+the placement repair (55%) and the clock tree (15%), with the taps and macros, at 56%. Its core
+of 297.648 x 254.88 um is 55.9% full at the floorplan and 56% after the tree (42,389 um2 of
+design area in run 19, 42,451 um2 in run 26), and 56.7% on the routed database of run 22.
+
+The top's goal holds the four partitions at 56% with channels of at most 8 um, which fill
+611.904 x 526.344 um (322,072 um2, the 322,100 um2 of the goal), and leaves the rest to the
+strips and margins. The outline adds the west strip (15.5 um), the east strip (58.0 um) and the
+north and south margins (10 um each), as section "Die size" below derives them.
+
+Clock budget
+~~~~~~~~~~~~
+
+The insertion targets are 595 ps for ``clk`` and 700 ps for ``ctl_clk``, counted from the
+``clk`` port, with a skew of 100 ps in each domain across the hierarchy. The top's trunk from
+the west edge to the partition pins crosses about 330 um and needs about 250 ps, which leaves
+the partition about 330 ps from its ``clk`` pin to its flops. Its spread must stay within 60
+ps, so that the top's registers, balanced to the partitions' mean, stay within the 100 ps skew.
+The control domain's registers see ``clk`` later than the top's port registers by the divider's
+clock-to-output, its inverter, the bypass mux and their own tree (263 ps at global route in top
+run 18, 237 ps in top run 19). With the port registers at 595 ps, that delay must stay within
+105 ps for ``ctl_clk`` to meet 700 ps, or the divider's register must be clocked earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 30 20
+
+   * - share
+     - budget
+     - measured
+     - margin
+   * - top trunk to the partition pins
+     - about 250 ps
+     - 380 ps (top run 16), 283 ps (top run 20)
+     - -33 ps
+   * - partition, pin to flops, mean
+     - about 330 ps
+     - 526.3 ps at SS (run 22 sign-off), 389.4 ps routed (run 26, sta)
+     - -59.4 ps
+   * - ``clk`` insertion, flat
+     - 595 ps
+     - 1,014.0 ps, mean 821.0 ps (top run 20 with run 22)
+     - -419.0 ps
+   * - ``clk`` skew, flat
+     - 100 ps
+     - 444.5 ps (top run 20 with run 22)
+     - -344.5 ps
+   * - ``ctl_clk`` insertion, flat
+     - 700 ps
+     - 861.2 ps (top run 20 with run 22)
+     - -161.2 ps
+   * - ``ctl_clk`` skew, flat
+     - 100 ps
+     - 9.4 ps (top run 20 with run 22)
+     - 90.6 ps
+
+The margins of the two shares use the latest figure of each. The flat figures come from
+stitched parasitics that leave 32,352 of 77,264 drivers unannotated or partial, so they are not
+final.
+
+Supply drop
+~~~~~~~~~~~
+
+The static drop limit of 2% per rail is shared as 0.7% inside the partition and 1.3% at the
+top, as the power plan below gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 40 26
+
+   * - level
+     - share
+     - measured
+     - margin
+   * - ``vrf_simd``
+     - 0.7%
+     - 0.50% (run 22)
+     - 0.20%
+   * - ``vrf_top``
+     - 1.3%
+     - 3.36% VDD, 3.69% VSS (top run 20)
+     - -2.06%, -2.39%
+
+Pins
+~~~~
+
+The partition's pins, as its pin placement script puts them on the edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 12 28
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - north
+     - ``opd_*``, ``res_*``
+     - 2,052
+     - M5
+   * - south
+     - ``clk``, ``rst_n``, ``simd_id``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 86
+     - M5, 0.48 um apart
+   * - west
+     - issue and debug inputs, reports, ``rly_iss_in``, ``rly_rep_out``, ``rly_ret_out``,
+       ``rly_st_in``, ``rly_ret_ready_in``, ``rly_st_ready_out``
+     - 1,542
+     - M4
+   * - east
+     - ``ret_*``, ``st_*``, ``ret_ready``, ``rly_iss_out``, ``rly_rep_in``, ``rly_st_out``,
+       ``rly_ret_ready_out``, ``rly_st_ready_in``
+     - 1,854
+     - M4
+
+That is 5,534 signal pins, and run 13 logs the 2,052 of the north edge. The west and east
+edges share 2,084 slots, each a pin pair at one height. Over the 253.2 um that the 3 um corner
+keep-outs leave of the 259.2 um height (runs 19 to 26), a slot comes every 0.121 um, one M4
+track in 2.5. The top's pins by edge are given in section "Pins" below.
 
 Partition floorplan
 -------------------
