@@ -103,8 +103,8 @@ every 10.8 um, and M8 and M9 straps every 25 um over the whole die. M7 joins the
 supply pins. The static drop was analysed with bumps modelled on the M9 straps, 50 um apart in
 x and y for each rail, with the VSS bumps offset by half a pitch from the VDD bumps. Each bump is
 three source points 6 um apart along its strap under a 16 um pad. The bump model that sign-off
-reads has 143 VDD and 130 VSS bumps. Your package must connect to the M9 straps at least this densely, or
-the drop figures below no longer hold.
+reads has 143 VDD and 130 VSS bumps. Your package must connect to the M9 straps at least this
+densely, or the drop figures below no longer hold.
 
 The static drop limit is 2% of the supply on each rail, counted from the bumps to every cell.
 It is shared between the levels because their drops add:
@@ -128,7 +128,7 @@ It is shared between the levels because their drops add:
 
 The drop ahead of the bumps is outside this 2% and belongs to your own supply budget. The
 workload draws 570.8 mW in the sign-off of top run 20, with each partition at the 133.8 mW of
-run 22 and every SRAM taken as 2.5 mW and always active. The dynamic drop has not been measured.
+run 22. The dynamic drop has not been measured.
 
 Clocks
 ------
@@ -161,8 +161,8 @@ port, are 595 ps for ``clk`` and 700 ps for ``ctl_clk``, with a skew of 100 ps i
 across both levels. Flat timing of top run 20 with partition run 22 measures ``clk`` at up to
 1,014.0 ps (mean 821.0 ps) with 444.5 ps of skew at the slow corner, and ``ctl_clk`` at 861.2
 ps with 9.4 ps of skew. Its stitched parasitics leave 32,352 of 77,264 drivers unannotated or
-partial, so these figures are not final. Until the targets are met, balance your tree against
-the insertion of the block's own timing views rather than against the targets.
+partial, so these figures are not final. Until the targets are met, take the block's
+insertion from its timing views rather than from the targets.
 
 Resets
 ------
@@ -301,16 +301,17 @@ Figures that are estimates
 --------------------------
 
 The SRAMs have a typical view only, and their slow and fast corners are not modelled. Their
-cells are derated by 10% for variation instead of 5%, with the 4% aging derate on top as for
-every cell. Every figure that rests on this view is an estimate:
+cells are derated by 10% for variation instead of 5%, with the 4% aging derate on top, as for
+the other cells. Every figure that rests on this view is an estimate:
 
 - The setup slack at the slow corner and the hold slack at the fast corner of every path that
   starts at an SRAM output or ends at an SRAM input, at both levels and in flat timing.
 - The hold requirement of the SRAM address and data inputs.
-- The workload power and the static drop, which take every SRAM as 2.5 mW and always active.
 
 The worst paths that the sign-off runs of run 22, run 26 and top run 20 name start and end at
-flip-flops or ports, not at an SRAM.
+flip-flops, ports or partition pins, not at an SRAM. The SRAM power does not come from a view
+either. The sign-off configuration sets 2.5 mW for each SRAM, and the power plan takes every
+SRAM as always active, so the workload power and the static drop are estimates too.
 
 Open misses
 -----------
@@ -332,8 +333,8 @@ commit 1b514be.
    * - ``vrf_simd:slack``
      - Setup -295.2 ps at SS (427 of 29,568 endpoints), output setup -203.0 ps (211 of 3,474),
        hold -102.7 ps at SS and -128.8 ps at FF (2,507 endpoints at FF), run 22. The repair on
-       the global route estimates -103.1 ps and -28.9 ps (run 23), and -172.2 ps and +9.6 ps
-       with its second hold repair (run 24).
+       the global route estimates setup -103.1 ps and hold -28.9 ps (run 23), and -172.2 ps and
+       +9.6 ps with its second hold repair (run 24).
    * - ``vrf_simd:clocks``
      - Port register skew 154.3 ps at SS (137 of 5,301 port registers over 62.5 ps) and clock
        pin slew 291.2 ps at TT (6 of 12,654 pins), run 22. With cloned clock gates and a built
