@@ -7,6 +7,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 2400
 
 # one layer for each kind of box, the first on top
 colours = {
@@ -48,6 +49,6 @@ for number, (kind, colour) in enumerate(colours.items()):
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 2400, 2000)
+view.save_image(png_file, width, width * 5 // 6)
 os.remove(oasis_file)
 print(f"snapshot: wrote {png_file}")
