@@ -52,9 +52,9 @@ before detailed routing use placement or global-route parasitics.
 | partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; repair on the global route estimates -172.2 ps and +9.6 ps before detailed routing (run 24); run 26 without repair: -268.6 ps (186 endpoints), output setup -287.0 ps, hold -139.2 ps (866 endpoints) | `signoff run`, partition runs 22 and 26 (`--only clocks,slack`) |
 | partition slew | 100 ps | 5,954 pins over at SS, worst 863 ps, without repair; 497 estimated after the repair on the global route (runs 23 and 24) | `signoff run`, partition run 22 |
 | partition static IR drop | 0.7% | 0.50% | `signoff run`, partition run 22 |
-| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22); 1,357 with the cloned clock gates (run 26) | partition runs 16, 18, 19, 21, 22 and 26 |
+| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22); 1,357 with the cloned clock gates (run 26); 1,544 with the cells spread at density 0.45 (run 27) | partition runs 16, 18, 19, 21, 22, 26 and 27 |
 | partition DRC, LVS and routing check | clean | 11 of 14 DRC rule items fail in 162 of 806 windows (M4.S.1 214, M4.S.2 206, M4.AUX.3 176); 1,536 shorts in LVS; routing check 2,860 shorts, no open net | `signoff run`, partition run 22 |
-| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19); 19,577 after two passes (run 22); 17,522 after two passes (run 26) | partition runs 18, 19, 22 and 26 |
+| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19); 19,577 after two passes (run 22); 17,522 after two passes (run 26); 66,694 after one pass (run 27, first pass of run 26: 67,148) | partition runs 18, 19, 22, 26 and 27 |
 | clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 833.4 um on 170 nets (run 16: 6,620 um on 157); top 89.7 um on 19 nets, and two unloaded leaf nets without wire (top run 17: 128.9 um on 22 nets) | `make check-clock-layers`, partition run 22; `check-clock-layers-top`, top run 20 |
 | SLVT share | at most 35% | 6.8% partition (9,543 of 140,298 cells); 0.4% top | `make check-figures`, partition run 22; `check-figures-top`, top run 20 |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1, with the wider partition of run 19 (top run 15: 1.200:1) | top run 19 |
@@ -85,6 +85,7 @@ The commits at which the runs named above were made, as the run history records 
 | partition run 22 | scripts of 6b500f7 (repair stages changed after it in f659ad1), full sign-off run at 1cc86b6 |
 | partition runs 23, 24 and 25 | 1cc86b6, dd60b57 and 6060b1b |
 | partition run 26 | scripts of 22391f0 (tree stage and global route), recorded routed in 0ba23f3 and its sign-off timing in fcc64a2 |
+| partition run 27 | scripts of 1b514be (synthesis to global route), one detailed pass with `ROUTE_PASSES=1` |
 | top run 17 | routed at 18fb119, finished and timed flat at 54918ef, sign-off run at f955796 |
 | top run 19 | scripts of 6b500f7 |
 | top run 20 | routed at 1cc86b6, finished, signed off and timed flat at c726216, DRC and LVS at e155c46 |
