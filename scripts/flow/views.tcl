@@ -29,6 +29,8 @@ foreach line $lines {
     }
 }
 close $target
+# Copy the derates beside the copy, since the SDC sources them from its own folder.
+file copy -force [file join [file dirname $func_sdc] grade_derates.tcl] $build_dir
 read_sdc $view_sdc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_propagated_clock [all_clocks]
