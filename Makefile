@@ -10,6 +10,7 @@ SIGNOFF_THREADS ?= 4
 include flow/vrf_simd.mk
 include flow/vrf_top.mk
 include flow/vrf_top_route.mk
+include flow/handoff.mk
 
 .PHONY: test mutants early early-simd early-top check-floorplan ci clean
 
