@@ -98,3 +98,9 @@ scan-shift: $(SIMD_BUILD)/8_stitch.odb
 
 flat-timing: $(SIMD_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	scripts/check/flat_timing.sh
+
+# Proofs of the mutants that the benches cannot catch
+.PHONY: check-mutant-survivors
+
+check-mutant-survivors:
+	scripts/check/mutant_survivors.sh
