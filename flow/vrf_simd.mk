@@ -7,13 +7,16 @@ SIMD_RTL      ?= $(addprefix rtl/,clock_gate.sv operand_stage.sv return_port.sv 
 SIMD_SDC      := constraints/vrf_simd.func.sdc constraints/grade_derates.tcl
 SIMD_COMMON   := scripts/flow/common.tcl
 SIMD_THREADS  := 8
-# The routed database that the final stage takes: the repair after detailed routing and its
-# route (12_repair_route), or the first detailed route (10_route) when that repair is skipped.
-SIMD_ROUTED   ?= 12_repair_route
-# Detailed routing passes of the routing stage, and the database that it routes: after the
-# repair on the global route (10_1_global_repair), or the global route itself (10_global_route)
+# The routed database that the final stage takes: the first detailed route (10_route), or the
+# repair after detailed routing and its route (12_repair_route). The first is the default: the
+# repairs add cells into the crowded channels (run 25) and are run by name until congestion is
+# fixed.
+SIMD_ROUTED   ?= 10_route
+# Detailed routing passes of the routing stage, and the database that it routes: the global
+# route itself (10_global_route, the default), or the repair on it (10_1_global_repair), whose
+# first detailed pass left 97,906 violations against 70,580 without it (run 25).
 SIMD_ROUTE_PASSES ?= 3
-SIMD_ROUTE_FROM   ?= 10_1_global_repair
+SIMD_ROUTE_FROM   ?= 10_global_route
 SIMD_OPENROAD := openroad -no_init -exit -threads $(SIMD_THREADS)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no

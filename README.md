@@ -96,7 +96,8 @@ The commits at which the runs named above were made, as the run history records 
 |---|---|
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutant checks of the top |
 | `make place-simd` | synthesis, floorplan and placement of the partition |
-| `make route-simd` | the partition through scan stitching, clock tree, global routing, slew, hold and setup repair on the global route, and detailed routing |
+| `make route-simd` | the partition through scan stitching, clock tree, global routing and detailed routing |
+| `make global-repair-simd` | slew, hold and setup repair on the partition's global route |
 | `make repair-simd` | slew, hold and setup repair on the extracted routed partition, then its routing again |
 | `make final-simd` | the partition's final database, GDS, abstract and timing views |
 | `make place-top` | synthesis, floorplan and placement of the top |
@@ -106,10 +107,11 @@ The commits at which the runs named above were made, as the run history records 
 | `make checks` | the own checks: four-state reset simulation, SLVT share, utilization and channels, clock layers, scan shift through every chain, flat timing |
 
 The partition's stages take settings on make's command line, which their hashes follow:
-`SIMD_ROUTE_FROM=10_global_route` routes the global route without its repair (the repair on the
-global route takes over an hour on this partition), `SIMD_ROUTE_PASSES=N` sets the detailed
-router's passes (3 by default), and `SIMD_ROUTED=10_route` finishes the first detailed route
-without the repair after routing.
+`SIMD_ROUTE_FROM=10_1_global_repair` routes the repaired global route (the default routes the
+global route itself, since the repair made the first detailed pass worse in run 25),
+`SIMD_ROUTE_PASSES=N` sets the detailed router's passes (3 by default), and
+`SIMD_ROUTED=12_repair_route` finishes the repair after routing and its route (the default
+finishes the first detailed route).
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the
