@@ -396,4 +396,138 @@ commit 1b514be.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views under ``build/handoff/LEVEL/``.
+``make handoff`` writes the views that you take into the chip, for the partition and then
+for the top, each under ``build/handoff/LEVEL/``. It starts from each level's final database
+and GDS (``build/vrf_simd/final.odb`` and ``build/vrf_top/final.odb`` with their GDS files) and
+has make build them first if they are missing or out of date. The partition comes first because
+the top's timing models read the partition's hand-off models.
+
+The target has not yet been run on the block's final databases, and no run of it is recorded.
+No view of the block has been handed off so far, and the checks below have not yet been seen
+on the block's views.
+
+Views
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - file
+     - view
+     - written from
+   * - ``LEVEL.gds``
+     - layout
+     - the level's final GDS, copied
+   * - ``LEVEL.lef``
+     - abstract, with obstructions bloated over every occupied layer
+     - the final database
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model of mode func at SS, TT and FF
+     - the final database with the corner's SPEF, in the corner's session
+   * - ``LEVEL.v``
+     - netlist without supply pins, for simulation and timing
+     - the final database, leaving out taps, decaps and fillers
+   * - ``LEVEL_pg.v``
+     - netlist with supply pins and all cells, for LVS
+     - the final database
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics
+     - extraction in the corner's session
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode
+     - the project's constraints, copied
+   * - ``grade_derates.tcl``
+     - the grade's derates, sourced by both SDCs from their folder
+     - the project's constraints, copied
+   * - ``LEVEL_clock_layers.rpt``
+     - clock layer report
+     - the project's clock layer check on the final database
+   * - ``manifest.json``
+     - list of the views with their checksums, run and commit
+     - written last, after the read-back
+
+The timing models read the kit's cells in the level's threshold flavours (L and SL in the
+partition, L, R and SL at the top) and the SRAM libraries. The SRAMs have a typical view only,
+which every corner reads, so the SRAM paths in the slow and fast models are estimates as
+described above. The three SPEF files are extracted with the same extraction rules of the kit.
+
+Each corner's SPEF and Liberty are written in an OpenROAD session of their own, which loads
+that corner's libraries alone and reads a copy of the func SDC with its ``set_driving_cell``
+commands removed. This is done because with several corners loaded the fast view got the slow
+clock-to-output, and a driving cell on the clock port is counted into every arc of the model.
+The session reads the extracted SPEF back, sets the corner as the derate role and propagates the
+clocks, so the model includes the level's clock tree. Give the block's inputs their drivers in
+your own constraints. The shift mode has no timing model.
+
+The SDCs need two settings and one file that the hand-off does not carry. They take their
+derate role from the environment variable ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``),
+and they count the port budgets from the mean clock arrival only when the Tcl variable
+``clock_tree_built`` is 1. Set both before reading an SDC, as the read-back does. The budgets
+are computed by helpers that the SDCs source from the sign-off command's ``/opt/signoff/sdc.tcl``,
+so an SDC reads only where that file is installed.
+
+Writing starts from empty folders, so the views of an earlier hand-off never outlive a failed
+one. A session that fails stops the target. A clock layer check that finds a figure over its
+limit does not stop it, and its verdict goes to the manifest instead. While the
+``clock_layers`` miss above is open, expect FAIL there.
+
+Read-back
+~~~~~~~~~
+
+Every view is read back before the manifest is written. A missing or empty view, or a read that
+fails, fails the target and leaves no manifest. The logs are kept in
+``build/handoff/work/LEVEL/logs/`` and the results in ``build/handoff/work/LEVEL/read_back.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - view
+     - read in
+     - fails when
+   * - LEF abstract
+     - OpenROAD, after the kit's technology LEF
+     - reading prints a warning or error, or the file holds no block macro ``LEVEL`` of nonzero
+       size with pins
+   * - Liberty of each corner
+     - OpenROAD
+     - reading prints a warning or error, the library holds no cell ``LEVEL``, or its pins (bus
+       bits and supplies included) differ from the abstract's
+   * - GDS
+     - KLayout
+     - it does not read, its top cell is not ``LEVEL`` alone, or a cell holds no shape at any
+       depth (the SRAM cells excepted, which have no layout in the kit)
+   * - ``LEVEL.v`` with each corner's SPEF and each mode's SDC
+     - sta, one session for each mode and corner
+     - linking, the SPEF or the SDC prints a warning or error, the netlist has a supply port,
+       or the timer reports fewer than two checked paths
+   * - ``LEVEL_pg.v``
+     - sta, with the typical libraries
+     - a cell other than taps, decaps and fillers has no timing view, or a supply port of the
+       database is missing
+   * - clock layer report
+     - the read-back script
+     - the report lacks its verdict or its summary, since the check then stopped early
+
+The sta sessions log the worst setup and hold slack without judging them. The read-back shows
+that the views can be read together, not that the block meets timing.
+
+Manifest
+~~~~~~~~
+
+``manifest.json`` lists each file of the level's folder with its kind of view, corner or mode,
+size and SHA-256 checksum. It also records the path and checksum of the final database and
+GDS, the clock layer verdict, the read-back results, a run name and a commit. Any other file in
+the folder fails the target.
+
+The run name is whatever you give as ``HANDOFF_RUN_vrf_simd`` or ``HANDOFF_RUN_vrf_top`` on
+make's command line::
+
+    make handoff HANDOFF_RUN_vrf_simd=NAME HANDOFF_RUN_vrf_top=NAME
+
+Without it the run is recorded as ``unnamed``. The commit is the work tree's ``HEAD`` when the
+manifest is written, marked dirty with the number of changed paths, and is not necessarily the
+commit at which the database was made. Name the run that made each database and take its commit
+from the run history. The manifest is written again at every call of ``make handoff``, even when
+no view has changed.
