@@ -26,7 +26,11 @@ at each level (partition run 22, top run 20).
 Open at both levels: routing, DRC and LVS (the top's LVS check cannot run on this machine),
 setup and hold, slew, and the clocks (insertion, skew across the hierarchy, port register skew,
 clock pin slew and clock layers). Open at the top alone: static IR drop and levels. Flat timing
-across both levels fails, and three mutants survive without a test.
+across both levels fails. Three mutants survive without a test, and proofs compare them with
+the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The top's store
+handshake (99) and reset hold (14) are equivalent under the interface's rules, the reset hold in
+the order of events that the bench's simulators use. The partition's store mask (22) agrees
+only while `st_valid` is high, so it stays a survivor.
 
 ## Targets and results
 
@@ -38,7 +42,7 @@ before detailed routing use placement or global-route parasitics.
 |---|---|---|---|
 | sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
 | bench runs passing | all | 15 of 15 | `make test` |
-| mutants caught (all, control) | 85%, 70% | top 96.7%, 95.0%; partition 96.7%, 100% | `make test`; `signoff run`, partition run 22 and top run 20 |
+| mutants caught (all, control) | 85%, 70% | top 96.7%, 95.0%, survivors 14 and 99 proved equivalent; partition 96.7%, 100%, survivor 22 equal only while `st_valid` is high | `make test`; `signoff run`, partition run 22 and top run 20; proofs `make check-mutant-survivors` |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test`; partition `signoff run --only coverage` |
 | gate-level bench from random and all-ones registers | all pass | partition 24 of 24, top 24 of 24 | `signoff run`, partition run 22 and top run 20 |
 | four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the synthesized netlists of partition run 22 and top run 19 |
@@ -104,6 +108,7 @@ The commits at which the runs named above were made, as the run history records 
 | `make early` | `signoff run --early` on both levels and the floorplan check |
 | `make -k signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
 | `make layout-pictures` | the pictures of both routed layouts in `runs/` |
+| `make check-mutant-survivors` | the proofs of the three surviving mutants against the original RTL |
 | `make checks` | the own checks: four-state reset simulation, SLVT share, utilization and channels, clock layers, scan shift through every chain, flat timing |
 
 The partition's stages take settings on make's command line, which their hashes follow:
