@@ -21,6 +21,7 @@ sdc = ["constraints/vrf_simd.shift.sdc"]
 # Port budgets, derived from the top's in the plan ("Partition port budgets")
 [[timing.port]]
 name = "iss_*"
+modes = ["func"]
 input_ns = [0.0, 0.57]
 output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_L"
@@ -28,6 +29,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "dbg_*"
+modes = ["func"]
 input_ns = [0.0, 0.57]
 output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_L"
@@ -35,18 +37,21 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "opd_*"
+modes = ["func"]
 output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "res_*"
+modes = ["func"]
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "ret_*"
+modes = ["func"]
 input_ns = [0.0, 0.57]
 output_ns = [0.0, 0.66]
 driver = "BUFx4_ASAP7_75t_L"
@@ -54,6 +59,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "st_*"
+modes = ["func"]
 input_ns = [0.0, 0.57]
 output_ns = [0.0, 0.66]
 driver = "BUFx4_ASAP7_75t_L"
@@ -61,66 +67,77 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "rly_iss_in*"
+modes = ["func"]
 input_ns = [0.0, 0.16]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_iss_out*"
+modes = ["func"]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_rep_in*"
+modes = ["func"]
 input_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_rep_out*"
+modes = ["func"]
 output_ns = [0.0, 0.09]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_ret_out*"
+modes = ["func"]
 output_ns = [0.0, 0.24]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_ret_ready_in"
+modes = ["func"]
 input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_ret_ready_out"
+modes = ["func"]
 output_ns = [0.0, 0.21]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_st_in*"
+modes = ["func"]
 input_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_st_out*"
+modes = ["func"]
 output_ns = [0.0, 0.21]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_st_ready_in"
+modes = ["func"]
 input_ns = [0.0, 0.16]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rly_st_ready_out"
+modes = ["func"]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -158,6 +175,16 @@ load_ff = 5.0
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.13]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan shift runs at 100 MHz, and its SDC keeps the functional port delays. Each port is held
+# there to the least of them.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.16]
+output_ns = [0.0, 0.09]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
