@@ -72,8 +72,10 @@ cases are listed apart after the table, since several rows depend on them.
        synchronous control reset never saw an edge. With ``rst_n`` a core reset alone froze
        AXI4-Lite, and with no reset the divider stayed unknown in four-state simulation.
      - high
-     - The divider is held only while both resets are asserted. After a reset of both, the
-       control domain stays in reset for two ``ctl_clk`` cycles after the divider restarts.
+     - The divider is held only while both resets are asserted, through a stop register that
+       the divider's hold register in the reset stages reads too. After a reset of both, the
+       control domain stays in reset for two ``ctl_clk`` cycles after the divider restarts, one
+       edge after either reset is first sampled high.
      - bench run ``test=resets`` (each domain alone and both), and the four-state simulation of
        ``make check-four-state`` on the synthesized netlists of partition run 22 and top run 19
        (``rst_n`` held 4 cycles, ``ctl_rst_n`` 8, none of 40 control outputs unknown)
@@ -201,9 +203,9 @@ Reset cases
 Each reset is tried alone, in the middle of traffic, and with an access in the first cycle in
 which each port may take one after the reset ends. R is the edge at which the reset is first
 sampled high. In every bench run the bench also checks, through every reset, that ``ctl_phase``
-keeps its phase and is high while both resets are sampled low, that the AXI4-Lite slave holds
-its ready and valid outputs low in a control reset, and that the core ports hold their ready
-outputs and store valids low in a core reset.
+keeps its phase and is high from the fourth cycle in which both resets are sampled low, that
+the AXI4-Lite slave holds its ready and valid outputs low in a control reset, and that the core
+ports hold their ready outputs and store valids low in a core reset.
 
 .. list-table::
    :header-rows: 1

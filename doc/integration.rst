@@ -197,9 +197,10 @@ cycle C(R+5). Issue nothing before it.
        low. A vector debug access already passed to the core still ends there. The core domain
        keeps working, and ``ctl_clk`` and ``ctl_phase`` keep their phase.
    * - both
-     - ``ctl_clk`` stops low and ``ctl_phase`` is high while both are sampled low. ``ctl_clk``
-       rises again at the first ``clk`` edge at which either reset is sampled high, and the
-       control domain stays in reset for two ``ctl_clk`` cycles more.
+     - Where both are first sampled low at edge S, ``ctl_clk`` stops low from edge S+1 and
+       ``ctl_phase`` is high from cycle C(S+1). Where either is then first sampled high at edge
+       R, ``ctl_phase`` stays high up to cycle C(R), ``ctl_clk`` rises again at edge R+1, and
+       the control domain stays in reset for two ``ctl_clk`` cycles more.
 
 Port budgets
 ------------

@@ -251,15 +251,20 @@ Clocks and resets
 -----------------
 
 ``ctl_clk`` is ``clk`` divided by two in ``clock_divider``: a toggle register followed by a
-bypass mux that passes ``clk`` in scan test. The toggle register is held low only while both
-resets are sampled low, so either domain can be reset alone without stopping ``ctl_clk``.
-``ctl_phase`` comes from a register that tracks the toggle register.
+bypass mux that passes ``clk`` in scan test. A stop register ahead of it is set at every edge at
+which both resets are sampled low, and the toggle register is held low only while the stop
+register is set, so either domain can be reset alone without stopping ``ctl_clk``. The toggle
+register reads no port, only the stop register and itself, so it can be clocked ahead of the
+port registers. ``ctl_clk`` therefore stops one edge after both resets are first sampled low and
+restarts one edge after either is first sampled high. ``ctl_phase`` comes from a register that
+tracks the toggle register.
 
 ``rst_n`` passes two register stages in the top and two in each partition; ``iss_active`` is
-registered from the last stage. ``ctl_rst_n`` passes two stages clocked by ``ctl_clk``. A register
-in the core domain is set while both resets are sampled low and cleared two cycles after either
-is released, and the control domain's first stage takes it as a reset too, so the control domain
-is reset for two ``ctl_clk`` cycles after the divider restarts.
+registered from the last stage. ``ctl_rst_n`` passes two stages clocked by ``ctl_clk``. A hold
+register in the core domain reads the divider's stop register. It is set at the edge that stops
+``ctl_clk`` and cleared one edge after the edge that restarts it, so it never changes at a
+``ctl_clk`` edge. The control domain's second stage and its reset output take it as a reset too,
+so the control domain is reset for two ``ctl_clk`` cycles after the divider restarts.
 
 Every reset is synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
 
@@ -348,7 +353,9 @@ ps, so that the top's registers, balanced to the partitions' mean, stay within t
 The control domain's registers see ``clk`` later than the top's port registers by the divider's
 clock-to-output, its inverter, the bypass mux and their own tree (263 ps at global route in top
 run 18, 237 ps in top run 19). With the port registers at 595 ps, that delay must stay within
-105 ps for ``ctl_clk`` to meet 700 ps, or the divider's register must be clocked earlier.
+105 ps for ``ctl_clk`` to meet 700 ps, or the divider's toggle register must be clocked
+earlier. The toggle register reads only registers since the stop register was added, so the
+tree stage may clock it early. The tree stage still balances it with the port registers.
 
 .. list-table::
    :header-rows: 1

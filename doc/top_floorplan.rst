@@ -209,8 +209,11 @@ are used as they stand. The placement estimate gave the routed tree of run 19 ab
 insertion, 241 ps against 443 ps. Clock nets above the last buffer level are kept to M6 (along
 the channel) and M7 (along the strips) when the design is routed.
 
-The divider's toggle register captures the reset ports, so it is a port register of ``clk`` and
-is balanced to the same mean as the others, in a group of its own. The control domain's
+In top run 20 the divider's toggle register captured the reset ports, so it was a port register
+of ``clk`` and was balanced to the same mean as the others, in a group of its own. The divider
+now registers the reset ports in a stop register of its own, and the toggle register reads only
+registers, so a later tree stage can clock it ahead of the port registers. The tree stage has
+not been changed for that yet. The control domain's
 registers then see ``clk`` later by the toggle register's clock-to-output, its inverter, the
 clock mux and their own tree, 263 ps at global route on the partition of run 19. The inverter is
 an ``INVx4``, since the synthesized ``INVx1`` alone took 97 ps of that delay. Hold repair is kept

@@ -5,16 +5,20 @@ module clock_divider (
   input  logic rst_n,
   input  logic ctl_rst_n,
   input  logic test_mode,
+  output logic stop,
   output logic ctl_clk,
   output logic ctl_phase
 );
 
-  logic stop;
   logic toggle;
   logic test_mode_n;
 
-  // Stop low while both resets are low
-  assign stop = !rst_n && !ctl_rst_n;
+  // Register the stop condition
+  // The reset ports end here, so the toggle register reads registers alone and can be clocked
+  // ahead of the port registers. ctl_clk therefore stops and restarts one edge later.
+  always_ff @(posedge clk) begin
+    stop <= !rst_n && !ctl_rst_n;
+  end
 
   // Toggle and track the phase
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module reset_stages (
   input  logic clk,
   input  logic ctl_clk,
   input  logic ctl_phase,
+  input  logic stop,
   input  logic rst_n,
   input  logic ctl_rst_n,
   output logic core_rst_n,
@@ -33,11 +34,11 @@ module reset_stages (
   end
 
   // Hold while both resets are low
-  // hold rises at the edge that stops ctl_clk and falls one edge after the restart edge, so it
-  // never changes at a ctl_clk edge.
+  // hold reads the divider's registered stop, so it rises at the edge that stops ctl_clk and
+  // falls one edge after the restart edge. It never changes at a ctl_clk edge.
   always_ff @(posedge clk) begin
-    both_low <= !rst_n && !ctl_rst_n;
-    hold     <= (!rst_n && !ctl_rst_n) || both_low;
+    both_low <= stop;
+    hold     <= stop || both_low;
   end
 
   // Stage the control reset on ctl_clk

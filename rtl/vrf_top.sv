@@ -196,6 +196,7 @@ module vrf_top (
   logic              core_rst_n;
   logic              core_up;
   logic              ctl_domain_rst_n;
+  logic              ctl_stop;
 
   // Operations to the partitions
   logic [3:0]        op_valid;
@@ -339,6 +340,7 @@ module vrf_top (
     .rst_n    (rst_n),
     .ctl_rst_n(ctl_rst_n),
     .test_mode(test_mode),
+    .stop     (ctl_stop),
     .ctl_clk  (ctl_clk),
     .ctl_phase(ctl_phase)
   );
@@ -347,6 +349,7 @@ module vrf_top (
     .clk             (clk),
     .ctl_clk         (ctl_clk),
     .ctl_phase       (ctl_phase),
+    .stop            (ctl_stop),
     .rst_n           (rst_n),
     .ctl_rst_n       (ctl_rst_n),
     .core_rst_n      (core_rst_n),
