@@ -201,9 +201,12 @@ after the handshake of quarter 3, and the descriptor leaves the queue.
 **Debug.** A vector debug access waits until a window W follows two windows with no operation
 and has none itself. The second window of a two-window operation counts as empty. The access
 reads the row of lane l's bank in slot 0 of W into staging register 0 of row 0, replaces lane l
-for a write, and writes the row back through the bank's write register in the write slot of W. It acknowledges
-with the lane's old value. ``iss_dbg_wait`` is high while a request waits. A time-out counter
-counts windows; at 128 it acknowledges with ``dbg_err`` and the access has no effect.
+for a write, and writes the row back through the bank's write register in the write slot of W. The
+bank registers the lane's old value at the end of that write slot, and the sequencer loads
+``dbg_rdata`` and ``dbg_ack`` from that register one cycle later, so every debug output of the
+partition comes straight from a register. ``iss_dbg_wait`` is high while a request waits. A
+time-out counter counts windows; at 128 it acknowledges with ``dbg_err`` and the access has no
+effect.
 
 **Slot requests.** ``iss_slot_wait`` is high while the holding register has been full, or the
 store data path has waited for a read slot, for four windows or more.

@@ -96,6 +96,8 @@ module simd_bank #(
     logic [511:0] write_row;
     logic         write_valid;
     logic [6:0]   write_dst;
+    logic         debug_read;
+    logic [31:0]  lane_data;
 
     // Decode the slot of this bank
     assign slot = phase - OFFSET;
@@ -316,13 +318,20 @@ module simd_bank #(
     end
 
     // Read the debug lane
-    assign debug_done = write_slot & debug_here;
+    // The lane is registered here, in the write slot, so the sequencer's capture of dbg_rdata
+    // starts from registers and not from the slot decode.
+    assign debug_read = write_slot & debug_here;
 
     always_comb begin
-        debug_data = 32'd0;
+        lane_data = 32'd0;
         for (int l = 0; l < 16; l++) begin
-            debug_data = debug_data | ({32{debug_done & lane_hot[l]}} & stage_data[0][0][32*l +: 32]);
+            lane_data = lane_data | ({32{debug_read & lane_hot[l]}} & stage_data[0][0][32*l +: 32]);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        debug_done <= debug_read;
+        debug_data <= lane_data;
     end
 
 endmodule

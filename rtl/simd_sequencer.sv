@@ -322,6 +322,8 @@ module simd_sequencer #(
     end
 
     // Capture the lane read
+    // debug_done and debug_data are the banks' registers, one cycle after the write slot, so
+    // dbg_rdata and dbg_ack load one cycle after it.
     always_ff @(posedge clk) begin
         if (debug_finish) begin
             dbg_rdata <= debug_data[0] | debug_data[1] | debug_data[2] | debug_data[3];
