@@ -2855,47 +2855,58 @@ module vrf_top_tb;
     return part_name == "all" || part_name == name;
   endfunction
 
-  // return quarters against a partial write of their register
+  // return quarters against a partial or full write of their register
   task automatic slots_behind_partial();
     int s;
     int link;
+    int nsrc;
     longint strobe;
     longint taken;
     longint taken_min;
     longint taken_max;
+    bit [63:0] write_mask;
+    int simds;
     operation_t op;
-    for (int nsrc = 1; nsrc <= 3; nsrc += 2) begin
-      note($sformatf("phase: return quarters for lanes 0 to 7 behind a write of v1 lanes 8 to 15 with %0d vector sources", nsrc));
+    for (int kind = 0; kind < 3; kind++) begin
+      // Offer each offset on every SIMD for a full write. It reads no old row, so only its
+      // pending write holds the return back, and that is checked in every cycle of the window.
+      nsrc = (kind == 1) ? 3 : 1;
+      write_mask = (kind == 2) ? '1 : 64'h0000_0000_0000_FF00;
+      simds = (kind == 2) ? 4 : 1;
+      if (kind == 2) note("phase: return quarters for lanes 0 to 7 behind a full write of v1 with 1 vector source, on every SIMD");
+      else note($sformatf("phase: return quarters for lanes 0 to 7 behind a write of v1 lanes 8 to 15 with %0d vector sources", nsrc));
       for (int q = 0; q < 4; q++) begin
         taken_min = 1000;
         taken_max = -1;
-        for (int offset = 0; offset <= 16; offset++) begin
-          s = (q + offset) % 4;
+        for (int trial = 0; trial < 17 * simds; trial++) begin
+          int offset;
+          offset = trial / simds;
+          s = (q + offset + trial) % 4;
           link = offset % 2;
 
           // issue at the next strobe, offer the quarter offset cycles later
           wait_strobe_ahead(s);
           strobe = cycle + 1;
-          op = draw.alu_op(nsrc, 3'b000, 0, 2 + draw.urand(6), 2 + draw.urand(6), 2 + draw.urand(6), 1, 64'h0000_0000_0000_FF00);
+          op = draw.alu_op(nsrc, 3'b000, 0, 2 + draw.urand(6), 2 + draw.urand(6), 2 + draw.urand(6), 1, write_mask);
           queue_op(s, op);
           wait_cycles(offset);
           request_return(s, 1, link, q, 16'h00FF);
           wait_loads();
           if (recent_ops[s].size() == 0 || recent_ops[s][$].cycle != strobe)
-            fail($sformatf("SIMD %0d: partial write not issued at the strobe of cycle %0d", s, strobe));
+            fail($sformatf("SIMD %0d: write of v1 not issued at the strobe of cycle %0d", s, strobe));
           taken = ret_last_take[link] - strobe;
           if (taken < taken_min) taken_min = taken;
           if (taken > taken_max) taken_max = taken;
 
           // read every lane of v1 back
           queue_op(s, draw.alu_op(3, 3'b000, 0, 1, 2 + draw.urand(6), 1, 8 + draw.urand(4), '1));
-          drain("return behind a partial write");
+          drain("return behind a write");
         end
-        note($sformatf("quarter %0d: 17 returns offered 0 to 16 cycles after the issue, taken %0d to %0d cycles after it, v1 read back",
-                       q, taken_min, taken_max));
+        note($sformatf("quarter %0d: %0d returns offered 0 to 16 cycles after the issue, taken %0d to %0d cycles after it, v1 read back",
+                       q, 17 * simds, taken_min, taken_max));
       end
     end
-    report_counts("returns behind partial writes");
+    report_counts("returns behind writes");
   endtask
 
   // return quarters starved of slots, with one window in four left for iss_slot_wait
