@@ -73,12 +73,13 @@ cases are listed apart after the table, since several rows depend on them.
        AXI4-Lite, and with no reset the divider stayed unknown in four-state simulation.
      - high
      - The divider is held only while both resets are asserted, through a stop register that
-       the divider's hold register in the reset stages reads too. After a reset of both, the
-       control domain stays in reset for two ``ctl_clk`` cycles after the divider restarts, one
-       edge after either reset is first sampled high.
+       the hold register of the reset stages reads too. After a reset of both, the control
+       domain stays in reset for two ``ctl_clk`` cycles after the divider restarts, one edge
+       after either reset is first sampled high.
      - bench run ``test=resets`` (each domain alone and both), and the four-state simulation of
-       ``make check-four-state`` on the synthesized netlists of partition run 22 and top run 19
-       (``rst_n`` held 4 cycles, ``ctl_rst_n`` 8, none of 40 control outputs unknown)
+       ``make check-four-state`` on the netlists synthesized from 17321df, with the divider's
+       stop register (``rst_n`` held 4 cycles, ``ctl_rst_n`` 8, none of 40 control outputs
+       unknown)
    * - 7
      - Operations lost after reset. An operation issued in the first cycle after ``rst_n`` rose
        reached a partition still in reset one stage later and vanished, and the issuer waited
@@ -161,7 +162,8 @@ cases are listed apart after the table, since several rows depend on them.
        write its register. Issue rule 5 keeps later operations off a load's destination until
        its last quarter is written.
      - bench run ``test=slots``, part ``behind``: disjoint masks, the return offered 0 to 16
-       cycles after the operation, every quarter
+       cycles after the operation, every quarter, and a return behind a full write of its
+       register at every offset on every SIMD, where only the pending write holds it back
    * - 16
      - Partial return under full-rate traffic. With three-source operations in every window,
        a partial return needed a read and a write slot in one window, and the window left
@@ -268,8 +270,9 @@ ports hold their ready outputs and store valids low in a core reset.
    * - both
      - alone, at power-up
      - The start of every bench run (both low for 12 cycles). The gate-level bench from random
-       and all-ones registers (sign-off, partition run 22 and top run 20). The four-state
-       simulation (``rst_n`` 4 cycles, ``ctl_rst_n`` 8 cycles).
+       and all-ones registers (sign-off, partition run 22 and top run 20, before the divider's
+       stop register). The four-state simulation on the netlists of 17321df (``rst_n`` 4
+       cycles, ``ctl_rst_n`` 8 cycles).
    * - both
      - in mid-traffic
      - ``test=resets``: operations with stores and scalar operands on every SIMD, scalar unit

@@ -36,7 +36,8 @@ stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc8
 signed off and timed flat at c726216, with its DRC and LVS runs at e155c46; run 26 (tree stage
 and global route) with the scripts of the commit that adds its record (22391f0), its detailed
 route recorded in 0ba23f3 and its sign-off timing in fcc64a2. The bench, coverage and mutant
-figures of ``make test`` come from a clean checkout of b8c3d8d (record "RTL freeze").
+figures of ``make test`` come from a clean checkout of eb5580e, after the two RTL changes made
+under the freeze (record "RTL freeze"); those of the freeze itself came from b8c3d8d.
 
 Open items and known weaknesses
 -------------------------------
@@ -81,20 +82,24 @@ Open items and known weaknesses
   into their result inputs. Flat timing spreads ``clk`` over 444.5 ps, up to 1,014 ps. The top
   has to be rebuilt on the routed partition's views once the partition's own insertion is down.
 - The control domain follows ``clk`` at the top's registers by the divider's delay (``ctl_clk``
-  at 861 ps in flat timing). The divider's toggle register takes both reset inputs, so it is a
-  port register and cannot be clocked earlier than the other port registers. Clocking it ahead
-  needs the reset inputs registered in front of it.
+  at 861 ps in flat timing, top run 20). The divider now registers the reset inputs in a stop
+  register of its own (13a3af0, record "RTL freeze"), so its toggle register reads only
+  registers. The top's tree stage still balances it with the port registers, and no top run
+  has been built on the new RTL.
 - The flat timing script's stitched parasitics leave 32,352 of 77,264 drivers unannotated or
   partial, among them the partitions' port buffers, so its figures are not final.
-- Two mutants of the top survive and are taken as invisible at the ports: the store handshake
-  with ``st_valid`` stuck at 1 (the top never raises ``st_ready`` to a partition that offers
-  nothing) and a one-cycle shift of the reset hold while ``ctl_clk`` is stopped and the control
-  domain is in reset either way. One mutant of the partition survives: the store mask register
-  loaded every cycle instead of on capture, which is seen only while ``st_valid`` is low, since
-  the queue head and quarter change only on a handshake. None has a test.
+- One mutant of the top survives in ``make test`` at eb5580e and is taken as invisible at the
+  ports: the store handshake with ``st_valid`` stuck at 1 (the top never raises ``st_ready`` to
+  a partition that offers nothing). The reset hold mutant of the earlier draw is no longer
+  drawn since the hold register reads the divider's stop register, and its proof still passes
+  on the new RTL. One mutant of the partition survives: the store mask register loaded every
+  cycle instead of on capture, which is seen only while ``st_valid`` is low, since the queue
+  head and quarter change only on a handshake. Neither has a test.
 - The four-state simulation runs on the synthesized netlists, since Icarus cannot read the
   RTL's variable indices into multi-dimensional packed arrays.
 - The scan shift simulation has no delays, so it does not show shift hold.
-- RTL freeze is declared (record "RTL freeze"): the RTL last changed for the bank select chains
-  (run 16), and no run since has called for a change. After the freeze, an RTL change needs a
-  reason from a report, a review or a failing test, named in its commit.
+- RTL freeze is declared (record "RTL freeze"). After the freeze, an RTL change needs a reason
+  from a report, a review or a failing test, named in its commit. Two changes have been made
+  under it: the divider's stop register (flat timing of top run 20) and the banks' debug read
+  registers (partition run 22 and top run 20). Neither has been through a physical run past
+  the partition's placement.

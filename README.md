@@ -12,7 +12,8 @@ The routed top of top run 20: the four partitions in a 2x2 array, the scalar mem
 west strip and the link stage in the east strip.
 
 **Status: not signed off.** Both levels have been taken from RTL to routed GDS with the
-committed scripts, and `signoff run` has run on each. The RTL is frozen. Every known miss is
+committed scripts, and `signoff run` has run on each. The RTL is frozen, and two changes have
+been made under the freeze since (record "RTL freeze"). Every known miss is
 listed in `signoff/pending`, and the run history is kept in `runs/history.rst`.
 
 ## What is closed and what is open
@@ -26,7 +27,7 @@ at each level (partition run 22, top run 20).
 Open at both levels: routing, DRC and LVS (the top's LVS check cannot run on this machine),
 setup and hold, slew, and the clocks (insertion, skew across the hierarchy, port register skew,
 clock pin slew and clock layers). Open at the top alone: static IR drop and levels. Flat timing
-across both levels fails, and three mutants survive without a test.
+across both levels fails, and two mutants survive without a test, one at each level.
 
 ## Targets and results
 
@@ -37,11 +38,11 @@ before detailed routing use placement or global-route parasitics.
 | target | required | measured | run |
 |---|---|---|---|
 | sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
-| bench runs passing | all | 15 of 15 | `make test` |
-| mutants caught (all, control) | 85%, 70% | top 96.7%, 95.0%; partition 96.7%, 100% | `make test`; `signoff run`, partition run 22 and top run 20 |
-| line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test`; partition `signoff run --only coverage` |
+| bench runs passing | all | 15 of 15 | `make test` at eb5580e |
+| mutants caught (all, control) | 85%, 70% | top 100%, 95.0%; partition 96.7%, 100% | `make test` at eb5580e; partition `signoff run --only lock,design,bench,coverage,mutants` at eb5580e |
+| line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at eb5580e; the same partition run at eb5580e |
 | gate-level bench from random and all-ones registers | all pass | partition 24 of 24, top 24 of 24 | `signoff run`, partition run 22 and top run 20 |
-| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the synthesized netlists of partition run 22 and top run 19 |
+| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the netlists synthesized from 17321df |
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 22 and top run 20 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 69,112 with the bank select chains | partition run 16 |
 | partition cells after clock tree and repair | | 132,708 | partition run 17 |
@@ -76,7 +77,7 @@ The commits at which the runs named above were made, as the run history records 
 
 | run | commit |
 |---|---|
-| `make test` (bench, coverage and mutants of the top) | b8c3d8d, a clean checkout (`runs/rtl_freeze.rst`) |
+| `make test` (bench, coverage and mutants of the top) | eb5580e, a clean checkout (record "RTL freeze"); at the freeze, b8c3d8d |
 | partition run 16 | sign-off at 18fb119, coverage and mutants again at 7271922, gate-level check at 3d1e0e5 |
 | partition run 17 | ec06ec6, global route at 2ecef93 |
 | partition run 18 | a4a1e54, routed and finished at d596ec5, partial sign-off run at 8113eb5 |
