@@ -201,9 +201,12 @@ after the handshake of quarter 3, and the descriptor leaves the queue.
 **Debug.** A vector debug access waits until a window W follows two windows with no operation
 and has none itself. The second window of a two-window operation counts as empty. The access
 reads the row of lane l's bank in slot 0 of W into staging register 0 of row 0, replaces lane l
-for a write, and writes the row back through the bank's write register in the write slot of W. It acknowledges
-with the lane's old value. ``iss_dbg_wait`` is high while a request waits. A time-out counter
-counts windows; at 128 it acknowledges with ``dbg_err`` and the access has no effect.
+for a write, and writes the row back through the bank's write register in the write slot of W. The
+bank registers the lane's old value at the end of that write slot, and the sequencer loads
+``dbg_rdata`` and ``dbg_ack`` from that register one cycle later, so every debug output of the
+partition comes straight from a register. ``iss_dbg_wait`` is high while a request waits. A
+time-out counter counts windows; at 128 it acknowledges with ``dbg_err`` and the access has no
+effect.
 
 **Slot requests.** ``iss_slot_wait`` is high while the holding register has been full, or the
 store data path has waited for a read slot, for four windows or more.
@@ -251,15 +254,20 @@ Clocks and resets
 -----------------
 
 ``ctl_clk`` is ``clk`` divided by two in ``clock_divider``: a toggle register followed by a
-bypass mux that passes ``clk`` in scan test. The toggle register is held low only while both
-resets are sampled low, so either domain can be reset alone without stopping ``ctl_clk``.
-``ctl_phase`` comes from a register that tracks the toggle register.
+bypass mux that passes ``clk`` in scan test. A stop register ahead of it is set at every edge at
+which both resets are sampled low, and the toggle register is held low only while the stop
+register is set, so either domain can be reset alone without stopping ``ctl_clk``. The toggle
+register reads no port, only the stop register and itself, so it can be clocked ahead of the
+port registers. ``ctl_clk`` therefore stops one edge after both resets are first sampled low and
+restarts one edge after either is first sampled high. ``ctl_phase`` comes from a register that
+tracks the toggle register.
 
 ``rst_n`` passes two register stages in the top and two in each partition; ``iss_active`` is
-registered from the last stage. ``ctl_rst_n`` passes two stages clocked by ``ctl_clk``. A register
-in the core domain is set while both resets are sampled low and cleared two cycles after either
-is released, and the control domain's first stage takes it as a reset too, so the control domain
-is reset for two ``ctl_clk`` cycles after the divider restarts.
+registered from the last stage. ``ctl_rst_n`` passes two stages clocked by ``ctl_clk``. A hold
+register in the core domain reads the divider's stop register. It is set at the edge that stops
+``ctl_clk`` and cleared one edge after the edge that restarts it, so it never changes at a
+``ctl_clk`` edge. The control domain's second stage and its reset output take it as a reset too,
+so the control domain is reset for two ``ctl_clk`` cycles after the divider restarts.
 
 Every reset is synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
 
@@ -348,7 +356,9 @@ ps, so that the top's registers, balanced to the partitions' mean, stay within t
 The control domain's registers see ``clk`` later than the top's port registers by the divider's
 clock-to-output, its inverter, the bypass mux and their own tree (263 ps at global route in top
 run 18, 237 ps in top run 19). With the port registers at 595 ps, that delay must stay within
-105 ps for ``ctl_clk`` to meet 700 ps, or the divider's register must be clocked earlier.
+105 ps for ``ctl_clk`` to meet 700 ps, or the divider's toggle register must be clocked
+earlier. The toggle register reads only registers since the stop register was added, so the
+tree stage may clock it early. The tree stage still balances it with the port registers.
 
 .. list-table::
    :header-rows: 1
