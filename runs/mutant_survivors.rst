@@ -163,3 +163,12 @@ Not checked
 - Runs with ``test_mode`` high, where ``ctl_clk`` follows ``clk``.
 - The handshake of partitions other than ``u_simd3``, which the draw did not pick.
 - The store mask's effect on the top's link ports while their valid is low.
+
+After the divider's stop register
+---------------------------------
+
+The divider's stop register (commit 13a3af0) changed the top's draw. ``make test`` at eb5580e
+catches 100% of all mutants and 95.0% of the control mutants, with survivor 99 left. The reset
+hold mutant (14) is no longer drawn, and ``make check-mutant-survivors`` still passes on the new
+hold register (221 s). A new control survivor of that draw, the sequencer's pending-write bit
+inverted, is caught by the extended ``test=slots`` part ``behind`` (eb5580e).
