@@ -55,6 +55,40 @@ foreach inst [$block getInsts] {
 }
 puts "middle gaps blocked: [llength $gap_boxes], taps removed $removed_taps"
 
+# Cut the rows in the gaps
+# Sign-off holds every row to a tap within 30 um, and a tap inside the blockage fails the
+# legality check, so the rows under the gaps go with their taps.
+set cut_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach gap $gap_boxes {
+        lassign $gap x0 y0 x1 y1
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} {
+            continue
+        }
+        set site [$row getSite]
+        set width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_x0 [$box xMin]
+        set row_x1 [$box xMax]
+        set row_y [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x0 - $row_x0) / $width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $width
+        }
+        set east_x [expr {$row_x0 + (($x1 - $row_x0 + $width - 1) / $width) * $width}]
+        set east_sites [expr {($row_x1 - $east_x) / $width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $width
+        }
+        incr cut_rows
+        break
+    }
+}
+puts "rows cut in the gaps: $cut_rows"
+
 # Place for timing and routability
 # Global routing of a timing-driven placement alone overflowed in the channels between the
 # macro columns, so the placer also spreads cells where its routing estimate is congested.
