@@ -565,10 +565,15 @@ Scan plan
 ---------
 
 Scan is full. The plain flip-flops of the netlist are swapped for the ASAP7 scan flip-flops of
-the same drive and Vt after the floorplan, and chains are stitched by location after placement,
-at most 500 flip-flops each and within one level: 40 chains in a partition (12,562 flip-flops
-give 315 each) and 12 at the top. ``scan_en`` and ``test_mode`` reach every flip-flop and clock
-gate as buffered nets with no register. In mode ``shift`` the clock divider passes ``clk`` to the
+the same drive and Vt after the floorplan, and chains are stitched after placement, at most 500
+flip-flops each and within one level: 40 chains in a partition (12,562 flip-flops give 315
+each) and 12 at the top. ``scan_en`` and ``test_mode`` reach every flip-flop and clock gate as
+buffered nets with no register. In mode ``shift`` the clock divider passes ``clk`` to the
 control domain, so shift runs at 100 MHz on one clock. The top's ``scan_in`` and ``scan_out``
 carry the chains of the four partitions (bits 40s to 40s+39 for ``u_simd{s}``) and the top's own
 (bits 160 to 171).
+
+A partition's chains follow its clock tree. Its flip-flops are grouped by the clock gate copy
+that the tree stage builds for them, or by place where no gate clocks them, and each chain runs
+through whole groups, so that few of its links join two branches of the tree. The top's chains
+follow location alone.

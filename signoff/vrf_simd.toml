@@ -179,7 +179,7 @@ model = ["model/fakeram7_256x32.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by location after placement"
+reason = "scan flops are swapped in, and chained by clock group and location after placement"
 
 [[allow]]
 what = "unread_input"

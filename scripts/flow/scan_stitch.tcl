@@ -83,7 +83,7 @@ proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# Order a column in bands of one height, each band alternating in x
+# Order points in bands of one height, each band alternating in x
 proc band_order {entries north band} {
     set bands [dict create]
     foreach entry $entries {
@@ -115,46 +115,273 @@ proc path_length {order} {
     return $length
 }
 
-# Order the flops by location
-# The flops are cut by x into two columns for each chain, of equal flop count. A chain runs
-# north through its west column and back south through its east one, so both of its ends lie
-# near the scan pins at the middle of the south edge. A column is taken in horizontal bands,
-# alternating in x. Dense columns are narrow and do best with bands of one row, and the wide,
-# sparse ones over the macros with taller bands, so each column keeps the band height, from
-# one row to 8 um, that gives it the shortest path.
+# Find the tree's west and east halves
+# The tree stage puts clock gates and free registers west of the second macro column's east
+# edge on the west branches of its root.
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+    }
+}
+set columns [lsort -unique -integer -index 0 $columns]
+if {[llength $columns] != 4} {
+    error "scan_stitch: expected 4 macro columns, found [llength $columns]"
+}
+set centre_x [lindex $columns 1 1]
+
+# Cluster sinks as the tree stage does
+# This repeats the clustering by which cts.tcl clones each clock gate, step for step, so that
+# each group found here is one gate copy of the tree. Change both scripts together.
+proc sink_centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+proc cluster_sinks {sinks clusters rounds} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set centres {}
+    for {set k 0} {$k < $clusters} {incr k} {
+        set first [expr {$k * [llength $sorted] / $clusters}]
+        set last [expr {($k + 1) * [llength $sorted] / $clusters - 1}]
+        lappend centres [sink_centre [lrange $sorted $first $last]]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set members [lrepeat $clusters {}]
+        foreach sink $sinks {
+            lassign $sink - x y
+            set best 0
+            set best_distance 1e18
+            for {set k 0} {$k < $clusters} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $k
+                }
+            }
+            lset members $best end+1 $sink
+        }
+        set centres [lmap group $members centre $centres {
+            if {[llength $group] > 0} {
+                set centre [sink_centre $group]
+            }
+            set centre
+        }]
+    }
+    return [list $members $centres]
+}
+
+# Add a cluster's flops to a group
+proc add_group {name branch clock centre sinks} {
+    global groups group_branch group_centre group_of
+    dict set group_branch $name $branch
+    dict set group_centre $name $centre
+    dict set groups $name {}
+    foreach sink $sinks {
+        set inst [[lindex $sink 0] getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lassign [pin_xy [$inst findITerm SI]] x y
+            dict lappend groups $name [list $x $y $inst]
+            dict set group_of $inst $clock
+        }
+    }
+}
+
+# Group gated flops by gate copy
+set gate_cluster 32
+set gate_rounds 10
+set groups [dict create]
+set group_branch [dict create]
+set group_centre [dict create]
+set group_of [dict create]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set clusters [expr {max(1, int(round(double([llength $sinks]) / $gate_cluster)))}]
+    if {$clusters == 1} {
+        set members [list $sinks]
+        set centres [list [list [[$gate getBBox] xMin] [[$gate getBBox] yMin]]]
+    } else {
+        lassign [cluster_sinks $sinks $clusters $gate_rounds] members centres
+    }
+    set index 0
+    foreach group $members centre $centres {
+        if {[llength $group] == 0} {
+            continue
+        }
+        set side [expr {[lindex $centre 0] < $centre_x ? "west" : "east"}]
+        set name "[$gate getName]/$index"
+        add_group $name ${side}_gates $name $centre $group
+        incr index
+    }
+}
+
+# Group free flops by place
+# The tree builder forms its own leaf clusters of free flops, so these groups only keep each
+# stretch of a chain compact.
+set free_sinks [dict create west {} east {}]
+set other_clock {}
+foreach inst $flops {
+    if {[dict exists $group_of $inst]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [$clock_net getName] ne "clk"} {
+        lappend other_clock [$inst getName]
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set side [expr {[[$inst getBBox] xMin] < $centre_x ? "west" : "east"}]
+    dict lappend free_sinks $side [list [$inst findITerm CLK] $x $y]
+}
+if {[llength $other_clock]} {
+    error "scan_stitch: [llength $other_clock] flops are clocked neither by clk nor by a clock gate: [lrange $other_clock 0 4]"
+}
+dict for {side sinks} $free_sinks {
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set clusters [expr {max(1, int(round(double([llength $sinks]) / $gate_cluster)))}]
+    lassign [cluster_sinks $sinks $clusters $gate_rounds] members centres
+    set index 0
+    foreach group $members centre $centres {
+        if {[llength $group] > 0} {
+            add_group free_$side/$index ${side}_free free_$side $centre $group
+            incr index
+        }
+    }
+}
+dict for {name entries} $groups {
+    if {[llength $entries] == 0} {
+        set groups [dict remove $groups $name]
+    }
+}
+if {[dict size $group_of] != $flop_count} {
+    error "scan_stitch: [dict size $group_of] of $flop_count flops found in clock groups"
+}
+set branch_names {west_free west_gates east_gates east_free}
+foreach branch $branch_names {
+    set count 0
+    dict for {name entries} $groups {
+        if {[dict get $group_branch $name] eq $branch} {
+            incr count
+        }
+    }
+    puts "scan_stitch: branch $branch, $count flop groups"
+}
+
+# Order a group's flops in bands
+proc group_order {entries from band_heights} {
+    set best {}
+    set best_cost -1
+    foreach band $band_heights {
+        foreach north {1 0} {
+            set order [band_order $entries $north $band]
+            foreach candidate [list $order [lreverse $order]] {
+                set cost [path_length $candidate]
+                if {$from ne ""} {
+                    incr cost [path_length [list $from [lindex $candidate 0]]]
+                }
+                if {$best_cost < 0 || $cost < $best_cost} {
+                    set best $candidate
+                    set best_cost $cost
+                }
+            }
+        }
+    }
+    return [shorten_path $best $from]
+}
+
+# Shorten a path by reversals
+proc shorten_path {order from} {
+    set points [expr {$from eq "" ? $order : [concat [list $from] $order]}]
+    set fixed [expr {$from eq "" ? 0 : 1}]
+    set count [llength $points]
+    set gained 1
+    while {$gained} {
+        set gained 0
+        for {set i [expr {$fixed + 1}]} {$i < $count - 1} {incr i} {
+            lassign [lindex $points [expr {$i - 1}]] ax ay
+            lassign [lindex $points $i] bx by
+            set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $points $j] cx cy
+                set gain [expr {$ab - abs($ax - $cx) - abs($ay - $cy)}]
+                if {$j < $count - 1} {
+                    lassign [lindex $points [expr {$j + 1}]] dx dy
+                    incr gain [expr {abs($cx - $dx) + abs($cy - $dy) - abs($bx - $dx) - abs($by - $dy)}]
+                }
+                if {$gain > 0} {
+                    set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+                    lassign [lindex $points $i] bx by
+                    set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+                    set gained 1
+                }
+            }
+        }
+    }
+    return [lrange $points $fixed end]
+}
+
+# Order flops group by group
+# With chains ordered by location (run 28), 6,069 of the 7,991 links between clock groups came
+# within the hold repair's 10 ps margin after the tree, and no link within one leaf net did.
+# The groups of each of the root's four branches are taken together, along a path through
+# their centres, and the joined order is cut into the chains. A chain's ends lie wherever its
+# stretch starts and stops, so its port wires are about three times as long (run 28).
 set base [expr {$flop_count / $scan_chains}]
 set extra [expr {$flop_count % $scan_chains}]
 set band_heights [lmap height {0.27 1.0 2.0 4.0 8.0} {expr {int($height * $dbu)}}]
-set entries {}
-foreach inst $flops {
-    lassign [pin_xy [$inst findITerm SI]] x y
-    lappend entries [list $x $y $inst]
+set centre_bands [lmap height {10.0 20.0 40.0 80.0} {expr {int($height * $dbu)}}]
+set order {}
+foreach branch $branch_names {
+    set centres {}
+    dict for {name entries} $groups {
+        if {[dict get $group_branch $name] eq $branch} {
+            lappend centres [list {*}[dict get $group_centre $name] $name]
+        }
+    }
+    if {[llength $centres] == 0} {
+        continue
+    }
+    set from [lindex $order end]
+    set path [group_order $centres $from $centre_bands]
+    foreach centre $path {
+        lappend order {*}[group_order [dict get $groups [lindex $centre 2]] [lindex $order end] $band_heights]
+    }
 }
-set entries [lsort -integer -index 0 $entries]
+if {[llength $order] != $flop_count} {
+    error "scan_stitch: [llength $order] flops ordered of $flop_count"
+}
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$base + ($chain < $extra)}]
-    set west_count [expr {($length + 1) / 2}]
-    set members {}
-    foreach north {1 0} count [list $west_count [expr {$length - $west_count}]] {
-        set column [lrange $entries $start [expr {$start + $count - 1}]]
-        incr start $count
-        set best {}
-        set best_length -1
-        foreach band $band_heights {
-            set order [band_order $column $north $band]
-            set order_length [path_length $order]
-            if {$best_length < 0 || $order_length < $best_length} {
-                set best $order
-                set best_length $order_length
-            }
-        }
-        foreach entry $best {
-            lappend members [lindex $entry 2]
-        }
-    }
-    lappend chains $members
+    lappend chains [lmap entry [lrange $order $start [expr {$start + $length - 1}]] {lindex $entry 2}]
+    incr start $length
 }
 
 # Keep the reset stages off the chain ends
@@ -196,6 +423,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
 }
 puts "scan_stitch: $moved reset stages moved off chain ends"
+
+# Count links between clock groups
+# The free flops of each half count as one group, since the tree builder's leaves are not
+# known here.
+set crossings 0
+set most_crossings 0
+foreach members $chains {
+    set count 0
+    foreach a [lrange $members 0 end-1] b [lrange $members 1 end] {
+        if {[dict get $group_of $a] ne [dict get $group_of $b]} {
+            incr count
+        }
+    }
+    incr crossings $count
+    set most_crossings [expr {max($most_crossings, $count)}]
+}
+puts "scan_stitch: $crossings links between clock groups, at most $most_crossings in a chain"
 
 # Stitch each chain from its scan_in port to its scan_out port
 # A port buffer that placement put at a pin is kept, so the chain starts at the output of the
