@@ -142,10 +142,12 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $clone_count clock gate clones"
 
-# Place a clock buffer that drives a new net of its own name
+# Place a clock buffer that drives a new net of the given name
+# The buffer takes another name, since a netlist reader refuses a cell named like a wire, and a
+# SPEF reader takes the net's nodes for the cell's pins.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input

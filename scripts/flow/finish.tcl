@@ -21,6 +21,18 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
     puts "finish: warning: detailed routing left violations in $drc_report"
 }
 
+# Check that no cell is named like a net
+# A netlist reader refuses such a cell, and a SPEF reader takes the net's nodes for its pins.
+set block [ord::get_db_block]
+set nets [dict create]
+foreach net [$block getNets] {
+    dict set nets [$net getName] 1
+}
+set clashes [lmap inst [$block getInsts] {expr {[dict exists $nets [$inst getName]] ? [$inst getName] : [continue]}}]
+if {[llength $clashes]} {
+    error "finish: [llength $clashes] cells are named like nets: [lrange $clashes 0 4]"
+}
+
 # final database, netlist and DEF
 write_db $build_dir/final.odb
 write_verilog $build_dir/final.v
