@@ -117,9 +117,9 @@ while {1} {
 puts "cts: divider register [$divider_flop getName]"
 
 # Strengthen the divider's inverter
-# The toggle register is clocked with the port registers, so the control domain comes after
-# clk by the toggle's clock-to-output, its inverter, the clock mux and the control tree. The
-# synthesized INVx1 took 97 ps of that at the slow corner.
+# The control domain comes after the toggle register's clock by its clock-to-output, the
+# inverter, the clock mux and the control tree. The synthesized INVx1 took 97 ps of that at the
+# slow corner.
 set pin [[$bypass_pin getInst] findITerm B1]
 while {1} {
   foreach iterm [[$pin getNet] getITerms] {
@@ -440,9 +440,11 @@ proc report_groups {stage} {
       [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
   set partitions [lsort -real [dict get $pins partitions]]
+  # Leave the toggle register out of the clk skew
+  # It is clocked ahead of the other registers for the control domain.
   set registers {}
   dict for {group arrivals} $pins {
-    if {$group ni {partitions memories control}} { lappend registers {*}$arrivals }
+    if {$group ni {partitions memories control divider}} { lappend registers {*}$arrivals }
   }
   set registers [lsort -real $registers]
   set flops_early [expr {[lindex $partitions 0] + $partition_insertion}]
@@ -465,10 +467,9 @@ estimate_parasitics -placement
 # Balance the groups against the partitions
 # The slow view gives the mean clock arrival at the partition's registers after its clk pin,
 # from its built tree or from the planned insertion. Each group's mean arrival is brought to
-# that of the partition registers by delay buffers ahead of the group root. The divider's toggle
-# register captures the reset ports, so it is brought there too, and the control domain follows
-# it by the divider's own delay. Each round adds the buffers that the last round's delay per
-# buffer asks for.
+# that of the partition registers by delay buffers ahead of the group root. The divider's group
+# is timed to the control domain instead (below). Each round adds the buffers that the last
+# round's delay per buffer asks for.
 set file [open $views_dir/clocked/vrf_simd_slow.insertion]
 set partition_insertion [string trim [read $file]]
 close $file
@@ -497,6 +498,13 @@ foreach name $gates index [lsearch -all $gates *] {
   puts "cts: group gate_$index is $name"
 }
 set groups [concat {west_free east_free divider} [dict keys $gate_inst]]
+
+# Clock the divider early
+# The toggle register reads only the divider's stop register and itself, so it is no port
+# register and is not balanced. Its group is delayed only until the latest control register is
+# 650 ps after the clk port at the slow corner, 50 ps under the ctl_clk insertion target. Routed
+# and extracted, top run 20 gave that insertion 55 ps more than its tree stage did.
+set control_insertion 650.0
 set step [dict create]
 foreach group $groups { dict set step $group 25.0 }
 dict set step root 15.0
@@ -532,7 +540,11 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   foreach group $groups {
     if {![dict exists $pins $group]} continue
-    set gap [expr {$target - [mean [dict get $pins $group]]}]
+    if {$group eq "divider"} {
+      set gap [expr {$control_insertion - [tcl::mathfunc::max {*}[dict get $pins control]]}]
+    } else {
+      set gap [expr {$target - [mean [dict get $pins $group]]}]
+    }
     dict set last_mean $group [mean [dict get $pins $group]]
     set count [expr {int(round($gap / [dict get $step $group]))}]
     for {set index 0} {$index < $count} {incr index} { add_delay $group }

@@ -18,7 +18,7 @@ file mkdir $reports
 set stage_start [clock seconds]
 
 # Find the divider's toggle register
-# It is a port register of clk, but it also drives the control clock, so it is reported apart.
+# It reads only the divider's stop register and drives the control clock, so it is reported apart.
 # It has QN only, so the bypass mux sees it through an inverter.
 set pin [[$block findInst u_clock_divider.u_clock_mux] findITerm B1]
 while {1} {
