@@ -358,7 +358,8 @@ clock-to-output, its inverter, the bypass mux and their own tree (263 ps at glob
 run 18, 237 ps in top run 19). With the port registers at 595 ps, that delay must stay within
 105 ps for ``ctl_clk`` to meet 700 ps, or the divider's toggle register must be clocked
 earlier. The toggle register reads only registers since the stop register was added, so the
-tree stage may clock it early. The tree stage still balances it with the port registers.
+tree stage clocks it early, until the latest control register is 650 ps after the ``clk`` port
+at the slow corner (641.4 ps at the tree stage of top run 21).
 
 .. list-table::
    :header-rows: 1

@@ -209,18 +209,23 @@ are used as they stand. The placement estimate gave the routed tree of run 19 ab
 insertion, 241 ps against 443 ps. Clock nets above the last buffer level are kept to M6 (along
 the channel) and M7 (along the strips) when the design is routed.
 
-In top run 20 the divider's toggle register captured the reset ports, so it was a port register
-of ``clk`` and was balanced to the same mean as the others, in a group of its own. The divider
-now registers the reset ports in a stop register of its own, and the toggle register reads only
-registers, so a later tree stage can clock it ahead of the port registers. The tree stage has
-not been changed for that yet. The control domain's
-registers then see ``clk`` later by the toggle register's clock-to-output, its inverter, the
-clock mux and their own tree, 263 ps at global route on the partition of run 19. The inverter is
-an ``INVx4``, since the synthesized ``INVx1`` alone took 97 ps of that delay. Hold repair is kept
-off the paths between ``clk`` and ``ctl_clk``: in a session with both corners, the divided clock
-gets the slow corner's latency up to the divider at the fast corner too, and repair padded those
-paths until setup into the error counters missed by 374 ps. They miss hold by up to 311 ps at
-the slow corner, so the two domains are not yet balanced.
+The divider registers the reset ports in a stop register of its own, which stays on the
+balanced tree with the other port registers. The toggle register reads only the stop register
+and itself, so it is no port register, and its group is clocked early. The control domain's
+registers see ``clk`` later than the toggle register by its clock-to-output, its inverter, the
+clock mux and their own tree, about 236 ps at the tree stage of top run 21. The divider's group
+is therefore delayed only until the latest control register is 650 ps after the ``clk`` port at
+the slow corner, 50 ps under the target, which leaves for routing what top run 20 added to this
+insertion after its tree stage (55 ps). In top run 21 that put the toggle register at 405 ps,
+135 ps ahead of its balanced place, and ``ctl_clk`` at 641 ps instead of 776 ps. The inverter is
+an ``INVx4``, since the synthesized ``INVx1`` alone took 97 ps of the divider's delay.
+
+Hold repair is kept off the paths between ``clk`` and ``ctl_clk``. In a session with both
+corners, the divided clock gets the slow corner's latency up to the divider at the fast corner
+too, and repair padded those paths until setup into the error counters missed by 374 ps. At
+the tree stage of top run 21, timed one corner at a time, they miss hold by up to 94.5 ps at the
+slow corner and 39.3 ps at the fast corner (229.3 and 117.6 ps with the toggle register
+balanced), so the two domains are not yet balanced.
 
 Power
 -----

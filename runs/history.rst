@@ -35,7 +35,9 @@ stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc8
 1cc86b6; run 24 at dd60b57; run 25 at 6060b1b; top run 20 routed at 1cc86b6 and finished,
 signed off and timed flat at c726216, with its DRC and LVS runs at e155c46; run 26 (tree stage
 and global route) with the scripts of the commit that adds its record (22391f0), its detailed
-route recorded in 0ba23f3 and its sign-off timing in fcc64a2. The bench, coverage and mutant
+route recorded in 0ba23f3 and its sign-off timing in fcc64a2; top run 21 through its tree stage
+at 58fe8d8 and again with the tree stage of b02b00b, on the partition of a clean checkout of
+af5da79. The bench, coverage and mutant
 figures of ``make test`` come from a clean checkout of eb5580e, after the two RTL changes made
 under the freeze (record "RTL freeze"); those of the freeze itself came from b8c3d8d.
 
@@ -84,8 +86,10 @@ Open items and known weaknesses
 - The control domain follows ``clk`` at the top's registers by the divider's delay (``ctl_clk``
   at 861 ps in flat timing, top run 20). The divider now registers the reset inputs in a stop
   register of its own (13a3af0, record "RTL freeze"), so its toggle register reads only
-  registers. The top's tree stage still balances it with the port registers, and no top run
-  has been built on the new RTL.
+  registers. The top's tree stage now clocks it early, and top run 21 brought ``ctl_clk`` from
+  776.2 to 641.4 ps at its tree stage. The crossings between the two domains still miss hold
+  there (94.5 ps at the slow corner, 39.3 ps at the fast one), and the top has not been routed
+  on this tree.
 - The flat timing script's stitched parasitics leave 32,352 of 77,264 drivers unannotated or
   partial, among them the partitions' port buffers, so its figures are not final.
 - One mutant of the top survives in ``make test`` at eb5580e and is taken as invisible at the
@@ -101,5 +105,6 @@ Open items and known weaknesses
 - RTL freeze is declared (record "RTL freeze"). After the freeze, an RTL change needs a reason
   from a report, a review or a failing test, named in its commit. Two changes have been made
   under it: the divider's stop register (flat timing of top run 20) and the banks' debug read
-  registers (partition run 22 and top run 20). Neither has been through a physical run past
-  the partition's placement.
+  registers (partition run 22 and top run 20). The stop register has been through the top's
+  tree stage (top run 21). The debug read registers have been through no physical run past the
+  partition's placement.

@@ -49,3 +49,4 @@ top_20_detailed_route,final (two detailed passes; GDS; sign-off run with DRC and
 25_routed_repair,10_route (run 24 routed; first of two detailed passes; second pass stopped at 40%),not measured,not measured,not measured,not measured,97906 (router; first pass),not measured
 26_gate_clones,final (clock gates cloned by register cluster; built trunk; two detailed passes without repair; no sign-off run),-287.0 (sta on SPEF),not measured,-140.2 (sta on SPEF),1357,17522 (router),not measured
 27_spread_placement,10_route (density 0.45; one detailed pass; no repair; no sign-off),-1446.7 (global route; scan free),not measured,-95.2 (global route; scan free),1544,66694 (router; first pass),not measured
+top_21_early_divider,4_cts (divider clocked early; partition of a clean af5da79 checkout on placement parasitics; not routed),-363.8,-8470.5,7.6 (paths between clk and ctl_clk left out),not run,not run,not measured
