@@ -26,7 +26,10 @@ puts "repair_route: every net has wires or a global route"
 # The router's first pass takes every region again, so the stage costs about as much as the
 # routing stage itself.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-set_thread_count 14
+# Route on the flow's 8 threads
+# The router's memory grows with the routed work to about 45 GB on this partition, whatever the
+# thread count or the allocator's arenas (run 30), so no second router fits beside it. Eight
+# threads leave cores for placement and global route runs.
 detailed_route -output_drc $reports/12_repair_route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 2 -save_guide_updates -verbose 1
 check_antennas -report_file $reports/12_antenna.rpt
