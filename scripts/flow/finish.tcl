@@ -21,17 +21,24 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
     puts "finish: warning: detailed routing left violations in $drc_report"
 }
 
-# Check that no cell is named like a net
-# A netlist reader refuses such a cell, and a SPEF reader takes the net's nodes for its pins.
+# Rename the cells that share a net's name
+# A netlist reader refuses a cell named like a wire, and a SPEF reader takes the net's nodes for
+# the cell's pins. The tree stage names its trunk buffers apart, but databases routed before
+# that (the release checkout of af5da79) still hold seven such cells.
 set block [ord::get_db_block]
-set nets [dict create]
-foreach net [$block getNets] {
-    dict set nets [$net getName] 1
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] eq "NULL"} {
+        continue
+    }
+    if {[$block findInst ${name}_cell] ne "NULL" || [$block findNet ${name}_cell] ne "NULL"} {
+        error "finish: cannot rename $name, ${name}_cell is taken"
+    }
+    $inst rename ${name}_cell
+    incr renamed
 }
-set clashes [lmap inst [$block getInsts] {expr {[dict exists $nets [$inst getName]] ? [$inst getName] : [continue]}}]
-if {[llength $clashes]} {
-    error "finish: [llength $clashes] cells are named like nets: [lrange $clashes 0 4]"
-}
+puts "finish: renamed $renamed cells that shared a net's name"
 
 # final database, netlist and DEF
 write_db $build_dir/final.odb
