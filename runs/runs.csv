@@ -51,3 +51,5 @@ top_20_detailed_route,final (two detailed passes; GDS; sign-off run with DRC and
 27_spread_placement,10_route (density 0.45; one detailed pass; no repair; no sign-off),-1446.7 (global route; scan free),not measured,-95.2 (global route; scan free),1544,66694 (router; first pass),not measured
 28_group_stitch,10_global_route (chains stitched by clock group on the placement of af5da79; tree stage and global route; no detailed route),-1572.6 (global route; scan free),not measured,-442.0 (global route; scan free; one detoured clock net),1710,not run,42044 (tree stage)
 top_21_early_divider,4_cts (divider clocked early; partition of a clean af5da79 checkout on placement parasitics; not routed),-363.8,-8470.5,7.6 (paths between clk and ctl_clk left out),not run,not run,not measured
+29_relay_lines,10_global_route (relay chains lined up between their pins on the placement of the af5da79 release checkout; return bus too in the second trial; not taken into the flow),-409.3 (global route; scan held; relay outputs),not measured,-81.1 (global route; scan free),1326,not run,not measured
+30_router_memory,10_route (first pass of the release checkout's global route on 8 threads with two allocator arenas; stopped at 20%),not measured,not measured,not measured,1544,not measured,not measured
