@@ -16,10 +16,19 @@ close $file
 read_verilog $out_dir/${level}_pg.v
 lassign [logged [list link_design $level]] linked log
 set boxes 0
+set macro_supplies 0
 foreach line [faults $log] {
     if {[regexp {module (\S+) not found\. Creating black box} $line - cell] && $cell in $physical} {
         incr boxes
         continue
+    }
+    # The SRAM views have no supply pins, so their supply connections stay unread
+    if {[regexp {instance \\?(\S+)\s+port (\S+) not found} $line - instance port]} {
+        set cell [get_cells -quiet "{$instance}"]
+        if {$port in {VDD VSS} && $cell ne "" && [string match fakeram* [get_property $cell ref_name]]} {
+            incr macro_supplies
+            continue
+        }
     }
     error "read_supply: ${level}_pg.v does not link: $line"
 }
@@ -37,5 +46,5 @@ foreach supply $supplies {
     }
 }
 puts "read_supply: linked $level, [llength [get_ports *]] ports with supplies [join $supplies { }],\
-    $boxes physical cell kinds as black boxes"
+    $boxes physical cell kinds as black boxes, $macro_supplies SRAM supply pins without a view"
 puts "read_supply: done"
