@@ -45,23 +45,23 @@ before detailed routing use placement or global-route parasitics.
 | bench runs passing | all | 15 of 15 | `make test` at eb5580e |
 | mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 22 equal only while `st_valid` is high | `make test` at eb5580e; partition `signoff run --only lock,design,bench,coverage,mutants` at eb5580e; proofs `make check-mutant-survivors` |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at eb5580e; the same partition run at eb5580e |
-| gate-level bench from random and all-ones registers | all pass | partition 24 of 24, top 24 of 24 | `signoff run`, partition run 22 and top run 20 |
+| gate-level bench from random and all-ones registers | all pass | partition 24 of 24, top 24 of 24 | `signoff run --only gatesim`, partition of release 1.0 finished again at dece304; top run 20 |
 | four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the netlists synthesized from 17321df |
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 22 and top run 20 |
-| partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 69,112 with the bank select chains | partition run 16 |
-| partition cells after clock tree and repair | | 132,708 | partition run 17 |
-| partition utilization | 56% | 54% placed, 57% after the clock tree, 56.7% routed (run 19: 55.9% at floorplan) | `make check-figures`, partition run 22 |
-| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 526.3 ps from `clk` at SS on the routed tree, 122 ps of it from the `clk` pin to the tree's root (run 22); with the clock gates cloned by register cluster and a built trunk, mean 389.4 ps (5% to 95%: 351.5 to 422.9 ps) routed and extracted, against 571.5 ps for run 22 read the same way (sta on the final database and SPEF, not sign-off) | `signoff run`, partition run 22; sta, partition run 26 |
-| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 154.3 ps at SS (137 of 5,301 registers over), 291.2 ps at TT (6 pins) | `signoff run`, partition run 22 |
-| partition setup and hold after the clock tree | clean | -11.2 ps, -47.1 ps (18 hold buffers) | partition run 17 |
-| partition setup at SS and hold at FF, routed and extracted | clean | -295.2 ps (427 endpoints), output setup -203.0 ps, hold -128.8 ps (2,507 endpoints), without repair; repair on the global route estimates -172.2 ps and +9.6 ps before detailed routing (run 24); run 26 without repair: -268.6 ps (186 endpoints), output setup -287.0 ps, hold -139.2 ps (866 endpoints) | `signoff run`, partition runs 22 and 26 (`--only clocks,slack`) |
-| partition slew | 100 ps | 5,954 pins over at SS, worst 863 ps, without repair; 497 estimated after the repair on the global route (runs 23 and 24) | `signoff run`, partition run 22 |
-| partition static IR drop | 0.7% | 0.50% | `signoff run`, partition run 22 |
-| partition global route overflow | none | 94,462 (run 16); 19,218 after ten passes (run 18); 6,402 with the wider channels (run 19); 1,915 with the gaps over the middle columns blocked (runs 21 and 22); 1,357 with the cloned clock gates (run 26); 1,544 with the cells spread at density 0.45 (run 27) | partition runs 16, 18, 19, 21, 22, 26 and 27 |
-| partition DRC, LVS and routing check | clean | 11 of 14 DRC rule items fail in 162 of 806 windows (M4.S.1 214, M4.S.2 206, M4.AUX.3 176); 1,536 shorts in LVS; routing check 2,860 shorts, no open net | `signoff run`, partition run 22 |
-| partition detailed route markers | none | 84,825 after one pass (run 18); 14,562 after three passes (run 19); 19,577 after two passes (run 22); 17,522 after two passes (run 26); 66,694 after one pass (run 27, first pass of run 26: 67,148) | partition runs 18, 19, 22, 26 and 27 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | 833.4 um on 170 nets (run 16: 6,620 um on 157); top 89.7 um on 19 nets, and two unloaded leaf nets without wire (top run 17: 128.9 um on 22 nets) | `make check-clock-layers`, partition run 22; `check-clock-layers-top`, top run 20 |
-| SLVT share | at most 35% | 6.8% partition (9,543 of 140,298 cells); 0.4% top | `make check-figures`, partition run 22; `check-figures-top`, top run 20 |
+| partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 69,096 with the bank select chains | partition of release 1.0 |
+| partition cells, final | | 133,715 without taps and fillers | `make check-figures` script on the partition of release 1.0 |
+| partition utilization | 56% | 56.0% final | `make check-figures` script on the partition of release 1.0 |
+| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 345.0 ps from `clk` at SS, with the clock gates cloned by register cluster and a built trunk (run 22: 526.3 ps) | `signoff run`, partition of release 1.0 |
+| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 90.5 ps at SS (1 of 5,302 registers over), 165.2 ps at TT (16 pins) | `signoff run`, partition of release 1.0 |
+| partition setup and hold at the tree stage | clean | -28.4 ps, -52.9 ps (scan free) | tree stage log, partition of release 1.0 |
+| partition setup at SS and hold, routed and extracted | clean | output setup -329.3 ps (221 endpoints, the relay of the return bus), setup -213.1 ps (288 endpoints, the debug read, registered since 17321df), hold -92.1 ps at SS and -128.9 ps at FF (1,512 endpoints, scan inputs), without repair | `signoff run --only slack`, partition of release 1.0 finished again at dece304 |
+| partition slew | 100 ps | 6,322 pins over at SS, worst 728.1 ps, without repair | `signoff run`, partition of release 1.0 |
+| partition static IR drop | 0.7% | check passes (run 22: 0.50%) | `signoff run --only ir`, partition of release 1.0 finished again at dece304 |
+| partition global route overflow | none | 1,544; 1,326 with the relays lined up (run 29, not in the flow) | partition of release 1.0 |
+| partition DRC, LVS and routing check | clean | 10 of 13 DRC rule items fail (M4.S.2 200, M4.S.1 136, M4.AUX.3 132); 1,256 shorts in LVS; routing check fails 29 of 33 items | `signoff run`, partition of release 1.0 |
+| partition detailed route markers | none | 66,694, 17,874 and 16,182 after the three passes | partition of release 1.0 |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 520.0 um on 145 nets (run 22: 833.4 um on 170); top 89.7 um on 19 nets, and two unloaded leaf nets without wire | `make check-clock-layers` script, partition of release 1.0; `check-clock-layers-top`, top run 20 |
+| SLVT share | at most 35% | 7.1% partition (9,528 of 133,715 cells); 0.4% top | `make check-figures` script, partition of release 1.0; `check-figures-top`, top run 20 |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1, with the wider partition of run 19 (top run 15: 1.200:1) | top run 19 |
 | channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top`, top run 20 |
 | top global route overflow | none | 20,028 with the link stage fenced (top run 16: 57,537) | top run 19 |
@@ -81,6 +81,7 @@ The commits at which the runs named above were made, as the run history records 
 
 | run | commit |
 |---|---|
+| release 1.0 | a clean checkout of af5da79 (`runs/release_1_0.rst`); its partition finished again at dece304 for the checks that its netlist stopped |
 | `make test` (bench, coverage and mutants of the top) | eb5580e, a clean checkout (record "RTL freeze"); at the freeze, b8c3d8d |
 | partition run 16 | sign-off at 18fb119, coverage and mutants again at 7271922, gate-level check at 3d1e0e5 |
 | partition run 17 | ec06ec6, global route at 2ecef93 |
