@@ -318,7 +318,8 @@ Open misses
 -----------
 
 This list follows the project's list of open misses (``signoff/pending``) as it stood at
-commit 1b514be.
+commit d8a75db. Release 1.0 is a clean checkout of af5da79. Its partition was routed in three
+detailed passes over a global route with 1,544 overflow, without repair.
 
 .. list-table::
    :header-rows: 1
@@ -327,35 +328,43 @@ commit 1b514be.
    * - item
      - figure
    * - ``vrf_simd:routing``
-     - The routing check of run 22 fails 31 of 35 items with 19,018 router violations and 2,860
-       shorts and no open net. Two detailed passes left 19,577 markers, 16,263 of them in the
-       two channels, over a global route with 1,915 overflow. Over the repaired global route the
-       first detailed pass leaves 97,906 violations against 70,580 without the repair (run 25).
+     - The routing check of release 1.0 fails 29 of 33 items (end-of-line keep-out 3,667 on M2,
+       1,819 on M3 and 1,234 on M4, cut spacing 386 on V3 and 296 on V4, 77 cut shorts). The
+       three detailed passes left 66,694, 17,874 and 16,182 violations. The overflow gathers at
+       the channels' demand peak, where bank 2's read data joins the chains (run 29). Run 22's
+       full sign-off run had 19,018 router violations and 2,860 shorts.
    * - ``vrf_simd:slack``
-     - Setup -295.2 ps at SS (427 of 29,568 endpoints), output setup -203.0 ps (211 of 3,474),
-       hold -102.7 ps at SS and -128.8 ps at FF (2,507 endpoints at FF), run 22. The repair on
-       the global route estimates setup -103.1 ps and hold -28.9 ps (run 23), and -172.2 ps and
-       +9.6 ps with its second hold repair (run 24).
+     - Output setup -329.3 ps at SS (221 of 3,474 endpoints, ``ret_data[507]`` to
+       ``rly_ret_out[507]`` through the relay). Setup -213.1 ps at SS (288 of 29,820 endpoints)
+       from the sequencer's phase register to ``dbg_rdata``, which the RTL has registered since
+       17321df. Hold -92.1 ps at SS and -128.9 ps at FF (1,512 endpoints at FF, scan inputs).
+       Release 1.0, finished again with its seven trunk nets annotated. Run 22 had setup
+       -295.2 ps and hold -128.8 ps at FF.
    * - ``vrf_simd:clocks``
-     - Port register skew 154.3 ps at SS (137 of 5,301 port registers over 62.5 ps) and clock
-       pin slew 291.2 ps at TT (6 of 12,654 pins), run 22. With cloned clock gates and a built
-       trunk, registers and SRAMs lie at 413 to 467 ps at the tree stage and at a mean of 389 ps
-       routed, read in sta without a sign-off run (run 26).
+     - Port register skew 90.5 ps at SS (1 of 5,302 port registers over 62.5 ps,
+       ``u_bank2.take_stage[19]`` at 435.5 ps against a mean of 345.0 ps) and clock pin slew
+       165.2 ps at TT (16 of 12,654 pins), release 1.0. Run 22 had 154.3 ps with 137 registers
+       over and a mean of 526.3 ps.
    * - ``vrf_simd:electrical``
-     - 5,954 pins over the 100 ps slew limit at SS, worst 863 ps, without repair (run 22). The
-       repair on the global route leaves 497 on its estimates (runs 23 and 24).
+     - 6,322 pins over the 100 ps slew limit at SS, worst 728.1 ps, and 2,126 at TT and 1,560
+       at FF, release 1.0. Run 22 had 5,954 at SS, worst 863 ps. The repair on the global route
+       leaves 497 on its estimates (runs 23 and 24) but made detailed routing worse (run 25).
    * - ``vrf_simd:drc``
-     - 11 of 14 rule items fail in the 162 of 806 windows that the deck ran on (M4.S.1 214,
-       M4.S.2 206, M4.AUX.3 176 and eight more), run 22.
+     - 10 of 13 rule items fail on the GDS of release 1.0 (M4.S.2 200, M4.S.1 136, M4.AUX.3
+       132, M5.S.2 88, V4.S.1-2-3 76 and five more with 14 markers or fewer), left by the
+       router's 16,182 violations. Run 22 failed 11 of 14.
    * - ``vrf_simd:lvs``
-     - 1,536 shorts, one of them joining VDD and VSS, run 22.
+     - 1,256 shorts in the GDS of release 1.0, one of them joining VDD and VSS, left by the
+       router's 16,182 violations. Run 22 had 1,536.
    * - ``vrf_top:routing``
      - The routing check of top run 20 fails 37 of 41 items with 40,577 router violations and
-       31,362 shorts. Two detailed passes left 95,995 violations, 41,949 of the 44,393 listed
-       markers in the east strip, over a global route with 20,028 overflow (top run 19).
+       31,362 shorts. Two detailed passes left 95,995 violations, against 200,550 in top run 17,
+       and 41,949 of the 44,393 listed markers lie in the east strip. The global route under
+       them had 20,028 overflow (top run 19).
    * - ``vrf_top:drc``
      - 19 of 22 items fail with 10,898 markers in the 759 of 3,795 windows that the deck ran on,
-       9,662 of them in the east strip (top run 20).
+       9,662 of them in the east strip (top run 20). The check ran apart from the others on
+       eleven cores for 7,066 s.
    * - ``vrf_top:lvs``
      - The command's LVS trace runs out of memory on the top's GDS on this 48 GB machine (top
        runs 17 and 20). Until it runs, the top's shorts are judged by its routing check (31,362
@@ -376,9 +385,11 @@ commit 1b514be.
        (slow) and -135.2 ps (fast) in mode func, -119.0 ps and -135.2 ps in mode shift. The
        stitched parasitics leave 32,352 of 77,264 drivers unannotated or partial.
    * - ``clock_layers``
-     - 833.4 um of 170 upper clock nets lie off M5 and M6 in the routed partition (run 22). In
-       the routed top, 89.7 um of 19 trunk nets lie off M6 and M7, and two leaf nets without
-       loads have no wire (top run 20).
+     - 520.0 um of 145 upper clock nets lie off M5 and M6 in the routed partition of release
+       1.0, mostly on M4 and up to 12.0 um on a net. Run 22 had 833.4 um on 170 nets. In the
+       routed top, 89.7 um of 19 trunk nets lie off M6 and M7, 35.8 um of it on the divider's
+       clock net, and two leaf nets without loads have no wire (top run 20). The tree stage now
+       removes the buffers of such nets.
    * - ``vrf_top:slack``
      - Setup -901.4 ps at SS (2,660 of 16,174 endpoints), hold -269.4 ps at SS (2,374
        endpoints) and -194.1 ps at FF (3,086), top run 20 with the routed partition of run 22.
@@ -386,7 +397,8 @@ commit 1b514be.
        routed registers.
    * - ``vrf_top:electrical``
      - 842 pins over the 100 ps slew limit at SS, worst 235 ps, and 172 scan outputs with no
-       port buffer (top run 20).
+       port buffer (top run 20). The scan stitching now adds those buffers. No repair runs after
+       routing.
    * - ``vrf_top:ir``
      - Static drop 3.36% on VDD and 3.69% on VSS against the top's 1.3% share, at the scalar
        memory ``u_sgpr.u_sram3`` in the west strip (top run 20).
