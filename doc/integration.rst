@@ -415,10 +415,6 @@ and GDS (``build/vrf_simd/final.odb`` and ``build/vrf_top/final.odb`` with their
 has make build them first if they are missing or out of date. The partition comes first because
 the top's timing models read the partition's hand-off models.
 
-The target has not yet been run on the block's final databases, and no run of it is recorded.
-No view of the block has been handed off so far, and the checks below have not yet been seen
-on the block's views.
-
 Views
 ~~~~~
 
@@ -517,8 +513,8 @@ fails, fails the target and leaves no manifest. The logs are kept in
        or the timer reports fewer than two checked paths
    * - ``LEVEL_pg.v``
      - sta, with the typical libraries
-     - a cell other than taps, decaps and fillers has no timing view, or a supply port of the
-       database is missing
+     - a cell other than taps, decaps and fillers has no timing view, a pin other than an SRAM's
+       VDD or VSS is missing from its cell's view, or a supply port of the database is missing
    * - clock layer report
      - the read-back script
      - the report lacks its verdict or its summary, since the check then stopped early
@@ -544,3 +540,17 @@ manifest is written, marked dirty with the number of changed paths, and is not n
 commit at which the database was made. Name the run that made each database and take its commit
 from the run history. The manifest is written again at every call of ``make handoff``, even when
 no view has changed.
+
+Hand-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's hand-off was run on the routed partition of release 1.0. The release's own
+final netlist named seven trunk cells like their nets and its SPEF failed the read-back, so the
+routed database was finished again at dece304 and handed off from there. Every view was read
+back. The GDS measures 301.968 by 259.200 um and holds 1,920,633 shapes. The Liberty models of
+all three corners were read, and sta timed the netlist in both modes at all three corners, with
+a worst setup slack of -329.3 ps at the slow corner in mode func. The supply netlist has 32
+SRAM supply pins that the SRAM view has no pins for. Since b9e96d0 its read-back accepts exactly
+those pins and still fails on any other pin without a view. The clock layer report was read with
+its verdict FAIL, since 520.0 um of clock wire lies off M5 and M6. The top's hand-off has not
+been run.
