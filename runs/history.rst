@@ -9,16 +9,26 @@ State after the latest runs
 ---------------------------
 
 Both levels have been taken from RTL to routed GDS with the committed scripts, and ``signoff
-run`` has run on each. The partition's full sign-off run on run 22 (two detailed passes over a
-global route with 1,915 overflow, no timing repair) passes 21 checks and is open on routing,
-DRC, LVS, slack, clocks and slew. The top of top run 20, routed in detail on that partition's
-tree stage and signed off against its routed views, passes 21 checks and is open on routing, IR
-drop, DRC, LVS, slack, clocks, slew and levels. Its DRC check, run apart on eleven cores for two
-hours, finds 10,898 markers in 19 rules, 89% of them in the east strip, and its LVS check cannot
-run here (a fault of the command, listed). The repair on the global route now completes (runs
-23 and 24), and the first detailed pass over its result leaves 97,906 violations against 70,580
-without it (run 25, second pass stopped). The RTL is frozen (record "RTL freeze"). Every known
-miss is listed in ``signoff/pending``.
+run`` has run on each. Release 1.0 was built from a clean checkout of af5da79, and neither level
+ended with SIGNOFF PASS (record "Release 1.0", which gives the partition's results). The
+partition's sign-off failed eight checks because seven trunk cells were named like their nets,
+and those eight pass on the same route finished again at dece304. The partition stays open on
+routing (29 of 33 items, 16,182 router violations after three passes), DRC, LVS (1,256 shorts),
+slack (output setup -329.3 ps), clocks (port register skew 90.5 ps, one register over) and slew
+(6,322 pins). Its hand-off from the finished-again route reads back every view. The top's last
+recorded sign-off is that of top run 20, open on routing, IR drop, DRC, LVS, slack, clocks, slew
+and levels, and its LVS check cannot run here (a fault of the command, listed).
+
+Run 28 stitches the scan chains by clock group, which halves the hold cells of the tree stage
+(10,164 to 5,244) but adds 166 overflow to the global route and detours one upper clock net.
+Run 29 finds that the band of vertical overflow is the channels' demand peak where bank 2's read
+data joins the chains, and that relays lined up between their pins cut overflow from 1,544 to
+1,326 but worsen the worst relay slacks, so they stay out of the flow. Run 30 finds that the
+router's memory grows with the routed work to about 45 GB whatever the thread count, so the
+routing stages now run on the flow's 8 threads. Top run 21 clocks the divider's toggle register
+early and brings ``ctl_clk`` from 776.2 to 641.4 ps at the top's tree stage. The RTL is frozen,
+with two changes made under the freeze since (record "RTL freeze"). Every known miss is listed
+in ``signoff/pending``.
 
 Commits of the runs
 -------------------
@@ -35,9 +45,14 @@ stages changed after run 22 in f659ad1), with run 22's full sign-off run at 1cc8
 1cc86b6; run 24 at dd60b57; run 25 at 6060b1b; top run 20 routed at 1cc86b6 and finished,
 signed off and timed flat at c726216, with its DRC and LVS runs at e155c46; run 26 (tree stage
 and global route) with the scripts of the commit that adds its record (22391f0), its detailed
-route recorded in 0ba23f3 and its sign-off timing in fcc64a2; top run 21 through its tree stage
-at 58fe8d8 and again with the tree stage of b02b00b, on the partition of a clean checkout of
-af5da79. The bench, coverage and mutant
+route recorded in 0ba23f3 and its sign-off timing in fcc64a2; run 27 with the scripts of
+1b514be; release 1.0 from a clean checkout of af5da79, with its routed partition finished again
+at dece304 for the checks that its netlist stopped and for the partition's hand-off; run 28 on
+the placement of the release checkout with the scripts of 0e55f8a; run 29 on the same placement
+with trial scripts that were not committed; run 30 at e70e76d, reading the routing stage of the
+release checkout and repeating its first pass on the same global route; top run 21 through its
+tree stage at 58fe8d8 and again with the tree stage of b02b00b, on the partition of the release
+checkout. The bench, coverage and mutant
 figures of ``make test`` come from a clean checkout of eb5580e, after the two RTL changes made
 under the freeze (record "RTL freeze"); those of the freeze itself came from b8c3d8d.
 
@@ -50,7 +65,19 @@ Open items and known weaknesses
   with M5's reserve freed to 1,915 (runs 21 and 22), which is the channels' own through-traffic.
   Two detailed passes leave 19,577 router markers on run 22, mostly end-of-line and spacing
   markers on M2 to M4, 16,263 of them in the two channels. Its full sign-off run finds 2,860
-  shorts in the routing check, 1,536 in LVS, and 11 of 14 DRC rule items failing.
+  shorts in the routing check, 1,536 in LVS, and 11 of 14 DRC rule items failing. Placed at
+  density 0.45 (run 27), the partition of release 1.0 overflows by 1,544, and its three
+  detailed passes leave 16,182 violations, 1,256 shorts in LVS and 10 of 13 DRC rule items
+  failing.
+- The vertical overflow gathers in a band at the bottom of bank 2's macro row, the channels'
+  demand peak where bank 2's read data joins the operand and store chains (run 29). The peak
+  has not been treated.
+- Relays lined up between their pins, the return bus included, cut the global route's overflow
+  from 1,544 to 1,326, but the worst ``rly_iss_out`` and ``rly_ret_out`` slacks fell from -93.7
+  to -245.4 ps and from -315.0 to -409.3 ps (run 29). The repeaters moved off the middle column
+  form two dense columns beside it, which probably detour the relay nets, though this was not
+  checked. Lined-up relays are not in the flow, and a next attempt must spread the moved
+  repeaters over the channel's width.
 - The partition's registers are clocked 526 ps after its ``clk`` pin on average (run 22, slow
   corner, routed), against about 330 ps that the 595 ps target leaves it, and its port
   registers spread over 154 ps. The tree stage now clones each clock gate for every cluster of
@@ -58,15 +85,23 @@ Open items and known weaknesses
   and extracted, run 26 clocks its registers 389 ps after the pin on average, against 572 ps
   for run 22 read the same way in sta, with 493 balancing buffers instead of 1,265. About 150
   ps still lie between the pin and the group buffers, the gate trees are five levels deep, and
-  a few registers arrive up to 575 ps. Run 26 has sign-off slack figures but no full sign-off
-  run, and its clocks check was stopped unfinished.
+  a few registers arrive up to 575 ps. Release 1.0's sign-off reads a mean of 345.0 ps and a
+  port register skew of 90.5 ps, with one register of 5,302 over the 62.5 ps bound.
+- The scan chains stitched by clock group halve the hold cells of the tree stage, but they
+  cost 166 overflow on the global route and one detoured upper clock net, whose hold reads
+  -442.0 ps there (run 28). No detailed route or sign-off has run on this stitch, so whether
+  the clock net stays detoured is not known, and the top has not been rebuilt on it.
 - The repair on the global route now completes (run 23, 101 minutes): setup -103.1 ps, hold
   -28.9 ps and 497 slews on its estimates, where setup repair's flavour swaps gave back 38 ps of
   hold. Both repair stages now end with a second hold repair, which in run 24 cleared hold with
   38 buffers (+9.6 ps) while setup read -172.2 ps after legalization and the global route of the
   changes. Its first detailed pass leaves 97,906 violations, against 70,580 without the repair
-  (run 25), and the second pass was stopped at 40% to end the session. The router takes about
-  45 GB on the partition, which leaves no room for any other run on this machine.
+  (run 25), and the second pass was stopped at 40% to end the session.
+- The partition's detailed router needs about 45 GB whatever the thread count, since its
+  memory grows with the routed work (run 30). Two routers of the partition cannot run side by
+  side on this 48 GB machine, and the routing stages run on 8 threads so that placement and
+  global route runs fit beside one. The 8-thread pass was stopped at 20%, so its time and
+  violation count were not measured.
 - The command's LVS check of the top cannot run on this 48 GB machine: signoff 1.6 asked for an
   89 GiB array, signoff 1.6d grew to 47 GB and was stopped by the kernel for memory (top run 17),
   and on top run 20 it stopped with a memory error under a 28 GB limit and again, after 58
@@ -89,7 +124,14 @@ Open items and known weaknesses
   registers. The top's tree stage now clocks it early, and top run 21 brought ``ctl_clk`` from
   776.2 to 641.4 ps at its tree stage. The crossings between the two domains still miss hold
   there (94.5 ps at the slow corner, 39.3 ps at the fast one), and the top has not been routed
-  on this tree.
+  on this tree. The early divider leaves a new hold miss of 12.7 ps at the fast corner in mode
+  func, on the scan input of ``u_debug.dbg_wdata[1]``. In mode shift the control to core paths
+  now miss hold by 36.9 ps at the slow corner and 58.4 ps at the fast one. The tree stage keeps
+  hold repair off these paths, and no later stage repairs them.
+- The record check of release 1.0 failed, since its figures differ from those recorded for run
+  22 and the power figure was not measured in the failed power check.
+- The partition's hand-off has run on release 1.0's route finished again at dece304 and reads
+  back every view, with the clock layer verdict FAIL. The top's hand-off has not been run.
 - The flat timing script's stitched parasitics leave 32,352 of 77,264 drivers unannotated or
   partial, among them the partitions' port buffers, so its figures are not final.
 - One mutant of the top survives in ``make test`` at eb5580e and is taken as invisible at the
