@@ -11,18 +11,19 @@ It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive gra
 The routed top of top run 20: the four partitions in a 2x2 array, the scalar memories in the
 west strip and the link stage in the east strip.
 
-**Status: not signed off.** Both levels have been taken from RTL to routed GDS with the
-committed scripts, and `signoff run` has run on each. The RTL is frozen, and two changes have
-been made under the freeze since (record "RTL freeze"). Every known miss is
-listed in `signoff/pending`, and the run history is kept in `runs/history.rst`.
+**Status: not signed off. Release 1.0 is commit af5da79** (record "Release 1.0"). It was built
+from a clean checkout with `make -k final-simd` and `make -k -j 2 signoff`, and neither level
+reaches SIGNOFF PASS. The RTL is frozen, and two changes have been made under the freeze since
+(record "RTL freeze"). Every known miss is listed in `signoff/pending`, and the run history is
+kept in `runs/history.rst`.
 
 ## What is closed and what is open
 
 Closed: the function of the design (every bench run, line and branch coverage, mutants, the
 gate-level bench, equivalence and clock domain crossings pass in sign-off), the sustained issue
 rate, the four-state reset simulation, scan shift through all 172 chains, the partition's
-static IR drop, the SLVT share and the channel widths. The full sign-off runs pass 21 checks
-at each level (partition run 22, top run 20).
+static IR drop, the SLVT share, the partition's utilization and the channel widths. The
+partition's hand-off views are written and read back from release 1.0's route.
 
 Open at both levels: routing, DRC and LVS (the top's LVS check cannot run on this machine),
 setup and hold, slew, and the clocks (insertion, skew across the hierarchy, port register skew,
@@ -75,7 +76,7 @@ before detailed routing use placement or global-route parasitics.
 | flat timing across both levels, setup at SS and hold | clean | -859.9 ps; -235.2 ps (SS), -135.2 ps (FF) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
 | `clk` skew and insertion across both levels | 100 ps, 595 ps | 444.5 ps, up to 1,014.0 ps (mean 821.0) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
 | `ctl_clk` skew and insertion | 100 ps, 700 ps | 9.4 ps, 861.2 ps | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 21 checks pass, open on routing, DRC, LVS, slack, clocks and slew (run 22); top: 21 checks pass, open on routing, IR drop, DRC (run apart), LVS (a memory error of the command), slack, clocks, slew and levels, and the record check without figures to compare, which have been recorded since (top run 20) | partition run 22, top run 20 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 13 checks pass, eight stopped by trunk cells named like their nets (they pass on the route finished again at dece304), open on routing, DRC, LVS, slack, clocks and slew (release 1.0); top: 21 checks pass, open on routing, IR drop, DRC, LVS (a memory error of the command), slack, clocks, slew and levels (top run 20) | partition of release 1.0, top run 20 |
 
 The commits at which the runs named above were made, as the run history records them:
 
@@ -109,6 +110,7 @@ The commits at which the runs named above were made, as the run history records 
 | `make place-top` | synthesis, floorplan and placement of the top |
 | `make early` | `signoff run --early` on both levels and the floorplan check |
 | `make -k signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
+| `make handoff` | the hand-off views of both levels under `build/handoff/`, each read back, with a manifest (`doc/integration.rst`) |
 | `make layout-pictures` | the pictures of both routed layouts in `runs/` |
 | `make check-mutant-survivors` | the proofs of the three surviving mutants against the original RTL |
 | `make checks` | the own checks: four-state reset simulation, SLVT share, utilization and channels, clock layers, scan shift through every chain, flat timing |
