@@ -93,7 +93,7 @@ check-clock-layers-top: $(TOP_BUILD)/final.odb
 	CHECK_ODB=$(TOP_BUILD)/final.odb CHECK_LEVEL=vrf_top openroad -no_init -exit -threads 1 \
 	    scripts/check/clock_layers.tcl
 
-scan-shift: $(SIMD_BUILD)/8_stitch.odb
+scan-shift: $(SIMD_BUILD)/8_stitch.odb $(TOP_BUILD)/final.odb
 	SIMD_BUILD=$(SIMD_BUILD) TOP_BUILD=$(TOP_BUILD) scripts/check/scan_shift.sh
 
 flat-timing: $(SIMD_BUILD)/final.odb $(TOP_BUILD)/final.odb

@@ -6,9 +6,9 @@ cycle to its ALU and taking results, load returns and store reads in the free sl
 It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The partition
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
-<img src="runs/vrf_top_routed.png" width="360" alt="routed vrf_top, top run 20">
+<img src="runs/vrf_top_routed.png" width="360" alt="routed vrf_top, release 1.0">
 
-The routed top of top run 20: the four partitions in a 2x2 array, the scalar memories in the
+The routed top of release 1.0: the four partitions in a 2x2 array, the scalar memories in the
 west strip and the link stage in the east strip.
 
 **Status: not signed off. Release 1.0 is commit af5da79** (record "Release 1.0"). It was built
