@@ -7,7 +7,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # Rails and low straps in the strips, margins and channels
 # M5 straps every 5.4 um reach the rows of the 8 um channels, whose rails meet no M7 strap.
-define_pdn_grid -name core
+# The M9 straps are the block's supply pins, where the chip's bumps land. Without them the
+# release 1.0 top had no supply port, and its hand-off stopped.
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
