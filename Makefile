@@ -63,13 +63,23 @@ layout-pictures: $(SIMD_BUILD)/final.gds $(TOP_BUILD)/final.gds
 .PHONY: signoff signoff-simd signoff-top checks check-four-state check-figures check-clock-layers \
         check-figures-top check-clock-layers-top scan-shift flat-timing
 
+# A level that does not pass leaves a mark and lets the next level run, since the top's
+# sign-off reads the partition's run (make -k skipped the top in release 1.0). The goal fails
+# at the end for every mark.
 signoff: signoff-simd signoff-top checks
+	@status=0; for level in vrf_simd vrf_top; do \
+	    if [ -e build/signoff/$$level.failed ]; then echo "signoff: $$level did not pass"; status=1; fi; \
+	done; exit $$status
 
 signoff-simd: $(SIMD_BUILD)/final.gds
-	signoff run signoff/vrf_simd.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrf_simd
+	@mkdir -p build/signoff; rm -f build/signoff/vrf_simd.failed
+	signoff run signoff/vrf_simd.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrf_simd \
+	    || touch build/signoff/vrf_simd.failed
 
 signoff-top: $(TOP_BUILD)/final.gds signoff-simd
-	signoff run signoff/vrf_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrf_top
+	@mkdir -p build/signoff; rm -f build/signoff/vrf_top.failed
+	signoff run signoff/vrf_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/vrf_top \
+	    || touch build/signoff/vrf_top.failed
 
 checks: check-four-state check-figures check-clock-layers check-figures-top check-clock-layers-top scan-shift \
         flat-timing
