@@ -111,8 +111,69 @@ since its SPEF names seven nets like cells::
 On the finished-again database it was run at dece304 with the database named on the command
 line.
 
+Top
+---
+
+The top was synthesized against the routed partition's views and finished at 01:20 on 23
+December, on its pinned 4 threads, on a die of 685.422 x 546.48 um (1.254:1).
+
+=============================== ==========================================================
+figure                          release 1.0
+=============================== ==========================================================
+global route overflow           19,902
+router violations by pass       116,824, 93,898 (top run 20: 95,995)
+SLVT share                      0.4%
+channels between partitions     7.968 and 7.944 um
+clock wire off M6 and M7        95.7 um on 19 nets (top run 20: 89.7 um)
+=============================== ==========================================================
+
+The top's sign-off did not run in the make call. ``signoff-top`` depends on ``signoff-simd``,
+which failed, so ``make -k`` skipped it. The Makefile now lets each level run and fails the goal
+at the end (ca3e74c). The top's sign-off was then started by hand on the same databases, with
+every check but drc and lvs (drc took two hours on eleven cores in top run 20, and lvs cannot
+run on this machine)::
+
+    signoff run signoff/vrf_top.toml --only lock,design,...,faults -j 8 --out build/signoff/vrf_top_release
+
+Its results are below where it finished before this record was written.
+
+The run had finished only its size check (PASS) when this record was first written.
+
+The project's own checks
+------------------------
+
+=============================== ================================================================
+check                           release 1.0
+=============================== ================================================================
+four-state reset simulation     PASS, no unknown control output
+SLVT share and utilization      PASS at both levels (partition 7.1% and 56.0%, top 0.4%)
+channels                        PASS, 7.968 and 7.944 um
+clock layers                    FAIL, partition 520.0 um on 145 nets, top 95.7 um on 19 nets
+scan shift                      FAIL in the make call, which ran it before the top existed
+                                (fixed in 6703706); run by hand on the finished top: 172 of
+                                172 chains pass
+flat timing                     FAIL: 32,280 of 77,436 drivers unannotated or partial, with
+                                2,552,216 SPEF warnings, so its slacks are not results
+=============================== ================================================================
+
+For the record, flat timing reads setup -367.7 ps and hold -269.2 ps at the slow corner and
+hold -165.4 ps at the fast corner in mode func, ``clk`` insertion up to 840.3 ps (mean 731.7)
+with 152.7 ps of skew, and ``ctl_clk`` insertion 974.9 ps at the slow corner. The release's top
+was built before the divider's stop register (13a3af0) and its early clocking (b02b00b).
+
+Hand-off of the top
+-------------------
+
+The top's hand-off stopped in its physical step::
+
+    Error: physical.tcl, 52 handoff: vrf_top has no supply port
+
+The top's grid has no pins, so neither its abstract nor its supply netlist has VDD or VSS. The
+grid now makes the M9 straps its pins (05703cc), which has not yet run.
+
 Not run
 -------
 
 The partition's sign-off ran at af5da79's configuration, before the port budgets were given
-their modes. ``signoff run --release`` was not run, since neither level passes.
+their modes. The top's drc and lvs checks did not run. ``signoff run --release`` was not run,
+since neither level passes.
