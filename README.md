@@ -47,8 +47,8 @@ before detailed routing use placement or global-route parasitics.
 | mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 22 equal only while `st_valid` is high | `make test` at eb5580e; partition `signoff run --only lock,design,bench,coverage,mutants` at eb5580e; proofs `make check-mutant-survivors` |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at eb5580e; the same partition run at eb5580e |
 | gate-level bench from random and all-ones registers | all pass | partition 24 of 24, top 24 of 24 | `signoff run --only gatesim`, partition of release 1.0 finished again at dece304; top run 20 |
-| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the netlists synthesized from 17321df |
-| scan shift through every chain from the top ports | all chains | 172 of 172 | `make scan-shift`, on partition run 22 and top run 20 |
+| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the netlists synthesized from 17321df and on release 1.0 |
+| scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on release 1.0 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 69,096 with the bank select chains | partition of release 1.0 |
 | partition cells, final | | 133,715 without taps and fillers | `make check-figures` script on the partition of release 1.0 |
 | partition utilization | 56% | 56.0% final | `make check-figures` script on the partition of release 1.0 |
@@ -61,21 +61,21 @@ before detailed routing use placement or global-route parasitics.
 | partition global route overflow | none | 1,544; 1,326 with the relays lined up (run 29, not in the flow) | partition of release 1.0 |
 | partition DRC, LVS and routing check | clean | 10 of 13 DRC rule items fail (M4.S.2 200, M4.S.1 136, M4.AUX.3 132); 1,256 shorts in LVS; routing check fails 29 of 33 items | `signoff run`, partition of release 1.0 |
 | partition detailed route markers | none | 66,694, 17,874 and 16,182 after the three passes | partition of release 1.0 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 520.0 um on 145 nets (run 22: 833.4 um on 170); top 89.7 um on 19 nets, and two unloaded leaf nets without wire | `make check-clock-layers` script, partition of release 1.0; `check-clock-layers-top`, top run 20 |
-| SLVT share | at most 35% | 7.1% partition (9,528 of 133,715 cells); 0.4% top | `make check-figures` script, partition of release 1.0; `check-figures-top`, top run 20 |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 520.0 um on 145 nets (run 22: 833.4 um on 170); top 95.7 um on 19 nets | `make check-clock-layers` and `check-clock-layers-top` scripts, release 1.0 |
+| SLVT share | at most 35% | 7.1% partition (9,528 of 133,715 cells); 0.4% top | `make check-figures` and `check-figures-top` scripts, release 1.0 |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1, with the wider partition of run 19 (top run 15: 1.200:1) | top run 19 |
-| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top`, top run 20 |
-| top global route overflow | none | 20,028 with the link stage fenced (top run 16: 57,537) | top run 19 |
-| top detailed route violations | none | 95,995 after two passes, 94% of the listed markers in the east strip (top run 17: 200,550) | top run 20 |
+| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, release 1.0 |
+| top global route overflow | none | 19,902 | top of release 1.0 |
+| top detailed route violations | none | 116,824 and 93,898 after the two passes (top run 20: 95,995, 94% of the listed markers in the east strip) | top of release 1.0 |
 | top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip; LVS stops with a memory error of the command | `signoff run --only drc` and `--only lvs`, top run 20 |
 | top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
 | top setup and hold, routed and extracted | clean | -901.4 ps at SS (2,660 endpoints, partition debug read data); hold -269.4 ps at SS, -194.1 ps at FF (3,086 endpoints, result data into the partitions), with the top balanced against the partition's tree stage | `signoff run`, top run 20 |
 | top slew | 100 ps | 842 pins over at SS, worst 235 ps; 172 scan outputs without a port buffer | `signoff run`, top run 20 |
 | top port register skew, clock pin slew | 62.5 ps, 60 ps | 65.0 ps at SS (1 of 2,753 registers over), 108.2 ps at TT (17 pins) | `signoff run`, top run 20 |
 | top static IR drop | 1.3% | 3.36% VDD, 3.69% VSS, at an SGPR macro in the west strip | `signoff run`, top run 20 |
-| flat timing across both levels, setup at SS and hold | clean | -859.9 ps; -235.2 ps (SS), -135.2 ps (FF) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
-| `clk` skew and insertion across both levels | 100 ps, 595 ps | 444.5 ps, up to 1,014.0 ps (mean 821.0) | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
-| `ctl_clk` skew and insertion | 100 ps, 700 ps | 9.4 ps, 861.2 ps | `scripts/check/flat_timing.sh`, top run 20 with partition run 22 |
+| flat timing across both levels, setup at SS and hold | clean | not measured: 32,280 of 77,436 drivers are unannotated or partial; read as it is, -367.7 ps; -269.2 ps (SS), -165.4 ps (FF) | `scripts/check/flat_timing.sh`, release 1.0 |
+| `clk` skew and insertion across both levels | 100 ps, 595 ps | 152.7 ps, up to 840.3 ps (mean 731.7), read without full annotation | `scripts/check/flat_timing.sh`, release 1.0 |
+| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.9 ps, 974.9 ps, read without full annotation; 641.4 ps at the tree stage with the divider clocked early (top run 21) | `scripts/check/flat_timing.sh`, release 1.0; top run 21 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 13 checks pass, eight stopped by trunk cells named like their nets (they pass on the route finished again at dece304), open on routing, DRC, LVS, slack, clocks and slew (release 1.0); top: 21 checks pass, open on routing, IR drop, DRC, LVS (a memory error of the command), slack, clocks, slew and levels (top run 20) | partition of release 1.0, top run 20 |
 
 The commits at which the runs named above were made, as the run history records them:
