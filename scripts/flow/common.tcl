@@ -189,6 +189,57 @@ proc set_global_route_layers {} {
     set_global_routing_layer_adjustment M5 0.05
 }
 
+# Cluster a clock gate's sinks, each {iterm x y}, around centres
+# The tree stage clones a gate for each cluster, and the scan stitch groups flops by the same
+# clusters, so both take them from here.
+proc sink_centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+proc cluster_sinks {sinks clusters rounds} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set centres {}
+    for {set k 0} {$k < $clusters} {incr k} {
+        set first [expr {$k * [llength $sorted] / $clusters}]
+        set last [expr {($k + 1) * [llength $sorted] / $clusters - 1}]
+        lappend centres [sink_centre [lrange $sorted $first $last]]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set members [lrepeat $clusters {}]
+        foreach sink $sinks {
+            lassign $sink - x y
+            set best 0
+            set best_distance 1e18
+            for {set k 0} {$k < $clusters} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $k
+                }
+            }
+            lset members $best end+1 $sink
+        }
+        set centres [lmap group $members centre $centres {
+            if {[llength $group] > 0} {
+                set centre [sink_centre $group]
+            }
+            set centre
+        }]
+    }
+    return [list $members $centres]
+}
+
 proc stage_done {stage} {
     puts "\[$stage\] done in [expr {[clock seconds] - $::stage_start}] s"
 }

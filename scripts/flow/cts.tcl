@@ -44,15 +44,6 @@ puts "SRAM clock pins taken off the tree: [llength $macro_pins]"
 # and each drives a small local tree.
 set gate_cluster 32
 set gate_rounds 10
-proc sink_centre {sinks} {
-    set x 0
-    set y 0
-    foreach sink $sinks {
-        incr x [lindex $sink 1]
-        incr y [lindex $sink 2]
-    }
-    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
-}
 set clone_count 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -71,43 +62,8 @@ foreach gate [$block getInsts] {
         continue
     }
 
-    # Seed the clusters along the longer side of the registers' bounding box
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set centres {}
-    for {set k 0} {$k < $clusters} {incr k} {
-        set first [expr {$k * [llength $sorted] / $clusters}]
-        set last [expr {($k + 1) * [llength $sorted] / $clusters - 1}]
-        lappend centres [sink_centre [lrange $sorted $first $last]]
-    }
-
-    # Refine them by nearest centre
-    for {set round 0} {$round < $gate_rounds} {incr round} {
-        set members [lrepeat $clusters {}]
-        foreach sink $sinks {
-            lassign $sink - x y
-            set best 0
-            set best_distance 1e18
-            for {set k 0} {$k < $clusters} {incr k} {
-                lassign [lindex $centres $k] cx cy
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $k
-                }
-            }
-            lset members $best end+1 $sink
-        }
-        set centres [lmap group $members centre $centres {
-            if {[llength $group] > 0} {
-                set centre [sink_centre $group]
-            }
-            set centre
-        }]
-    }
+    # Cluster the registers around centres
+    lassign [cluster_sinks $sinks $clusters $gate_rounds] members centres
 
     # Keep the gate for the first cluster and clone it for the others
     set index 0

@@ -131,57 +131,6 @@ if {[llength $columns] != 4} {
 }
 set centre_x [lindex $columns 1 1]
 
-# Cluster sinks as the tree stage does
-# This repeats the clustering by which cts.tcl clones each clock gate, step for step, so that
-# each group found here is one gate copy of the tree. Change both scripts together.
-proc sink_centre {sinks} {
-    set x 0
-    set y 0
-    foreach sink $sinks {
-        incr x [lindex $sink 1]
-        incr y [lindex $sink 2]
-    }
-    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
-}
-
-proc cluster_sinks {sinks clusters rounds} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set centres {}
-    for {set k 0} {$k < $clusters} {incr k} {
-        set first [expr {$k * [llength $sorted] / $clusters}]
-        set last [expr {($k + 1) * [llength $sorted] / $clusters - 1}]
-        lappend centres [sink_centre [lrange $sorted $first $last]]
-    }
-    for {set round 0} {$round < $rounds} {incr round} {
-        set members [lrepeat $clusters {}]
-        foreach sink $sinks {
-            lassign $sink - x y
-            set best 0
-            set best_distance 1e18
-            for {set k 0} {$k < $clusters} {incr k} {
-                lassign [lindex $centres $k] cx cy
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $k
-                }
-            }
-            lset members $best end+1 $sink
-        }
-        set centres [lmap group $members centre $centres {
-            if {[llength $group] > 0} {
-                set centre [sink_centre $group]
-            }
-            set centre
-        }]
-    }
-    return [list $members $centres]
-}
-
 # Add a cluster's flops to a group
 proc add_group {name branch clock centre sinks} {
     global groups group_branch group_centre group_of
