@@ -63,16 +63,16 @@ before detailed routing use placement or global-route parasitics.
 | partition detailed route markers | none | 66,694, 17,874 and 16,182 after the three passes | partition of release 1.0 |
 | clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 520.0 um on 145 nets (run 22: 833.4 um on 170); top 95.7 um on 19 nets | `make check-clock-layers` and `check-clock-layers-top` scripts, release 1.0 |
 | SLVT share | at most 35% | 7.1% partition (9,528 of 133,715 cells); 0.4% top | `make check-figures` and `check-figures-top` scripts, release 1.0 |
-| die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1, with the wider partition of run 19 (top run 15: 1.200:1) | top run 19 |
+| die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1 | top of release 1.0 |
 | channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, release 1.0 |
 | top global route overflow | none | 19,902 | top of release 1.0 |
 | top detailed route violations | none | 116,824 and 93,898 after the two passes (top run 20: 95,995, 94% of the listed markers in the east strip) | top of release 1.0 |
 | top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip; LVS stops with a memory error of the command | `signoff run --only drc` and `--only lvs`, top run 20 |
 | top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
-| top setup and hold, routed and extracted | clean | -901.4 ps at SS (2,660 endpoints, partition debug read data); hold -269.4 ps at SS, -194.1 ps at FF (3,086 endpoints, result data into the partitions), with the top balanced against the partition's tree stage | `signoff run`, top run 20 |
-| top slew | 100 ps | 842 pins over at SS, worst 235 ps; 172 scan outputs without a port buffer | `signoff run`, top run 20 |
+| top setup and hold, routed and extracted | clean | -363.9 ps at SS (1,926 endpoints, the partition's debug read data, registered since 17321df); hold -262.6 ps at SS, -163.1 ps at FF (1,335 endpoints, the control reset input) | `signoff run --only`, top of release 1.0 |
+| top slew | 100 ps | 827 pins over at SS, worst 244.6 ps | `signoff run --only`, top of release 1.0 |
 | top port register skew, clock pin slew | 62.5 ps, 60 ps | 65.0 ps at SS (1 of 2,753 registers over), 108.2 ps at TT (17 pins) | `signoff run`, top run 20 |
-| top static IR drop | 1.3% | 3.36% VDD, 3.69% VSS, at an SGPR macro in the west strip | `signoff run`, top run 20 |
+| top static IR drop | 1.3% | 3.35% VDD, 3.68% VSS, at an SGPR macro in the west strip | `signoff run --only`, top of release 1.0 |
 | flat timing across both levels, setup at SS and hold | clean | not measured: 32,280 of 77,436 drivers are unannotated or partial; read as it is, -367.7 ps; -269.2 ps (SS), -165.4 ps (FF) | `scripts/check/flat_timing.sh`, release 1.0 |
 | `clk` skew and insertion across both levels | 100 ps, 595 ps | 152.7 ps, up to 840.3 ps (mean 731.7), read without full annotation | `scripts/check/flat_timing.sh`, release 1.0 |
 | `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.9 ps, 974.9 ps, read without full annotation; 641.4 ps at the tree stage with the divider clocked early (top run 21) | `scripts/check/flat_timing.sh`, release 1.0; top run 21 |
