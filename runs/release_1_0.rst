@@ -137,7 +137,15 @@ run on this machine)::
 
 Its results are below where it finished before this record was written.
 
-The run had finished only its size check (PASS) when this record was first written.
+It ended::
+
+    SIGNOFF PARTIAL vrf_top (not signed off): 20 passed; open: routing, ir, slack, clocks,
+    electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults; not run: drc,
+    lvs, record
+
+Setup -363.9 ps at SS from ``u_simd1/dbg_rdata`` to the debug bridge (1,926 endpoints), hold
+-262.6 ps at SS and -163.1 ps at FF, 827 slew pins at SS, static drop 3.35% on VDD and 3.68% on
+VSS at ``u_sgpr.u_sram3``; levels is open because the partition did not pass.
 
 The project's own checks
 ------------------------
