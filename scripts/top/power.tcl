@@ -16,9 +16,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 
 # Top straps over everything
-# M7 crosses the partitions' M6 straps, M8 and M9 carry the current from the bumps.
+# M7 crosses the partitions' M6 straps, M8 and M9 carry the current from the bumps. M8 runs at
+# half the M9 pitch and at the kit's widest 2.0 um: a scalar SRAM draws about 6.8 mA at the west
+# edge, 10 um from the nearest VDD bump column, and at a 25 um pitch of 1.6 um straps the
+# horizontal M8 run to it alone dropped 5.7 mV of the release 1.0 top's 23.5.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -34,8 +37,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells vrf_simd -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Memories, joined from M5 to their M4 rails
+# Memories, with a dense grid of their own from their M4 rails up to M8
+# Each scalar SRAM draws its current from an 8.4 by 42 um outline. Joined only by the core's
+# M5 straps every 5.4 um and M6 every 10.8 um, every layer from M4 to M9 dropped 2.5 to 5.7 mV
+# on the way to it (release 1.0 top: 3.36% on VDD, 3.67% on VSS, against the 1.3% share).
 define_pdn_grid -name memories -macro -cells fakeram7_256x32 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
