@@ -54,3 +54,4 @@ top_21_early_divider,4_cts (divider clocked early; partition of a clean af5da79 
 29_relay_lines,10_global_route (relay chains lined up between their pins on the placement of the af5da79 release checkout; return bus too in the second trial; not taken into the flow),-409.3 (global route; scan held; relay outputs),not measured,-81.1 (global route; scan free),1326,not run,not measured
 30_router_memory,10_route (first pass of the release checkout's global route on 8 threads with two allocator arenas; stopped at 20%),not measured,not measured,not measured,1544,not measured,not measured
 top_22_memory_grid,final (power grid rebuilt on the routed top of the af5da79 release checkout; power and IR checks only; not routed),not measured,not measured,not measured,not measured,not run,not measured
+top_23_flat_annotation,final (flat timing of the af5da79 release top with its partition route finished again at dece304; every net annotated),-418.6,-247234.3,-242.8 (slow; -128.5 fast),not measured,not run,not measured

@@ -231,6 +231,7 @@ if {![llength $absent]} {
     }
   }
 }
+set status FAIL
 if {[llength $absent]} {
   record parasitics missing read FAIL [join $absent]
 } elseif {$counted != 2} {
@@ -239,6 +240,14 @@ if {[llength $absent]} {
   set status [expr {$unannotated + $partial + $spef_warnings ? "FAIL" : "PASS"}]
   record parasitics "$unannotated/$partial" 0/0 $status \
     "unannotated/partial drivers, $dangling without loads, $spef_warnings SPEF warnings"
+}
+
+# Measure nothing on incomplete parasitics
+# Slack and clock figures of a session with missing or unannotated wires are no results, and a
+# PASS among them would read as one.
+if {$status ne "PASS"} {
+  step "parasitics incomplete, slack and clocks not measured"
+  finish
 }
 
 # Report slack

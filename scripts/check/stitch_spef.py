@@ -1,6 +1,7 @@
 """Stitch partition SPEF into the top SPEF."""
 
 import argparse
+import re
 import sys
 
 UNITS = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "NF": 1e-9, "UF": 1e-6,
@@ -81,6 +82,17 @@ def nets(path):
         sys.exit(f"stitch: {path} ends inside D_NET {name}")
 
 
+def escape_divider(name):
+    """Escape each hierarchy divider inside a partition name.
+
+    The partition's netlist is flat, and its names keep the synthesized hierarchy as '/' inside
+    one escaped identifier (u_operand.g_stage_bank[0].g_row[0].u_chain/net119474). The partition's
+    SPEF writes that '/' unescaped, which reads as a divider once the name is put under an
+    instance: OpenSTA then looks for an instance u_chain and drops the net.
+    """
+    return re.sub(r"(?<!\\)/", r"\\/", name)
+
+
 def resolve(token, names):
     """Expand a mapped name, keeping any :suffix."""
     head, colon, tail = token.partition(":")
@@ -113,7 +125,7 @@ class Partition:
         head, colon, tail = token.partition(":")
         if head.startswith("*") and head[1:].isdigit():
             return f"*{int(head[1:]) + self.offset}{colon}{tail}"
-        return f"{self.instance}/{token}"
+        return f"{self.instance}/{escape_divider(token)}"
 
     def node(self, token, own=None, joined=None, base=0, ports=None):
         """Rename a node. A node of a joined net is numbered into the top net."""
@@ -239,7 +251,7 @@ def main():
             output.write(f"{index} {name}\n")
         for partition in partitions.values():
             for index, name in partition_names.items():
-                output.write(f"*{int(index[1:]) + partition.offset} {partition.instance}/{name}\n")
+                output.write(f"*{int(index[1:]) + partition.offset} {partition.instance}/{escape_divider(name)}\n")
         output.write("\n*PORTS\n")
         output.writelines(ports(args.top))
         output.write("\n")

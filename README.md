@@ -72,10 +72,10 @@ before detailed routing use placement or global-route parasitics.
 | top setup and hold, routed and extracted | clean | -363.9 ps at SS (1,926 endpoints, the partition's debug read data, registered since 17321df); hold -262.6 ps at SS, -163.1 ps at FF (1,335 endpoints, the control reset input) | `signoff run --only`, top of release 1.0 |
 | top slew | 100 ps | 827 pins over at SS, worst 244.6 ps | `signoff run --only`, top of release 1.0 |
 | top port register skew, clock pin slew | 62.5 ps, 60 ps | 65.0 ps at SS (1 of 2,753 registers over), 108.2 ps at TT (17 pins) | `signoff run`, top run 20 |
-| top static IR drop | 1.3% | 3.35% VDD, 3.68% VSS, at an SGPR macro in the west strip | `signoff run --only`, top of release 1.0 |
-| flat timing across both levels, setup at SS and hold | clean | not measured: 32,280 of 77,436 drivers are unannotated or partial; read as it is, -367.7 ps; -269.2 ps (SS), -165.4 ps (FF) | `scripts/check/flat_timing.sh`, release 1.0 |
-| `clk` skew and insertion across both levels | 100 ps, 595 ps | 152.7 ps, up to 840.3 ps (mean 731.7), read without full annotation | `scripts/check/flat_timing.sh`, release 1.0 |
-| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.9 ps, 974.9 ps, read without full annotation; 641.4 ps at the tree stage with the divider clocked early (top run 21) | `scripts/check/flat_timing.sh`, release 1.0; top run 21 |
+| top static IR drop | 1.3% | 3.35% VDD, 3.68% VSS, at an SGPR macro in the west strip; 1.09% and 0.88% with the SRAMs' own grid and denser M8 (9692bfd) rebuilt on that top, not yet through a flow run | `signoff run --only`, top of release 1.0; top run 22 |
+| flat timing across both levels, setup at SS and hold | clean | every net annotated: -418.6 ps (the partition's debug read, registered since 17321df); -242.8 ps (SS), -128.5 ps (FF) | `scripts/check/flat_timing.sh` on release 1.0, top run 23 |
+| `clk` skew and insertion across both levels | 100 ps, 595 ps | 219.9 ps, up to 933.5 ps (mean 812.1) at SS | `scripts/check/flat_timing.sh` on release 1.0, top run 23 |
+| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.9 ps, 974.9 ps at SS; 641.4 ps at the tree stage with the divider clocked early (top run 21) | `scripts/check/flat_timing.sh` on release 1.0, top run 23; top run 21 |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 13 checks pass, eight stopped by trunk cells named like their nets (they pass on the route finished again at dece304), open on routing, DRC, LVS, slack, clocks and slew (release 1.0); top: 21 checks pass, open on routing, IR drop, DRC, LVS (a memory error of the command), slack, clocks, slew and levels (top run 20) | partition of release 1.0, top run 20 |
 
 The commits at which the runs named above were made, as the run history records them:
