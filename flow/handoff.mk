@@ -7,7 +7,7 @@ HANDOFF_THREADS  ?= 4
 HANDOFF_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_WRITERS  := $(addprefix scripts/handoff/,write_views.sh common.tcl physical.tcl corner.tcl) \
                     scripts/check/clock_layers.tcl
-HANDOFF_READERS  := $(addprefix scripts/handoff/,read_back.sh common.tcl read_views.tcl read_gds.py read_timing.tcl \
+HANDOFF_READERS  := $(addprefix scripts/handoff/,read_back.sh common.tcl read_views.tcl read_gds.py read_timing.tcl model_ports.tcl \
                     read_supply.tcl)
 
 # Level settings

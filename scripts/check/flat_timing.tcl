@@ -267,6 +267,16 @@ foreach check {setup hold} side {max min} {
   record ${check}_tns_ps [ps $total] "0" [expr {$total >= 0 ? "PASS" : "FAIL"}]
 }
 
+# List the slack of each port
+# The hand-off's timing model of the top is compared with these (integration notes).
+set file [open $out_dir/port_slack.txt w]
+puts $file "# port direction setup_slack_ps hold_slack_ps"
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  puts $file "[get_full_name $port] [get_property $port direction] [get_property $port slack_max]\
+    [get_property $port slack_min]"
+}
+close $file
+
 # Count unconstrained endpoints
 lassign [logged {check_setup -unconstrained_endpoints}] - log
 set unconstrained 0

@@ -61,6 +61,58 @@ set ::clock_tree_built 1
 clean [list read_sdc $copy]
 set_propagated_clock [all_clocks]
 
+# Record the port timing that the model must reproduce
+# For each port: the clock of its external delay with that clock's period, and its setup and hold
+# slack. An input also gets its latest and earliest arrival, and an output its required times
+# (arrival plus setup slack, arrival less hold slack), from the edge of that clock at 0. Times
+# are in ps, as the slack properties are. The read-back times the model against these figures
+# (model_ports.tcl).
+proc port_times {vertex side} {
+    set found {}
+    foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) [v^] } [$path tag] - clock]} continue
+            if {[string match "*(clock *" [$path tag]]} continue
+            set time [sta::time_sta_ui [$path arrival]]
+            if {![dict exists $found $clock] || ($side eq "max" ? $time > [dict get $found $clock] : $time < [dict get $found $clock])} {
+                dict set found $clock $time
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+set ports_file [open $work_dir/ports_$corner.txt w]
+puts $ports_file "# port direction clock period_ps max_ps min_ps setup_slack_ps hold_slack_ps"
+set recorded 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    set late [port_times $vertex max]
+    set early [port_times $vertex min]
+    set setup [get_property $port slack_max]
+    set hold [get_property $port slack_min]
+    if {![dict size $late] || $setup eq "INF"} continue
+    if {[dict size $late] > 1} { error "handoff: port $name is timed against several clocks: [dict keys $late]" }
+    set clock [lindex [dict keys $late] 0]
+    set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+    set max [dict get $late $clock]
+    set min [expr {[dict exists $early $clock] ? [dict get $early $clock] : $max}]
+    set direction [get_property $port direction]
+    if {$direction eq "output"} {
+        set max [expr {$max + $setup}]
+        set min [expr {$hold eq "INF" ? "INF" : $min - $hold}]
+    }
+    puts $ports_file [format "%s %s %s %.3f %.3f %s %.3f %s" $name $direction $clock $period $max \
+        [expr {$min eq "INF" ? "INF" : [format %.3f $min]}] $setup [expr {$hold eq "INF" ? "INF" : [format %.3f $hold]}]]
+    incr recorded
+}
+close $ports_file
+if {!$recorded} { error "handoff: no port of $level is timed" }
+puts "handoff: recorded the timing of $recorded ports in $work_dir/ports_$corner.txt"
+
 # Write the timing model
 set model $out_dir/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $model

@@ -84,6 +84,17 @@ clock_verdict = clock_match.group(1)
 if clock_verdict == "FAIL":
     print(f"manifest: warning: the clock layer check of {level} fails, as the manifest records")
 
+# Take the verdict of each corner's model against the level's port timing
+model_ports = {}
+for corner in ("slow", "typical", "fast"):
+    line = next((line for line in read_back if line.startswith(f"model_ports_{corner} ")), "")
+    match = re.search(r"verdict (PASS|FAIL)", line)
+    if not match:
+        sys.exit(f"manifest: the read-back results give no verdict of the {corner} model's ports")
+    model_ports[corner] = line.split(" PASS ", 1)[-1]
+    if match.group(1) == "FAIL":
+        print(f"manifest: warning: the {corner} model of {level} differs from the level's port timing, as the manifest records")
+
 # Hash every view
 support_files = {os.path.basename(path) for path in os.environ.get("HANDOFF_SDC_FILES", "").split()}
 files = []
@@ -110,6 +121,7 @@ manifest = {
     "database": {"path": database, "sha256": sha256(database)},
     "layout_source": {"path": os.environ["HANDOFF_GDS"], "sha256": sha256(os.environ["HANDOFF_GDS"])},
     "clock_layers": clock_verdict,
+    "model_ports": model_ports,
     "read_back": read_back,
     "files": files,
 }

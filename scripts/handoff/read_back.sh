@@ -66,6 +66,13 @@ for file in $HANDOFF_SDC; do
     done
 done
 
+# Time each corner's model against the level's own port timing
+# The corner's session recorded the level's port timing; the verdict goes to the manifest.
+for corner in slow typical fast; do
+    HANDOFF_CORNER=$corner check "model_ports_$corner" "model_ports: done" \
+        sta -no_init -no_splash -exit scripts/handoff/model_ports.tcl
+done
+
 # Read the netlist with supply pins in sta
 check supply "read_supply: done" sta -no_init -no_splash -exit scripts/handoff/read_supply.tcl
 
