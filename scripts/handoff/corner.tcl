@@ -95,12 +95,15 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set setup [get_property $port slack_max]
     set hold [get_property $port slack_min]
     if {![dict size $late] || $setup eq "INF"} continue
+    # A port held by case analysis has an arrival but no timed path
+    set direction [get_property $port direction]
+    set through [expr {$direction eq "output" ? "-to" : "-from"}]
+    if {![llength [find_timing_paths $through $port -path_delay max]]} continue
     if {[dict size $late] > 1} { error "handoff: port $name is timed against several clocks: [dict keys $late]" }
     set clock [lindex [dict keys $late] 0]
     set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
     set max [dict get $late $clock]
     set min [expr {[dict exists $early $clock] ? [dict get $early $clock] : $max}]
-    set direction [get_property $port direction]
     if {$direction eq "output"} {
         set max [expr {$max + $setup}]
         set min [expr {$hold eq "INF" ? "INF" : $min - $hold}]

@@ -105,68 +105,92 @@ foreach record $records {
 }
 
 # Compare the slacks port by port
-sta::worst_slack_cmd max
-set groups {}
-set over 0
-set compared 0
-foreach record $records {
-    lassign $record name direction clock period max min setup hold
-    set port [get_ports $name]
-    set model_setup [get_property $port slack_max]
-    set model_hold [get_property $port slack_min]
-    set group [regsub {\[\d+\]$} $name {}]
-    foreach check {setup hold} level_slack [list $setup $hold] model_slack [list $model_setup $model_hold] {
-        if {$level_slack eq "INF" && $model_slack eq "INF"} continue
-        if {$level_slack eq "INF" || $model_slack eq "INF"} {
-            set difference INF
-        } else {
-            set difference [expr {$model_slack - $level_slack}]
+# Returns the worst level slack, model slack and difference of each port group and check, the
+# number of checks over the tolerance, the number compared and the worst difference of each check.
+proc compare {} {
+    global records tolerance
+    sta::worst_slack_cmd max
+    set groups {}
+    set over 0
+    set compared 0
+    set worst [dict create setup {0 -} hold {0 -}]
+    foreach record $records {
+        lassign $record name direction clock period max min setup hold
+        set port [get_ports $name]
+        set model_setup [get_property $port slack_max]
+        set model_hold [get_property $port slack_min]
+        set group [regsub {\[\d+\]$} $name {}]
+        foreach check {setup hold} level_slack [list $setup $hold] model_slack [list $model_setup $model_hold] {
+            if {$level_slack eq "INF" && $model_slack eq "INF"} continue
+            if {$level_slack eq "INF" || $model_slack eq "INF"} {
+                set difference INF
+            } else {
+                set difference [expr {$model_slack - $level_slack}]
+            }
+            set key [list $group $direction $check]
+            if {![dict exists $groups $key]} {
+                dict set groups $key [list $level_slack $model_slack $difference 0]
+            }
+            lassign [dict get $groups $key] worst_level worst_model worst_difference count
+            if {$level_slack ne "INF" && ($worst_level eq "INF" || $level_slack < $worst_level)} { set worst_level $level_slack }
+            if {$model_slack ne "INF" && ($worst_model eq "INF" || $model_slack < $worst_model)} { set worst_model $model_slack }
+            if {$difference eq "INF" || ($worst_difference ne "INF" && abs($difference) > abs($worst_difference))} {
+                set worst_difference $difference
+            }
+            dict set groups $key [list $worst_level $worst_model $worst_difference [incr count]]
+            if {$difference eq "INF" || abs($difference) > $tolerance} { incr over }
+            if {$difference eq "INF" || abs($difference) > abs([lindex [dict get $worst $check] 0])} {
+                dict set worst $check [list $difference $group]
+            }
+            incr compared
         }
-        set key [list $group $direction $check]
-        if {![dict exists $groups $key]} {
-            dict set groups $key [list $level_slack $model_slack $difference 0]
-        }
-        lassign [dict get $groups $key] worst_level worst_model worst_difference count
-        if {$level_slack ne "INF" && ($worst_level eq "INF" || $level_slack < $worst_level)} { set worst_level $level_slack }
-        if {$model_slack ne "INF" && ($worst_model eq "INF" || $model_slack < $worst_model)} { set worst_model $model_slack }
-        if {$difference eq "INF" || ($worst_difference ne "INF" && abs($difference) > abs($worst_difference))} {
-            set worst_difference $difference
-        }
-        dict set groups $key [list $worst_level $worst_model $worst_difference [incr count]]
-        if {$difference eq "INF" || abs($difference) > $tolerance} { incr over }
-        incr compared
     }
+    return [list $groups $over $compared $worst]
 }
+
+proc slack_text {value format} {
+    return [expr {$value eq "INF" ? "INF" : [format $format $value]}]
+}
+
+# Time the model as it is handed off, and again with the grade's derates
+# The model holds one delay for each arc. The grade's derates, which the hand-off ships, reach its
+# clock-to-output arcs but not its setup and hold constraints.
+set nominal [compare]
+source $out_dir/grade_derates.tcl
+apply_grade_derates $corner {}
+set derated [compare]
 
 # Report
 set report [open $work_dir/model_ports_$corner.txt w]
-set header [format "%-22s %-6s %-5s %5s %12s %12s %12s" group dir check ports level_ps model_ps worst_diff]
 puts $report "# $level $corner: slack of the level and of its timing model, worst of each port group;"
-puts $report "# a positive difference is the model's optimism"
+puts $report "# a positive difference is the model's optimism, read as handed off and with the grade's derates"
+set header [format "%-22s %-6s %-5s %5s %10s %10s %10s %10s %10s" group dir check ports level_ps \
+    model_ps diff_ps derated_ps diff_ps]
 puts $report $header
 puts $header
-set worst [dict create setup {0 ""} hold {0 ""}]
-dict for {key values} $groups {
+dict for {key values} [lindex $nominal 0] {
     lassign $key group direction check
     lassign $values level_slack model_slack difference count
-    set line [format "%-22s %-6s %-5s %5d %12s %12s %12s" $group $direction $check $count \
-        [expr {$level_slack eq "INF" ? "INF" : [format %.1f $level_slack]}] \
-        [expr {$model_slack eq "INF" ? "INF" : [format %.1f $model_slack]}] \
-        [expr {$difference eq "INF" ? "INF" : [format %+.1f $difference]}]]
+    lassign [dict get [lindex $derated 0] $key] - derated_slack derated_difference
+    set line [format "%-22s %-6s %-5s %5d %10s %10s %10s %10s %10s" $group $direction $check $count \
+        [slack_text $level_slack %.1f] [slack_text $model_slack %.1f] [slack_text $difference %+.1f] \
+        [slack_text $derated_slack %.1f] [slack_text $derated_difference %+.1f]]
     puts $report $line
     puts $line
-    if {$difference ne "INF" && abs($difference) > abs([lindex [dict get $worst $check] 0])} {
-        dict set worst $check [list $difference $group]
-    }
 }
 close $report
 
 # Give the verdict
-# The comparison is a measurement: a model that differs from the level is reported, with its
-# verdict, and does not stop the hand-off. A port that cannot be compared has stopped it above.
-set verdict [expr {$over ? "FAIL" : "PASS"}]
-lassign [dict get $worst setup] setup_worst setup_group
-lassign [dict get $worst hold] hold_worst hold_group
-puts [format "model_ports: verdict %s, %d of %d port checks differ by more than %.1f ps; setup at most %+.1f ps (%s), hold at most %+.1f ps (%s)" \
-    $verdict $over $compared $tolerance $setup_worst $setup_group $hold_worst $hold_group]
+# The comparison is a measurement: a model that differs from the level is reported with its
+# verdict, on the derated reading, and does not stop the hand-off. A port that cannot be compared
+# has stopped it above.
+foreach name {nominal derated} {
+    lassign [set $name] - over compared worst
+    lassign [dict get $worst setup] setup_worst setup_group
+    lassign [dict get $worst hold] hold_worst hold_group
+    set text($name) [format "%d of %d port checks differ by more than %.1f ps; setup at most %s ps (%s), hold at most %s ps (%s)" \
+        $over $compared $tolerance [slack_text $setup_worst %+.1f] $setup_group [slack_text $hold_worst %+.1f] $hold_group]
+    set verdict($name) [expr {$over ? "FAIL" : "PASS"}]
+}
+puts "model_ports: verdict $verdict(derated), with the grade's derates $text(derated); as handed off $text(nominal)"
 puts "model_ports: done"
