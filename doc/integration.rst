@@ -99,8 +99,10 @@ Supply
 ------
 
 The grid uses M1 and M2 rails, M5 and M6 straps in the strips, margins and channels, M7 straps
-every 10.8 um, and M8 and M9 straps every 25 um over the whole die. M7 joins the partitions' M6
-supply pins. The static drop was analysed with bumps modelled on the M9 straps, 50 um apart in
+every 10.8 um, M8 straps 2.0 um wide every 12.5 um and M9 straps 1.6 um wide every 25 um over
+the whole die. M7 joins the partitions' M6 supply pins. The four scalar SRAMs in the west strip
+have a denser grid of their own, M5 every 1.08 um, M6 every 2.16 um and M7 every 5.4 um, joined
+from their M4 rails up to M8. The static drop was analysed with bumps modelled on the M9 straps, 50 um apart in
 x and y for each rail, with the VSS bumps offset by half a pitch from the VDD bumps. Each bump is
 three source points 6 um apart along its strap under a 16 um pad. The bump model that sign-off
 reads has 143 VDD and 130 VSS bumps. Your package must connect to the M9 straps at least this
@@ -124,7 +126,9 @@ It is shared between the levels because their drops add:
    * - top
      - 1.3%
      - the bumps on M9 to the partitions' M6 pins and the top's own cells
-     - 3.36% VDD, 3.69% VSS at ``u_sgpr.u_sram3`` in the west strip (top run 20)
+     - 1.09% VDD, 0.88% VSS at ``u_sgpr.u_sram3`` in the west strip, on the grid above
+       rebuilt on release 1.0's routed top (top run 22); 3.36% and 3.67% with the grid of
+       release 1.0
 
 The drop ahead of the bumps is outside this 2% and belongs to your own supply budget. The
 workload draws 570.8 mW in the sign-off of top run 20, with each partition at the 133.8 mW of

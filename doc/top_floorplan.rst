@@ -231,9 +231,12 @@ Power
 -----
 
 The grid uses M1 and M2 rails, M5 straps every 5.4 um and M6 straps every 10.8 um in the strips,
-margins and channels, and M7 straps every 10.8 um, M8 and M9 straps every 25 um over the whole
-die. M7 joins the partitions' M6 straps and M5 joins the memories' M4 rails. The M5 straps are
-closer than the channel width, so every row in a channel reaches them. The supply enters through
+margins and channels, and M7 straps every 10.8 um, M8 straps 2.0 um wide every 12.5 um and M9
+straps every 25 um over the whole die. M7 joins the partitions' M6 straps. The M5 straps are
+closer than the channel width, so every row in a channel reaches them. The four scalar SRAMs
+each draw about 6.8 mA from an 8.4 by 42 um outline at the west edge, so they have a grid of
+their own: M5 every 1.08 um, M6 every 2.16 um and M7 every 5.4 um, joined from their M4 rails up
+to M8. With the core's straps alone they dropped 3.36% (top run 22). The supply enters through
 bumps modelled on the M9 straps, 50 um apart for each rail, each bump as three source points
 along its strap under a 16 um pad. M8 and M9 carry no signal.
 
