@@ -522,9 +522,48 @@ fails, fails the target and leaves no manifest. The logs are kept in
    * - clock layer report
      - the read-back script
      - the report lacks its verdict or its summary, since the check then stopped early
+   * - Liberty of each corner against the level's port timing
+     - sta, the model alone in a wrapper, one session a corner
+     - the level's port record of that corner is missing or unparsed, or a recorded port is not
+       a port of the model
 
 The sta sessions log the worst setup and hold slack without judging them. The read-back shows
 that the views can be read together, not that the block meets timing.
+
+Port timing of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The session that writes a corner's model first records, for every port that the level times,
+the clock of its external delay, its latest and earliest arrival (an input) or its required
+times (an output), counted from that clock's edge, and the level's own setup and hold slack
+there (``build/handoff/work/LEVEL/ports_CORNER.txt``). The ports are those of the func SDC, with
+the budgets counted from the level's mean clock arrival as the SDC counts them, and no driving
+cell, as the model is written. A port held by case analysis is left out.
+
+The read-back then puts the model alone in a wrapper with the level's ports, gives each port the
+recorded arrival or required time with propagated clocks, and reads the model's slack port by
+port, once as the model is handed off and once with the grade's derates of the hand-off's
+``grade_derates.tcl`` applied to it. ``model_ports_CORNER.txt`` in the same folder lists, for
+each port group (a bus or a single port), the worst slack of the level, of the model and of the
+derated model, and the worst difference; a positive difference is the model's optimism. The
+verdict, PASS when every port of the derated model is within 5 ps of the level, goes to the
+manifest and does not stop the target.
+
+``write_timing_model`` writes one delay for each arc, without the derates of the session. The
+grade's derates, applied in your session, reach the model's clock-to-output arcs, but not its
+setup and hold constraints, which are timing checks. On the partition's slow model of release
+1.0's route, this measured (model of the release route, slow corner, scratch hand-off of
+d19845a):
+
+* outputs: as handed off, setup up to 77.8 ps (``st_data``) and hold up to 121.5 ps
+  (``iss_slot_wait``) optimistic; with the grade's derates, setup 1.7 to 11.6 ps pessimistic
+  and hold up to 88.5 ps optimistic;
+* inputs into registers: setup up to 116.9 ps and hold up to 66.2 ps optimistic (both
+  ``simd_id``), with or without the derates; the relay inputs, whose paths end at outputs,
+  follow the outputs.
+
+So time the block's ports with the margins that ``model_ports_CORNER.txt`` of its hand-off gives
+for your corner, or time the block flat from its netlists and SPEF.
 
 Manifest
 ~~~~~~~~
