@@ -27,8 +27,13 @@ module reset_stages (
   // Copy it for the control domain
   // Registers read by the control domain load only at clk edges without a ctl_clk edge. ctl_clk
   // comes from a clk register, so a load at a common edge would race it in zero-delay simulation.
+  // While the divider's registered stop is high, ctl_clk has no edge at all, so the copy loads
+  // then too: with both resets low the core reset reaches it before ctl_clk restarts. Since the
+  // stop is registered, ctl_clk restarts one edge later than the core reset's stages end, and a
+  // copy loaded only at !ctl_phase edges then never saw that reset, so the control domain's drop
+  // and error counters kept their power-up value.
   always_ff @(posedge clk) begin
-    if (!ctl_phase) begin
+    if (!ctl_phase || stop) begin
       core_up <= core_rst_n;
     end
   end

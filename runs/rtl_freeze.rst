@@ -46,8 +46,9 @@ then made under the rule above.
 Changes under the freeze
 ------------------------
 
-Two RTL changes have been made under the rule above, each in a commit of its own that names
+Three RTL changes have been made under the rule above, each in a commit of its own that names
 its report, and one bench test was added for a mutant that the first change's draw brought in.
+The third mends a fault of the first, which the gate-level bench found.
 The tests ran in clean checkouts of the commits named below.
 
 Control clock stop register
@@ -144,6 +145,34 @@ The mutant, emulated in the RTL, fails the run at cycle 8,594, and the mutant ch
 bench of eb5580e on the RTL of 13a3af0 catches it in ``test=slots``. The run grows from 10,806
 to 25,738 cycles.
 
+The control domain's copy of the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate-level bench of partition run 31's sign-off (the first to run on the RTL of 13a3af0)
+failed 22 of 24 runs from the all-ones start, on its synthesized and on its final netlist alike,
+for example::
+
+    fail synth/test=debug: fails from ones: BENCH FAIL cycle 616: AXI read 00010: expected
+    00000000, actual ffffffff
+
+Address 0x10 is the drop and result error count of SIMD 0, both saturated at 0xffff: the
+counters had never been reset. The same RTL bench, built by Verilator from the RTL alone and
+started from all ones, fails the same way on the RTL of 9692bfd and passes with 13a3af0's
+changes to the RTL reverted, so the stop register is the cause, not the partition's netlist or the debug read
+registers. The counters reset while ``core_up``, the control domain's copy of the core reset,
+is low. That copy loads only at ``clk`` edges with ``ctl_phase`` low, so that it never changes
+at a ``ctl_clk`` edge. While both resets are low ``ctl_phase`` is held high, and since the stop
+is registered ``ctl_clk`` now restarts one edge later, when the two-stage core reset has
+already ended. A trace from all ones shows it: both resets released at the edge at 17 ns,
+``ctl_phase`` low first in the cycle after 18 ns, and ``core_rst_n`` high from 18 ns, so
+``core_up`` kept its power-up 1 through the whole reset.
+
+``core_up`` now loads also while the registered stop is high, when ``ctl_clk`` has no edge at
+all, so the core reset reaches it before ``ctl_clk`` restarts (``rtl/reset_stages.sv``). Built the
+same way, the RTL bench passes all 12 runs from all ones and from a random start (seed 7); at
+the RTL just before it, ``test=workload``, ``debug`` and ``random`` seed 1 fail from all ones,
+and ``resets`` passes. The layouts of partition run 31 and top run 24 predate this change.
+
 Checks after the changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -165,6 +194,9 @@ Checks after the changes
      - eb5580e
      - 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100% (30 of 30), control 95.0%
        (19 of 20, survivor 99)
+   * - ``make test``
+     - the change to ``core_up``, on the tree of 405ebce
+     - 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100%, control 95.0% (survivor 99)
    * - ``signoff run signoff/vrf_simd.toml --only lock,design,bench,coverage,mutants``
      - 13a3af0, 17321df
      - 15 of 15 runs, lines 100%, branches 100%, mutants 96.7% (29 of 30), control 100%, the
