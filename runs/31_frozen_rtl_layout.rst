@@ -69,7 +69,9 @@ constrained and sdc. Open:
   release 1.0: -329.3 ps); hold -0.9 ps at SS (1 endpoint), -16.9 ps at TT and -41.8 ps at FF
   (143 endpoints, ``res_data`` into the operand registers). The dbg_rdata miss of release 1.0
   (-213.1 ps) is gone.
-- clocks: port register skew 94.2 ps at SS, 1 of 5,298 port registers over 62.5 ps
+- clocks: the port registers' mean clock arrival is 439.6 ps at SS (release 1.0: 345.0 ps; the
+  tree stage's balance ended at 430.5 to 474.3 ps, release 1.0's at 404.6 to 451.1 ps); port
+  register skew 94.2 ps at SS, 1 of 5,298 port registers over 62.5 ps
   (``u_store.data_east[125]``, 533.9 ps against a mean of 439.6 ps), and clock pin slew 278.5 ps
   at TT on the same register (5 of 12,786 pins over 60 ps).
 - electrical: 5,450 pins over the 100 ps slew limit at SS, worst 564.7 ps at ``place105898/A``

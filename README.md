@@ -46,23 +46,23 @@ before detailed routing use placement or global-route parasitics.
 | bench runs passing | all | 15 of 15 | `make test` at eb5580e |
 | mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 22 equal only while `st_valid` is high | `make test` at eb5580e; partition `signoff run --only lock,design,bench,coverage,mutants` at eb5580e; proofs `make check-mutant-survivors` |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at eb5580e; the same partition run at eb5580e |
-| gate-level bench from random and all-ones registers | all pass | partition 24 of 24, top 24 of 24 | `signoff run --only gatesim`, partition of release 1.0 finished again at dece304; top run 20 |
+| gate-level bench from random and all-ones registers | all pass | partition 24 of 24 on run 31's netlists with the top's RTL of 399fabb (2 of 24 with that of 9692bfd, whose control domain missed the core reset from all ones); top 24 of 24 (top run 20) | `signoff run --only gatesim` on run 31; top run 20 |
 | four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the netlists synthesized from 17321df and on release 1.0 |
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on release 1.0 |
-| partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 69,096 with the bank select chains | partition of release 1.0 |
-| partition cells, final | | 133,715 without taps and fillers | `make check-figures` script on the partition of release 1.0 |
-| partition utilization | 56% | 56.0% final | `make check-figures` script on the partition of release 1.0 |
-| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 345.0 ps from `clk` at SS, with the clock gates cloned by register cluster and a built trunk (run 22: 526.3 ps) | `signoff run`, partition of release 1.0 |
-| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 90.5 ps at SS (1 of 5,302 registers over), 165.2 ps at TT (16 pins) | `signoff run`, partition of release 1.0 |
+| partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 68,165 with the bank select chains and the banks' debug read registers | `signoff run`, run 31 |
+| partition cells, final | | 127,113 without taps and fillers (release 1.0: 133,715) | `make check-figures` script on run 31 |
+| partition utilization | 56% | 55.3% final (release 1.0: 56.0%) | `make check-figures` script on run 31 |
+| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 439.6 ps from `clk` at the port registers at SS (release 1.0: 345.0 ps); 430.5 to 474.3 ps at the tree stage | `signoff run`, run 31 |
+| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 94.2 ps at SS (1 of 5,298 registers over), 278.5 ps at TT (5 pins, the same register) | `signoff run`, run 31 |
 | partition setup and hold at the tree stage | clean | -28.4 ps, -52.9 ps (scan free) | tree stage log, partition of release 1.0 |
-| partition setup at SS and hold, routed and extracted | clean | output setup -329.3 ps (221 endpoints, the relay of the return bus), setup -213.1 ps (288 endpoints, the debug read, registered since 17321df), hold -92.1 ps at SS and -128.9 ps at FF (1,512 endpoints, scan inputs), without repair | `signoff run --only slack`, partition of release 1.0 finished again at dece304 |
-| partition slew | 100 ps | 6,322 pins over at SS, worst 728.1 ps, without repair | `signoff run`, partition of release 1.0 |
-| partition static IR drop | 0.7% | check passes (run 22: 0.50%) | `signoff run --only ir`, partition of release 1.0 finished again at dece304 |
-| partition global route overflow | none | 1,544; 1,326 with the relays lined up (run 29, not in the flow) | partition of release 1.0 |
-| partition DRC, LVS and routing check | clean | 10 of 13 DRC rule items fail (M4.S.2 200, M4.S.1 136, M4.AUX.3 132); 1,256 shorts in LVS; routing check fails 29 of 33 items | `signoff run`, partition of release 1.0 |
-| partition detailed route markers | none | 66,694, 17,874 and 16,182 after the three passes | partition of release 1.0 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 520.0 um on 145 nets (run 22: 833.4 um on 170); top 95.7 um on 19 nets | `make check-clock-layers` and `check-clock-layers-top` scripts, release 1.0 |
-| SLVT share | at most 35% | 7.1% partition (9,528 of 133,715 cells); 0.4% top | `make check-figures` and `check-figures-top` scripts, release 1.0 |
+| partition setup at SS and hold, routed and extracted | clean | setup -221.3 ps (258 endpoints, from the debug request register to the banks' debug registers), output setup -137.9 ps (180 endpoints, the relay of the return bus), hold -0.9 ps at SS and -41.8 ps at FF (143 endpoints), without repair (release 1.0: -213.1, -329.3, -128.9 ps) | `signoff run`, run 31 |
+| partition slew | 100 ps | 5,450 pins over at SS, worst 564.7 ps, without repair (release 1.0: 6,322) | `signoff run`, run 31 |
+| partition static IR drop | 0.7% | check passes (run 22: 0.50%) | `signoff run`, run 31 |
+| partition global route overflow | none | 577, at the macro corners (release 1.0: 1,544) | run 31 |
+| partition DRC, LVS and routing check | clean | 9 of 12 DRC rule items fail (M4.S.2 98, M4.S.1 86, M4.AUX.3 78); 777 shorts in LVS (release 1.0: 1,256); routing check fails 29 of 33 items | `signoff run`, run 31 |
+| partition detailed route markers | none | 55,850, 13,055 and 10,948 after the three passes (release 1.0: 66,694, 17,874, 16,182) | run 31 |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 475.4 um on 150 nets (run 31; release 1.0: 520.0 um on 145); top 95.7 um on 19 nets (release 1.0) | `make check-clock-layers` and `check-clock-layers-top` scripts, release 1.0 |
+| SLVT share | at most 35% | 8.1% partition (10,281 of 127,113 cells, run 31); 0.4% top (release 1.0) | `make check-figures` and `check-figures-top` scripts |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1 | top of release 1.0 |
 | channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, release 1.0 |
 | top global route overflow | none | 19,902 | top of release 1.0 |
