@@ -321,9 +321,10 @@ SRAM as always active, so the workload power and the static drop are estimates t
 Open misses
 -----------
 
-This list follows the project's list of open misses (``signoff/pending``) as it stood at
-commit d8a75db. Release 1.0 is a clean checkout of af5da79. Its partition was routed in three
-detailed passes over a global route with 1,544 overflow, without repair.
+This list follows the project's list of open misses (``signoff/pending``). Partition run 31 is
+the partition built from an empty build folder at 9692bfd, with the RTL changed under the
+freeze, routed in three detailed passes over a global route with 577 overflow, without repair.
+Release 1.0 is a clean checkout of af5da79.
 
 .. list-table::
    :header-rows: 1
@@ -332,34 +333,48 @@ detailed passes over a global route with 1,544 overflow, without repair.
    * - item
      - figure
    * - ``vrf_simd:routing``
-     - The routing check of release 1.0 fails 29 of 33 items (end-of-line keep-out 3,667 on M2,
-       1,819 on M3 and 1,234 on M4, cut spacing 386 on V3 and 296 on V4, 77 cut shorts). The
-       three detailed passes left 66,694, 17,874 and 16,182 violations. The overflow gathers at
-       the channels' demand peak, where bank 2's read data joins the chains (run 29). Run 22's
-       full sign-off run had 19,018 router violations and 2,860 shorts.
+     - The routing check of run 31 fails 29 of 33 items over the router's 10,948 violations
+       (cut spacing 204 on V3 and 130 on V4, 24 cut shorts on V2, end-of-line keep-out on M2
+       and M3). The three detailed passes left 55,850, 13,055 and 10,948 violations; release
+       1.0 left 16,182 over a global route with 1,544 overflow.
    * - ``vrf_simd:slack``
-     - Output setup -329.3 ps at SS (221 of 3,474 endpoints, ``ret_data[507]`` to
-       ``rly_ret_out[507]`` through the relay). Setup -213.1 ps at SS (288 of 29,820 endpoints)
-       from the sequencer's phase register to ``dbg_rdata``, which the RTL has registered since
-       17321df. Hold -92.1 ps at SS and -128.9 ps at FF (1,512 endpoints at FF, scan inputs).
-       Release 1.0, finished again with its seven trunk nets annotated. Run 22 had setup
-       -295.2 ps and hold -128.8 ps at FF.
+     - Setup -221.3 ps at SS (258 endpoints) from the debug request register ``debug_lane`` to
+       the banks' debug registers. Output setup -137.9 ps at SS (180 endpoints, ``ret_data`` to
+       ``rly_ret_out`` through the relay). Hold -0.9 ps at SS, -16.9 ps at TT and -41.8 ps at
+       FF (143 endpoints, ``res_data`` into the operand registers). Run 31; release 1.0 had
+       output setup -329.3 ps, setup -213.1 ps into ``dbg_rdata`` and hold -128.9 ps at FF.
    * - ``vrf_simd:clocks``
-     - Port register skew 90.5 ps at SS (1 of 5,302 port registers over 62.5 ps,
-       ``u_bank2.take_stage[19]`` at 435.5 ps against a mean of 345.0 ps) and clock pin slew
-       165.2 ps at TT (16 of 12,654 pins), release 1.0. Run 22 had 154.3 ps with 137 registers
-       over and a mean of 526.3 ps.
+     - Port register skew 94.2 ps at SS (1 of 5,298 port registers over 62.5 ps,
+       ``u_store.data_east[125]`` at 533.9 ps against a mean of 439.6 ps) and clock pin slew
+       278.5 ps at TT on the same register (5 of 12,786 pins), run 31. Release 1.0 had 90.5 ps
+       and a mean of 345.0 ps.
    * - ``vrf_simd:electrical``
-     - 6,322 pins over the 100 ps slew limit at SS, worst 728.1 ps, and 2,126 at TT and 1,560
-       at FF, release 1.0. Run 22 had 5,954 at SS, worst 863 ps. The repair on the global route
-       leaves 497 on its estimates (runs 23 and 24) but made detailed routing worse (run 25).
+     - 5,450 pins over the 100 ps slew limit at SS, worst 564.7 ps, 1,769 at TT and 1,341 at FF,
+       run 31 (release 1.0: 6,322 at SS). No repair runs after routing.
    * - ``vrf_simd:drc``
-     - 10 of 13 rule items fail on the GDS of release 1.0 (M4.S.2 200, M4.S.1 136, M4.AUX.3
-       132, M5.S.2 88, V4.S.1-2-3 76 and five more with 14 markers or fewer), left by the
-       router's 16,182 violations. Run 22 failed 11 of 14.
+     - 9 of 12 rule items fail on the GDS of run 31 (M4.S.2 98, M4.S.1 86, M4.AUX.3 78, M5.S.2 32
+       and others), left by the router's violations (release 1.0: 10 of 13).
    * - ``vrf_simd:lvs``
-     - 1,256 shorts in the GDS of release 1.0, one of them joining VDD and VSS, left by the
-       router's 16,182 violations. Run 22 had 1,536.
+     - 777 shorts in the GDS of run 31, one group joining VDD and VSS through signal nets
+       (release 1.0: 1,256).
+   * - ``clock_skew_hierarchy``
+     - ``clk`` arrival spreads over 219.9 ps at the slow corner and 225.3 ps at the fast one in
+       mode func; ``ctl_clk`` passes with 7.9 ps. Flat timing of release 1.0 with every net
+       annotated (top run 23).
+   * - ``clock_insertion``
+     - ``clk`` insertion up to 933.5 ps at the slow corner (mean 812.1 ps) against 595 ps;
+       ``ctl_clk`` 974.9 ps against 700 ps in mode func. Same flat timing. Release 1.0 predates
+       the divider's early clocking (641.4 ps at the tree stage of top run 21).
+   * - ``flat_timing``
+     - Setup -418.6 ps in mode func at the slow corner, from ``u_simd1``'s ``dbg_rdata`` to the
+       debug bridge, which the RTL has registered per bank since 17321df; hold -242.8 ps (slow)
+       and -128.5 ps (fast) in mode func, -129.1 ps and -109.6 ps in mode shift. Same flat
+       timing; 40 of 60 items pass.
+   * - ``clock_layers``
+     - 475.4 um of 150 upper clock nets lie off M5 and M6 in the routed partition of run 31,
+       mostly on M4, where the router joins the pins of one row outside the nets' M5 and M6
+       guides (release 1.0: 520.0 um on 145). In the routed top of release 1.0, 95.7 um of 19
+       trunk nets lie off M6 and M7.
    * - ``vrf_top:routing``
      - The routing check of top run 20 fails 37 of 41 items with 40,577 router violations and
        31,362 shorts. Two detailed passes left 95,995 violations, against 200,550 in top run 17,
@@ -376,24 +391,6 @@ detailed passes over a global route with 1,544 overflow, without repair.
    * - ``vrf_top:levels``
      - The partition has not passed a whole run. Run 22 is open on routing, DRC, LVS, slack,
        clocks and slew.
-   * - ``clock_skew_hierarchy``
-     - ``clk`` arrival spreads over 444.5 ps at the slow corner (569.4 to 1,014.0 ps) and 327.7
-       ps at the fast one. ``ctl_clk`` passes with 9.4 ps. Flat timing, top run 20 with
-       partition run 22.
-   * - ``clock_insertion``
-     - ``clk`` insertion up to 1,014.0 ps at the slow corner (mean 821.0 ps) against 595 ps, 526
-       ps of it inside the partition. ``ctl_clk`` 861.2 ps against 700 ps in mode func (745.0 ps
-       in mode shift). Same flat timing.
-   * - ``flat_timing``
-     - 24 of 60 items fail. Setup -859.9 ps in mode func at the slow corner, hold -235.2 ps
-       (slow) and -135.2 ps (fast) in mode func, -119.0 ps and -135.2 ps in mode shift. The
-       stitched parasitics leave 32,352 of 77,264 drivers unannotated or partial.
-   * - ``clock_layers``
-     - 520.0 um of 145 upper clock nets lie off M5 and M6 in the routed partition of release
-       1.0, mostly on M4 and up to 12.0 um on a net. Run 22 had 833.4 um on 170 nets. In the
-       routed top, 89.7 um of 19 trunk nets lie off M6 and M7, 35.8 um of it on the divider's
-       clock net, and two leaf nets without loads have no wire (top run 20). The tree stage now
-       removes the buffers of such nets.
    * - ``vrf_top:slack``
      - Setup -901.4 ps at SS (2,660 of 16,174 endpoints), hold -269.4 ps at SS (2,374
        endpoints) and -194.1 ps at FF (3,086), top run 20 with the routed partition of run 22.
