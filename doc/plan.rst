@@ -297,15 +297,17 @@ in modules of their own (run 14), the partition synthesizes to 58,324 cells with
 flip-flops, and with the bank select chains (run 16) to 69,112 cells, since each chain stage
 maps to one AND-OR gate for each bit. The planned size of the partition is therefore 69,112
 synthesized cells, 2.4 times the estimate. The sign-off size figure of runs 16 and 22 reads
-69,096 for the same RTL.
+69,096 for the same RTL. The debug read registered in each bank (17321df, under the freeze)
+takes the lane select out of the sequencer's capture, and the partition then synthesizes to
+68,165 cells (run 31), which is the planned size from there on.
 
 The top synthesizes to 19,806 cells (top run 20), 1.4 times the estimate and within the planned
 28,000.
 
 Placement adds buffers for the 100 ps slew limit on every long net, chiefly the staging outputs
 that reach the operand stage in the north band and the relay feedthroughs. The partition holds
-132,708 cells after the clock tree and repair (run 17) and 140,298 on the final database of run
-22, about twice its synthesized count.
+132,708 cells after the clock tree and repair (run 17), 140,298 on the final database of run
+22 and 127,113 on that of run 31, about twice its synthesized count.
 
 With one staging row, every operation with a partial write takes two windows (issue rule 2),
 and full-mask operations of one to three sources run one a window. The sustained workload of
