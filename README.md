@@ -61,22 +61,22 @@ before detailed routing use placement or global-route parasitics.
 | partition global route overflow | none | 577, at the macro corners (release 1.0: 1,544) | run 31 |
 | partition DRC, LVS and routing check | clean | 9 of 12 DRC rule items fail (M4.S.2 98, M4.S.1 86, M4.AUX.3 78); 777 shorts in LVS (release 1.0: 1,256); routing check fails 29 of 33 items | `signoff run`, run 31 |
 | partition detailed route markers | none | 55,850, 13,055 and 10,948 after the three passes (release 1.0: 66,694, 17,874, 16,182) | run 31 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 475.4 um on 150 nets (run 31; release 1.0: 520.0 um on 145); top 95.7 um on 19 nets (release 1.0) | `make check-clock-layers` and `check-clock-layers-top` scripts, release 1.0 |
-| SLVT share | at most 35% | 8.1% partition (10,281 of 127,113 cells, run 31); 0.4% top (release 1.0) | `make check-figures` and `check-figures-top` scripts |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 475.4 um on 150 nets (run 31; release 1.0: 520.0 um on 145); top 273.0 um on 23 nets, 191.2 um of it on one west strip net (top run 24; release 1.0: 95.7 um on 19) | `make check-clock-layers` and `check-clock-layers-top` scripts, release 1.0 |
+| SLVT share | at most 35% | 8.1% partition (10,281 of 127,113 cells, run 31); 0.4% top (292 of 71,774, top run 24) | `make check-figures` and `check-figures-top` scripts |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1 | top of release 1.0 |
-| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, release 1.0 |
-| top global route overflow | none | 19,902 | top of release 1.0 |
-| top detailed route violations | none | 116,824 and 93,898 after the two passes (top run 20: 95,995, 94% of the listed markers in the east strip) | top of release 1.0 |
+| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, top run 24 |
+| top global route overflow | none | 19,889 (release 1.0: 19,902) | top run 24 |
+| top detailed route violations | none | 122,065 and 97,460 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip) | top run 24 |
 | top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip; LVS stops with a memory error of the command | `signoff run --only drc` and `--only lvs`, top run 20 |
 | top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
-| top setup and hold, routed and extracted | clean | -363.9 ps at SS (1,926 endpoints, the partition's debug read data, registered since 17321df); hold -262.6 ps at SS, -163.1 ps at FF (1,335 endpoints, the control reset input) | `signoff run --only`, top of release 1.0 |
-| top slew | 100 ps | 827 pins over at SS, worst 244.6 ps | `signoff run --only`, top of release 1.0 |
-| top port register skew, clock pin slew | 62.5 ps, 60 ps | 65.0 ps at SS (1 of 2,753 registers over), 108.2 ps at TT (17 pins) | `signoff run`, top run 20 |
-| top static IR drop | 1.3% | 3.35% VDD, 3.68% VSS, at an SGPR macro in the west strip; 1.09% and 0.88% with the SRAMs' own grid and denser M8 (9692bfd) rebuilt on that top, not yet through a flow run | `signoff run --only`, top of release 1.0; top run 22 |
-| flat timing across both levels, setup at SS and hold | clean | every net annotated: -418.6 ps (the partition's debug read, registered since 17321df); -242.8 ps (SS), -128.5 ps (FF) | `scripts/check/flat_timing.sh` on release 1.0, top run 23 |
-| `clk` skew and insertion across both levels | 100 ps, 595 ps | 219.9 ps, up to 933.5 ps (mean 812.1) at SS | `scripts/check/flat_timing.sh` on release 1.0, top run 23 |
-| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.9 ps, 974.9 ps at SS; 641.4 ps at the tree stage with the divider clocked early (top run 21) | `scripts/check/flat_timing.sh` on release 1.0, top run 23; top run 21 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 13 checks pass, eight stopped by trunk cells named like their nets (they pass on the route finished again at dece304), open on routing, DRC, LVS, slack, clocks and slew (release 1.0); top: 21 checks pass, open on routing, IR drop, DRC, LVS (a memory error of the command), slack, clocks, slew and levels (top run 20) | partition of release 1.0, top run 20 |
+| top setup and hold, routed and extracted | clean | setup -320.4 ps at SS (1,686 endpoints, in the link stage); hold -104.6 ps at SS, -106.9 ps at FF (739 endpoints, the control domain into the bridge's scan inputs), -200.9 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 24 |
+| top slew | 100 ps | 899 pins over at SS, worst 230.2 ps at a trunk buffer (release 1.0: 827) | `signoff run`, top run 24 |
+| top port register skew, clock pin slew | 62.5 ps, 60 ps | skew bound met; 148.7 ps at TT (13 pins) | `signoff run`, top run 24 |
+| top static IR drop | 1.3% | 1.16% VDD, 0.93% VSS, with the SRAMs' own grid and M8 every 12.5 um (release 1.0: 3.35%, 3.68%) | `signoff run`, top run 24; top run 22 |
+| flat timing across both levels, setup at SS and hold | clean | every net annotated: -340.4 ps; -104.6 ps (SS), -109.6 ps (FF) in mode func, -200.8 ps (SS) in mode shift (release 1.0: -418.6, -242.8, -128.5 ps) | `scripts/check/flat_timing.sh`, top run 24 (top run 23 for release 1.0) |
+| `clk` skew and insertion across both levels | 100 ps, 595 ps | 375.1 ps (152.2 ps without the early divider register), up to 929.7 ps (mean 817.5) at SS | `scripts/check/flat_timing.sh`, top run 24 |
+| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.0 ps, 799.4 ps at SS, 566.6 ps at FF (release 1.0: 974.9 ps) | `scripts/check/flat_timing.sh`, top run 24 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 21 checks pass, failed gatesim (the top RTL's reset fault, mended in 399fabb: 24 of 24 with it) and record (since recorded), open on routing, DRC, LVS, slack, clocks and slew (run 31); top: SIGNOFF FAIL without drc and lvs, 19 checks pass, failed gatesim (the same fault, in its layout) and ir (its stale pending row, since removed: the drop passes), open on routing, slack, clocks, slew and levels (top run 24) | run 31, top run 24 |
 
 The commits at which the runs named above were made, as the run history records them:
 
