@@ -10,25 +10,36 @@ State after the latest runs
 
 Both levels have been taken from RTL to routed GDS with the committed scripts, and ``signoff
 run`` has run on each. Release 1.0 was built from a clean checkout of af5da79, and neither level
-ended with SIGNOFF PASS (record "Release 1.0", which gives the partition's results). The
-partition's sign-off failed eight checks because seven trunk cells were named like their nets,
-and those eight pass on the same route finished again at dece304. The partition stays open on
-routing (29 of 33 items, 16,182 router violations after three passes), DRC, LVS (1,256 shorts),
-slack (output setup -329.3 ps), clocks (port register skew 90.5 ps, one register over) and slew
-(6,322 pins). Its hand-off from the finished-again route reads back every view. The top's last
-recorded sign-off is that of top run 20, open on routing, IR drop, DRC, LVS, slack, clocks, slew
-and levels, and its LVS check cannot run here (a fault of the command, listed).
+ended with SIGNOFF PASS (record "Release 1.0"). Since then, run 31 has laid out the partition
+from the RTL changed under the freeze, and top run 24 the top, with the scalar SRAMs' own
+supply grid, on release 1.0's routed partition.
 
-Run 28 stitches the scan chains by clock group, which halves the hold cells of the tree stage
-(10,164 to 5,244) but adds 166 overflow to the global route and detours one upper clock net.
-Run 29 finds that the band of vertical overflow is the channels' demand peak where bank 2's read
-data joins the chains, and that relays lined up between their pins cut overflow from 1,544 to
-1,326 but worsen the worst relay slacks, so they stay out of the flow. Run 30 finds that the
-router's memory grows with the routed work to about 45 GB whatever the thread count, so the
-routing stages now run on the flow's 8 threads. Top run 21 clocks the divider's toggle register
-early and brings ``ctl_clk`` from 776.2 to 641.4 ps at the top's tree stage. The RTL is frozen,
-with two changes made under the freeze since (record "RTL freeze"). Every known miss is listed
-in ``signoff/pending``.
+Run 31 (the partition at 9692bfd) overflows by 577 on its global route (release 1.0: 1,544),
+with the band of vertical overflow of run 29 gone, and its three detailed passes leave 10,948
+violations (16,182). Its sign-off passes 21 checks and is open on routing, DRC (9 rule items),
+LVS (777 shorts), slack (setup -221.3 ps at the banks' new debug registers, output setup
+-137.9 ps, hold -41.8 ps at FF), clocks and slew. Its gate-level bench failed from the all-ones
+start, on a fault of the top's RTL of 13a3af0: the control domain's copy of the core reset
+missed the reset, so the drop counters kept their power-up value. 399fabb mends the RTL, and
+the same netlists then pass 24 of 24 runs (record "RTL freeze"). No layout of either level has
+that fix yet.
+
+Top run 22 rebuilt the power grid of release 1.0's routed top with a dense grid over the scalar
+SRAMs and M8 every 12.5 um, and sign-off's IR check passed with 1.09% and 0.88% against the
+1.3% share (3.36% and 3.67% before). Top run 24 carries the grid through the flow: IR passes
+with 1.16% and 0.93%. Its sign-off, run without drc and lvs, passes 19 checks, fails gatesim
+(the same reset fault, which its layout carries) and is open on routing (97,460 router
+violations, mostly in the east strip), slack (setup -320.4 ps in the link stage, hold -104.6 ps),
+clocks (clock pin slew), slew and levels. Top run 23 found why flat timing left four in ten
+drivers unannotated (the partition's names keep an unescaped ``/``); flat timing now annotates
+every net, and on top run 24 it reads setup -340.4 ps, hold -109.6 ps at the fast corner,
+``clk`` up to 929.7 ps and ``ctl_clk`` 799.4 ps.
+
+The hand-off now compares each corner's timing model with the level's own port timing. On the
+partition's slow model, with the grade's derates applied to it, the outputs agree within 11.6
+ps (pessimistic) and the inputs' setup and hold constraints are up to 116.9 and 66.2 ps
+optimistic, since ``write_timing_model`` writes no derate into its timing checks. Every known
+miss is listed in ``signoff/pending``.
 
 Commits of the runs
 -------------------
@@ -52,7 +63,11 @@ the placement of the release checkout with the scripts of 0e55f8a; run 29 on the
 with trial scripts that were not committed; run 30 at e70e76d, reading the routing stage of the
 release checkout and repeating its first pass on the same global route; top run 21 through its
 tree stage at 58fe8d8 and again with the tree stage of b02b00b, on the partition of the release
-checkout. The bench, coverage and mutant
+checkout; top run 22 (power and IR checks only) on the release's routed top with the grid of
+9692bfd; top run 23 (flat timing) with the scripts of d307fd3 on release 1.0; run 31 built at
+9692bfd and signed off with the same scripts at 405ebce, its gate-level bench run again on the
+RTL of 399fabb; top run 24 built at 9692bfd in a checkout of its own, signed off and timed flat
+with the scripts of 9f97adc and the RTL of 9692bfd. The bench, coverage and mutant
 figures of ``make test`` come from a clean checkout of eb5580e, after the two RTL changes made
 under the freeze (record "RTL freeze"); those of the freeze itself came from b8c3d8d.
 
