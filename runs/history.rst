@@ -84,9 +84,10 @@ Open items and known weaknesses
   density 0.45 (run 27), the partition of release 1.0 overflows by 1,544, and its three
   detailed passes leave 16,182 violations, 1,256 shorts in LVS and 10 of 13 DRC rule items
   failing.
-- The vertical overflow gathers in a band at the bottom of bank 2's macro row, the channels'
-  demand peak where bank 2's read data joins the operand and store chains (run 29). The peak
-  has not been treated.
+- The vertical overflow gathered in a band at the bottom of bank 2's macro row, the channels'
+  demand peak where bank 2's read data joins the operand and store chains (run 29). Run 31 no
+  longer has the band (overflow 577), but it changed the RTL and several flow steps at once, so
+  which of them removed it is not known.
 - Relays lined up between their pins, the return bus included, cut the global route's overflow
   from 1,544 to 1,326, but the worst ``rly_iss_out`` and ``rly_ret_out`` slacks fell from -93.7
   to -245.4 ps and from -315.0 to -409.3 ps (run 29). The repeaters moved off the middle column
@@ -146,9 +147,10 @@ Open items and known weaknesses
 - The record check of release 1.0 failed, since its figures differ from those recorded for run
   22 and the power figure was not measured in the failed power check.
 - The partition's hand-off has run on release 1.0's route finished again at dece304 and reads
-  back every view, with the clock layer verdict FAIL. The top's hand-off has not been run.
-- The flat timing script's stitched parasitics leave 32,352 of 77,264 drivers unannotated or
-  partial, among them the partitions' port buffers, so its figures are not final.
+  back every view, with the clock layer verdict FAIL. The top's hand-off needs the top's supply
+  pins, which its grid makes on M9 since 05703cc; it runs on top run 24.
+- Flat timing annotates every net since d307fd3 (top run 23). Its ``clk`` skew figure counts
+  the divider's toggle register, which the tree stage clocks early by design, as a sink.
 - One mutant of the top survives in ``make test`` at eb5580e and is taken as invisible at the
   ports: the store handshake with ``st_valid`` stuck at 1 (the top never raises ``st_ready`` to
   a partition that offers nothing). The reset hold mutant of the earlier draw is no longer
