@@ -126,9 +126,9 @@ It is shared between the levels because their drops add:
    * - top
      - 1.3%
      - the bumps on M9 to the partitions' M6 pins and the top's own cells
-     - 1.09% VDD, 0.88% VSS at ``u_sgpr.u_sram3`` in the west strip, on the grid above
-       rebuilt on release 1.0's routed top (top run 22); 3.36% and 3.67% with the grid of
-       release 1.0
+     - 1.16% VDD, 0.93% VSS (top run 24, the grid above through the flow); 1.09% and 0.88% with
+       the grid rebuilt on release 1.0's routed top (top run 22); 3.36% and 3.67% at
+       ``u_sgpr.u_sram3`` in the west strip with the grid of release 1.0
 
 The drop ahead of the bumps is outside this 2% and belongs to your own supply budget. The
 workload draws 570.8 mW in the sign-off of top run 20, with each partition at the 133.8 mW of
@@ -358,54 +358,57 @@ Release 1.0 is a clean checkout of af5da79.
      - 777 shorts in the GDS of run 31, one group joining VDD and VSS through signal nets
        (release 1.0: 1,256).
    * - ``clock_skew_hierarchy``
-     - ``clk`` arrival spreads over 219.9 ps at the slow corner and 225.3 ps at the fast one in
-       mode func; ``ctl_clk`` passes with 7.9 ps. Flat timing of release 1.0 with every net
-       annotated (top run 23).
+     - ``clk`` arrival spreads over 375.1 ps at the slow corner and 307.5 ps at the fast one in
+       mode func, from the divider's toggle register, which the tree stage clocks early by
+       design (554.5 ps), to 929.7 ps; the other registers spread over 152.2 ps. ``ctl_clk``
+       passes with 7.0 ps. Flat timing of top run 24 with release 1.0's routed partition,
+       every net annotated (release 1.0, top run 23: 219.9 ps).
    * - ``clock_insertion``
-     - ``clk`` insertion up to 933.5 ps at the slow corner (mean 812.1 ps) against 595 ps;
-       ``ctl_clk`` 974.9 ps against 700 ps in mode func. Same flat timing. Release 1.0 predates
-       the divider's early clocking (641.4 ps at the tree stage of top run 21).
+     - ``clk`` insertion up to 929.7 ps at the slow corner (mean 817.5 ps) against 595 ps;
+       ``ctl_clk`` 799.4 ps against 700 ps in mode func (566.6 ps at the fast corner). Same
+       flat timing (release 1.0: 933.5 and 974.9 ps).
    * - ``flat_timing``
-     - Setup -418.6 ps in mode func at the slow corner, from ``u_simd1``'s ``dbg_rdata`` to the
-       debug bridge, which the RTL has registered per bank since 17321df; hold -242.8 ps (slow)
-       and -128.5 ps (fast) in mode func, -129.1 ps and -109.6 ps in mode shift. Same flat
-       timing; 40 of 60 items pass.
+     - Setup -340.4 ps in mode func at the slow corner; hold -104.6 ps (slow) and -109.6 ps
+       (fast) in mode func, -200.8 ps and -155.0 ps in mode shift. Same flat timing; 41 of 60
+       items pass (release 1.0: setup -418.6 ps, hold -242.8 ps).
    * - ``clock_layers``
      - 475.4 um of 150 upper clock nets lie off M5 and M6 in the routed partition of run 31,
        mostly on M4, where the router joins the pins of one row outside the nets' M5 and M6
        guides (release 1.0: 520.0 um on 145). In the routed top of release 1.0, 95.7 um of 19
        trunk nets lie off M6 and M7.
    * - ``vrf_top:routing``
-     - The routing check of top run 20 fails 37 of 41 items with 40,577 router violations and
-       31,362 shorts. Two detailed passes left 95,995 violations, against 200,550 in top run 17,
-       and 41,949 of the 44,393 listed markers lie in the east strip. The global route under
-       them had 20,028 overflow (top run 19).
+     - Two detailed passes of top run 24 left 122,065 and 97,460 violations over a global route
+       with 19,889 overflow, and its routing check fails 38 of 42 items with 42,349 markers
+       (4,410 shorts on M3, 968 cut shorts on V2), most of them in the east strip. Release 1.0
+       left 93,898.
    * - ``vrf_top:drc``
      - 19 of 22 items fail with 10,898 markers in the 759 of 3,795 windows that the deck ran on,
        9,662 of them in the east strip (top run 20). The check ran apart from the others on
-       eleven cores for 7,066 s.
+       eleven cores for 7,066 s, and has not run on top run 24.
    * - ``vrf_top:lvs``
      - The command's LVS trace runs out of memory on the top's GDS on this 48 GB machine (top
-       runs 17 and 20). Until it runs, the top's shorts are judged by its routing check (31,362
-       shorts, top run 20).
+       runs 17 and 20). Until it runs, the top's shorts are judged by its routing check (4,410
+       shorts on M3 in top run 24).
    * - ``vrf_top:levels``
-     - The partition has not passed a whole run. Run 22 is open on routing, DRC, LVS, slack,
+     - Top run 24 is built on release 1.0's routed partition finished again at dece304, whose
+       GDS no whole run of its own has judged; run 31 is open on routing, DRC, LVS, slack,
        clocks and slew.
    * - ``vrf_top:slack``
-     - Setup -901.4 ps at SS (2,660 of 16,174 endpoints), hold -269.4 ps at SS (2,374
-       endpoints) and -194.1 ps at FF (3,086), top run 20 with the routed partition of run 22.
-       The top's tree was balanced against the partition's tree stage, 216 ps earlier than its
-       routed registers.
+     - Setup -320.4 ps at SS in the link stage (1,686 of 16,176 endpoints). Hold -104.6 ps at
+       SS and -106.9 ps at FF (739 endpoints) in mode func and -200.9 ps at SS in mode shift,
+       worst from the control domain's ``debug_wdata`` to the scan input of the bridge's
+       ``dbg_wdata``. Top run 24.
    * - ``vrf_top:electrical``
-     - 842 pins over the 100 ps slew limit at SS, worst 235 ps, and 172 scan outputs with no
-       port buffer (top run 20). The scan stitching now adds those buffers. No repair runs after
-       routing.
-   * - ``vrf_top:ir``
-     - Static drop 3.36% on VDD and 3.69% on VSS against the top's 1.3% share, at the scalar
-       memory ``u_sgpr.u_sram3`` in the west strip (top run 20).
+     - 899 pins over the 100 ps slew limit at SS, worst 230.2 ps at a trunk buffer, top run 24.
+       No repair runs after routing.
    * - ``vrf_top:clocks``
-     - Port register skew 65.0 ps at SS (1 of 2,753 port registers over 62.5 ps) and clock pin
-       slew 108.2 ps at TT (17 of 5,433 pins), top run 20.
+     - Clock pin slew 148.7 ps at TT (13 of 5,434 pins), top run 24. The port register skew
+       bound holds.
+   * - ``vrf_top:gatesim``
+     - The gate-level bench of top run 24 passes 2 of 24 runs: from random and all-ones starts,
+       the control domain's copy of the core reset missed the reset after 13a3af0, and the
+       drop counters kept their power-up value. The RTL is mended in 399fabb; no top layout
+       has it yet.
 
 Hand-off views
 --------------
