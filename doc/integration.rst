@@ -584,16 +584,75 @@ commit at which the database was made. Name the run that made each database and 
 from the run history. The manifest is written again at every call of ``make handoff``, even when
 no view has changed.
 
-Hand-off of release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off of release 1.0 and top run 24
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's hand-off was run on the routed partition of release 1.0. The release's own
 final netlist named seven trunk cells like their nets and its SPEF failed the read-back, so the
-routed database was finished again at dece304 and handed off from there. Every view was read
-back. The GDS measures 301.968 by 259.200 um and holds 1,920,633 shapes. The Liberty models of
-all three corners were read, and sta timed the netlist in both modes at all three corners, with
-a worst setup slack of -329.3 ps at the slow corner in mode func. The supply netlist has 32
-SRAM supply pins that the SRAM view has no pins for. Since b9e96d0 its read-back accepts exactly
-those pins and still fails on any other pin without a view. The clock layer report was read with
-its verdict FAIL, since 520.0 um of clock wire lies off M5 and M6. The top's hand-off has not
-been run.
+routed database was finished again at dece304 and handed off from there. The top's hand-off was
+run on top run 24, which is built on that partition and is the first top with supply pins (the
+M9 straps, since 05703cc). Both ran in one ``make handoff`` in the checkout of top run 24, with
+the scripts of 9f97adc and the RTL of 9692bfd, so both manifests name 9f97adc with a dirty work
+tree. Every view of both levels was read back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - read-back
+     - partition
+     - top
+   * - GDS
+     - 301.968 by 259.200 um, 1,920,633 shapes
+     - 685.422 by 546.480 um, 944,654 shapes of its own
+   * - timing models and abstract
+     - 5,536 pins
+     - 11,420 pins
+   * - netlist with SPEF, mode func, worst setup and hold
+     - -329.3 ps and -91.7 ps at SS, -129.2 ps hold at FF
+     - -320.3 ps and -104.6 ps at SS, -106.9 ps hold at FF
+   * - supply netlist
+     - VDD and VSS, 32 SRAM supply pins without a view
+     - VDD and VSS, 8 SRAM supply pins without a view
+   * - clock layer report
+     - read, verdict FAIL (520.0 um off M5 and M6)
+     - read, verdict FAIL (273.0 um off M6 and M7)
+   * - model against the level, with the grade's derates
+     - verdict FAIL: setup up to 116.9 ps (SS), 82.3 (TT), 75.3 (FF) optimistic, hold up to
+       88.5, 63.5, 49.8 ps
+     - verdict FAIL: the AXI4-Lite ports have no arc in the models; other ports as below
+
+The top's models carry no timing arc for any of the 124 AXI4-Lite port bits, which the level
+times against the generated ``ctl_clk`` (their pins are in the models with a capacitance only).
+Time that port from the top's netlist and SPEF, or hold it to the budgets of "Port budgets".
+
+For the other ports of the top, the slow model was compared with flat timing of top run 24 with
+the routed partition, every net annotated, per port group (``scripts/check/model_flat.py`` on
+the read-back's ``model_ports_slow.txt`` and flat timing's ``port_slack.txt`` of mode func):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - the level's own timing against flat timing
+     - the model, with the grade's derates, against flat timing
+   * - input setup
+     - within -2.5 to +64.7 ps; the 64 ps on the result inputs, which end in the partitions
+     - 89.4 to 147.4 ps optimistic (``scan_in``)
+   * - input hold
+     - within -4.9 to +54.8 ps
+     - 73.1 to 172.1 ps optimistic (``ctl_rst_n``)
+   * - output setup
+     - within -6.8 to +9.8 ps
+     - -12.5 to +2.4 ps
+   * - output hold
+     - within -10.7 to +21.1 ps
+     - 10.6 to 28.2 ps optimistic
+
+The level's own timing reads the partition through the partition's model, so its result inputs
+inherit that model's optimism. The outputs of the top's model agree with flat timing within
+12.5 ps for setup once derated; its input constraints and its hold are optimistic by up to
+172 ps, so they do not yet agree with the budgets in the sense that a chip timed on them would
+see every miss. Until the models carry their checks' derates, time the block flat or add the
+margins of ``model_ports_CORNER.txt``.

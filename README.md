@@ -13,24 +13,29 @@ west strip and the link stage in the east strip.
 
 **Status: not signed off. Release 1.0 is commit af5da79** (record "Release 1.0"). It was built
 from a clean checkout with `make -k final-simd` and `make -k -j 2 signoff`, and neither level
-reaches SIGNOFF PASS. The RTL is frozen, and two changes have been made under the freeze since
-(record "RTL freeze"). Every known miss is listed in `signoff/pending`, and the run history is
-kept in `runs/history.rst`.
+reaches SIGNOFF PASS. The RTL is frozen, and three changes have been made under the freeze since
+(record "RTL freeze"); the third, 399fabb, mends a reset fault of the first that the gate-level
+bench found, and no layout has it yet. The latest layouts are partition run 31 and top run 24.
+Every known miss is listed in `signoff/pending`, and the run history is kept in
+`runs/history.rst`.
 
 ## What is closed and what is open
 
-Closed: the function of the design (every bench run, line and branch coverage, mutants, the
-gate-level bench, equivalence and clock domain crossings pass in sign-off), the sustained issue
-rate, the four-state reset simulation, scan shift through all 172 chains, the partition's
-static IR drop, the SLVT share, the partition's utilization and the channel widths. The
-partition's hand-off views are written and read back from release 1.0's route.
+Closed: the function of the RTL (every bench run, line and branch coverage, mutants,
+equivalence and clock domain crossings pass in sign-off), the sustained issue rate, the
+four-state reset simulation, scan shift through all 172 chains, the static IR drop at both
+levels (the top's since the SRAMs' own grid, top run 24), the top's port register skew, the
+SLVT share, the partition's utilization and the channel widths. Flat timing annotates every
+net. Both levels' hand-off views are written and read back (see below).
 
 Open at both levels: routing, DRC and LVS (the top's LVS check cannot run on this machine),
-setup and hold, slew, and the clocks (insertion, skew across the hierarchy, port register skew,
-clock pin slew and clock layers). Open at the top alone: static IR drop and levels. Flat timing
-across both levels fails. Two mutants survive, one at each level, and proofs compare them with
+setup and hold, slew, and the clocks (insertion, skew across the hierarchy, the partition's
+port register skew, clock pin slew and clock layers). The gate-level bench fails on the latest
+layouts from random and all-ones starts, on the reset fault that 399fabb mends in the RTL (the
+partition's netlists pass 24 of 24 with the mended top RTL). Open at the top alone: levels.
+Flat timing across both levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare them with
 the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The top's store
-handshake (99) is equivalent under the interface's rules. The partition's store mask (22) agrees
+handshake (99) is equivalent under the interface's rules. The partition's store mask (22, drawn as 23 on the RTL of run 31) agrees
 only while `st_valid` is high, so it stays a survivor. The top's former reset hold survivor (14)
 is no longer drawn since the divider's stop register, and its proof still holds.
 
