@@ -177,7 +177,14 @@ The top's hand-off stopped in its physical step::
     Error: physical.tcl, 52 handoff: vrf_top has no supply port
 
 The top's grid has no pins, so neither its abstract nor its supply netlist has VDD or VSS. The
-grid now makes the M9 straps its pins (05703cc), which has not yet run.
+grid makes the M9 straps its pins since 05703cc. Top run 24, built at 9692bfd on the release's
+routed partition finished again at dece304, has them, and the hand-off of both levels then
+wrote and read back every view (integration notes, "Hand-off of release 1.0 and top run 24").
+The release's own top was not handed off, since its database has no supply port.
+
+Flat timing of the release was repeated with every net annotated (top run 23, d307fd3): setup
+-418.6 ps and hold -242.8 ps at the slow corner, hold -128.5 ps at the fast one in mode func,
+``clk`` up to 933.5 ps with 219.9 ps of skew, ``ctl_clk`` 974.9 ps.
 
 Not run
 -------
