@@ -102,6 +102,10 @@ The commits at which the runs named above were made, as the run history records 
 | top run 17 | routed at 18fb119, finished and timed flat at 54918ef, sign-off run at f955796 |
 | top run 19 | scripts of 6b500f7 |
 | top run 20 | routed at 1cc86b6, finished, signed off and timed flat at c726216, DRC and LVS at e155c46 |
+| top runs 22 and 23 | the grid of 9692bfd rebuilt on release 1.0's routed top (power and IR only); flat timing of release 1.0 with the scripts of d307fd3 |
+| partition run 31 | 9692bfd from an empty build folder, signed off with the same scripts at 405ebce, its gate-level bench again with the RTL of 399fabb, figures recorded in ef6f6b0 |
+| top run 24 | 9692bfd from synthesis on release 1.0's routed partition finished again at dece304; signed off, timed flat and handed off with the scripts of 9f97adc and the RTL of 9692bfd |
+| `make test` after 399fabb | 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100%, control 95.0% (record "RTL freeze") |
 
 ## Using the repository
 
