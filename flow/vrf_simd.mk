@@ -57,7 +57,7 @@ $(SIMD_BUILD)/hash/pdn.sha: $(SIMD_COMMON) scripts/flow/pdn.tcl
 $(SIMD_BUILD)/hash/scan.sha: $(SIMD_COMMON) scripts/flow/scan.tcl
 $(SIMD_BUILD)/hash/place.sha: $(SIMD_COMMON) scripts/flow/place.tcl $(SIMD_SDC)
 $(SIMD_BUILD)/hash/report.sha: $(SIMD_COMMON) scripts/flow/report_place.tcl $(SIMD_SDC)
-$(SIMD_BUILD)/hash/snapshot.sha: scripts/flow/snapshot.py
+$(SIMD_BUILD)/hash/snapshot.sha: scripts/flow/snapshot.py scripts/flow/box_picture.py
 $(SIMD_BUILD)/hash/check.sha: $(SIMD_COMMON) scripts/check_floorplan.tcl
 $(SIMD_BUILD)/hash/congestion.sha: $(SIMD_COMMON) scripts/flow/congestion.tcl
 $(SIMD_BUILD)/hash/stitch.sha: $(SIMD_COMMON) scripts/flow/scan_stitch.tcl

@@ -13,7 +13,9 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from box_picture import save_picture  # noqa: E402
 
 voltage_file, net, supply, png_file = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
 TILE = 5.0
@@ -61,24 +63,5 @@ peak = max(worst.values())
 print(f"drop_map: {rows} pins of {net}, worst {peak:.2f}% of {supply} V; tiles by band: "
       + ", ".join(f"{label} {count}" for (_, label, _), count in zip(bands, counted)))
 
-# Render through a temporary OASIS file beside the picture
-oasis_file = png_file.rsplit(".", 1)[0] + ".oas"
-layout.write(oasis_file)
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.load_layout(oasis_file, True)
-view.clear_layers()
-for number, (_, _, colour) in enumerate(bands):
-    props = lay.LayerProperties()
-    props.source = f"{number}/0@1"
-    props.fill_color = colour
-    props.frame_color = colour
-    props.dither_pattern = 0
-    view.insert_layer(view.end_layers(), props)
-view.max_hier()
-view.zoom_fit()
-view.save_image(png_file, 1200, 960)
-os.remove(oasis_file)
+save_picture(layout, [(label, colour) for _, label, colour in bands], png_file, 1200, 960)
 print(f"drop_map: wrote {png_file}")

@@ -1,11 +1,11 @@
 """Global route congestion map as a PNG."""
 
-import os
 import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from box_picture import save_picture
 
 boxes_file, report_file, png_file = sys.argv[1], sys.argv[2], sys.argv[3]
 
@@ -56,24 +56,5 @@ if not sum(counted.values()):
     sys.exit(f"congestion_map: no congested gcell read from {report_file}")
 print("congestion_map: gcells by overflow " + ", ".join(f"{kind} {count}" for kind, count in counted.items()))
 
-# Render through a temporary OASIS file beside the picture
-oasis_file = png_file.rsplit(".", 1)[0] + ".oas"
-layout.write(oasis_file)
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.load_layout(oasis_file, True)
-view.clear_layers()
-for number, (kind, colour) in enumerate(colours.items()):
-    props = lay.LayerProperties()
-    props.source = f"{number}/0@1"
-    props.fill_color = colour
-    props.frame_color = colour
-    props.dither_pattern = 1 if kind == "die" else 0
-    view.insert_layer(view.end_layers(), props)
-view.max_hier()
-view.zoom_fit()
-view.save_image(png_file, 1200, 1000)
-os.remove(oasis_file)
+save_picture(layout, list(colours.items()), png_file, 1200, 1000, hollow=("die",))
 print(f"congestion_map: wrote {png_file}")

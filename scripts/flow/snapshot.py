@@ -1,10 +1,10 @@
 """Placed vrf_simd as a PNG."""
 
-import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from box_picture import save_picture
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 2400
@@ -31,24 +31,5 @@ with open(boxes_file) as boxes:
         kind, x0, y0, x1, y1 = line.split()
         top.shapes(layers[kind]).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
 
-# render through a temporary OASIS file beside the picture
-oasis_file = png_file.rsplit(".", 1)[0] + ".oas"
-layout.write(oasis_file)
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.load_layout(oasis_file, True)
-view.clear_layers()
-for number, (kind, colour) in enumerate(colours.items()):
-    props = lay.LayerProperties()
-    props.source = f"{number}/0@1"
-    props.fill_color = colour
-    props.frame_color = colour
-    props.dither_pattern = 1 if kind == "die" else 0
-    view.insert_layer(view.end_layers(), props)
-view.max_hier()
-view.zoom_fit()
-view.save_image(png_file, width, width * 5 // 6)
-os.remove(oasis_file)
+save_picture(layout, list(colours.items()), png_file, width, width * 5 // 6, hollow=("die",))
 print(f"snapshot: wrote {png_file}")
