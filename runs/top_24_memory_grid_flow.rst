@@ -103,3 +103,15 @@ net annotated:
 The ``clk`` skew figure starts at the divider's toggle register, which the tree stage clocks
 early by design (554.5 ps); the script counts it as a sink, since its output reaches the clock
 mux through a data pin. The other registers spread from 777.5 to 929.7 ps (152.2 ps).
+
+In mode shift, flat timing reads hold -200.8 ps at the slow corner and -155.0 ps at the fast
+one; setup passes. The check ends with 41 of 60 items passed.
+
+Hand-off
+--------
+
+``make handoff`` in the same checkout, with the partition of release 1.0 finished again at
+dece304, wrote and read back every view of both levels; the top now has its VDD and VSS pins on
+the M9 straps. The read-back and the comparison of the models with the levels' own port timing
+and with flat timing are in the integration notes, section "Hand-off of release 1.0 and top run
+24". The top's models carry no arc for the AXI4-Lite port.
