@@ -29,16 +29,17 @@ SLVT share, the partition's utilization and the channel widths. Flat timing anno
 net. Both levels' hand-off views are written and read back (see below).
 
 Open at both levels: routing, DRC and LVS (the top's LVS check cannot run on this machine),
-setup and hold, slew, and the clocks (insertion, skew across the hierarchy, the partition's
-port register skew, clock pin slew and clock layers). The gate-level bench fails on the latest
+setup and hold, slew, and the clocks (insertion, skew across the hierarchy, the partition's port
+register skew, clock pin slew and clock layers). The gate-level bench fails on the latest
 layouts from random and all-ones starts, on the reset fault that 399fabb mends in the RTL (the
-partition's netlists pass 24 of 24 with the mended top RTL). Open at the top alone: levels, and the top's timing models, which carry no arc for the
-AXI4-Lite port.
-Flat timing across both levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare them with
-the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The top's store
-handshake (99) is equivalent under the interface's rules. The partition's store mask (22, drawn as 23 on the RTL of run 31) agrees
-only while `st_valid` is high, so it stays a survivor. The top's former reset hold survivor (14)
-is no longer drawn since the divider's stop register, and its proof still holds.
+partition's netlists pass 24 of 24 with the mended top RTL). Open at the top alone: levels, and
+the top's timing models, which carry no arc for the AXI4-Lite port. Flat timing across both
+levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare
+them with the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The
+top's store handshake (99) is equivalent under the interface's rules. The partition's store mask
+(22, drawn as 23 on the RTL of run 31) agrees only while `st_valid` is high, so it stays a
+survivor. The top's former reset hold survivor (14) is no longer drawn since the divider's stop
+register, and its proof still holds.
 
 ## Targets and results
 
