@@ -116,8 +116,8 @@ the M9 straps. The read-back and the comparison of the models with the levels' o
 and with flat timing are in the integration notes, section "Hand-off of release 1.0 and top run
 24". The top's models carry no arc for the AXI4-Lite port.
 
-The routed top (M3 to M7, ``scripts/flow/layout_picture.py`` on its final GDS); M7 is dense
-over the four scalar SRAMs at the west edge and the link stage fills the east strip:
+The routed top (M3 to M7, ``scripts/flow/layout_picture.py`` on its final GDS), with the
+west strip of the scalar SRAMs and the east strip of the link stage the densest areas:
 
 .. image:: top_24_routed.png
    :width: 60%
