@@ -387,7 +387,7 @@ Release 1.0 is a clean checkout of af5da79.
        eleven cores for 7,066 s, and has not run on top run 24.
    * - ``vrf_top:lvs``
      - The command's LVS trace runs out of memory on the top's GDS on this 48 GB machine (top
-       runs 17 and 20). Until it runs, the top's shorts are judged by its routing check (4,410
+       runs 17 and 20, and again on top run 24, where it asked for a 105 GB mask). Until it runs, the top's shorts are judged by its routing check (4,410
        shorts on M3 in top run 24).
    * - ``vrf_top:levels``
      - Top run 24 is built on release 1.0's routed partition finished again at dece304, whose

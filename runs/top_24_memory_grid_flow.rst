@@ -121,3 +121,14 @@ west strip of the scalar SRAMs and the east strip of the link stage the densest 
 
 .. image:: top_24_routed.png
    :width: 60%
+
+LVS
+---
+
+``signoff run signoff/vrf_top.toml --only lvs`` on the final database, alone on the machine for
+most of its run, stopped after 1,855 s::
+
+    error run: signoff itself failed (MemoryError((5537, 18992869), dtype('bool')))
+
+a boolean mask of 5,537 by 18,992,869 entries, about 105 GB. The row ``vrf_top:lvs`` stays a
+fault of the command.
