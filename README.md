@@ -74,7 +74,7 @@ before detailed routing use placement or global-route parasitics.
 | channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, top run 24 |
 | top global route overflow | none | 19,889 (release 1.0: 19,902) | top run 24 |
 | top detailed route violations | none | 122,065 and 97,460 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip) | top run 24 |
-| top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip; LVS stops with a memory error of the command | `signoff run --only drc` and `--only lvs`, top run 20 |
+| top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip (top run 20; not run on top run 24); LVS stops with a memory error of the command, on top run 24 for a 105 GB mask | `signoff run --only drc` (top run 20) and `--only lvs` (top run 24) |
 | top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
 | top setup and hold, routed and extracted | clean | setup -320.4 ps at SS (1,686 endpoints, in the link stage); hold -104.6 ps at SS, -106.9 ps at FF (739 endpoints, the control domain into the bridge's scan inputs), -200.9 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 24 |
 | top slew | 100 ps | 899 pins over at SS, worst 230.2 ps at a trunk buffer (release 1.0: 827) | `signoff run`, top run 24 |
