@@ -5,7 +5,7 @@ HANDOFF_DIR      ?= build/handoff
 HANDOFF_LEVELS   ?= vrf_simd vrf_top
 HANDOFF_THREADS  ?= 4
 HANDOFF_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-HANDOFF_WRITERS  := $(addprefix scripts/handoff/,write_views.sh common.tcl physical.tcl corner.tcl) \
+HANDOFF_WRITERS  := $(addprefix scripts/handoff/,write_views.sh common.tcl physical.tcl corner.tcl model_arcs.py) \
                     scripts/check/clock_layers.tcl
 HANDOFF_READERS  := $(addprefix scripts/handoff/,read_back.sh common.tcl read_views.tcl read_gds.py read_timing.tcl model_ports.tcl \
                     read_supply.tcl)

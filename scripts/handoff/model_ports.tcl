@@ -1,30 +1,27 @@
 # Port timing of one corner's timing model against the level's own
-#
-# The corner's session (corner.tcl) recorded, for every timed port of the level, the clock of its
-# external delay, its latest and earliest arrival (inputs) or required times (outputs), and its
-# setup and hold slack. This sta session instantiates the model alone in a wrapper, gives each
-# port the same arrival or required time from the same clock edge, with propagated clocks and no
-# driving cell, as the model was written, and compares the model's slack with the level's, port
-# by port. It writes the worst difference of each port group (the name without its bit index) to
-# model_ports_CORNER.txt and gives the verdict FAIL when any port differs by more than
-# HANDOFF_MODEL_TOLERANCE ps (default 5). It stops with an error when the record is missing or
-# unparsed, or when a recorded port is missing from the model.
 
 source scripts/handoff/common.tcl
 set corner $::env(HANDOFF_CORNER)
 set tolerance [expr {[info exists ::env(HANDOFF_MODEL_TOLERANCE)] ? $::env(HANDOFF_MODEL_TOLERANCE) : 5.0}]
 puts "model_ports: $level at the $corner corner, tolerance $tolerance ps"
 
-# Read the recorded port timing
-set records {}
-set file [open $work_dir/ports_$corner.txt]
-foreach line [split [read $file] \n] {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 8} { error "model_ports: unparsed line in ports_$corner.txt: $line" }
-    lappend records $line
+# Read the recorded port and clock timing
+proc read_record {name columns} {
+    global work_dir
+    set lines {}
+    set file [open $work_dir/$name]
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != $columns} { error "model_ports: unparsed line in $name: $line" }
+        lappend lines $line
+    }
+    close $file
+    if {![llength $lines]} { error "model_ports: $name lists nothing" }
+    return $lines
 }
-close $file
-if {![llength $records]} { error "model_ports: ports_$corner.txt lists no port" }
+set records [read_record ports_$corner.txt 11]
+set clock_records [read_record clocks_$corner.txt 6]
+puts "model_ports: [llength $records] ports and [llength $clock_records] clocks recorded"
 
 # Write a wrapper with the level's ports around one instance of its model
 # The port list and declarations are read line by line from the netlist's module header, up to
@@ -71,37 +68,58 @@ clean [list read_liberty $out_dir/${level}_$corner.lib]
 clean [list read_verilog $wrapper]
 clean [list link_design ${level}_model]
 
-# Give each clock of the level its period on its source port
-# A generated clock of the level has no port here; its ports are compared against the model's
-# arcs on the clock port that it derives from, at the generated clock's period.
+# Give each clock port its clock
+# A generated clock of the level has no port here. Its ports are timed against the clock of the
+# port that it derives from, over as many of that clock's cycles as the generated clock's period
+# spans, as the next level times them against the model's arcs.
 set clocks {}
-foreach record $records {
-    lassign $record name direction clock period
-    dict set clocks $clock $period
-}
-dict for {clock period} $clocks {
-    set port [get_ports -quiet $clock]
-    if {$port ne ""} {
-        create_clock -name $clock -period $period $port
-        set_propagated_clock [get_clocks $clock]
-    } else {
-        create_clock -name $clock -period $period
-        puts "model_ports: $clock has no source port here, timed as a virtual clock of $period ps"
+set uncertainties {}
+foreach record $clock_records {
+    lassign $record clock source source_period period setup_uncertainty hold_uncertainty
+    set port [get_ports -quiet $source]
+    if {$port eq ""} { error "model_ports: clock $clock comes from $source, which is not a port of the model" }
+    set ratio [expr {round($period / $source_period)}]
+    if {abs($period - $ratio * $source_period) > 0.001} { error "model_ports: clock $clock is no whole multiple of the clock of $source" }
+    dict set clocks $clock [list $source $ratio]
+    if {[get_clocks -quiet $source] eq ""} {
+        create_clock -name $source -period $source_period $port
+        set_propagated_clock [get_clocks $source]
+    }
+    if {$ratio == 1} {
+        set_clock_uncertainty -setup $setup_uncertainty [get_clocks $source]
+        set_clock_uncertainty -hold $hold_uncertainty [get_clocks $source]
+        dict set uncertainties $source [list $setup_uncertainty $hold_uncertainty]
     }
 }
 
-# Give each port its recorded arrival or required time
+# Give each port its recorded arrival or required time and each output its load
+# The clock uncertainty is applied here, so an output's required times, which include it, are
+# given as external delays without it.
+set multicycle {}
 foreach record $records {
-    lassign $record name direction clock period max min
+    lassign $record name direction clock period max min setup hold load
     set port [get_ports -quiet $name]
     if {$port eq ""} { error "model_ports: port $name of ports_$corner.txt is not a port of the model" }
+    if {![dict exists $clocks $clock]} { error "model_ports: clock $clock of port $name is not in clocks_$corner.txt" }
+    lassign [dict get $clocks $clock] source ratio
+    if {![dict exists $uncertainties $source]} { error "model_ports: clock $source has no uncertainty in clocks_$corner.txt" }
+    lassign [dict get $uncertainties $source] setup_uncertainty hold_uncertainty
     if {$direction eq "input"} {
-        set_input_delay -clock $clock -max $max $port
-        if {$min ne "INF"} { set_input_delay -clock $clock -min $min $port }
+        set_input_delay -clock $source -max $max $port
+        if {$min ne "INF"} { set_input_delay -clock $source -min $min $port }
     } else {
-        set_output_delay -clock $clock -max [expr {$period - $max}] $port
-        if {$min ne "INF"} { set_output_delay -clock $clock -min [expr {-$min}] $port }
+        set_output_delay -clock $source -max [expr {$period - $setup_uncertainty - $max}] $port
+        if {$min ne "INF"} { set_output_delay -clock $source -min [expr {$hold_uncertainty - $min}] $port }
+        set_load $load $port
     }
+    if {$ratio > 1} { dict lappend multicycle $ratio [get_pins u_model/$name] }
+}
+
+# Time the ports of generated clocks over their cycles of the port's clock
+dict for {ratio pins} $multicycle {
+    set_multicycle_path $ratio -setup -through $pins
+    set_multicycle_path [expr {$ratio - 1}] -hold -through $pins
+    puts "model_ports: [llength $pins] pins timed over $ratio cycles with set_multicycle_path $ratio -setup and [expr {$ratio - 1}] -hold"
 }
 
 # Compare the slacks port by port
@@ -153,8 +171,7 @@ proc slack_text {value format} {
 }
 
 # Time the model as it is handed off, and again with the grade's derates
-# The model holds one delay for each arc. The grade's derates, which the hand-off ships, reach its
-# clock-to-output arcs but not its setup and hold constraints.
+# The model is meant to be read with the grade's derates, and only that reading gives the verdict.
 set nominal [compare]
 source $out_dir/grade_derates.tcl
 apply_grade_derates $corner {}

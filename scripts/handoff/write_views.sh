@@ -66,11 +66,20 @@ export HANDOFF_SDC_FILES="${copies[*]}"
 run_openroad physical scripts/handoff/physical.tcl
 
 # Write each corner's parasitics and timing model in a session of its own
-# The timing model is written from the first mode's constraints.
+# The timing model is written from the first mode's constraints. write_timing_model's model goes
+# to the work folder, and the hand-off's model is generated from it and the port timing that the
+# session recorded.
 sdc_files=($HANDOFF_SDC)
 model_sdc=$out/$(basename "${sdc_files[0]}")
 for corner in slow typical fast; do
     HANDOFF_CORNER=$corner HANDOFF_MODEL_SDC=$model_sdc run_openroad "corner_$corner" scripts/handoff/corner.tcl
+    echo "handoff: $level model_arcs_$corner"
+    if ! HANDOFF_CORNER=$corner "$PYTHON_EXE" scripts/handoff/model_arcs.py > "$work/logs/model_arcs_$corner.log" 2>&1; then
+        tail -30 "$work/logs/model_arcs_$corner.log"
+        echo "handoff: $level model_arcs_$corner failed, see $work/logs/model_arcs_$corner.log"
+        exit 1
+    fi
+    grep "^model_arcs: .* shifted" "$work/logs/model_arcs_$corner.log"
 done
 
 # Report the clock layers
