@@ -436,8 +436,9 @@ Views
      - abstract, with obstructions bloated over every occupied layer
      - the final database
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing model of mode func at SS, TT and FF
-     - the final database with the corner's SPEF, in the corner's session
+     - timing model of mode func at SS, TT and FF, to be read with the grade's derates
+     - the final database with the corner's SPEF, in the corner's session, rewritten from the
+       level's port timing
    * - ``LEVEL.v``
      - netlist without supply pins, for simulation and timing
      - the final database, leaving out taps, decaps and fillers
@@ -524,8 +525,8 @@ fails, fails the target and leaves no manifest. The logs are kept in
      - the report lacks its verdict or its summary, since the check then stopped early
    * - Liberty of each corner against the level's port timing
      - sta, the model alone in a wrapper, one session a corner
-     - the level's port record of that corner is missing or unparsed, or a recorded port is not
-       a port of the model
+     - the level's port or clock record of that corner is missing or unparsed, or a recorded
+       port is not a port of the model
 
 The sta sessions log the worst setup and hold slack without judging them. The read-back shows
 that the views can be read together, not that the block meets timing.
@@ -533,37 +534,111 @@ that the views can be read together, not that the block meets timing.
 Port timing of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The session that writes a corner's model first records, for every port that the level times,
-the clock of its external delay, its latest and earliest arrival (an input) or its required
-times (an output), counted from that clock's edge, and the level's own setup and hold slack
-there (``build/handoff/work/LEVEL/ports_CORNER.txt``). The ports are those of the func SDC, with
-the budgets counted from the level's mean clock arrival as the SDC counts them, and no driving
-cell, as the model is written. A port held by case analysis is left out.
+Each corner's timing model is made in two steps. The corner's session times the level with the
+func SDC, records its port timing and clocks, and writes a model with ``write_timing_model``
+into ``build/handoff/work/LEVEL/``. ``scripts/handoff/model_arcs.py`` then rewrites that model
+from the records into the hand-off's ``LEVEL_CORNER.lib``, and the header of the file says so.
+The second step is needed because ``write_timing_model`` leaves the grade's derates out of its
+setup and hold constraints, writes one delay for setup and hold alike, and writes no arc for a
+port of a clock that is generated inside the block, such as the top's AXI4-Lite port.
 
-The read-back then puts the model alone in a wrapper with the level's ports, gives each port the
-recorded arrival or required time with propagated clocks, and reads the model's slack port by
-port, once as the model is handed off and once with the grade's derates of the hand-off's
-``grade_derates.tcl`` applied to it. ``model_ports_CORNER.txt`` in the same folder lists, for
-each port group (a bus or a single port), the worst slack of the level, of the model and of the
-derated model, and the worst difference; a positive difference is the model's optimism. The
-verdict, PASS when every port of the derated model is within 5 ps of the level, goes to the
-manifest and does not stop the target.
+The records are kept in ``build/handoff/work/LEVEL/``. Budgets are counted from the level's mean
+clock arrival as the SDC counts them, with no driving cell, and a port held by case analysis is
+left out.
 
-``write_timing_model`` writes one delay for each arc, without the derates of the session. The
-grade's derates, applied in your session, reach the model's clock-to-output arcs, but not its
-setup and hold constraints, which are timing checks. On the partition's slow model of release
-1.0's route, this measured (model of the release route, slow corner, scratch hand-off of
-d19845a):
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
 
-* outputs: as handed off, setup up to 77.8 ps (``st_data``) and hold up to 121.5 ps
-  (``iss_slot_wait``) optimistic; with the grade's derates, setup 1.7 to 11.6 ps pessimistic
-  and hold up to 88.5 ps optimistic;
-* inputs into registers: setup up to 116.9 ps and hold up to 66.2 ps optimistic (both
-  ``simd_id``), with or without the derates; the relay inputs, whose paths end at outputs,
-  follow the outputs.
+   * - record
+     - one line for each
+     - holds
+   * - ``ports_CORNER.txt``
+     - timed port
+     - the clock of its external delay and its period, the latest and earliest arrival (an
+       input) or required time (an output) from that clock's edge at 0, the level's setup and
+       hold slack, the load of an output, and the slack of an input's paths into the block's
+       own timing checks
+   * - ``clocks_CORNER.txt``
+     - clock
+     - the clock port that it comes from with that port's clock period, its own period, and its
+       setup and hold uncertainty
+   * - ``tables_CORNER.txt``
+     - output of a generated clock, at each load of the model's tables
+     - the latest and earliest arrival and transition of a rise and a fall
 
-So time the block's ports with the margins that ``model_ports_CORNER.txt`` of its hand-off gives
-for your corner, or time the block flat from its netlists and SPEF.
+The generator changes the arcs as follows. The model's own derate is the one that
+``apply_grade_derates`` gives a cell outside the SRAM list: 1.092 late at SS, 1.05 late at TT
+and FF, and 0.95 early at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - arc
+     - in the hand-off's model
+   * - input setup and hold
+     - Both constraints of the input are moved by one amount, so that the worse of them, with
+       the level's clock uncertainty, gives the level's slack of the input's own checks at the
+       recorded arrival. An input that also feeds an output keeps the slack of its register
+       checks here, and its feedthrough is timed by the arc below.
+   * - clock to output, feedthrough
+     - The written tables are moved so that, at the level's load and the pin's own
+       capacitance, the worse of rise and fall times the late derate is the level's latest
+       delay. A copy moved to the earliest delay, over the early derate, is added beside it.
+   * - ports of ``ctl_clk``
+     - Setup and hold constraints and clock-to-output tables related to ``clk``. The outputs'
+       tables are the level's own arrivals at each load of the model, over the derates.
+
+The copy with the earliest delay carries ``sdf_cond : "earliest"``, since OpenSTA keeps only one
+of two arcs with the same pins and type. A timer takes the later of the two arcs for setup and
+the earlier for hold. On some feedthroughs, which are mostly wire, the earliest delay over the
+early derate comes out later than the latest one, because the level derates nets by 1.05 and the
+model derates the whole arc as a cell. The copy then gets the latest delay, and hold there reads
+about a picosecond pessimistic. The generator lists these outputs in its log.
+
+Reading the models
+^^^^^^^^^^^^^^^^^^
+
+Read the corner's Liberty and time the block with the grade's derates, from the hand-off's
+``grade_derates.tcl``, with your corner's role and your own SRAM cells::
+
+    source grade_derates.tcl
+    apply_grade_derates slow [get_lib_cells */fakeram7_256x32]
+
+Read without them, the model is optimistic by the derates. It holds no clock uncertainty, so
+your own uncertainty of ``clk`` applies on top, as it does in the level.
+
+The AXI4-Lite arcs are related to ``clk`` and count from the ``clk`` edge that is also a rising
+edge of ``ctl_clk``, which ``ctl_phase`` marks (see "Clocks"). Time them over two ``clk`` cycles
+with both lines below, where ``u_vrf_top`` is your instance of the top::
+
+    set axi_pins [get_pins u_vrf_top/axi_*]
+    set_multicycle_path 2 -setup -through $axi_pins
+    set_multicycle_path 1 -hold -through $axi_pins
+
+Without them the setup checks are a cycle short, and with the setup line alone hold is checked a
+cycle late. The partition's models have no such port.
+
+The input constraints are single values, as ``write_timing_model`` writes them, so they do not
+follow the transition at your input. The level's budgets start at a register's clock pin, so the
+level's slack, and with it the model's constraint, includes the common path credit between that
+pin and the capturing register. The models were read in OpenSTA only.
+
+Comparison with the level
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The read-back puts the model alone in a wrapper with the level's ports and times it as the next
+level does. Each clock port gets the period and uncertainty of its clock, each output its
+recorded load, and each port the recorded arrival or required time. The ports of ``ctl_clk`` are
+timed against ``clk`` with the two multicycle lines above. The model's slack is read port by
+port, once as the model is handed off and once with the grade's derates.
+``model_ports_CORNER.txt`` lists, for each port group (a bus or a single port), the worst slack
+of the level, of the model and of the derated model, and the worst difference. A positive
+difference is the model's optimism. The verdict, PASS when every port check of the derated
+model is within 5 ps of the level, goes to the manifest and does not stop the target. A missing
+record or an unparsed line in it, a clock missing from the clock record, or a recorded port that
+is not a port of the model stops the read-back.
 
 Manifest
 ~~~~~~~~
