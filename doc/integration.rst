@@ -640,6 +640,80 @@ model is within 5 ps of the level, goes to the manifest and does not stop the ta
 record or an unparsed line in it, a clock missing from the clock record, or a recorded port that
 is not a port of the model stops the read-back.
 
+Models of partition run 31 and top run 24
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both levels were handed off with the generated models in one ``make handoff`` at 25e7e18, the
+partition from partition run 31's final database and the top from top run 24's, timed with the
+partition's new models. Every view of both levels was read back, and both manifests name
+25e7e18 with a clean work tree. The derated models agree with their level within 1.1 ps at
+every port and corner, so the verdict is PASS six times.
+
+The table gives the worst difference of the derated model from the level over all port groups,
+before and after. A positive figure is the model's optimism. The figures before are those of the
+model that ``write_timing_model`` wrote in the same session, compared as the read-back compared
+models before this change, with no clock uncertainty or loads in the wrapper. At the top they
+leave out the AXI4-Lite port, which had no arc (76 input and 41 output bits are timed, and the
+other 7 input bits, the six protection bits and one address bit, have no timed path in the
+level).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level and corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - partition, SS
+     - +118.8 to 0.0
+     - +64.5 to -1.1
+     - -10.1 to 0.0
+     - +55.8 to -1.1
+   * - partition, TT
+     - +83.1 to 0.0
+     - +40.4 to 0.0
+     - 0.0 to 0.0
+     - +45.0 to 0.0
+   * - partition, FF
+     - +78.1 to 0.0
+     - +49.1 to 0.0
+     - +16.3 to 0.0
+     - +39.0 to 0.0
+   * - top, SS
+     - +126.3 to 0.0
+     - +164.2 to 0.0
+     - -11.1 to -1.1
+     - +33.9 to +0.7
+   * - top, TT
+     - +90.1 to 0.0
+     - +81.9 to 0.0
+     - 0.0 to -0.6
+     - +32.4 to +0.5
+   * - top, FF
+     - +81.8 to 0.0
+     - +70.6 to 0.0
+     - +25.2 to -0.4
+     - +43.2 to +0.3
+
+The partition's differences of up to 1.1 ps are on the relay feedthroughs at SS, where 66
+earliest arcs were held at the latest delay. The top's remaining differences are on the
+AXI4-Lite outputs. One input of the top besides
+the AXI4-Lite port, ``scan_in[161]``, had no arc in the written model although the level times
+it, and got its setup and hold constraints from the record.
+
+``write_timing_model`` counts the func SDC's 5 fF output load into every output table on top of
+the table's own load. The comparison before this change applied no load, so it hid this. The
+generated tables are moved to give the level's delay at the level's own load and the pin's
+capacitance, so your load is counted once.
+
+Read without the grade's derates, the new models are optimistic by the derates, up to 100.9 ps
+at the top's outputs at SS (``mem_ret_ready``) and 87.7 ps at the partition's (``scan_out``).
+The top's own timing in the read-back, which reads the partition through its new models, gives
+-407.1 ps setup and -104.6 ps hold at SS in mode func. The models were compared with the level
+that they were generated from, not with flat timing, which was not run on them.
+
 Manifest
 ~~~~~~~~
 

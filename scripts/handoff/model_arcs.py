@@ -156,8 +156,6 @@ for match in pin_pattern.finditer(text):
     name = match.group(1)
     start = match.start() + 1
     end = group_end(text, match.end() - 1)
-    if start < position:
-        continue
     pin_text = text[start:end]
     groups = []
     for timing in re.finditer(r"\n      timing\(\) \{", pin_text):
@@ -245,13 +243,21 @@ for match in pin_pattern.finditer(text):
             if [float(row["load"]) for row in rows] != template_loads:
                 fail(f"output {name} has no arc in the written model and no table at the model's loads")
             index = [value + load - float(record["load"]) for value in template_loads]
-            for side, scale in (("late", derate["late"]), ("early", derate["early"])):
+            arrivals = {}
+            for side in ("late", "early"):
+                for edge in ("rise", "fall"):
+                    arrivals[side, edge] = [float(row[f"{side}_{edge}"]) / derate[side] for row in rows]
+            for edge in ("rise", "fall"):
+                if any(early > late for early, late in zip(arrivals["early", edge], arrivals["late", edge])):
+                    capped.append(name)
+                arrivals["early", edge] = [min(early, late) for early, late in zip(arrivals["early", edge], arrivals["late", edge])]
+            for side in ("late", "early"):
                 if side == "early" and earliest is None:
                     continue
                 group = (f'      timing() {{\n        related_pin : "{source}";\n        timing_type : rising_edge;\n'
-                         + table_text("cell_rise", index, [float(row[f"{side}_rise"]) / scale for row in rows], "        ")
+                         + table_text("cell_rise", index, arrivals[side, "rise"], "        ")
                          + table_text("rise_transition", index, [float(row[f"{side}_rise_slew"]) for row in rows], "        ")
-                         + table_text("cell_fall", index, [float(row[f"{side}_fall"]) / scale for row in rows], "        ")
+                         + table_text("cell_fall", index, arrivals[side, "fall"], "        ")
                          + table_text("fall_transition", index, [float(row[f"{side}_fall_slew"]) for row in rows], "        ")
                          + "      }\n")
                 added += earliest_copy(group) if side == "early" else group
