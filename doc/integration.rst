@@ -567,9 +567,9 @@ left out.
      - output of a generated clock, at each load of the model's tables
      - the latest and earliest arrival and transition of a rise and a fall
 
-The generator changes the arcs as follows. The model's own derate is the one that
-``apply_grade_derates`` gives a cell outside the SRAM list: 1.092 late at SS, 1.05 late at TT
-and FF, and 0.95 early at every corner.
+The generator changes the arcs as follows. The model's arcs take the derates that
+``apply_grade_derates`` gives a cell outside the SRAM list, which are 1.092 late at SS, 1.05 late
+at TT and FF, and 0.95 early at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +578,7 @@ and FF, and 0.95 early at every corner.
    * - arc
      - in the hand-off's model
    * - input setup and hold
-     - Both constraints of the input are moved by one amount, so that the worse of them, with
+     - The rise and fall values of each constraint are moved by one amount, so that the worse, with
        the level's clock uncertainty, gives the level's slack of the input's own checks at the
        recorded arrival. An input that also feeds an output keeps the slack of its register
        checks here, and its feedthrough is timed by the arc below.
@@ -622,7 +622,7 @@ cycle late. The partition's models have no such port.
 
 The input constraints are single values, as ``write_timing_model`` writes them, so they do not
 follow the transition at your input. The level's budgets start at a register's clock pin, so the
-level's slack, and with it the model's constraint, includes the common path credit between that
+level's slack, and with it the model's constraint, includes the clock reconvergence credit between that
 pin and the capturing register. The models were read in OpenSTA only.
 
 Comparison with the level
@@ -638,7 +638,7 @@ of the level, of the model and of the derated model, and the worst difference. A
 difference is the model's optimism. The verdict, PASS when every port check of the derated
 model is within 5 ps of the level, goes to the manifest and does not stop the target. A missing
 record or an unparsed line in it, a clock missing from the clock record, or a recorded port that
-is not a port of the model stops the read-back.
+is not a port of the model fails the read-back.
 
 Models of partition run 31 and top run 24
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
