@@ -7,16 +7,18 @@ SIMD_RTL      ?= $(addprefix rtl/,clock_gate.sv operand_stage.sv return_port.sv 
 SIMD_SDC      := constraints/vrf_simd.func.sdc constraints/grade_derates.tcl
 SIMD_COMMON   := scripts/flow/common.tcl
 SIMD_THREADS  := 8
-# The routed database that the final stage takes: the first detailed route (10_route), or the
-# repair after detailed routing and its route (12_repair_route). The first is the default: the
-# repairs add cells into the crowded channels (run 25) and are run by name until congestion is
-# fixed.
+# The routed database that the final stage takes: the first detailed route (10_route), its
+# continuation to the router's end (10_2_route_end), or the repair after detailed routing and its
+# route (12_repair_route). The first is the default: the repairs add cells into the crowded
+# channels (run 25) and are run by name until congestion is fixed.
 SIMD_ROUTED   ?= 10_route
 # Detailed routing passes of the routing stage, and the database that it routes: the global
 # route itself (10_global_route, the default), or the repair on it (10_1_global_repair), whose
 # first detailed pass left 97,906 violations against 70,580 without it (run 25).
 SIMD_ROUTE_PASSES ?= 3
 SIMD_ROUTE_FROM   ?= 10_global_route
+# Passes of the continuation from the routing stage's wires, up to the router's own end
+SIMD_ROUTE_END_PASSES ?= 64
 SIMD_OPENROAD := openroad -no_init -exit -threads $(SIMD_THREADS)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has no
@@ -27,13 +29,14 @@ SIMD_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(SIMD_THREADS) "DONT_USE_CELLS=$(SIMD_DONT_USE)" \
                  "VERILOG_FILES=$(SIMD_RTL)"
 
-.PHONY: synth-simd floorplan-simd place-simd congestion-simd global-route-simd global-repair-simd route-simd repair-simd final-simd simd-hash
+.PHONY: synth-simd floorplan-simd place-simd congestion-simd global-route-simd global-repair-simd route-simd route-end-simd repair-simd final-simd simd-hash
 
 synth-simd: $(SIMD_BUILD)/1_synth.v
 floorplan-simd: $(SIMD_BUILD)/5_pdn.odb
 place-simd: $(SIMD_BUILD)/reports/7_place.png $(SIMD_BUILD)/reports/7_check_floorplan.rpt
 congestion-simd: $(SIMD_BUILD)/reports/7_congestion.rpt
 route-simd: $(SIMD_BUILD)/10_route.odb
+route-end-simd: $(SIMD_BUILD)/10_2_route_end.odb
 global-route-simd: $(SIMD_BUILD)/10_global_route.odb
 global-repair-simd: $(SIMD_BUILD)/10_1_global_repair.odb
 repair-simd: $(SIMD_BUILD)/12_repair_route.odb
@@ -66,6 +69,7 @@ $(SIMD_BUILD)/hash/global_route.sha: $(SIMD_COMMON) scripts/flow/global_route.tc
 $(SIMD_BUILD)/hash/global_repair.sha: $(SIMD_COMMON) scripts/flow/repair_common.tcl scripts/flow/global_repair.tcl \
                                      $(SIMD_SDC)
 $(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl $(SIMD_BUILD)/hash/route.passes
+$(SIMD_BUILD)/hash/route_end.sha: $(SIMD_COMMON) scripts/flow/route_end.tcl $(SIMD_BUILD)/hash/route_end.passes
 $(SIMD_BUILD)/hash/repair.sha: $(SIMD_COMMON) scripts/flow/repair_common.tcl scripts/flow/repair.tcl $(SIMD_SDC)
 $(SIMD_BUILD)/hash/repair_route.sha: $(SIMD_COMMON) scripts/flow/repair_route.tcl
 # Settings given on make's command line, kept as files whose content the stages' hashes take
@@ -76,6 +80,10 @@ $(SIMD_BUILD)/hash/routed.name: simd-hash
 $(SIMD_BUILD)/hash/route.passes: simd-hash
 	@mkdir -p $(@D)
 	@echo $(SIMD_ROUTE_PASSES) $(SIMD_ROUTE_FROM) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SIMD_BUILD)/hash/route_end.passes: simd-hash
+	@mkdir -p $(@D)
+	@echo $(SIMD_ROUTE_END_PASSES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(SIMD_BUILD)/hash/finish.sha: $(SIMD_COMMON) scripts/flow/finish.tcl $(SIMD_BUILD)/hash/routed.name
 $(SIMD_BUILD)/hash/gds.sha: scripts/flow/stream_gds.sh
@@ -144,6 +152,9 @@ $(SIMD_BUILD)/10_1_global_repair.odb: $(SIMD_BUILD)/10_global_route.odb $(SIMD_B
 
 $(SIMD_BUILD)/10_route.odb: $(SIMD_BUILD)/$(SIMD_ROUTE_FROM).odb $(SIMD_BUILD)/hash/route.sha
 	$(call simd_stage,route,10_route,ROUTE_PASSES=$(SIMD_ROUTE_PASSES) ROUTE_FROM=$(SIMD_ROUTE_FROM))
+
+$(SIMD_BUILD)/10_2_route_end.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/route_end.sha
+	$(call simd_stage,route_end,10_2_route_end,ROUTE_END_PASSES=$(SIMD_ROUTE_END_PASSES))
 
 # repair after routing
 $(SIMD_BUILD)/11_repair.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/repair.sha

@@ -7,7 +7,7 @@ set routed 12_repair_route
 if {[info exists ::env(SIMD_ROUTED)]} {
     set routed $::env(SIMD_ROUTED)
 }
-if {$routed ni {12_repair_route 10_route}} {
+if {$routed ni {12_repair_route 10_2_route_end 10_route}} {
     error "finish: unknown routed database $routed"
 }
 read_db $build_dir/$routed.odb
