@@ -1,13 +1,17 @@
 # vrf_top final database and layout
 
 source scripts/top/common.tcl
-read_db $top_build/5_route.odb
+set routed [expr {[info exists ::env(TOP_ROUTED)] ? $::env(TOP_ROUTED) : "5_route"}]
+if {$routed ni {5_route 5_2_route_end}} {
+  error "finish: unknown routed database $routed"
+}
+read_db $top_build/$routed.odb
 set reports $top_build/reports
 file mkdir $reports
 
 # Check the routed layout
 check_placement -verbose
-set drc_report $reports/5_route_drc.rpt
+set drc_report $reports/${routed}_drc.rpt
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
   puts "finish: warning: detailed routing left violations in $drc_report"
 }
