@@ -7,11 +7,11 @@ SIMD_RTL      ?= $(addprefix rtl/,clock_gate.sv operand_stage.sv return_port.sv 
 SIMD_SDC      := constraints/vrf_simd.func.sdc constraints/grade_derates.tcl
 SIMD_COMMON   := scripts/flow/common.tcl
 SIMD_THREADS  := 8
-# The routed database that the final stage takes: the first detailed route (10_route), its
-# continuation to the router's end (10_2_route_end), or the repair after detailed routing and its
-# route (12_repair_route). The first is the default: the repairs add cells into the crowded
-# channels (run 25) and are run by name until congestion is fixed.
-SIMD_ROUTED   ?= 10_route
+# The routed database that the final stage takes: the continuation of the detailed route to the
+# router's end (10_2_route_end, the default: 2 markers left against 10,948, run 32), the first
+# detailed route (10_route), or the repair after detailed routing and its route
+# (12_repair_route). The repairs add cells into the crowded channels (run 25) and are run by name.
+SIMD_ROUTED   ?= 10_2_route_end
 # Detailed routing passes of the routing stage, and the database that it routes: the global
 # route itself (10_global_route, the default), or the repair on it (10_1_global_repair), whose
 # first detailed pass left 97,906 violations against 70,580 without it (run 25).

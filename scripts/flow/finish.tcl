@@ -2,8 +2,8 @@
 
 source scripts/flow/common.tcl
 
-# The routed database: after the repair and its route unless the flow names the first route.
-set routed 12_repair_route
+# The routed database: the route continued to the router's end unless the flow names another
+set routed 10_2_route_end
 if {[info exists ::env(SIMD_ROUTED)]} {
     set routed $::env(SIMD_ROUTED)
 }

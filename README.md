@@ -129,9 +129,11 @@ The commits at which the runs named above were made, as the run history records 
 The partition's stages take settings on make's command line, which their hashes follow:
 `SIMD_ROUTE_FROM=10_1_global_repair` routes the repaired global route (the default routes the
 global route itself, since the repair made the first detailed pass worse in run 25),
-`SIMD_ROUTE_PASSES=N` sets the detailed router's passes (3 by default), and
-`SIMD_ROUTED=12_repair_route` finishes the repair after routing and its route (the default
-finishes the first detailed route).
+`SIMD_ROUTE_PASSES=N` sets the detailed router's rip-up passes (3 by default),
+`SIMD_ROUTE_END_PASSES=N` bounds the marker-repair passes that follow them (64 by default, the
+router's own end), and `SIMD_ROUTED` names the routed database that is finished: `10_2_route_end`
+(the default), `10_route` or `12_repair_route` (the repair after routing and its route). Repeat a
+setting on every make call that reaches its stage, since a changed value reruns the stage.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, with the
