@@ -71,7 +71,8 @@ $(SIMD_BUILD)/hash/global_repair.sha: $(SIMD_COMMON) scripts/flow/repair_common.
 $(SIMD_BUILD)/hash/route.sha: $(SIMD_COMMON) scripts/flow/route.tcl $(SIMD_BUILD)/hash/route.passes
 $(SIMD_BUILD)/hash/route_end.sha: $(SIMD_COMMON) scripts/flow/route_end.tcl $(SIMD_BUILD)/hash/route_end.passes
 $(SIMD_BUILD)/hash/repair.sha: $(SIMD_COMMON) scripts/flow/repair_common.tcl scripts/flow/repair.tcl $(SIMD_SDC)
-$(SIMD_BUILD)/hash/repair_route.sha: $(SIMD_COMMON) scripts/flow/repair_route.tcl
+$(SIMD_BUILD)/hash/repair_route.sha: $(SIMD_COMMON) scripts/flow/route_steps.tcl scripts/flow/repair_route.tcl \
+                                    $(SIMD_BUILD)/hash/route_end.passes
 # Settings given on make's command line, kept as files whose content the stages' hashes take
 $(SIMD_BUILD)/hash/routed.name: simd-hash
 	@mkdir -p $(@D)
@@ -157,11 +158,11 @@ $(SIMD_BUILD)/10_2_route_end.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/
 	$(call simd_stage,route_end,10_2_route_end,ROUTE_END_PASSES=$(SIMD_ROUTE_END_PASSES))
 
 # repair after routing
-$(SIMD_BUILD)/11_repair.odb: $(SIMD_BUILD)/10_route.odb $(SIMD_BUILD)/hash/repair.sha
+$(SIMD_BUILD)/11_repair.odb: $(SIMD_BUILD)/10_2_route_end.odb $(SIMD_BUILD)/hash/repair.sha
 	$(call simd_stage,repair,11_repair)
 
 $(SIMD_BUILD)/12_repair_route.odb: $(SIMD_BUILD)/11_repair.odb $(SIMD_BUILD)/hash/repair_route.sha
-	$(call simd_stage,repair_route,12_repair_route)
+	$(call simd_stage,repair_route,12_repair_route,ROUTE_END_PASSES=$(SIMD_ROUTE_END_PASSES))
 
 # final database, GDS and views
 $(SIMD_BUILD)/final.odb: $(SIMD_BUILD)/$(SIMD_ROUTED).odb $(SIMD_BUILD)/hash/finish.sha

@@ -3,7 +3,7 @@
 source scripts/flow/common.tcl
 source scripts/flow/repair_common.tcl
 
-open_for_repair $build_dir/10_route.odb
+open_for_repair $build_dir/10_2_route_end.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -12,9 +12,9 @@ file mkdir $reports
 # extract_parasitics leaves the timing unannotated in this release, so the SPEF is read back
 # for each corner. The nets that the resizer changes are then estimated from the global route.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_route.spef
+write_spef $build_dir/10_2_route_end.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/10_route.spef
+    read_spef -corner $corner $build_dir/10_2_route_end.spef
 }
 
 report_repair routed

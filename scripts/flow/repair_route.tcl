@@ -1,6 +1,7 @@
 # vrf_simd detailed routing after repair
 
 source scripts/flow/common.tcl
+source scripts/flow/route_steps.tcl
 
 read_db $build_dir/11_repair.odb
 set block [ord::get_db_block]
@@ -22,19 +23,8 @@ if {$missing > 0} {
 }
 puts "repair_route: every net has wires or a global route"
 
-# Route the changes and the remaining markers
-# The router's first pass takes every region again, so the stage costs about as much as the
-# routing stage itself.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
-# Route on the flow's 8 threads
-# The router's memory grows with the routed work to about 45 GB on this partition, whatever the
-# thread count or the allocator's arenas (run 30), so no second router fits beside it. Eight
-# threads leave cores for placement and global route runs.
-detailed_route -output_drc $reports/12_repair_route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 2 -save_guide_updates -verbose 1
-check_antennas -report_file $reports/12_antenna.rpt
-
-# Fill the rows again
+# Fill the rows before routing
+# Decap cells added after routing can break spacing to the wires.
 set fillers {}
 foreach vt {L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -44,6 +34,13 @@ foreach vt {L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
+# Route the changes and the remaining markers
+# The router is stepped from the kept wires, so that only the nets whose wires were removed and
+# the regions around markers are routed again.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+route_to_end $reports/12_repair_route_drc.rpt [route_end_passes]
+check_antennas -report_file $reports/12_antenna.rpt
 
 write_db $build_dir/12_repair_route.odb
 stage_done repair_route
