@@ -349,6 +349,24 @@ if {[llength $root] == 1} {
   }
 }
 
+# Leave out the registers that feed the control root
+# The divider's toggle register drives the bypass mux, so it belongs to the ctl_clk tree and is
+# clocked ahead of the core registers by design. Counted as a clk sink, it alone set the spread.
+if {[llength $root] == 1} {
+  set feeders {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == input"] {
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {[dict exists $sinks $name] && [lindex [dict get $sinks $name] 1] eq "register"} {
+        dict unset sinks $name
+        lappend feeders $name
+      }
+    }
+  }
+  record control_root_feeders [llength $feeders] 1 [expr {[llength $feeders] == 1 ? "PASS" : "FAIL"}] \
+    "registers left out of the sinks: [join $feeders {, }]"
+}
+
 # Measure the arrival of the active edge
 proc arrival {pin clock side} {
   set vertex [lindex [$pin vertices] 0]
