@@ -57,3 +57,5 @@ top_22_memory_grid,final (power grid rebuilt on the routed top of the af5da79 re
 top_23_flat_annotation,final (flat timing of the af5da79 release top with its partition route finished again at dece304; every net annotated),-418.6,-247234.3,-242.8 (slow; -128.5 fast),not measured,not run,not measured
 31_frozen_rtl_layout,10_route (9692bfd from an empty build folder; three detailed passes; no repair; full sign-off),-221.3,-8554.0,-41.8 (FF; -0.9 SS),577,10948 (router; third pass),16784
 top_24_memory_grid_flow,final (9692bfd from synthesis on the routed partition of release 1.0 finished again at dece304; two detailed passes; sign-off without drc and lvs),-320.4,-182300.0,-104.6 (SS; -106.9 FF),19889,97460 (router; second pass),not measured
+32_route_end,10_2_route_end (run 31's route continued to the router's end with the scripts of 97e686e; full sign-off),-221.2,-8539.0,-40.6 (FF; -0.6 SS),577,2 (router; after 13 marker-repair passes),16784
+top_25_mended_reset,final (7dcc94a from synthesis on partition run 31; two detailed passes; sign-off without drc and lvs),-305.9,-174700.0,-155.7 (SS; -130.2 FF),19196,94789 (router; second pass),not measured

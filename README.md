@@ -15,7 +15,8 @@ west strip and the link stage in the east strip.
 from a clean checkout with `make -k final-simd` and `make -k -j 2 signoff`, and neither level
 reaches SIGNOFF PASS. The RTL is frozen, and three changes have been made under the freeze since
 (record "RTL freeze"); the third, 399fabb, mends a reset fault of the first that the gate-level
-bench found, and no layout has it yet. The latest layouts are partition run 31 and top run 24.
+bench found. The latest layouts are partition run 32 (run 31's route continued to the router's
+end) and top run 25 (on partition run 31, with 399fabb).
 Every known miss is listed in `signoff/pending`, and the run history is kept in
 `runs/history.rst`.
 
@@ -23,18 +24,22 @@ Every known miss is listed in `signoff/pending`, and the run history is kept in
 
 Closed: the function of the RTL (every bench run, line and branch coverage, mutants,
 equivalence and clock domain crossings pass in sign-off), the sustained issue rate, the
-four-state reset simulation, scan shift through all 172 chains, the static IR drop at both
-levels (the top's since the SRAMs' own grid, top run 24), the top's port register skew, the
+four-state reset simulation, scan shift through all 172 chains, the partition's static IR
+drop, the top's port register skew, the
 SLVT share, the partition's utilization and the channel widths. Flat timing annotates every
 net. Both levels' hand-off views are written and read back (see below).
 
-Open at both levels: routing, DRC and LVS (the top's LVS check cannot run on this machine),
-setup and hold, slew, and the clocks (insertion, skew across the hierarchy, the partition's port
-register skew, clock pin slew and clock layers). The gate-level bench fails on the latest
-layouts from random and all-ones starts, on the reset fault that 399fabb mends in the RTL (the
-partition's netlists pass 24 of 24 with the mended top RTL). Open at the top alone: levels, and
-the top's timing models, which carry no arc for the AXI4-Lite port. Flat timing across both
-levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare
+Since run 32 the partition's DRC and LVS pass and its router leaves 2 markers, and the
+gate-level bench passes 24 of 24 runs at both levels (run 32, top run 25). The hand-off's timing
+models are generated from each level's port timing and agree with it within 1.1 ps at every
+port and corner, the AXI4-Lite port included (top run 25).
+
+Open at both levels: routing (2 markers at the partition's SRAM pins; at the top, 94,789 over
+its congested east strip), setup and hold, slew, and the clocks (insertion, skew across the
+hierarchy, the partition's port register skew, clock pin slew and clock layers). Open at the top
+alone: DRC (not run since top run 20), LVS (the check cannot run on this machine), levels, and
+the static IR drop (1.84% once the partitions' power is counted, top run 25). Flat timing across
+both levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare
 them with the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The
 top's store handshake (99) is equivalent under the interface's rules. The partition's store mask
 (22, drawn as 23 on the RTL of run 31) agrees only while `st_valid` is high, so it stays a
@@ -53,37 +58,37 @@ before detailed routing use placement or global-route parasitics.
 | bench runs passing | all | 15 of 15 | `make test` at eb5580e |
 | mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 22 equal only while `st_valid` is high | `make test` at eb5580e; partition `signoff run --only lock,design,bench,coverage,mutants` at eb5580e; proofs `make check-mutant-survivors` |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at eb5580e; the same partition run at eb5580e |
-| gate-level bench from random and all-ones registers | all pass | partition 24 of 24 on run 31's netlists with the top's RTL of 399fabb (2 of 24 with that of 9692bfd, whose control domain missed the core reset from all ones); top 24 of 24 (top run 20) | `signoff run --only gatesim` on run 31; top run 20 |
+| gate-level bench from random and all-ones registers | all pass | partition 24 of 24 (run 32); top 24 of 24 (top run 25, the first top with 399fabb) | `signoff run`, run 32 and top run 25 |
 | four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the netlists synthesized from 17321df and on release 1.0 |
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on release 1.0 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 68,165 with the bank select chains and the banks' debug read registers | `signoff run`, run 31 |
 | partition cells, final | | 127,113 without taps and fillers (release 1.0: 133,715) | `make check-figures` script on run 31 |
 | partition utilization | 56% | 55.3% final (release 1.0: 56.0%) | `make check-figures` script on run 31 |
 | partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 439.6 ps from `clk` at the port registers at SS (release 1.0: 345.0 ps); 430.5 to 474.3 ps at the tree stage | `signoff run`, run 31 |
-| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 94.2 ps at SS (1 of 5,298 registers over), 278.5 ps at TT (5 pins, the same register) | `signoff run`, run 31 |
+| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 93.4 ps at SS (1 of 5,298 registers over), 278.3 ps at TT (5 pins, the same register) | `signoff run`, run 32 |
 | partition setup and hold at the tree stage | clean | -28.4 ps, -52.9 ps (scan free) | tree stage log, partition of release 1.0 |
-| partition setup at SS and hold, routed and extracted | clean | setup -221.3 ps (258 endpoints, from the debug request register to the banks' debug registers), output setup -137.9 ps (180 endpoints, the relay of the return bus), hold -0.9 ps at SS and -41.8 ps at FF (143 endpoints), without repair (release 1.0: -213.1, -329.3, -128.9 ps) | `signoff run`, run 31 |
-| partition slew | 100 ps | 5,450 pins over at SS, worst 564.7 ps, without repair (release 1.0: 6,322) | `signoff run`, run 31 |
+| partition setup at SS and hold, routed and extracted | clean | setup -221.2 ps (265 endpoints, from the debug request register to the banks' debug registers), output setup -137.9 ps (178 endpoints, the relay of the return bus), hold -0.6 ps at SS and -40.6 ps at FF (144 endpoints), without repair (release 1.0: -213.1, -329.3, -128.9 ps) | `signoff run`, run 32 |
+| partition slew | 100 ps | 5,467 pins over at SS, worst 564.7 ps, without repair (release 1.0: 6,322) | `signoff run`, run 32 |
 | partition static IR drop | 0.7% | check passes (run 22: 0.50%) | `signoff run`, run 31 |
 | partition global route overflow | none | 577, at the macro corners (release 1.0: 1,544) | run 31 |
-| partition DRC, LVS and routing check | clean | 9 of 12 DRC rule items fail (M4.S.2 98, M4.S.1 86, M4.AUX.3 78); 777 shorts in LVS (release 1.0: 1,256); routing check fails 29 of 33 items | `signoff run`, run 31 |
-| partition detailed route markers | none | 55,850, 13,055 and 10,948 after the three passes (release 1.0: 66,694, 17,874, 16,182) | run 31 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 475.4 um on 150 nets (run 31; release 1.0: 520.0 um on 145); top 273.0 um on 23 nets, 191.2 um of it on one west strip net (top run 24; release 1.0: 95.7 um on 19) | `make check-clock-layers` and `check-clock-layers-top` scripts, release 1.0 |
-| SLVT share | at most 35% | 8.1% partition (10,281 of 127,113 cells, run 31); 0.4% top (292 of 71,774, top run 24) | `make check-figures` and `check-figures-top` scripts |
+| partition DRC, LVS and routing check | clean | DRC and LVS pass; routing check fails 2 of 7 items on 2 metal spacing markers at an SRAM's pins (run 31: 9 of 12 DRC items, 777 shorts, 29 of 33 routing items) | `signoff run`, run 32 |
+| partition detailed route markers | none | 2, after run 31's three passes (10,948) and 13 marker-repair passes | run 32 |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 499.9 um on 158 nets (run 32; release 1.0: 520.0 um on 145); top 322.0 um on 24 nets, 186.8 um of it on one west strip net (top run 25; release 1.0: 95.7 um on 19) | `make check-clock-layers` and `check-clock-layers-top` scripts |
+| SLVT share | at most 35% | 8.1% partition (10,281 of 127,113 cells, runs 31 and 32); 0.4% top (292 of 71,664, top run 25) | `make check-figures` and `check-figures-top` scripts |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1 | top of release 1.0 |
-| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, top run 24 |
-| top global route overflow | none | 19,889 (release 1.0: 19,902) | top run 24 |
-| top detailed route violations | none | 122,065 and 97,460 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip) | top run 24 |
+| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, top run 25 |
+| top global route overflow | none | 19,196 (release 1.0: 19,902) | top run 25 |
+| top detailed route violations | none | 117,555 and 94,789 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip); a marker-repair pass took 94,698 only to 91,725 in 40% of its regions | top run 25 |
 | top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip (top run 20; not run on top run 24); LVS stops with a memory error of the command, on top run 24 for a 105 GB mask | `signoff run --only drc` (top run 20) and `--only lvs` (top run 24) |
 | top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
-| top setup and hold, routed and extracted | clean | setup -320.4 ps at SS (1,686 endpoints, in the link stage); hold -104.6 ps at SS, -106.9 ps at FF (739 endpoints, the control domain into the bridge's scan inputs), -200.9 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 24 |
-| top slew | 100 ps | 899 pins over at SS, worst 230.2 ps at a trunk buffer (release 1.0: 827) | `signoff run`, top run 24 |
-| top port register skew, clock pin slew | 62.5 ps, 60 ps | skew bound met; 148.7 ps at TT (13 pins) | `signoff run`, top run 24 |
-| top static IR drop | 1.3% | 1.16% VDD, 0.93% VSS, with the SRAMs' own grid and M8 every 12.5 um (release 1.0: 3.35%, 3.68%) | `signoff run`, top run 24; top run 22 |
-| flat timing across both levels, setup at SS and hold | clean | every net annotated: -340.4 ps; -104.6 ps (SS), -109.6 ps (FF) in mode func, -200.8 ps (SS) in mode shift (release 1.0: -418.6, -242.8, -128.5 ps) | `scripts/check/flat_timing.sh`, top run 24 (top run 23 for release 1.0) |
-| `clk` skew and insertion across both levels | 100 ps, 595 ps | 375.1 ps (152.2 ps without the early divider register), up to 929.7 ps (mean 817.5) at SS | `scripts/check/flat_timing.sh`, top run 24 |
-| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.0 ps, 799.4 ps at SS, 566.6 ps at FF (release 1.0: 974.9 ps) | `scripts/check/flat_timing.sh`, top run 24 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 21 checks pass, failed gatesim (the top RTL's reset fault, mended in 399fabb: 24 of 24 with it) and record (since recorded), open on routing, DRC, LVS, slack, clocks and slew (run 31); top: SIGNOFF FAIL without drc and lvs, 19 checks pass, failed gatesim (the same fault, in its layout) and ir (its stale pending row, since removed: the drop passes), open on routing, slack, clocks, slew and levels (top run 24) | run 31, top run 24 |
+| top setup and hold, routed and extracted | clean | setup -305.9 ps at SS (2,016 endpoints, partition outputs into the link stage); hold -155.7 ps at SS, -130.2 ps at FF (699 endpoints), -237.4 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 25 |
+| top slew | 100 ps | 861 pins over at SS, worst 241.4 ps (release 1.0: 827) | `signoff run`, top run 25 |
+| top port register skew, clock pin slew | 62.5 ps, 60 ps | skew bound met; 131.4 ps at TT (12 pins) | `signoff run`, top run 25 |
+| top static IR drop | 1.3% | 1.84% VDD, 2.05% VSS with the partitions' power in the run (569 mW); 1.16%, 0.93% with the top's own 36 mW (top run 24; release 1.0: 3.35%, 3.68%) | `signoff run`, top runs 25 and 24 |
+| flat timing across both levels, setup at SS and hold | clean | every net annotated: -300.4 ps; -155.7 ps (SS), -130.2 ps (FF) in mode func, -237.4 ps (SS) in mode shift (release 1.0: -418.6, -242.8, -128.5 ps) | `scripts/check/flat_timing.sh`, top run 25 (top run 23 for release 1.0) |
+| `clk` skew and insertion across both levels | 100 ps, 595 ps | 130.4 ps over 56,347 registers, the divider's toggle register left out as part of the `ctl_clk` tree; up to 889.3 ps (mean 789.4) at SS | `scripts/check/flat_timing.sh`, top run 25 |
+| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.5 ps, 734.6 ps at SS (release 1.0: 974.9 ps) | `scripts/check/flat_timing.sh`, top run 25 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 checks pass, drc and lvs fail only on their stale pending rows (since removed), open on routing, slack, clocks and slew (run 32); top: SIGNOFF FAIL without drc and lvs, 20 checks pass, failed gatesim (its stale pending row, since removed) and ir, open on routing, slack, clocks, slew and levels (top run 25) | run 32, top run 25 |
 
 The commits at which the runs named above were made, as the run history records them:
 
@@ -106,6 +111,8 @@ The commits at which the runs named above were made, as the run history records 
 | top runs 22 and 23 | the grid of 9692bfd rebuilt on release 1.0's routed top (power and IR only); flat timing of release 1.0 with the scripts of d307fd3 |
 | partition run 31 | 9692bfd from an empty build folder, signed off with the same scripts at 405ebce, its gate-level bench again with the RTL of 399fabb, figures recorded in ef6f6b0 |
 | top run 24 | 9692bfd from synthesis on release 1.0's routed partition finished again at dece304; signed off, timed flat and handed off with the scripts of 9f97adc and the RTL of 9692bfd |
+| partition run 32 | run 31's routed database continued to the router's end and finished with the scripts of 97e686e; signed off there without the lock beside the checkout |
+| top run 25 | 7dcc94a from synthesis on partition run 31; signed off, timed flat and handed off at e8e7a82 |
 | `make test` after 399fabb | 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100%, control 95.0% (record "RTL freeze") |
 
 ## Using the repository
