@@ -21,8 +21,16 @@ LVS (777 shorts), slack (setup -221.3 ps at the banks' new debug registers, outp
 -137.9 ps, hold -41.8 ps at FF), clocks and slew. Its gate-level bench failed from the all-ones
 start, on a fault of the top's RTL of 13a3af0: the control domain's copy of the core reset
 missed the reset, so the drop counters kept their power-up value. 399fabb mends the RTL, and
-the same netlists then pass 24 of 24 runs (record "RTL freeze"). No layout of either level has
-that fix yet.
+the same netlists then pass 24 of 24 runs (record "RTL freeze").
+
+Run 32 continues run 31's route from its wires to the router's end, by stepping the router
+through passes that repair only the regions around markers. The markers fell from 10,948 to 2
+in 13 passes and 55 minutes, and the partition's DRC and LVS now pass; its timing did not move.
+The flow now finishes the partition from this stage by default. Top run 25 builds the top with
+the mended RTL on run 31: its gate-level bench passes 24 of 24 runs, its hand-off models agree
+with the level within 1.1 ps, and its IR drop now counts the partitions' power (1.84%). A route
+continuation at the top took its markers only from 94,698 to 91,725 in 40% of a pass, since
+they sit over the east strip's overflow.
 
 Top run 22 rebuilt the power grid of release 1.0's routed top with a dense grid over the scalar
 SRAMs and M8 every 12.5 um, and sign-off's IR check passed with 1.09% and 0.88% against the

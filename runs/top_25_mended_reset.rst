@@ -110,4 +110,6 @@ strip.
 Not run
 -------
 
-drc (about two hours of eleven cores) and the LVS retry were not run on this top.
+drc (about two hours of eleven cores) and the LVS retry were not run on this top. The new
+``control_root_feeders`` item of the flat timing check has passed here but has not yet been seen
+to fail on a bad input.
