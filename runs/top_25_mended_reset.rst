@@ -111,5 +111,6 @@ Not run
 -------
 
 drc (about two hours of eleven cores) and the LVS retry were not run on this top. The new
-``control_root_feeders`` item of the flat timing check has passed here but has not yet been seen
-to fail on a bad input.
+``control_root_feeders`` item of the flat timing check fails on a wrong root: with
+``FLAT_CONTROL_ROOT`` set to the divider's ``ctl_phase`` register (mode func, slow corner), it
+found four feeding registers and the script ended with status 1.
