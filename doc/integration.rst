@@ -201,10 +201,13 @@ cycle C(R+5). Issue nothing before it.
        low. A vector debug access already passed to the core still ends there. The core domain
        keeps working, and ``ctl_clk`` and ``ctl_phase`` keep their phase.
    * - both
-     - Where both are first sampled low at edge S, ``ctl_clk`` stops low from edge S+1 and
-       ``ctl_phase`` is high from cycle C(S+1). Where either is then first sampled high at edge
-       R, ``ctl_phase`` stays high up to cycle C(R), ``ctl_clk`` rises again at edge R+1, and
-       the control domain stays in reset for two ``ctl_clk`` cycles more.
+     - Where both are sampled low at four edges in a row from edge S, the control domain takes
+       its reset at the last rising edge of ``ctl_clk``, S+2 or S+3, and ``ctl_clk`` then stops
+       low. ``ctl_phase`` is high from cycle C(S+4), and the AXI4-Lite ready and valid outputs
+       stay low. Where either is then first sampled high at edge R, ``ctl_phase`` stays high up
+       to cycle C(R), ``ctl_clk`` rises again at edge R+1, and the control domain stays in reset,
+       with those outputs low, for two ``ctl_clk`` cycles more. A master clocked by ``clk``
+       therefore never sees a ready or valid output from before the reset.
 
 Port budgets
 ------------

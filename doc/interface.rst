@@ -489,11 +489,14 @@ one domain leaves the other running:
   not at all. A new debug access starts only once it has ended, so it never takes the cut
   access's response. The core domain keeps working, and ``ctl_clk`` and ``ctl_phase`` keep
   their phase.
-- **Both resets.** Where both resets are first sampled low at edge S, ``ctl_clk`` has no rising
-  edge from edge S+1 on and stays low, and ``ctl_phase`` is high from cycle C(S+1) on. Where
-  either reset is then first sampled high at edge R, ``ctl_phase`` stays high up to cycle C(R),
-  ``ctl_clk`` rises again at edge R+1, and the control domain then stays in reset for two
-  ``ctl_clk`` cycles more.
+- **Both resets.** Where both resets are sampled low at four edges in a row, S to S+3, the
+  last rising edge of ``ctl_clk`` is at edge S+2 or S+3, and the control domain takes its reset
+  there. ``ctl_clk`` then stays low, ``ctl_phase`` is high from cycle C(S+4) on, and
+  ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_rvalid`` and ``axi_bvalid`` are low.
+  Where either reset is then first sampled high at edge R, ``ctl_phase`` stays high up to cycle
+  C(R), ``ctl_clk`` rises again at edge R+1, and the control domain stays in reset, with these
+  outputs low, for two ``ctl_clk`` cycles more. Where both resets are low together for a shorter
+  time, ``ctl_clk`` keeps its phase and each domain takes its own reset.
 
 The core reset passes two register stages in the top and two more in each partition. Where
 ``rst_n`` is first sampled low at edge X, ``sclr_ready``, ``mem_ret_ready`` and ``lds_ret_ready``

@@ -254,20 +254,24 @@ Clocks and resets
 -----------------
 
 ``ctl_clk`` is ``clk`` divided by two in ``clock_divider``: a toggle register followed by a
-bypass mux that passes ``clk`` in scan test. A stop register ahead of it is set at every edge at
-which both resets are sampled low, and the toggle register is held low only while the stop
-register is set, so either domain can be reset alone without stopping ``ctl_clk``. The toggle
-register reads no port, only the stop register and itself, so it can be clocked ahead of the
-port registers. ``ctl_clk`` therefore stops one edge after both resets are first sampled low and
-restarts one edge after either is first sampled high. ``ctl_phase`` comes from a register that
-tracks the toggle register.
+bypass mux that passes ``clk`` in scan test. A chain of four registers ahead of it counts the
+edges at which both resets are sampled low, and its last one, the stop register, is set at the
+fourth such edge in a row. The toggle register is held low only while the stop register is set,
+so either domain can be reset alone without stopping ``ctl_clk``. The toggle register reads no
+port, only the stop register and itself, so it can be clocked ahead of the port registers.
+``ctl_clk`` therefore stops four edges after both resets are first sampled low and restarts one
+edge after either is first sampled high. ``ctl_phase`` comes from a register that tracks the
+toggle register.
 
 ``rst_n`` passes two register stages in the top and two in each partition; ``iss_active`` is
-registered from the last stage. ``ctl_rst_n`` passes two stages clocked by ``ctl_clk``. A hold
-register in the core domain reads the divider's stop register. It is set at the edge that stops
-``ctl_clk`` and cleared one edge after the edge that restarts it, so it never changes at a
-``ctl_clk`` edge. The control domain's second stage and its reset output take it as a reset too,
-so the control domain is reset for two ``ctl_clk`` cycles after the divider restarts.
+registered from the last stage. ``ctl_rst_n`` passes two stages clocked by ``ctl_clk``, which is
+too slow to reach the control registers before the stop. A hold in the core domain therefore
+resets the control domain's second stage and its registers. It is set from the first register
+of the divider's chain at the next edge without a rising ``ctl_clk`` edge, so the following
+rising edge, S+2 or S+3, resets the AXI4-Lite slave and its ready and valid outputs are low
+while ``ctl_clk`` is stopped. It is cleared one edge after the edge that restarts ``ctl_clk``,
+so the control domain is reset for two ``ctl_clk`` cycles after the divider restarts. The hold
+never changes at a rising ``ctl_clk`` edge, which would race that edge in zero-delay simulation.
 
 Every reset is synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
 

@@ -341,10 +341,12 @@ module link_stage (
   // Pick the next SIMD after the last one
   function automatic logic [1:0] next_simd(input logic [3:0] request, input logic [1:0] last);
     logic [1:0] pick;
+    logic [1:0] candidate;
     pick = last;
     for (int k = 4; k >= 1; k--) begin
-      if (request[2'(int'(last) + k)]) begin
-        pick = 2'(int'(last) + k);
+      candidate = last + k[1:0];
+      if (request[candidate]) begin
+        pick = candidate;
       end
     end
     return pick;

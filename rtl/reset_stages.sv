@@ -4,6 +4,7 @@ module reset_stages (
   input  logic clk,
   input  logic ctl_clk,
   input  logic ctl_phase,
+  input  logic both_low,
   input  logic stop,
   input  logic rst_n,
   input  logic ctl_rst_n,
@@ -13,7 +14,9 @@ module reset_stages (
 );
 
   logic core_stage;
-  logic both_low;
+  logic hold_entry;
+  logic stop_delayed;
+  logic hold_release;
   logic hold;
   logic ctl_stage1;
   logic ctl_stage2;
@@ -39,12 +42,22 @@ module reset_stages (
   end
 
   // Hold while both resets are low
-  // hold reads the divider's registered stop, so it rises at the edge that stops ctl_clk and
-  // falls one edge after the restart edge. It never changes at a ctl_clk edge.
+  // hold changes only at clk edges without a rising ctl_clk edge, as core_up does. hold_entry
+  // takes the divider's both_low, which rises at least two such edges before ctl_clk stops, so
+  // one ctl_clk edge resets the domain before the stop. hold_release reads the divider's stop
+  // and falls one edge after the restart edge.
   always_ff @(posedge clk) begin
-    both_low <= stop;
-    hold     <= stop || both_low;
+    if (!ctl_phase || stop) begin
+      hold_entry <= both_low;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    stop_delayed <= stop;
+    hold_release <= stop || stop_delayed;
+  end
+
+  assign hold = hold_entry || hold_release;
 
   // Stage the control reset on ctl_clk
   always_ff @(posedge ctl_clk) begin

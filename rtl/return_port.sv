@@ -22,6 +22,7 @@ module return_port (
     output logic [3:0]           write_request,
     input  logic [3:0]           read_grant,
     input  logic [3:0]           write_grant,
+    input  logic [3:0]           row_written,
     input  logic [3:0][511:0]    bank_data,
     output logic [6:0]           hold_reg,
     output logic [511:0]         hold_data,
@@ -38,6 +39,7 @@ module return_port (
     logic [15:0]     hold_mask;
     logic            hold_partial;
     logic            hold_merged;
+    logic            merge_stale;
     logic            merge_capture;
     logic            hold_clear;
     logic [6:0]      next_reg;
@@ -60,6 +62,11 @@ module return_port (
     assign read_granted = |read_grant;
     assign write_granted = |write_grant;
 
+    // Read the old row again after a write of that row
+    // A debug write can land between the old-row read and the quarter's write, and the merged
+    // row would then put the lanes outside the mask back to their earlier value.
+    assign merge_stale = |(row_written & bank_hot);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             hold_valid <= 1'b0;
@@ -69,7 +76,7 @@ module return_port (
             iss_ret_done <= 1'b0;
         end else begin
             hold_valid <= take | (hold_valid & ~write_granted);
-            hold_merged <= ~take & (hold_merged | merge_capture);
+            hold_merged <= ~take & ~merge_stale & (hold_merged | merge_capture);
             merge_capture <= read_granted;
             ret_ready <= ~take & ~(hold_valid & ~write_granted);
             iss_ret_done <= write_granted;

@@ -36,6 +36,7 @@ module simd_bank #(
     input  logic [511:0]                        hold_data,
     output logic                                hold_read_grant,
     output logic                                hold_write_grant,
+    output logic                                hold_row_written,
 
     input  logic                                store_read_request,
     input  logic [6:0]                          store_reg,
@@ -117,6 +118,9 @@ module simd_bank #(
     assign hold_read_grant = free_slot & hold_read_request;
     assign store_read_grant = free_slot & ~hold_read_request & store_read_request;
     assign hold_write_grant = write_slot & ~write_valid & hold_write_request;
+
+    // Flag a write of the held quarter's row
+    assign hold_row_written = write_slot & write_valid & (write_dst == hold_reg);
 
     // Drive the macros
     assign read_access = busy_now | hold_read_grant | store_read_grant;

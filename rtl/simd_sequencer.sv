@@ -198,6 +198,7 @@ module simd_sequencer #(
             plan_use[0] <= 3'b000;
             plan_scalar[0] <= 3'b000;
             plan_busy[0] <= 3'b000;
+            plan_bypass[0] <= 3'b000;
             plan_debug[0] <= 1'b0;
             plan_write[0] <= 1'b0;
         end else if (window_start) begin
@@ -205,6 +206,7 @@ module simd_sequencer #(
             plan_use[0] <= new_use;
             plan_scalar[0] <= new_scalar;
             plan_busy[0] <= new_busy;
+            plan_bypass[0] <= new_bypass;
             plan_debug[0] <= debug_go;
             plan_write[0] <= new_write;
         end
@@ -216,7 +218,6 @@ module simd_sequencer #(
             plan_row[0] <= new_row;
             plan_slot0_row[0] <= new_slot0_row;
             plan_address[0] <= new_address;
-            plan_bypass[0] <= new_bypass;
             plan_debug_bank[0] <= dbg_bank;
             plan_dst[0] <= iss_dst;
             mask_stage0 <= iss_mask;

@@ -111,6 +111,7 @@ module vrf_simd #(
     logic [3:0]                               hold_write_request;
     logic [3:0]                               hold_read_grant;
     logic [3:0]                               hold_write_grant;
+    logic [3:0]                               hold_row_written;
     logic [6:0]                               hold_reg;
     logic [511:0]                             hold_data;
     logic                                     hold_wait;
@@ -228,6 +229,7 @@ module vrf_simd #(
         .hold_data          (hold_data),
         .hold_read_grant    (hold_read_grant[0]),
         .hold_write_grant   (hold_write_grant[0]),
+        .hold_row_written   (hold_row_written[0]),
         .store_read_request (store_read_request[0]),
         .store_reg          (store_reg),
         .store_read_grant   (store_read_grant[0]),
@@ -268,6 +270,7 @@ module vrf_simd #(
         .hold_data          (hold_data),
         .hold_read_grant    (hold_read_grant[1]),
         .hold_write_grant   (hold_write_grant[1]),
+        .hold_row_written   (hold_row_written[1]),
         .store_read_request (store_read_request[1]),
         .store_reg          (store_reg),
         .store_read_grant   (store_read_grant[1]),
@@ -308,6 +311,7 @@ module vrf_simd #(
         .hold_data          (hold_data),
         .hold_read_grant    (hold_read_grant[2]),
         .hold_write_grant   (hold_write_grant[2]),
+        .hold_row_written   (hold_row_written[2]),
         .store_read_request (store_read_request[2]),
         .store_reg          (store_reg),
         .store_read_grant   (store_read_grant[2]),
@@ -348,6 +352,7 @@ module vrf_simd #(
         .hold_data          (hold_data),
         .hold_read_grant    (hold_read_grant[3]),
         .hold_write_grant   (hold_write_grant[3]),
+        .hold_row_written   (hold_row_written[3]),
         .store_read_request (store_read_request[3]),
         .store_reg          (store_reg),
         .store_read_grant   (store_read_grant[3]),
@@ -399,6 +404,7 @@ module vrf_simd #(
         .write_request (hold_write_request),
         .read_grant    (hold_read_grant),
         .write_grant   (hold_write_grant),
+        .row_written   (hold_row_written),
         .bank_data     (read_data),
         .hold_reg      (hold_reg),
         .hold_data     (hold_data),

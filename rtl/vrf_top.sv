@@ -197,6 +197,7 @@ module vrf_top (
   logic              core_up;
   logic              ctl_domain_rst_n;
   logic              ctl_stop;
+  logic              ctl_both_low;
 
   // Operations to the partitions
   logic [3:0]        op_valid;
@@ -340,6 +341,7 @@ module vrf_top (
     .rst_n    (rst_n),
     .ctl_rst_n(ctl_rst_n),
     .test_mode(test_mode),
+    .both_low (ctl_both_low),
     .stop     (ctl_stop),
     .ctl_clk  (ctl_clk),
     .ctl_phase(ctl_phase)
@@ -349,6 +351,7 @@ module vrf_top (
     .clk             (clk),
     .ctl_clk         (ctl_clk),
     .ctl_phase       (ctl_phase),
+    .both_low        (ctl_both_low),
     .stop            (ctl_stop),
     .rst_n           (rst_n),
     .ctl_rst_n       (ctl_rst_n),

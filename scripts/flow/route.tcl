@@ -42,10 +42,11 @@ if {![string is integer -strict $passes] || $passes < 1 || $passes > 64} {
     error "route: ROUTE_PASSES must be a count of passes from 1 to 64, not '$passes'"
 }
 puts "route: $passes detailed passes"
-# Route on the flow's 8 threads
+# Route on 12 threads
 # The router's memory grows with the routed work to about 45 GB on this partition, whatever the
-# thread count or the allocator's arenas (run 30), so no second router fits beside it. Eight
-# threads leave cores for placement and global route runs.
+# thread count or the allocator's arenas (run 30), so nothing of size runs beside it, and 12 of
+# the 15 cores go to it.
+set_thread_count 12
 detailed_route -output_drc $reports/10_route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter [expr {$passes - 1}] -save_guide_updates -verbose 1
 check_antennas -report_file $reports/10_antenna.rpt

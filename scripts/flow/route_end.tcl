@@ -10,6 +10,9 @@ check_routed [ord::get_db_block] 10_route
 set passes [route_end_passes]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+
+# Route on the routing stage's 12 threads
+set_thread_count 12
 route_to_end $reports/10_2_route_end_drc.rpt $passes
 check_antennas -report_file $reports/10_2_antenna.rpt
 
