@@ -23,6 +23,10 @@ check_placement -verbose
 # The global route still overflows, so the router stops after its first pass and the violations
 # it leaves are reported rather than searched out for hours, as in the partition.
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Route on 12 threads
+# The top is routed after the partition's router has ended, so it has the machine to itself.
+set_thread_count 12
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter 1 -save_guide_updates -verbose 1
 puts "detail_route: detailed route after [expr {[clock seconds] - $stage_start}] s"
 check_antennas -report_file $reports/5_antenna.rpt
