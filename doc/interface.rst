@@ -341,11 +341,12 @@ it and every field unchanged until the transfer.
      - 512
      - Lane data.
 
-A load return quarter writes the lanes under its mask and leaves the others unchanged. It is
-written within 16 windows (64 cycles) of its transfer once the issuer keeps rule 6, and its
-SIMD then pulses ``iss{s}_ret_done``. Return quarters to one SIMD are written in the order in
-which they were taken from one link. Quarters from the two links to one SIMD may be written in either order;
-where both write one lane of one register, the outcome is free.
+A load return quarter writes the lanes under its mask and leaves the others unchanged, and its SIMD
+then pulses ``iss{s}_ret_done``. The pulse comes within 52 windows (208 cycles) of the quarter's
+transfer, whatever quarters are ahead of it, as long as rule 6 is kept on every SIMD. Return
+quarters to one SIMD are written in the order in which they were taken from one link. Quarters from
+the two links to one SIMD may be written in either order; where both write one lane of one
+register, the outcome is free.
 
 The store channel of each link carries the stores whose ``link`` selects it. Each store sends its
 four quarters in quarter order, and the stores of one SIMD leave in issue order. Stores of

@@ -313,6 +313,54 @@ With one staging row, every operation with a partial write takes two windows (is
 and full-mask operations of one to three sources run one a window. The sustained workload of
 the testbench measures 4.0 cycles per operation on every SIMD, which meets the limit of 4.0.
 
+Load return bound
+~~~~~~~~~~~~~~~~~
+
+A return quarter is counted from the edge T at which its link takes it to its ``iss_ret_done``
+pulse at the top port. It passes the link's return register, the row bus register and the
+partition's holding register, and only the holding register waits for slots. A quarter taken
+into the holding register at edge H is written as follows while the issuer keeps rule 6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - step
+     - cycles, at most
+   * - from H to the next window start
+     - 3
+   * - four windows counted, ``iss_slot_wait`` high in the partition
+     - 13
+   * - the top's report register, then the next strobe
+     - 2
+   * - three more windows filled, the fourth strobe left empty
+     - 12
+   * - from that strobe to the write slot of bank q that it frees (13 + q)
+     - 16
+   * - the write, then the pulse through the top's report register
+     - 2
+   * - stay in the holding register, H to the pulse
+     - 48
+
+A vector debug write to the same bank takes the slot freed by the first of the three empty
+windows it needs, and the quarter then takes the one freed by the second, 4 cycles later, so the
+stay is at most 52 cycles (13 windows). The hold behind operations captured before the quarter
+ends 18 cycles after T at the latest, before any of these slots. The holding register is free
+after the write and takes the next quarter from the row bus at the edge that begins the pulse
+cycle, so every quarter ahead of a quarter in its holding register adds at most one stay.
+
+A link's return register takes a quarter only when it is empty. Ahead of the quarter can be the
+quarter on its row bus, one quarter of the other link, since the bus alternates between the
+links, and the quarters in the two holding registers of the row. The other link's quarter goes
+first only when the bus quarter came from the quarter's own link. The bus loaded it no earlier
+than the edge at which the holding register took the quarter before it, so that one was taken at
+T-1 at the latest. In the worst case the bus quarter and the other link's quarter are for the
+quarter's own SIMD, whose holding register is full, and four stays end with the pulse by cycle
+C(T - 1 + 4 x 52) = C(T + 207), within 52 windows (208 cycles) of the transfer. Quarters
+for the row partner pass its own holding register and add less, provided its issuer keeps rule
+6 too. Without debug writes, the third quarter of a burst on one link waits behind two and is
+written by C(T - 1 + 3 x 48) = C(T + 143).
+
 Outlines
 ~~~~~~~~
 
