@@ -141,8 +141,9 @@ The issue port is valid only. You must keep these rules:
    ``iss{s}_st_done`` pulse.
 4. Do not write the data register of an outstanding store.
 5. Between a load request and the ``iss{s}_ret_done`` pulse of its last quarter, do not issue an
-   operation that reads or writes the load's destination register. Operations issued before the
-   load request are carried out before the return is written, however soon it arrives.
+   operation that reads or writes the load's destination register. An operation driven in or
+   before the cycle in which a return quarter is transferred is carried out before the quarter
+   is written.
 6. While ``iss{s}_slot_wait`` is high, leave at least one window of every four without an
    operation.
 7. While ``iss{s}_dbg_wait`` is high, leave three consecutive windows without an operation
@@ -523,8 +524,8 @@ Collisions
    * - operation and later operation on one register
      - Issue order, by forwarding and bypass.
    * - load return and an operation on its register
-     - Excluded by issue rule 5. An operation captured after the ``iss{s}_ret_done`` pulse of the
-       return sees it.
+     - Excluded by issue rule 5. An operation driven in the cycle of the return's
+       ``iss{s}_ret_done`` pulse or later sees it.
    * - memory and LDS returns to one SIMD and bank
      - Written one at a time. Order free between the links, in order within a link.
    * - debug access and an operation on one vector register
