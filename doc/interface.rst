@@ -149,6 +149,9 @@ The issue port is valid only. You must keep these rules:
 7. While ``iss{s}_dbg_wait`` is high, leave three consecutive windows without an operation
    within the next 16 windows.
 
+In rules 6 and 7, the second window of a two-window operation counts as a window without an
+operation.
+
 An operation that breaks rule 1 by its cadence or rule 2 or 3 is dropped and counted in the
 SIMD's ``DROPS`` register. An operation driven while ``iss{s}_active`` is low is ignored and not
 counted. The outcome of breaking rules 4 to 7 is undefined for the registers involved (rules 4
@@ -419,7 +422,8 @@ Debug accesses
 Accesses to scalar and vector registers are debug accesses. A scalar register debug access uses
 a cycle in which neither an operation nor the scalar unit uses that SIMD's scalar memory. A
 vector register debug access needs a window W of its SIMD such that W and the two windows before
-it carry no operation. The SIMD raises ``iss{s}_dbg_wait`` while such an access waits, and the
+it are without an operation. The second window of a two-window operation counts as a window
+without an operation. The SIMD raises ``iss{s}_dbg_wait`` while such an access waits, and the
 issuer must leave the windows (rule 7). The access reads, and for a write changes, one lane in W.
 It is ordered after every operation issued before W and before every operation issued after W.
 
