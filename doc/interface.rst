@@ -138,7 +138,8 @@ The issue port is valid only. You must keep these rules:
    one staging row (``STAGING_ROWS`` = 1), every operation with a partial write takes two
    windows.
 3. At most four stores may be outstanding. A store is outstanding from its issue until its
-   ``iss{s}_st_done`` pulse.
+   ``iss{s}_st_done`` pulse. A store driven in the cycle of that pulse no longer counts the store
+   that the pulse ends.
 4. Do not write the data register of an outstanding store.
 5. Between a load request and the ``iss{s}_ret_done`` pulse of its last quarter, do not issue an
    operation that reads or writes the load's destination register. An operation driven in or
