@@ -110,7 +110,9 @@ One set of these ports exists for each SIMD, with ``{s}`` from 0 to 3.
    * - ``iss{s}_st_done``
      - out
      - 1
-     - One pulse for each store whose four quarters have left the SIMD.
+     - One pulse for each store, in cycle C(X+1), where X is the edge at which quarter 3 of the
+       store leaves the SIMD. That quarter may still wait in the link's output buffer, so the
+       pulse can come before the link transfers it.
 
 An ALU operation gives operand k as follows:
 
@@ -354,13 +356,16 @@ the two links to one SIMD may be written in either order; where both write one l
 register, the outcome is free.
 
 The store channel of each link carries the stores whose ``link`` selects it. Each store sends its
-four quarters in quarter order, and the stores of one SIMD leave in issue order. Stores of
-different SIMDs on one link may interleave quarter by quarter. Once ``*_st_valid`` is high, the
-block holds it and every field until the transfer, however long ``*_st_ready`` stays low. A SIMD
-sends one store quarter every five cycles at most, so a store takes at least 20 cycles. Once
-the link takes a quarter, the next quarter of the store is offered within 16 windows, however
-busy the SIMD is, as long as the issuer keeps rule 6. A store waiting for read slots raises
-``iss{s}_slot_wait`` like a load return.
+four quarters in quarter order, and the stores of one SIMD leave the SIMD in issue order. A store
+on one link can be transferred while up to two quarters of an earlier store of that SIMD still wait
+in the other link's two-entry output buffer. Stores of different SIMDs on one link may interleave
+quarter by quarter. Once ``*_st_valid`` is high, the block holds it and every field until the
+transfer, however long ``*_st_ready`` stays low. A SIMD sends one store quarter into a link's
+output buffer every five cycles at most, so a store takes at least 20 cycles to leave the SIMD.
+After a stall, the buffer can send two quarters of one SIMD in consecutive cycles. Once the link
+takes a quarter, the next quarter of the store is offered on the link within 16 windows, as long as
+the link takes every quarter offered and the issuer keeps rule 6. A store waiting for read slots
+raises ``iss{s}_slot_wait`` like a load return.
 
 Returns and stores for SIMD 0 and 1 share one path through the block, and those for SIMD 2 and
 3 another. A long stall on one store link therefore holds back the stores of the SIMDs that wait
