@@ -265,10 +265,11 @@ Scalar unit port
      - 32
      - Read data.
 
-Requests are carried out in order, one per cycle at most. Each SIMD's scalar registers sit in
-one single-port memory, which an operation of that SIMD reads at edge E1 when one of its used
-operands takes the scalar. That read wins, and a request to the same SIMD waits one cycle. A read
-is answered with ``sclr_rvalid`` at least two cycles after it was taken. Writes are not answered.
+Requests are carried out in order, one per cycle at most. Each SIMD's scalar registers sit in one
+single-port memory, which an operation of that SIMD reads at edge E1 when one of its used operands
+takes the scalar. That read wins, and a request to the same SIMD waits one cycle. A read taken at
+edge T is answered in cycle C(T+2), or in C(T+3) when an operation of the same SIMD reads the
+scalar memory at edge T+1. Writes are not answered.
 
 Two accesses to one scalar register take effect in the order in which they reach the memory,
 which is one to three cycles after the scalar unit request is taken. A scalar unit write taken
