@@ -382,9 +382,10 @@ Its signals are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[17:0]``, ``axi_aw
 ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``,
 with the usual AXI4-Lite meaning. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
-The slave carries out one access at a time. When a read and a write are both waiting, the read
-goes first. Each access completes with OKAY (0), SLVERR (2) or DECERR (3). A read that does not
-complete with OKAY returns zero data.
+The slave carries out one access at a time. From the ``ctl_clk`` edge after the previous response
+is taken, the slave starts a read at an edge where ``axi_arvalid`` is high, and otherwise a write
+once ``axi_awvalid`` and ``axi_wvalid`` are both high. Each access completes with OKAY (0), SLVERR
+(2) or DECERR (3). A read that does not complete with OKAY returns zero data.
 
 ``ctl_clk`` is not a port. The output ``ctl_phase`` is high in every ``clk`` cycle that ends on
 a rising edge of ``ctl_clk``, so a master clocked by ``clk`` can drive and sample the AXI4-Lite
