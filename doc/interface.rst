@@ -412,7 +412,7 @@ Address map
      - read
      - ``DROPS`` of SIMD s: bits 15 to 0 count dropped operations, bits 31 to 16 count result
        errors. Both saturate at 0xFFFF. A core reset clears them and a control reset alone
-       does not.
+       does not, nor does it stop the counting.
    * - 0x01000 + 0x400s + 4i
      - read, write
      - Scalar register s\ *i* of SIMD s.
