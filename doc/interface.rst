@@ -435,10 +435,11 @@ without an operation. The SIMD raises ``iss{s}_dbg_wait`` while such an access w
 issuer must leave the windows (rule 7). The access reads, and for a write changes, one lane in W.
 It is ordered after every operation issued before W and before every operation issued after W.
 
-A debug access completes with SLVERR and has no effect when:
+A debug access starts at the ``ctl_clk`` edge of its address handshake. It completes with
+SLVERR and has no effect when:
 
 - it has waited 128 windows (512 ``clk`` cycles) for its slots;
-- the core clock domain, or the target SIMD, is in reset when the access starts;
+- ``STATUS`` at that edge shows the core domain or the target SIMD in reset;
 - the core clock domain is reset while the access waits.
 
 A debug access therefore never hangs the port, and no access is dropped without a response.
