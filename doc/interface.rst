@@ -521,9 +521,9 @@ register stages. In the first reset after power-up, every output is therefore un
 the cycle that this section gives for it, and the store valids and ``sclr_rvalid`` can be high
 in C(X) and C(X+1) with no transfer behind them. Receivers must ignore them until C(X+2).
 
-Where ``rst_n`` is first sampled high at edge R, the scalar unit and link ports accept transfers
-from edge R+3 on, and ``iss{s}_active`` rises in cycle C(R+5). No port accepts a transfer while
-the logic behind it is in reset.
+Where ``rst_n`` is first sampled high at edge R, ``sclr_ready``, ``mem_ret_ready`` and
+``lds_ret_ready`` are high from cycle C(R+2), and ``iss{s}_active`` rises in cycle C(R+5). No port
+accepts a transfer while the logic behind it is in reset.
 
 Collisions
 ----------
