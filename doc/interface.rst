@@ -496,6 +496,8 @@ Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``ctl_rst_n`` low for at le
 one domain leaves the other running:
 
 - **Core reset alone.** Operations, returns, stores and scalar unit requests in flight are lost.
+  The lanes that an operation or a load return quarter lost in the reset writes, and the lane of
+  a vector debug write cut off by it, are undefined, and every other lane keeps its value.
   The AXI4-Lite slave keeps working, and every debug access completes with SLVERR. ``ctl_clk``
   and ``ctl_phase`` keep their phase.
 - **Control reset alone.** The AXI4-Lite slave drops its access in flight and keeps every ready
