@@ -611,7 +611,8 @@ buffers and no logic.
    * - ``dbg_req``, ``dbg_write``, ``dbg_reg``, ``dbg_lane``, ``dbg_wdata``
      - in
      - 1, 1, 7, 6, 32
-     - Vector register debug request, held high until ``dbg_ack``.
+     - Vector register debug request, held high until ``dbg_ack``, and low for at least one
+       cycle before the next request.
    * - ``dbg_ack``, ``dbg_err``, ``dbg_rdata``
      - out
      - 1, 1, 32
