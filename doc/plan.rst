@@ -358,8 +358,8 @@ T-1 at the latest. In the worst case the bus quarter and the other link's quarte
 quarter's own SIMD, whose holding register is full, and four stays end with the pulse by cycle
 C(T - 1 + 4 x 52) = C(T + 207), within 52 windows (208 cycles) of the transfer. Quarters
 for the row partner pass its own holding register and add less, provided its issuer keeps rule
-6 too. Without debug writes, the third quarter of a burst on one link waits behind two and is
-written by C(T - 1 + 3 x 48) = C(T + 143).
+6 too. Without debug writes, the third quarter of a burst on one link waits behind two, and its
+pulse comes by C(T - 1 + 3 x 48) = C(T + 143).
 
 Outlines
 ~~~~~~~~
