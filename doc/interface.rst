@@ -110,7 +110,9 @@ One set of these ports exists for each SIMD, with ``{s}`` from 0 to 3.
    * - ``iss{s}_st_done``
      - out
      - 1
-     - One pulse for each store whose four quarters have left the SIMD.
+     - One pulse for each store, in cycle C(X+1), where X is the edge at which quarter 3 of the
+       store leaves the SIMD. That quarter may still wait in the link's output buffer, so the
+       pulse can come before the link transfers it.
 
 An ALU operation gives operand k as follows:
 
@@ -138,15 +140,20 @@ The issue port is valid only. You must keep these rules:
    one staging row (``STAGING_ROWS`` = 1), every operation with a partial write takes two
    windows.
 3. At most four stores may be outstanding. A store is outstanding from its issue until its
-   ``iss{s}_st_done`` pulse.
+   ``iss{s}_st_done`` pulse. A store driven in the cycle of that pulse no longer counts the store
+   that the pulse ends.
 4. Do not write the data register of an outstanding store.
 5. Between a load request and the ``iss{s}_ret_done`` pulse of its last quarter, do not issue an
-   operation that reads or writes the load's destination register. Operations issued before the
-   load request are carried out before the return is written, however soon it arrives.
+   operation that reads or writes the load's destination register. An operation driven in or
+   before the cycle in which a return quarter is transferred is carried out before the quarter
+   is written.
 6. While ``iss{s}_slot_wait`` is high, leave at least one window of every four without an
    operation.
 7. While ``iss{s}_dbg_wait`` is high, leave three consecutive windows without an operation
    within the next 16 windows.
+
+In rules 6 and 7, the second window of a two-window operation counts as a window without an
+operation.
 
 An operation that breaks rule 1 by its cadence or rule 2 or 3 is dropped and counted in the
 SIMD's ``DROPS`` register. An operation driven while ``iss{s}_active`` is low is ignored and not
@@ -258,10 +265,11 @@ Scalar unit port
      - 32
      - Read data.
 
-Requests are carried out in order, one per cycle at most. Each SIMD's scalar registers sit in
-one single-port memory, which an operation of that SIMD reads at edge E1 when one of its used
-operands takes the scalar. That read wins, and a request to the same SIMD waits one cycle. A read
-is answered with ``sclr_rvalid`` at least two cycles after it was taken. Writes are not answered.
+Requests are carried out in order, one per cycle at most. Each SIMD's scalar registers sit in one
+single-port memory, which an operation of that SIMD reads at edge E1 when one of its used operands
+takes the scalar. That read wins, and a request to the same SIMD waits one cycle. A read taken at
+edge T is answered in cycle C(T+2), or in C(T+3) when an operation of the same SIMD reads the
+scalar memory at edge T+1. Writes are not answered.
 
 Two accesses to one scalar register take effect in the order in which they reach the memory,
 which is one to three cycles after the scalar unit request is taken. A scalar unit write taken
@@ -341,20 +349,24 @@ it and every field unchanged until the transfer.
      - 512
      - Lane data.
 
-A load return quarter writes the lanes under its mask and leaves the others unchanged. It is
-written within 16 windows (64 cycles) of its transfer once the issuer keeps rule 6, and its
-SIMD then pulses ``iss{s}_ret_done``. Return quarters to one SIMD are written in the order in
-which they were taken from one link. Quarters from the two links to one SIMD may be written in either order;
-where both write one lane of one register, the outcome is free.
+A load return quarter writes the lanes under its mask and leaves the others unchanged, and its SIMD
+then pulses ``iss{s}_ret_done``. The pulse comes within 52 windows (208 cycles) of the quarter's
+transfer, whatever quarters are ahead of it, as long as rule 6 is kept on every SIMD. Return
+quarters to one SIMD are written in the order in which they were taken from one link. Quarters from
+the two links to one SIMD may be written in either order; where both write one lane of one
+register, the outcome is free.
 
 The store channel of each link carries the stores whose ``link`` selects it. Each store sends its
-four quarters in quarter order, and the stores of one SIMD leave in issue order. Stores of
-different SIMDs on one link may interleave quarter by quarter. Once ``*_st_valid`` is high, the
-block holds it and every field until the transfer, however long ``*_st_ready`` stays low. A SIMD
-sends one store quarter every five cycles at most, so a store takes at least 20 cycles. Once
-the link takes a quarter, the next quarter of the store is offered within 16 windows, however
-busy the SIMD is, as long as the issuer keeps rule 6. A store waiting for read slots raises
-``iss{s}_slot_wait`` like a load return.
+four quarters in quarter order, and the stores of one SIMD leave the SIMD in issue order. A store
+on one link can be transferred while up to two quarters of an earlier store of that SIMD still wait
+in the other link's two-entry output buffer. Stores of different SIMDs on one link may interleave
+quarter by quarter. Once ``*_st_valid`` is high, the block holds it and every field until the
+transfer, however long ``*_st_ready`` stays low. A SIMD sends one store quarter into a link's
+output buffer every five cycles at most, so a store takes at least 20 cycles to leave the SIMD.
+After a stall, the buffer can send two quarters of one SIMD in consecutive cycles. Once the link
+takes a quarter, the next quarter of the store is offered on the link within 16 windows, as long as
+the link takes every quarter offered and the issuer keeps rule 6. A store waiting for read slots
+raises ``iss{s}_slot_wait`` like a load return.
 
 Returns and stores for SIMD 0 and 1 share one path through the block, and those for SIMD 2 and
 3 another. A long stall on one store link therefore holds back the stores of the SIMDs that wait
@@ -370,9 +382,10 @@ Its signals are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[17:0]``, ``axi_aw
 ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``,
 with the usual AXI4-Lite meaning. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
-The slave carries out one access at a time. When a read and a write are both waiting, the read
-goes first. Each access completes with OKAY (0), SLVERR (2) or DECERR (3). A read that does not
-complete with OKAY returns zero data.
+The slave carries out one access at a time. From the ``ctl_clk`` edge after the previous response
+is taken, the slave starts a read at an edge where ``axi_arvalid`` is high, and otherwise a write
+once ``axi_awvalid`` and ``axi_wvalid`` are both high. Each access completes with OKAY (0), SLVERR
+(2) or DECERR (3). A read that does not complete with OKAY returns zero data.
 
 ``ctl_clk`` is not a port. The output ``ctl_phase`` is high in every ``clk`` cycle that ends on
 a rising edge of ``ctl_clk``, so a master clocked by ``clk`` can drive and sample the AXI4-Lite
@@ -399,7 +412,7 @@ Address map
      - read
      - ``DROPS`` of SIMD s: bits 15 to 0 count dropped operations, bits 31 to 16 count result
        errors. Both saturate at 0xFFFF. A core reset clears them and a control reset alone
-       does not.
+       does not, nor does it stop the counting.
    * - 0x01000 + 0x400s + 4i
      - read, write
      - Scalar register s\ *i* of SIMD s.
@@ -417,14 +430,16 @@ Debug accesses
 Accesses to scalar and vector registers are debug accesses. A scalar register debug access uses
 a cycle in which neither an operation nor the scalar unit uses that SIMD's scalar memory. A
 vector register debug access needs a window W of its SIMD such that W and the two windows before
-it carry no operation. The SIMD raises ``iss{s}_dbg_wait`` while such an access waits, and the
+it are without an operation. The second window of a two-window operation counts as a window
+without an operation. The SIMD raises ``iss{s}_dbg_wait`` while such an access waits, and the
 issuer must leave the windows (rule 7). The access reads, and for a write changes, one lane in W.
 It is ordered after every operation issued before W and before every operation issued after W.
 
-A debug access completes with SLVERR and has no effect when:
+A debug access starts at the ``ctl_clk`` edge of its address handshake. It completes with
+SLVERR and has no effect when:
 
 - it has waited 128 windows (512 ``clk`` cycles) for its slots;
-- the core clock domain, or the target SIMD, is in reset when the access starts;
+- ``STATUS`` at that edge shows the core domain or the target SIMD in reset;
 - the core clock domain is reset while the access waits.
 
 A debug access therefore never hangs the port, and no access is dropped without a response.
@@ -481,6 +496,8 @@ Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``ctl_rst_n`` low for at le
 one domain leaves the other running:
 
 - **Core reset alone.** Operations, returns, stores and scalar unit requests in flight are lost.
+  The lanes that an operation or a load return quarter lost in the reset writes, and the lane of
+  a vector debug write cut off by it, are undefined, and every other lane keeps its value.
   The AXI4-Lite slave keeps working, and every debug access completes with SLVERR. ``ctl_clk``
   and ``ctl_phase`` keep their phase.
 - **Control reset alone.** The AXI4-Lite slave drops its access in flight and keeps every ready
@@ -509,9 +526,9 @@ register stages. In the first reset after power-up, every output is therefore un
 the cycle that this section gives for it, and the store valids and ``sclr_rvalid`` can be high
 in C(X) and C(X+1) with no transfer behind them. Receivers must ignore them until C(X+2).
 
-Where ``rst_n`` is first sampled high at edge R, the scalar unit and link ports accept transfers
-from edge R+3 on, and ``iss{s}_active`` rises in cycle C(R+5). No port accepts a transfer while
-the logic behind it is in reset.
+Where ``rst_n`` is first sampled high at edge R, ``sclr_ready``, ``mem_ret_ready`` and
+``lds_ret_ready`` are high from cycle C(R+2), and ``iss{s}_active`` rises in cycle C(R+5). No port
+accepts a transfer while the logic behind it is in reset.
 
 Collisions
 ----------
@@ -525,8 +542,8 @@ Collisions
    * - operation and later operation on one register
      - Issue order, by forwarding and bypass.
    * - load return and an operation on its register
-     - Excluded by issue rule 5. An operation captured after the ``iss{s}_ret_done`` pulse of the
-       return sees it.
+     - Excluded by issue rule 5. An operation driven in the cycle of the return's
+       ``iss{s}_ret_done`` pulse or later sees it.
    * - memory and LDS returns to one SIMD and bank
      - Written one at a time. Order free between the links, in order within a link.
    * - debug access and an operation on one vector register
@@ -597,7 +614,8 @@ buffers and no logic.
    * - ``dbg_req``, ``dbg_write``, ``dbg_reg``, ``dbg_lane``, ``dbg_wdata``
      - in
      - 1, 1, 7, 6, 32
-     - Vector register debug request, held high until ``dbg_ack``.
+     - Vector register debug request, held high until ``dbg_ack``, and low for at least one
+       cycle before the next request.
    * - ``dbg_ack``, ``dbg_err``, ``dbg_rdata``
      - out
      - 1, 1, 32
