@@ -170,10 +170,10 @@ cases are listed apart after the table, since several rows depend on them.
        empty on request had free reads but a busy write slot, so the return never landed.
      - high
      - A partial return reads its old row in any free read slot, merges it in the holding
-       register, and is written in a later free write slot. The bound (16 windows under rule
-       6) is stated.
+       register, and is written in a later free write slot. The bound from the transfer to
+       the pulse under rule 6 is derived in the plan and stated.
      - bench run ``test=slots``, part ``returns``, which prints the longest wait. It fails only
-       a wait over 256 cycles, so the stated bound of 64 cycles is not checked as such.
+       a wait over 256 cycles, so the stated bound of 320 cycles is not checked as such.
    * - 17
      - Window phase unknown to the issuer. Operations five cycles apart read bank 0 in the
        slot of an earlier write and took the wrong quarter of a forwarded result.

@@ -350,8 +350,9 @@ it and every field unchanged until the transfer.
      - Lane data.
 
 A load return quarter writes the lanes under its mask and leaves the others unchanged, and its SIMD
-then pulses ``iss{s}_ret_done``. The pulse comes within 52 windows (208 cycles) of the quarter's
-transfer, whatever quarters are ahead of it, as long as rule 6 is kept on every SIMD. Return
+then pulses ``iss{s}_ret_done``. The pulse comes within 80 windows (320 cycles) of the quarter's
+transfer, whatever quarters are ahead of it, as long as rule 6 is kept on every SIMD, and within
+52 windows (208 cycles) where no vector debug write hits the register of a waiting quarter. Return
 quarters to one SIMD are written in the order in which they were taken from one link. Quarters from
 the two links to one SIMD may be written in either order; where both write one lane of one
 register, the outcome is free.

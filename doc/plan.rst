@@ -348,7 +348,12 @@ into the holding register at edge H is written as follows while the issuer keeps
 
 A vector debug write to the same bank takes the slot freed by the first of the three empty
 windows it needs, and the quarter then takes the one freed by the second, 4 cycles later, so the
-stay is at most 52 cycles (13 windows). The hold behind operations captured before the quarter
+stay is at most 52 cycles (13 windows). Where the debug write is to the quarter's own register
+and lands between the quarter's old-row read and its write, the quarter reads its old row again,
+since the merged row would undo the debug write. It then waits for the next empty window of
+rule 6, at most three filled windows and the empty window's write slot (12 + 16 cycles), so the
+stay is at most 80 cycles (20 windows). The next debug access needs three empty windows of its
+own, so the quarter is written before it and reads its row again at most once. The hold behind operations captured before the quarter
 ends 18 cycles after T at the latest, before any of these slots. The holding register is free
 after the write and takes the next quarter from the row bus at the edge that begins the pulse
 cycle, so every quarter ahead of a quarter in its holding register adds at most one stay.
@@ -360,7 +365,8 @@ first only when the bus quarter came from the quarter's own link. The bus loaded
 than the edge at which the holding register took the quarter before it, so that one was taken at
 T-1 at the latest. In the worst case the bus quarter and the other link's quarter are for the
 quarter's own SIMD, whose holding register is full, and four stays end with the pulse by cycle
-C(T - 1 + 4 x 52) = C(T + 207), within 52 windows (208 cycles) of the transfer. Quarters
+C(T - 1 + 4 x 80) = C(T + 319), within 80 windows (320 cycles) of the transfer, or C(T - 1 +
+4 x 52) = C(T + 207), within 52 windows, where no debug write hits a waiting quarter's register. Quarters
 for the row partner pass its own holding register and add less, provided its issuer keeps rule
 6 too. Without debug writes, the third quarter of a burst on one link waits behind two, and its
 pulse comes by C(T - 1 + 3 x 48) = C(T + 143).
