@@ -4,9 +4,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
+input=${1:-netlist}
 top_netlist=${TOP_NETLIST:-build/vrf_top/1_synth.v}
 simd_netlist=${SIMD_NETLIST:-build/vrf_simd/1_synth.v}
 work=${CHECK_DIR:-build/checks/four_state}
+[[ $input == rtl ]] && work=${CHECK_DIR:-build/checks/four_state_rtl}
 python=${PYTHON_EXE:-python3}
 liberty_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 start=$SECONDS
@@ -15,6 +17,42 @@ fail() {
   echo "four_state: FAIL: $*"
   exit 1
 }
+
+[[ $input == netlist || $input == rtl ]] || fail "unknown input $input, expected netlist or rtl"
+
+# Elaborate the RTL of both levels when asked
+# Yosys reads the RTL with the flow's front end and writes it without optimization, so an
+# undefined value of the RTL, such as a select outside its range, stays x in the simulation.
+if [[ $input == rtl ]]; then
+  command -v yosys > /dev/null || fail "missing tool yosys"
+  mkdir -p "$work"
+  simd_files=$(printf 'rtl/%s.sv ' clock_gate operand_stage return_port select_chain select_register simd_bank \
+               simd_relay simd_sequencer sram_64x256 store_port vrf_simd)
+  top_files=$(ls rtl/*.sv | grep -v '^rtl/vrf_simd\.sv$' | tr '\n' ' ')
+  kit="read_liberty -lib $liberty_dir/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz
+       read_liberty -lib $liberty_dir/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+       read_verilog -sv -lib model/fakeram7_64x256.sv model/fakeram7_256x32.sv"
+  echo "four_state: elaborating the RTL"
+  yosys -m slang -q -l "$work/elaborate_simd.log" -p "$kit
+    read_slang --top vrf_simd $simd_files
+    hierarchy -top vrf_simd
+    proc
+    flatten
+    bwmuxmap
+    opt_clean -purge
+    write_verilog -noattr $work/vrf_simd_rtl.v" > /dev/null || fail "partition not elaborated, see $work/elaborate_simd.log"
+  yosys -m slang -q -l "$work/elaborate_top.log" -p "$kit
+    read_verilog -lib $work/vrf_simd_rtl.v
+    read_slang --top vrf_top $top_files
+    hierarchy -top vrf_top
+    proc
+    flatten
+    bwmuxmap
+    opt_clean -purge
+    write_verilog -noattr $work/vrf_top_rtl.v" > /dev/null || fail "top not elaborated, see $work/elaborate_top.log"
+  top_netlist=$work/vrf_top_rtl.v
+  simd_netlist=$work/vrf_simd_rtl.v
+fi
 
 # Check the inputs
 for file in "$top_netlist" "$simd_netlist" model/fakeram7_64x256.sv model/fakeram7_256x32.sv \
@@ -84,10 +122,14 @@ set -e
 
 # Read the log
 finished=0
+stores=0
 declare -A first_cycle=() last_cycle=() count=()
 while IFS= read -r line; do
-  if [[ $line =~ ^four_state:\ checked ]]; then
+  if [[ $line =~ ^four_state:\ stores\ checked ]]; then
     finished=1
+  elif [[ $line =~ ^store:\ (.*)$ ]]; then
+    stores=$((stores + 1))
+    echo "  store fault: ${BASH_REMATCH[1]}"
   elif [[ $line =~ ^four_state: ]]; then
     :
   elif [[ $line =~ ^unknown:\ cycle\ ([0-9]+)\ ([a-z0-9_]+)\ =\ ([xz])$ ]]; then
@@ -113,4 +155,7 @@ echo "four_state: run time $((SECONDS - start)) s"
 result=PASS
 [[ ${#count[@]} -eq 0 ]] || result=FAIL
 echo "unknown_control_outputs: ${#count[@]} (limit 0) $result"
-[[ $result == PASS ]]
+store_result=PASS
+[[ $stores -eq 0 ]] || store_result=FAIL
+echo "store_faults: $stores (limit 0) $store_result"
+[[ $result == PASS && $store_result == PASS ]]

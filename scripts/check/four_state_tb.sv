@@ -8,6 +8,9 @@ module four_state_tb;
   localparam int CoreResetCycles = 4;
   localparam int ControlResetCycles = 8;
   localparam int RunCycles = 40;
+  // A quarter must follow the store's issue, or the previous quarter's transfer, within 16
+  // windows, the bound that the interface gives for the next quarter of a store.
+  localparam int StoreBound = 64;
 
   // Clocks, resets and test
   logic           clk = 1'b0;
@@ -159,6 +162,103 @@ module four_state_tb;
     check("axi_rvalid", axi_rvalid);
   endtask
 
+  // Drive a store of v8 from SIMD s, or an empty issue port
+  task automatic drive_store(input int s, input logic valid, input logic link);
+    case (s)
+      0: begin iss0_valid = valid; iss0_store = valid; iss0_src0 = 7'd8; iss0_mask = '1; iss0_tag = 8'(s); iss0_link = link; end
+      1: begin iss1_valid = valid; iss1_store = valid; iss1_src0 = 7'd8; iss1_mask = '1; iss1_tag = 8'(s); iss1_link = link; end
+      2: begin iss2_valid = valid; iss2_store = valid; iss2_src0 = 7'd8; iss2_mask = '1; iss2_tag = 8'(s); iss2_link = link; end
+      default: begin iss3_valid = valid; iss3_store = valid; iss3_src0 = 7'd8; iss3_mask = '1; iss3_tag = 8'(s); iss3_link = link; end
+    endcase
+  endtask
+
+  function automatic logic window_of(input int s);
+    case (s)
+      0: return iss0_window;
+      1: return iss1_window;
+      2: return iss2_window;
+      default: return iss3_window;
+    endcase
+  endfunction
+
+  function automatic string link_name(input int link);
+    if (link == 1) return "LDS";
+    return "memory";
+  endfunction
+
+  // Count the store quarters taken on a link at the coming edge
+  int failures = 0;
+  int quarters_taken = 0;
+
+  task automatic watch_links(input int s, input int link, inout int quarters, inout int last);
+    logic valid [2];
+    logic [1:0] simd [2];
+    valid[0] = mem_st_valid;
+    valid[1] = lds_st_valid;
+    simd[0] = mem_st_simd;
+    simd[1] = lds_st_simd;
+    for (int l = 0; l < 2; l++) begin
+      if (valid[l] !== 1'b1) continue;
+      if (l != link || simd[l] !== 2'(s)) begin
+        failures++;
+        $display("store: cycle %0d quarter from SIMD %b on the %s link, while only SIMD %0d stores on the %s link",
+                 cycle, simd[l], link_name(l), s, link_name(link));
+      end else begin
+        quarters++;
+        quarters_taken++;
+        last = cycle;
+      end
+    end
+  endtask
+
+  // Store from one SIMD alone and time its four quarters
+  task automatic store_alone(input int s, input int link);
+    int quarters;
+    int last;
+    int issued;
+    quarters = 0;
+
+    // issue at the window strobe
+    last = cycle;
+    while (window_of(s) !== 1'b1 && cycle - last <= StoreBound) begin
+      @(negedge clk);
+      check_outputs();
+    end
+    if (window_of(s) !== 1'b1) begin
+      failures++;
+      $display("store: cycle %0d SIMD %0d shows no window strobe", cycle, s);
+      return;
+    end
+    drive_store(s, 1'b1, link[0]);
+    issued = cycle;
+    @(negedge clk);
+    check_outputs();
+    drive_store(s, 1'b0, 1'b0);
+
+    // take every quarter offered, with both st_ready inputs held high
+    last = cycle;
+    while (quarters < 4 && cycle - last <= StoreBound) begin
+      watch_links(s, link, quarters, last);
+      @(negedge clk);
+      check_outputs();
+    end
+    if (quarters < 4) begin
+      failures++;
+      $display("store: cycle %0d SIMD %0d on the %s link: %0d of 4 quarters taken, none in the %0d cycles since cycle %0d",
+               cycle, s, link_name(link), quarters, StoreBound, last);
+    end else begin
+      $display("four_state: store from SIMD %0d on the %s link issued in cycle %0d, last quarter taken in cycle %0d",
+               s, link_name(link), issued, last);
+    end
+
+    // let the link settle before the next SIMD
+    repeat (8) begin
+      watch_links(s, link, quarters, last);
+      @(negedge clk);
+      check_outputs();
+    end
+  endtask
+
   // Reset both domains, release them and check every cycle after
   // Inputs change on the falling edge, so every rising edge samples a settled value.
   initial begin
@@ -177,6 +277,13 @@ module four_state_tb;
     end
     $display("four_state: checked %0d control outputs in cycles %0d to %0d, %0d unknown samples",
              samples / RunCycles, cycle - RunCycles + 1, cycle, unknowns);
+
+    // Store from each SIMD alone on each link
+    // The data register was never written, so only the control path is judged here.
+    for (int link = 0; link < 2; link++)
+      for (int s = 0; s < 4; s++) store_alone(s, link);
+    $display("four_state: stores checked up to cycle %0d, %0d quarters taken, %0d store faults, %0d unknown samples",
+             cycle, quarters_taken, failures, unknowns);
     $finish;
   end
 
