@@ -30,9 +30,10 @@
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "instance": "dut.u_simd0",
             "defines": {"STAGING_ROWS": "1"},
-            "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links", "+test=debug",
-                         "+test=resets", "+test=scalar", "+test=random +seed=1", "+test=random +seed=2",
-                         "+test=random +seed=3", "+test=slots", "+test=windows"]},
+            "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links",
+                         "+test=debug+debug_return", "+test=resets", "+test=scalar",
+                         "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=slots",
+                         "+test=windows"]},
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",
   "macros": ["fakeram7_64x256"],

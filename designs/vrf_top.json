@@ -27,9 +27,10 @@
   "bench": {"top": "vrf_top_tb", "files": ["model/vrf_model.sv", "tb/vrf_stimulus.sv", "tb/vrf_top_tb.sv"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "defines": {"STAGING_ROWS": "1"},
-            "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links", "+test=debug",
-                         "+test=resets", "+test=scalar", "+test=random +seed=1", "+test=random +seed=2",
-                         "+test=random +seed=3", "+test=slots", "+test=windows"]},
+            "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links",
+                         "+test=debug+debug_return", "+test=resets", "+test=scalar",
+                         "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=slots",
+                         "+test=windows"]},
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",
   "macros": ["fakeram7_64x256", "fakeram7_256x32", "vrf_simd"],

@@ -420,6 +420,8 @@ module vrf_top_tb;
   int measure_count [4];
   longint quarters_checked = 0;
   longint lanes_compared = 0;
+  bit tally_operands = 0;
+  int operand_misses = 0;
 
   // load returns
   typedef struct packed {
@@ -589,6 +591,7 @@ module vrf_top_tb;
   int axi_vector_count = 8;
   int axi_scalar_lo = 16;
   int axi_scalar_count = 8;
+  longint axi_last_begin = -1;
 
   // addresses
   function automatic bit [17:0] vector_address(int s, int r, int l);
@@ -915,9 +918,16 @@ module vrf_top_tb;
           expected_lane = d.opd.value[q][k][32 * l +: 32];
           actual_lane = actual[k][32 * l +: 32];
           if (d.opd.known[q][k][l]) lanes_compared++;
-          if (d.opd.known[q][k][l] && expected_lane != actual_lane)
-            fail($sformatf("SIMD %0d quarter %0d operand %0d lane %0d: expected %08h, actual %08h (operation issued in cycle %0d)",
-                           s, q, k, 16 * q + l, expected_lane, actual_lane, d.first - 7));
+          if (d.opd.known[q][k][l] && expected_lane != actual_lane) begin
+            if (!tally_operands)
+              fail($sformatf("SIMD %0d quarter %0d operand %0d lane %0d: expected %08h, actual %08h (operation issued in cycle %0d)",
+                             s, q, k, 16 * q + l, expected_lane, actual_lane, d.first - 7));
+            else begin
+              operand_misses++;
+              note($sformatf("SIMD %0d quarter %0d operand %0d lane %0d: expected %08h, actual %08h (operation issued in cycle %0d)",
+                             s, q, k, 16 * q + l, expected_lane, actual_lane, d.first - 7));
+            end
+          end
         end
       for (int l = 0; l < 16; l++) begin
         lane = 16 * q + l;
@@ -1365,6 +1375,7 @@ module vrf_top_tb;
       sdbg_index[t.simd] = 8'(t.index);
     end
     axi_accesses++;
+    axi_last_begin = cycle;
     if (request.write) begin
       axi_wr = t;
       axi_wr_state = 1;
@@ -3218,6 +3229,118 @@ module vrf_top_tb;
     check_drops();
   endtask
 
+  // undo the settings that a test before in the same run may have left
+  function automatic void plain_links();
+    for (int link = 0; link < 2; link++) begin
+      return_idle_percent[link] = 0;
+      st_ready_mode[link] = 0;
+    end
+    axi_ready_percent = 100;
+  endfunction
+
+  // a partial return mask with the given lane clear and at least one lane set
+  function automatic bit [15:0] mask_without(int lane);
+    bit [15:0] mask;
+    mask = 16'(draw.rand32());
+    mask[lane] = 0;
+    if (mask == 16'h0000) mask[(lane + 1) % 16] = 1;
+    return mask;
+  endfunction
+
+  // test=debug_return
+  // Each trial takes a fresh register, so that a lost write shows once. The write is put on the
+  // port from 12 cycles before to 24 cycles after the return quarter is offered, first with the
+  // SIMDs idle and the trial starting in each cycle of the window in turn, then with every SIMD
+  // issuing operations on other registers.
+  task automatic test_debug_return();
+    int s;
+    int r;
+    int q;
+    int l;
+    int spacing;
+    int link;
+    int id;
+    int misses;
+    int lost;
+    int waited;
+    bit busy;
+    bit [15:0] mask;
+    bit [31:0] value;
+    bit [1:0] resp;
+    string spacings;
+    plain_links();
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 16);
+    init_vectors_by_returns(64, 19);
+    for (int t = 0; t < 4; t++) begin
+      mix[t] = make_mix(0, 16);
+      mix[t].percent_issue = 90;
+      mix[t].percent_store = 0;
+    end
+    tally_operands = 1;
+    lost = 0;
+    spacings = "";
+    for (int trial = 0; trial < 2 * 37; trial++) begin
+      spacing = trial % 37 - 12;
+      busy = trial >= 37;
+      s = 3 - trial % 4;
+      r = 64 + trial / 4;
+      link = (trial / 4) % 2;
+      q = draw.urand(4);
+      l = draw.urand(16);
+      mask = mask_without(l);
+      l += 16 * q;
+      if (trial == 0) note("phase: debug writes from 12 cycles before to 24 cycles after a partial return to the same register, SIMDs idle");
+      if (trial == 37) note("phase: the same while every SIMD issues operations on v0 to v15");
+
+      // put the write on the port spacing cycles after the return is offered
+      if (busy) begin
+        random_issue = 4'hF;
+        wait_cycles(draw.urand(8));
+      end else begin
+        wait_strobe_ahead(s);
+        wait_cycles(trial % 4);
+      end
+      if (spacing < 0) begin
+        id = axi_submit(1, vector_address(s, r, l), draw.rand32(), 4'hF);
+        wait_cycles(-spacing);
+        request_return(s, r, link, q, mask);
+      end else begin
+        request_return(s, r, link, q, mask);
+        wait_cycles(spacing);
+        id = axi_submit(1, vector_address(s, r, l), draw.rand32(), 4'hF);
+      end
+      axi_wait(id, resp, value);
+      wait_loads();
+      if (resp != OKAY) fail($sformatf("debug write of v%0d lane %0d of SIMD %0d: response %0d", r, l, s, resp));
+
+      // read every lane of the register back
+      misses = operand_misses;
+      queue_op(s, draw.alu_op(3, 3'b000, 0, r, r, r, 100 + s, '1));
+      waited = 0;
+      while (issue_queue[s].size() > 0) begin
+        @(sampled);
+        waited++;
+        if (waited > 400) fail($sformatf("SIMD %0d: read-back of v%0d not issued", s, r));
+      end
+      wait_cycles(12);
+      if (operand_misses > misses) begin
+        lost++;
+        spacings = {spacings, $sformatf(" %0d", spacing)};
+        note($sformatf("spacing %0d: SIMD %0d v%0d lane %0d written from cycle %0d, quarter %0d mask %04h offered on link %0d in cycle %0d, write lost",
+                       spacing, s, r, l, axi_last_begin, q, mask, link, ret_offer_cycle[link]));
+      end
+      if (trial % 37 == 36) begin
+        note($sformatf("%s: debug write lost at spacings%s", busy ? "SIMDs busy" : "SIMDs idle", (spacings == "") ? " none" : spacings));
+        spacings = "";
+      end
+    end
+    drain("debug writes around returns");
+    tally_operands = 0;
+    report_counts("debug writes around returns");
+    if (lost > 0) fail($sformatf("debug write lost to a partial return of its register in %0d of 74 trials", lost));
+  endtask
+
   // clock from +period_ns
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -3307,19 +3430,33 @@ module vrf_top_tb;
     wait_until_active();
     wait_cycles(8);
 
-    case (test_name)
-      "workload": test_workload();
-      "partial": test_partial();
-      "hazards": test_hazards();
-      "links": test_links();
-      "debug": test_debug();
-      "resets": test_resets();
-      "scalar": test_scalar();
-      "random": test_random();
-      "slots": test_slots();
-      "windows": test_windows();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // run each test of a list such as debug+debug_return in turn
+    begin
+      string name;
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i < test_name.len() && test_name[i] != "+") continue;
+        name = test_name.substr(from, i - 1);
+        from = i + 1;
+        note($sformatf("test %s", name));
+        case (name)
+          "workload": test_workload();
+          "partial": test_partial();
+          "hazards": test_hazards();
+          "links": test_links();
+          "debug": test_debug();
+          "resets": test_resets();
+          "scalar": test_scalar();
+          "random": test_random();
+          "slots": test_slots();
+          "windows": test_windows();
+          "debug_return": test_debug_return();
+          default: fail($sformatf("unknown test %s", name));
+        endcase
+        drain($sformatf("end of test %s", name));
+      end
+    end
 
     drain("end of test");
     report_counts("summary");
