@@ -353,6 +353,7 @@ module vrf_top_tb;
   bit [3:0] ignore_dbg_wait = '0;
   bit [3:0] ignore_slot_wait = '0;
   bit [3:0] junk_when_inactive = '0;
+  bit [3:0] issue_at_reset = '0;
   int break_rule2_percent = 0;
   int off_window_percent = 0;
   bit [2:0] window_history [4];
@@ -773,6 +774,18 @@ module vrf_top_tb;
       first_window_issued[s] = 0;
     end
     active_driven[s] = iss_active[s];
+
+    // drive an operation in the cycle that takes rst_n low, lost with the reset
+    // It reads the last destination in all three operands, so its plan holds bypass selects.
+    if (issue_at_reset[s] && !rst_n && cycle == core_low_edge - 1 && iss_active[s] && iss_window[s]) begin
+      issue_at_reset[s] = 0;
+      op = draw.alu_op(3, 3'b000, 0, last_dst[s], last_dst[s], last_dst[s], last_dst[s], 64'h0000_0000_0000_FFFF);
+      drive_operation(s, op, 1);
+      model.forget(s, op.dst, op.mask);
+      note($sformatf("SIMD %0d: write of v%0d from v%0d under mask %016h driven in the cycle that takes rst_n low",
+                     s, op.dst, op.src0, op.mask));
+      return;
+    end
     if (!rst_n || !iss_active[s]) begin
       if (junk_when_inactive[s] && !iss_active[s] && draw.chance(50)) begin
         iss_valid[s] = 1;
@@ -3341,6 +3354,68 @@ module vrf_top_tb;
     if (lost > 0) fail($sformatf("debug write lost to a partial return of its register in %0d of 74 trials", lost));
   endtask
 
+  // test=reset_return
+  // A SIMD writes v0 to v7 in every window, and the cycle that takes rst_n low carries one more
+  // write at a window strobe. A partial return to a register that no operation touched follows
+  // the reset, and its clear lanes must keep the register's value.
+  task automatic test_reset_return();
+    int s;
+    int r;
+    int q;
+    int link;
+    int misses;
+    int lost;
+    bit [15:0] mask;
+    string trials;
+    plain_links();
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 8);
+    init_vectors_by_returns(120, 8);
+    tally_operands = 1;
+    lost = 0;
+    trials = "";
+    for (int trial = 0; trial < 8; trial++) begin
+      s = trial % 4;
+      r = 120 + trial;
+      link = trial % 2;
+      q = (trial / 2) % 4;
+      mask = mask_without(draw.urand(16));
+      note($sformatf("phase: core reset with SIMD %0d writing v0 to v7, then a return to v%0d quarter %0d mask %04h", s, r, q, mask));
+
+      // write full rows in every window, then reset at a strobe
+      mix[s] = make_mix(0, 8);
+      mix[s].percent_issue = 100;
+      mix[s].percent_store = 0;
+      mix[s].percent_nowrite = 0;
+      mix[s].percent_partial = 0;
+      mix[s].percent_dependent = 80;
+      random_issue = 4'b0001 << s;
+      wait_cycles(40);
+      wait_strobe_ahead(s);
+      random_issue = '0;
+      issue_at_reset = 4'b0001 << s;
+      rst_n_next = 0;
+      wait_cycles(5);
+      rst_n_next = 1;
+      request_return(s, r, link, q, mask);
+      wait_loads();
+      wait_until_active();
+      if (issue_at_reset != '0) fail($sformatf("SIMD %0d: no operation driven in the cycle that took rst_n low", s));
+
+      // read every lane of the register back
+      misses = operand_misses;
+      queue_op(s, draw.alu_op(3, 3'b000, 0, r, r, r, 8 + s, '1));
+      drain("return after a core reset");
+      if (operand_misses > misses) begin
+        lost++;
+        trials = {trials, $sformatf(" %0d", trial)};
+      end
+    end
+    tally_operands = 0;
+    report_counts("returns after core resets");
+    if (lost > 0) fail($sformatf("return after a core reset changed lanes outside its mask in %0d of 8 trials:%s", lost, trials));
+  endtask
+
   // clock from +period_ns
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -3452,6 +3527,7 @@ module vrf_top_tb;
           "slots": test_slots();
           "windows": test_windows();
           "debug_return": test_debug_return();
+          "reset_return": test_reset_return();
           default: fail($sformatf("unknown test %s", name));
         endcase
         drain($sformatf("end of test %s", name));
