@@ -287,6 +287,7 @@ module vrf_top_tb;
 
   // messages
   function automatic void note(string text);
+    if (failed) return;
     $display("[%0d] %s", cycle, text);
   endfunction
 
@@ -306,6 +307,7 @@ module vrf_top_tb;
   longint ctl_low_edge = 1;
   longint ctl_high_edge = -1;
   longint both_high_edge = -1;
+  longint both_low_edge = -1;
   int both_low_cycles = 0;
   int ctl_alone_cycles = 0;
   bit phase_tracking = 0;
@@ -592,6 +594,9 @@ module vrf_top_tb;
   int axi_vector_count = 8;
   int axi_scalar_lo = 16;
   int axi_scalar_count = 8;
+  bit axi_restart_watch = 0;
+  int axi_quiet_faults = 0;
+  int axi_quiet_notes = 0;
   longint axi_last_begin = -1;
 
   // addresses
@@ -1475,7 +1480,8 @@ module vrf_top_tb;
   endtask
 
   task automatic sample_axi();
-    if (!ctl_phase || !ctl_rst_n || !ctl_rst_n_prev || cycle == both_high_edge) return;
+    if (!ctl_phase || !ctl_rst_n || !ctl_rst_n_prev) return;
+    if (cycle == both_high_edge && !axi_restart_watch) return;
 
     // take the responses
     if (axi_rvalid) begin
@@ -1549,6 +1555,27 @@ module vrf_top_tb;
     axi_release(t);
   endfunction
 
+  // check the AXI4-Lite ready and valid outputs while both resets stop ctl_clk
+  // Where both resets are sampled low at edges S to S+3, the control domain takes its reset at
+  // the last rising edge of ctl_clk, S+2 or S+3, and ctl_phase is high from cycle C(S+4) on. It
+  // stays in reset for two ctl_clk cycles after ctl_clk restarts at edge R+1. The five outputs
+  // must therefore be low from cycle C(S+3) to C(R+4), which covers every edge from S+4 to R+5
+  // at which a master clocked by clk samples the port.
+  task automatic sample_axi_quiet();
+    if (!axi_restart_watch || both_low_edge < 0 || cycle < both_low_edge + 3) return;
+    if (both_high_edge > both_low_edge && cycle > both_high_edge + 4) return;
+    if (!(axi_arready || axi_awready || axi_wready || axi_rvalid || axi_bvalid)) return;
+    axi_quiet_faults++;
+    axi_quiet_notes++;
+    if (axi_quiet_notes > 3) return;
+    if (both_high_edge > both_low_edge)
+      note($sformatf("AXI4-Lite output high in cycle C(S+%0d), S = %0d, R = %0d: arready %0d awready %0d wready %0d rvalid %0d bvalid %0d",
+                     cycle - both_low_edge, both_low_edge, both_high_edge, axi_arready, axi_awready, axi_wready, axi_rvalid, axi_bvalid));
+    else
+      note($sformatf("AXI4-Lite output high in cycle C(S+%0d), S = %0d, resets still low: arready %0d awready %0d wready %0d rvalid %0d bvalid %0d",
+                     cycle - both_low_edge, both_low_edge, axi_arready, axi_awready, axi_wready, axi_rvalid, axi_bvalid));
+  endtask
+
   // update the bench when a reset input changes
   task automatic core_reset_begin();
     longint x;
@@ -1609,9 +1636,15 @@ module vrf_top_tb;
 
   task automatic ctl_reset_begin();
     note("control reset asserted");
-    if (axi_rd_state != 0) axi_cut(axi_rd);
+    // A master that watches the restart edge keeps offering a read whose address it has not
+    // seen taken, as it would through a reset of the slave alone.
+    if (axi_restart_watch && axi_rd_state == 1 && !axi_rd.addr_done) begin
+      note("AXI read still offered through the control reset");
+    end else begin
+      if (axi_rd_state != 0) axi_cut(axi_rd);
+      axi_rd_state = 0;
+    end
     if (axi_wr_state != 0) axi_cut(axi_wr);
-    axi_rd_state = 0;
     axi_wr_state = 0;
     axi_r_hold = 0;
     axi_b_hold = 0;
@@ -1638,6 +1671,7 @@ module vrf_top_tb;
       ctl_reset_begin();
     end
     if (!ctl_rst_n && ctl_rst_n_next) ctl_high_edge = cycle + 1;
+    if (!both_before && both_after) both_low_edge = cycle + 1;
     if (both_before && !both_after) both_high_edge = cycle + 1;
     rst_n = rst_n_next;
     ctl_rst_n = ctl_rst_n_next;
@@ -1792,6 +1826,7 @@ module vrf_top_tb;
     sample_done_pulses();
     sample_scalar();
     sample_axi();
+    sample_axi_quiet();
     random_traffic();
     rst_n_prev = rst_n;
     ctl_rst_n_prev = ctl_rst_n;
@@ -3416,6 +3451,119 @@ module vrf_top_tb;
     if (lost > 0) fail($sformatf("return after a core reset changed lanes outside its mask in %0d of 8 trials:%s", lost, trials));
   endtask
 
+  task automatic axi_idle();
+    int waited;
+    waited = 0;
+    while (axi_queue.size() > 0 || axi_rd_state != 0 || axi_wr_state != 0) begin
+      @(sampled);
+      waited++;
+      if (waited > 2000) fail("AXI4-Lite accesses stuck");
+    end
+  endtask
+
+  // Drive both resets low for 10 cycles, and give a read of ID that waits through them 200
+  // cycles from edge R for its response.
+  task automatic axi_through_reset(string what, int read_id, bit keep_driving, inout string faults);
+    longint r_edge;
+    int faults_before;
+    bit answered;
+    bit [1:0] resp;
+    bit [31:0] data;
+    faults_before = axi_quiet_faults;
+    axi_quiet_notes = 0;
+    axi_in_reset = keep_driving;
+    rst_n_next = 0;
+    ctl_rst_n_next = 0;
+    wait_cycles(10);
+    rst_n_next = 1;
+    ctl_rst_n_next = 1;
+    wait_cycles(1);
+    r_edge = both_high_edge;
+    axi_in_reset = 0;
+    answered = 0;
+    while (cycle < r_edge + 200 && !answered) begin
+      @(sampled);
+      answered = axi_resp_of.exists(read_id);
+    end
+    if (answered) begin
+      resp = axi_resp_of[read_id];
+      data = axi_data_of[read_id];
+      axi_resp_of.delete(read_id);
+      axi_data_of.delete(read_id);
+      note($sformatf("%s: S = %0d, R = %0d, read of ID answered with %08h in cycle %0d, outputs high in %0d cycles of C(S+3) to C(R+4)",
+                     what, both_low_edge, r_edge, data, cycle, axi_quiet_faults - faults_before));
+    end else begin
+      note($sformatf("%s: S = %0d, R = %0d, read of ID not answered within 200 cycles of edge R, outputs high in %0d cycles of C(S+3) to C(R+4)",
+                     what, both_low_edge, r_edge, axi_quiet_faults - faults_before));
+      axi_rd_state = 0;
+      axi_r_hold = 0;
+    end
+    if (!answered || axi_quiet_faults > faults_before) faults = {faults, "; ", what};
+    wait_until_active();
+  endtask
+
+  // wait for a condition of the AXI4-Lite master
+  task automatic axi_wait_state(bit write, int state, string what);
+    int waited;
+    waited = 0;
+    while (!(write ? (axi_wr_state == state && axi_bvalid) : (axi_rd_state == state && axi_arvalid))) begin
+      @(sampled);
+      waited++;
+      if (waited > 200) fail($sformatf("AXI4-Lite master: %s not seen", what));
+    end
+  endtask
+
+  // test=axi_reset
+  task automatic test_axi_reset();
+    int id;
+    string faults;
+    string what;
+    if (part_name != "all" && part_name != "read" && part_name != "write")
+      fail($sformatf("unknown part %s of test axi_reset", part_name));
+    plain_links();
+    axi_restart_watch = 1;
+    faults = "";
+
+    if (part_selected("read")) begin
+      note("phase: both resets while a read of ID waits for its address handshake");
+      for (int offset = 0; offset < 4; offset++)
+        for (int keep = 0; keep < 2; keep++) begin
+          axi_idle();
+          wait_cycles(draw.urand(2));
+          id = axi_submit(0, 18'h00000, 0, 0);
+          axi_wait_state(0, 1, "read address on the port");
+          wait_cycles(offset);
+          if (keep) what = $sformatf("read offered %0d cycles before the resets and held through them", offset);
+          else what = $sformatf("read offered %0d cycles before the resets and again after them", offset);
+          if (axi_rd_state != 1) begin
+            note($sformatf("%s: address taken before the resets, not counted", what));
+            axi_idle();
+            continue;
+          end
+          axi_through_reset(what, id, keep[0], faults);
+        end
+    end
+
+    if (part_selected("write")) begin
+      note("phase: both resets while a write response waits for axi_bready");
+      for (int offset = 0; offset < 4; offset++) begin
+        axi_idle();
+        axi_ready_percent = 0;
+        void'(axi_submit(1, 18'h00000, draw.rand32(), 4'hF));
+        axi_wait_state(1, 2, "write response");
+        wait_cycles(offset);
+        id = axi_submit(0, 18'h00000, 0, 0);
+        what = $sformatf("write response held for %0d cycles before the resets", offset);
+        axi_ready_percent = 100;
+        axi_through_reset(what, id, offset % 2 == 1, faults);
+      end
+    end
+
+    axi_restart_watch = 0;
+    if (faults != "") fail($sformatf("AXI4-Lite port through both resets: %0d output samples high while the control domain was stopped or in reset%s",
+                                     axi_quiet_faults, faults));
+  endtask
+
   // clock from +period_ns
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -3528,6 +3676,7 @@ module vrf_top_tb;
           "windows": test_windows();
           "debug_return": test_debug_return();
           "reset_return": test_reset_return();
+          "axi_reset": test_axi_reset();
           default: fail($sformatf("unknown test %s", name));
         endcase
         drain($sformatf("end of test %s", name));
