@@ -30,7 +30,7 @@
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "instance": "dut.u_simd0",
             "defines": {"STAGING_ROWS": "1"},
-            "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links",
+            "plusargs": ["+test=workload", "+test=partial+partial_rate", "+test=hazards", "+test=links",
                          "+test=debug+debug_return", "+test=resets+reset_return+axi_reset", "+test=scalar",
                          "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=slots",
                          "+test=windows"]},

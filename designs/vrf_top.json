@@ -27,7 +27,7 @@
   "bench": {"top": "vrf_top_tb", "files": ["model/vrf_model.sv", "tb/vrf_stimulus.sv", "tb/vrf_top_tb.sv"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "defines": {"STAGING_ROWS": "1"},
-            "plusargs": ["+test=workload", "+test=partial", "+test=hazards", "+test=links",
+            "plusargs": ["+test=workload", "+test=partial+partial_rate", "+test=hazards", "+test=links",
                          "+test=debug+debug_return", "+test=resets+reset_return+axi_reset", "+test=scalar",
                          "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=slots",
                          "+test=windows"]},

@@ -3564,6 +3564,49 @@ module vrf_top_tb;
                                      axi_quiet_faults, faults));
   endtask
 
+  // test=partial_rate
+  // Partial writes with zero to two vector sources, each issued at the first window that the
+  // issue rules allow, half of them reading the last result.
+  task automatic test_partial_rate();
+    int previous;
+    int sources [2];
+    int nsrc;
+    real interval;
+    real worst;
+    plain_links();
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 16);
+    note("phase: 200 partial writes of up to two vector sources on each SIMD");
+    for (int s = 0; s < 4; s++) begin
+      measure_count[s] = 0;
+      previous = draw.urand(16);
+      for (int i = 0; i < 200; i++) begin
+        nsrc = i % 3;
+        sources[0] = draw.urand(16);
+        sources[1] = draw.urand(16);
+        if (i % 2 == 1 && nsrc > 0) sources[draw.urand(nsrc)] = previous;
+        queue_op(s, draw.alu_op(nsrc, 3'b000, 0, sources[0], sources[1], 0, draw.urand(16), draw.partial_mask()), ENTRY_OP, 1);
+        previous = int'(issue_queue[s][$].op.dst);
+      end
+    end
+    drain("partial writes");
+    worst = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      interval = real'(measure_last[s] - measure_first[s]) / real'(measure_count[s] - 1);
+      note($sformatf("SIMD %0d: %0d partial writes, first operands in cycle %0d, last in cycle %0d, %0.3f cycles each",
+                     s, measure_count[s], measure_first[s], measure_last[s], interval));
+      if (measure_count[s] != 200) fail($sformatf("SIMD %0d: %0d of 200 partial writes delivered operands", s, measure_count[s]));
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE partial_op_interval_cycles %0.3f", worst);
+
+    note("phase: every register read back");
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 16; r++) queue_op(s, draw.alu_op(3, 3'b000, 0, r, (r + 1) % 16, (r + 2) % 16, 16 + r, '1));
+    drain("read-back of partial writes");
+    check_drops();
+  endtask
+
   // clock from +period_ns
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -3677,6 +3720,7 @@ module vrf_top_tb;
           "debug_return": test_debug_return();
           "reset_return": test_reset_return();
           "axi_reset": test_axi_reset();
+          "partial_rate": test_partial_rate();
           default: fail($sformatf("unknown test %s", name));
         endcase
         drain($sformatf("end of test %s", name));
