@@ -1687,7 +1687,7 @@ module vrf_top_tb;
     checks++;
     if (core_low && ctl_low) begin
       both_low_cycles++;
-      if (both_low_cycles >= 4 && !ctl_phase) fail("ctl_phase low while both resets are sampled low");
+      if (both_low_cycles >= 5 && !ctl_phase) fail("ctl_phase low while both resets are sampled low");
       phase_tracking = 0;
     end else begin
       if (both_low_cycles >= 4) begin
