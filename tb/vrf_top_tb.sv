@@ -287,6 +287,7 @@ module vrf_top_tb;
 
   // messages
   function automatic void note(string text);
+    if (failed) return;
     $display("[%0d] %s", cycle, text);
   endfunction
 
@@ -306,6 +307,7 @@ module vrf_top_tb;
   longint ctl_low_edge = 1;
   longint ctl_high_edge = -1;
   longint both_high_edge = -1;
+  longint both_low_edge = -1;
   int both_low_cycles = 0;
   int ctl_alone_cycles = 0;
   bit phase_tracking = 0;
@@ -353,6 +355,7 @@ module vrf_top_tb;
   bit [3:0] ignore_dbg_wait = '0;
   bit [3:0] ignore_slot_wait = '0;
   bit [3:0] junk_when_inactive = '0;
+  bit [3:0] issue_at_reset = '0;
   int break_rule2_percent = 0;
   int off_window_percent = 0;
   bit [2:0] window_history [4];
@@ -420,6 +423,8 @@ module vrf_top_tb;
   int measure_count [4];
   longint quarters_checked = 0;
   longint lanes_compared = 0;
+  bit tally_operands = 0;
+  int operand_misses = 0;
 
   // load returns
   typedef struct packed {
@@ -589,6 +594,10 @@ module vrf_top_tb;
   int axi_vector_count = 8;
   int axi_scalar_lo = 16;
   int axi_scalar_count = 8;
+  bit axi_restart_watch = 0;
+  int axi_quiet_faults = 0;
+  int axi_quiet_notes = 0;
+  longint axi_last_begin = -1;
 
   // addresses
   function automatic bit [17:0] vector_address(int s, int r, int l);
@@ -770,6 +779,18 @@ module vrf_top_tb;
       first_window_issued[s] = 0;
     end
     active_driven[s] = iss_active[s];
+
+    // drive an operation in the cycle that takes rst_n low, lost with the reset
+    // It reads the last destination in all three operands, so its plan holds bypass selects.
+    if (issue_at_reset[s] && !rst_n && cycle == core_low_edge - 1 && iss_active[s] && iss_window[s]) begin
+      issue_at_reset[s] = 0;
+      op = draw.alu_op(3, 3'b000, 0, last_dst[s], last_dst[s], last_dst[s], last_dst[s], 64'h0000_0000_0000_FFFF);
+      drive_operation(s, op, 1);
+      model.forget(s, op.dst, op.mask);
+      note($sformatf("SIMD %0d: write of v%0d from v%0d under mask %016h driven in the cycle that takes rst_n low",
+                     s, op.dst, op.src0, op.mask));
+      return;
+    end
     if (!rst_n || !iss_active[s]) begin
       if (junk_when_inactive[s] && !iss_active[s] && draw.chance(50)) begin
         iss_valid[s] = 1;
@@ -915,9 +936,16 @@ module vrf_top_tb;
           expected_lane = d.opd.value[q][k][32 * l +: 32];
           actual_lane = actual[k][32 * l +: 32];
           if (d.opd.known[q][k][l]) lanes_compared++;
-          if (d.opd.known[q][k][l] && expected_lane != actual_lane)
-            fail($sformatf("SIMD %0d quarter %0d operand %0d lane %0d: expected %08h, actual %08h (operation issued in cycle %0d)",
-                           s, q, k, 16 * q + l, expected_lane, actual_lane, d.first - 7));
+          if (d.opd.known[q][k][l] && expected_lane != actual_lane) begin
+            if (!tally_operands)
+              fail($sformatf("SIMD %0d quarter %0d operand %0d lane %0d: expected %08h, actual %08h (operation issued in cycle %0d)",
+                             s, q, k, 16 * q + l, expected_lane, actual_lane, d.first - 7));
+            else begin
+              operand_misses++;
+              note($sformatf("SIMD %0d quarter %0d operand %0d lane %0d: expected %08h, actual %08h (operation issued in cycle %0d)",
+                             s, q, k, 16 * q + l, expected_lane, actual_lane, d.first - 7));
+            end
+          end
         end
       for (int l = 0; l < 16; l++) begin
         lane = 16 * q + l;
@@ -1365,6 +1393,7 @@ module vrf_top_tb;
       sdbg_index[t.simd] = 8'(t.index);
     end
     axi_accesses++;
+    axi_last_begin = cycle;
     if (request.write) begin
       axi_wr = t;
       axi_wr_state = 1;
@@ -1451,7 +1480,8 @@ module vrf_top_tb;
   endtask
 
   task automatic sample_axi();
-    if (!ctl_phase || !ctl_rst_n || !ctl_rst_n_prev || cycle == both_high_edge) return;
+    if (!ctl_phase || !ctl_rst_n || !ctl_rst_n_prev) return;
+    if (cycle == both_high_edge && !axi_restart_watch) return;
 
     // take the responses
     if (axi_rvalid) begin
@@ -1525,6 +1555,27 @@ module vrf_top_tb;
     axi_release(t);
   endfunction
 
+  // check the AXI4-Lite ready and valid outputs while both resets stop ctl_clk
+  // Where both resets are sampled low at edges S to S+3, the control domain takes its reset at
+  // the last rising edge of ctl_clk, S+2 or S+3, and ctl_phase is high from cycle C(S+4) on. It
+  // stays in reset for two ctl_clk cycles after ctl_clk restarts at edge R+1. The five outputs
+  // must therefore be low from cycle C(S+3) to C(R+4), which covers every edge from S+4 to R+5
+  // at which a master clocked by clk samples the port.
+  task automatic sample_axi_quiet();
+    if (!axi_restart_watch || both_low_edge < 0 || cycle < both_low_edge + 3) return;
+    if (both_high_edge > both_low_edge && cycle > both_high_edge + 4) return;
+    if (!(axi_arready || axi_awready || axi_wready || axi_rvalid || axi_bvalid)) return;
+    axi_quiet_faults++;
+    axi_quiet_notes++;
+    if (axi_quiet_notes > 3) return;
+    if (both_high_edge > both_low_edge)
+      note($sformatf("AXI4-Lite output high in cycle C(S+%0d), S = %0d, R = %0d: arready %0d awready %0d wready %0d rvalid %0d bvalid %0d",
+                     cycle - both_low_edge, both_low_edge, both_high_edge, axi_arready, axi_awready, axi_wready, axi_rvalid, axi_bvalid));
+    else
+      note($sformatf("AXI4-Lite output high in cycle C(S+%0d), S = %0d, resets still low: arready %0d awready %0d wready %0d rvalid %0d bvalid %0d",
+                     cycle - both_low_edge, both_low_edge, axi_arready, axi_awready, axi_wready, axi_rvalid, axi_bvalid));
+  endtask
+
   // update the bench when a reset input changes
   task automatic core_reset_begin();
     longint x;
@@ -1585,9 +1636,15 @@ module vrf_top_tb;
 
   task automatic ctl_reset_begin();
     note("control reset asserted");
-    if (axi_rd_state != 0) axi_cut(axi_rd);
+    // A master that watches the restart edge keeps offering a read whose address it has not
+    // seen taken, as it would through a reset of the slave alone.
+    if (axi_restart_watch && axi_rd_state == 1 && !axi_rd.addr_done) begin
+      note("AXI read still offered through the control reset");
+    end else begin
+      if (axi_rd_state != 0) axi_cut(axi_rd);
+      axi_rd_state = 0;
+    end
     if (axi_wr_state != 0) axi_cut(axi_wr);
-    axi_rd_state = 0;
     axi_wr_state = 0;
     axi_r_hold = 0;
     axi_b_hold = 0;
@@ -1614,6 +1671,7 @@ module vrf_top_tb;
       ctl_reset_begin();
     end
     if (!ctl_rst_n && ctl_rst_n_next) ctl_high_edge = cycle + 1;
+    if (!both_before && both_after) both_low_edge = cycle + 1;
     if (both_before && !both_after) both_high_edge = cycle + 1;
     rst_n = rst_n_next;
     ctl_rst_n = ctl_rst_n_next;
@@ -1629,7 +1687,7 @@ module vrf_top_tb;
     checks++;
     if (core_low && ctl_low) begin
       both_low_cycles++;
-      if (both_low_cycles >= 4 && !ctl_phase) fail("ctl_phase low while both resets are sampled low");
+      if (both_low_cycles >= 5 && !ctl_phase) fail("ctl_phase low while both resets are sampled low");
       phase_tracking = 0;
     end else begin
       if (both_low_cycles >= 4) begin
@@ -1768,6 +1826,7 @@ module vrf_top_tb;
     sample_done_pulses();
     sample_scalar();
     sample_axi();
+    sample_axi_quiet();
     random_traffic();
     rst_n_prev = rst_n;
     ctl_rst_n_prev = ctl_rst_n;
@@ -3218,6 +3277,336 @@ module vrf_top_tb;
     check_drops();
   endtask
 
+  // undo the settings that a test before in the same run may have left
+  function automatic void plain_links();
+    for (int link = 0; link < 2; link++) begin
+      return_idle_percent[link] = 0;
+      st_ready_mode[link] = 0;
+    end
+    axi_ready_percent = 100;
+  endfunction
+
+  // a partial return mask with the given lane clear and at least one lane set
+  function automatic bit [15:0] mask_without(int lane);
+    bit [15:0] mask;
+    mask = 16'(draw.rand32());
+    mask[lane] = 0;
+    if (mask == 16'h0000) mask[(lane + 1) % 16] = 1;
+    return mask;
+  endfunction
+
+  // test=debug_return
+  // Each trial takes a fresh register, so that a lost write shows once. The write is put on the
+  // port from 12 cycles before to 24 cycles after the return quarter is offered, first with the
+  // SIMDs idle and the trial starting in each cycle of the window in turn, then with every SIMD
+  // issuing operations on other registers.
+  task automatic test_debug_return();
+    int s;
+    int r;
+    int q;
+    int l;
+    int spacing;
+    int link;
+    int id;
+    int misses;
+    int lost;
+    int waited;
+    bit busy;
+    bit [15:0] mask;
+    bit [31:0] value;
+    bit [1:0] resp;
+    string spacings;
+    plain_links();
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 16);
+    init_vectors_by_returns(64, 19);
+    for (int t = 0; t < 4; t++) begin
+      mix[t] = make_mix(0, 16);
+      mix[t].percent_issue = 90;
+      mix[t].percent_store = 0;
+    end
+    tally_operands = 1;
+    lost = 0;
+    spacings = "";
+    for (int trial = 0; trial < 2 * 37; trial++) begin
+      spacing = trial % 37 - 12;
+      busy = trial >= 37;
+      s = 3 - trial % 4;
+      r = 64 + trial / 4;
+      link = (trial / 4) % 2;
+      q = draw.urand(4);
+      l = draw.urand(16);
+      mask = mask_without(l);
+      l += 16 * q;
+      if (trial == 0) note("phase: debug writes from 12 cycles before to 24 cycles after a partial return to the same register, SIMDs idle");
+      if (trial == 37) note("phase: the same while every SIMD issues operations on v0 to v15");
+
+      // put the write on the port spacing cycles after the return is offered
+      if (busy) begin
+        random_issue = 4'hF;
+        wait_cycles(draw.urand(8));
+      end else begin
+        wait_strobe_ahead(s);
+        wait_cycles(trial % 4);
+      end
+      if (spacing < 0) begin
+        id = axi_submit(1, vector_address(s, r, l), draw.rand32(), 4'hF);
+        wait_cycles(-spacing);
+        request_return(s, r, link, q, mask);
+      end else begin
+        request_return(s, r, link, q, mask);
+        wait_cycles(spacing);
+        id = axi_submit(1, vector_address(s, r, l), draw.rand32(), 4'hF);
+      end
+      axi_wait(id, resp, value);
+      wait_loads();
+      if (resp != OKAY) fail($sformatf("debug write of v%0d lane %0d of SIMD %0d: response %0d", r, l, s, resp));
+
+      // read every lane of the register back
+      misses = operand_misses;
+      queue_op(s, draw.alu_op(3, 3'b000, 0, r, r, r, 100 + s, '1));
+      waited = 0;
+      while (issue_queue[s].size() > 0) begin
+        @(sampled);
+        waited++;
+        if (waited > 400) fail($sformatf("SIMD %0d: read-back of v%0d not issued", s, r));
+      end
+      wait_cycles(12);
+      if (operand_misses > misses) begin
+        lost++;
+        spacings = {spacings, $sformatf(" %0d", spacing)};
+        note($sformatf("spacing %0d: SIMD %0d v%0d lane %0d written from cycle %0d, quarter %0d mask %04h offered on link %0d in cycle %0d, write lost",
+                       spacing, s, r, l, axi_last_begin, q, mask, link, ret_offer_cycle[link]));
+      end
+      if (trial % 37 == 36) begin
+        note($sformatf("%s: debug write lost at spacings%s", busy ? "SIMDs busy" : "SIMDs idle", (spacings == "") ? " none" : spacings));
+        spacings = "";
+      end
+    end
+    drain("debug writes around returns");
+    tally_operands = 0;
+    report_counts("debug writes around returns");
+    if (lost > 0) fail($sformatf("debug write lost to a partial return of its register in %0d of 74 trials", lost));
+  endtask
+
+  // test=reset_return
+  // A SIMD writes v0 to v7 in every window, and the cycle that takes rst_n low carries one more
+  // write at a window strobe. A partial return to a register that no operation touched follows
+  // the reset, and its clear lanes must keep the register's value.
+  task automatic test_reset_return();
+    int s;
+    int r;
+    int q;
+    int link;
+    int misses;
+    int lost;
+    bit [15:0] mask;
+    string trials;
+    plain_links();
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 8);
+    init_vectors_by_returns(120, 8);
+    tally_operands = 1;
+    lost = 0;
+    trials = "";
+    for (int trial = 0; trial < 8; trial++) begin
+      s = trial % 4;
+      r = 120 + trial;
+      link = trial % 2;
+      q = (trial / 2) % 4;
+      mask = mask_without(draw.urand(16));
+      note($sformatf("phase: core reset with SIMD %0d writing v0 to v7, then a return to v%0d quarter %0d mask %04h", s, r, q, mask));
+
+      // write full rows in every window, then reset at a strobe
+      mix[s] = make_mix(0, 8);
+      mix[s].percent_issue = 100;
+      mix[s].percent_store = 0;
+      mix[s].percent_nowrite = 0;
+      mix[s].percent_partial = 0;
+      mix[s].percent_dependent = 80;
+      random_issue = 4'b0001 << s;
+      wait_cycles(40);
+      wait_strobe_ahead(s);
+      random_issue = '0;
+      issue_at_reset = 4'b0001 << s;
+      rst_n_next = 0;
+      wait_cycles(5);
+      rst_n_next = 1;
+      request_return(s, r, link, q, mask);
+      wait_loads();
+      wait_until_active();
+      if (issue_at_reset != '0) fail($sformatf("SIMD %0d: no operation driven in the cycle that took rst_n low", s));
+
+      // read every lane of the register back
+      misses = operand_misses;
+      queue_op(s, draw.alu_op(3, 3'b000, 0, r, r, r, 8 + s, '1));
+      drain("return after a core reset");
+      if (operand_misses > misses) begin
+        lost++;
+        trials = {trials, $sformatf(" %0d", trial)};
+      end
+    end
+    tally_operands = 0;
+    report_counts("returns after core resets");
+    if (lost > 0) fail($sformatf("return after a core reset changed lanes outside its mask in %0d of 8 trials:%s", lost, trials));
+  endtask
+
+  task automatic axi_idle();
+    int waited;
+    waited = 0;
+    while (axi_queue.size() > 0 || axi_rd_state != 0 || axi_wr_state != 0) begin
+      @(sampled);
+      waited++;
+      if (waited > 2000) fail("AXI4-Lite accesses stuck");
+    end
+  endtask
+
+  // Drive both resets low for 10 cycles, and give a read of ID that waits through them 200
+  // cycles from edge R for its response.
+  task automatic axi_through_reset(string what, int read_id, bit keep_driving, inout string faults);
+    longint r_edge;
+    int faults_before;
+    bit answered;
+    bit [1:0] resp;
+    bit [31:0] data;
+    faults_before = axi_quiet_faults;
+    axi_quiet_notes = 0;
+    axi_in_reset = keep_driving;
+    rst_n_next = 0;
+    ctl_rst_n_next = 0;
+    wait_cycles(10);
+    rst_n_next = 1;
+    ctl_rst_n_next = 1;
+    wait_cycles(1);
+    r_edge = both_high_edge;
+    axi_in_reset = 0;
+    answered = 0;
+    while (cycle < r_edge + 200 && !answered) begin
+      @(sampled);
+      answered = axi_resp_of.exists(read_id);
+    end
+    if (answered) begin
+      resp = axi_resp_of[read_id];
+      data = axi_data_of[read_id];
+      axi_resp_of.delete(read_id);
+      axi_data_of.delete(read_id);
+      note($sformatf("%s: S = %0d, R = %0d, read of ID answered with %08h in cycle %0d, outputs high in %0d cycles of C(S+3) to C(R+4)",
+                     what, both_low_edge, r_edge, data, cycle, axi_quiet_faults - faults_before));
+    end else begin
+      note($sformatf("%s: S = %0d, R = %0d, read of ID not answered within 200 cycles of edge R, outputs high in %0d cycles of C(S+3) to C(R+4)",
+                     what, both_low_edge, r_edge, axi_quiet_faults - faults_before));
+      axi_rd_state = 0;
+      axi_r_hold = 0;
+    end
+    if (!answered || axi_quiet_faults > faults_before) faults = {faults, "; ", what};
+    wait_until_active();
+  endtask
+
+  // wait for a condition of the AXI4-Lite master
+  task automatic axi_wait_state(bit write, int state, string what);
+    int waited;
+    waited = 0;
+    while (!(write ? (axi_wr_state == state && axi_bvalid) : (axi_rd_state == state && axi_arvalid))) begin
+      @(sampled);
+      waited++;
+      if (waited > 200) fail($sformatf("AXI4-Lite master: %s not seen", what));
+    end
+  endtask
+
+  // test=axi_reset
+  task automatic test_axi_reset();
+    int id;
+    string faults;
+    string what;
+    if (part_name != "all" && part_name != "read" && part_name != "write")
+      fail($sformatf("unknown part %s of test axi_reset", part_name));
+    plain_links();
+    axi_restart_watch = 1;
+    faults = "";
+
+    if (part_selected("read")) begin
+      note("phase: both resets while a read of ID waits for its address handshake");
+      for (int offset = 0; offset < 4; offset++)
+        for (int keep = 0; keep < 2; keep++) begin
+          axi_idle();
+          wait_cycles(draw.urand(2));
+          id = axi_submit(0, 18'h00000, 0, 0);
+          axi_wait_state(0, 1, "read address on the port");
+          wait_cycles(offset);
+          if (keep) what = $sformatf("read offered %0d cycles before the resets and held through them", offset);
+          else what = $sformatf("read offered %0d cycles before the resets and again after them", offset);
+          if (axi_rd_state != 1) begin
+            note($sformatf("%s: address taken before the resets, not counted", what));
+            axi_idle();
+            continue;
+          end
+          axi_through_reset(what, id, keep[0], faults);
+        end
+    end
+
+    if (part_selected("write")) begin
+      note("phase: both resets while a write response waits for axi_bready");
+      for (int offset = 0; offset < 4; offset++) begin
+        axi_idle();
+        axi_ready_percent = 0;
+        void'(axi_submit(1, 18'h00000, draw.rand32(), 4'hF));
+        axi_wait_state(1, 2, "write response");
+        wait_cycles(offset);
+        id = axi_submit(0, 18'h00000, 0, 0);
+        what = $sformatf("write response held for %0d cycles before the resets", offset);
+        axi_ready_percent = 100;
+        axi_through_reset(what, id, offset % 2 == 1, faults);
+      end
+    end
+
+    axi_restart_watch = 0;
+    if (faults != "") fail($sformatf("AXI4-Lite port through both resets: %0d output samples high while the control domain was stopped or in reset%s",
+                                     axi_quiet_faults, faults));
+  endtask
+
+  // test=partial_rate
+  // Partial writes with zero to two vector sources, each issued at the first window that the
+  // issue rules allow, half of them reading the last result.
+  task automatic test_partial_rate();
+    int previous;
+    int sources [2];
+    int nsrc;
+    real interval;
+    real worst;
+    plain_links();
+    init_scalars(0, 16);
+    init_vectors_by_returns(0, 16);
+    note("phase: 200 partial writes of up to two vector sources on each SIMD");
+    for (int s = 0; s < 4; s++) begin
+      measure_count[s] = 0;
+      previous = draw.urand(16);
+      for (int i = 0; i < 200; i++) begin
+        nsrc = i % 3;
+        sources[0] = draw.urand(16);
+        sources[1] = draw.urand(16);
+        if (i % 2 == 1 && nsrc > 0) sources[draw.urand(nsrc)] = previous;
+        queue_op(s, draw.alu_op(nsrc, 3'b000, 0, sources[0], sources[1], 0, draw.urand(16), draw.partial_mask()), ENTRY_OP, 1);
+        previous = int'(issue_queue[s][$].op.dst);
+      end
+    end
+    drain("partial writes");
+    worst = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      interval = real'(measure_last[s] - measure_first[s]) / real'(measure_count[s] - 1);
+      note($sformatf("SIMD %0d: %0d partial writes, first operands in cycle %0d, last in cycle %0d, %0.3f cycles each",
+                     s, measure_count[s], measure_first[s], measure_last[s], interval));
+      if (measure_count[s] != 200) fail($sformatf("SIMD %0d: %0d of 200 partial writes delivered operands", s, measure_count[s]));
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE partial_op_interval_cycles %0.3f", worst);
+
+    note("phase: every register read back");
+    for (int s = 0; s < 4; s++)
+      for (int r = 0; r < 16; r++) queue_op(s, draw.alu_op(3, 3'b000, 0, r, (r + 1) % 16, (r + 2) % 16, 16 + r, '1));
+    drain("read-back of partial writes");
+    check_drops();
+  endtask
+
   // clock from +period_ns
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -3307,19 +3696,36 @@ module vrf_top_tb;
     wait_until_active();
     wait_cycles(8);
 
-    case (test_name)
-      "workload": test_workload();
-      "partial": test_partial();
-      "hazards": test_hazards();
-      "links": test_links();
-      "debug": test_debug();
-      "resets": test_resets();
-      "scalar": test_scalar();
-      "random": test_random();
-      "slots": test_slots();
-      "windows": test_windows();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // run each test of a list such as debug+debug_return in turn
+    begin
+      string name;
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i < test_name.len() && test_name[i] != "+") continue;
+        name = test_name.substr(from, i - 1);
+        from = i + 1;
+        note($sformatf("test %s", name));
+        case (name)
+          "workload": test_workload();
+          "partial": test_partial();
+          "hazards": test_hazards();
+          "links": test_links();
+          "debug": test_debug();
+          "resets": test_resets();
+          "scalar": test_scalar();
+          "random": test_random();
+          "slots": test_slots();
+          "windows": test_windows();
+          "debug_return": test_debug_return();
+          "reset_return": test_reset_return();
+          "axi_reset": test_axi_reset();
+          "partial_rate": test_partial_rate();
+          default: fail($sformatf("unknown test %s", name));
+        endcase
+        drain($sformatf("end of test %s", name));
+      end
+    end
 
     drain("end of test");
     report_counts("summary");
