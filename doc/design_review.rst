@@ -48,7 +48,8 @@ cases are listed apart after the table, since several rows depend on them.
      - A vector debug access uses a window that follows two windows with no operation (see row
        12).
      - bench run ``test=debug``: debug write and read of a register whose result is still
-       pending
+       pending, and, in its ``debug_return`` part, a debug write put on the port from 12 cycles
+       before to 24 cycles after a partial return to the same register
    * - 4
      - Issue latency. Counting from the issue cycle C-1 to operands in C7 gave eight cycles
        against the allowed seven.
@@ -72,11 +73,15 @@ cases are listed apart after the table, since several rows depend on them.
        synchronous control reset never saw an edge. With ``rst_n`` a core reset alone froze
        AXI4-Lite, and with no reset the divider stayed unknown in four-state simulation.
      - high
-     - The divider is held only while both resets are asserted, through a stop register that
-       the hold register of the reset stages reads too. After a reset of both, the control
-       domain stays in reset for two ``ctl_clk`` cycles after the divider restarts, one edge
-       after either reset is first sampled high.
-     - bench run ``test=resets`` (each domain alone and both), and the four-state simulation of
+     - The divider is held only while both resets are asserted, through a stop register set
+       at the fourth edge with both low. The reset stages' hold takes the first of those
+       edges, so one ``ctl_clk`` edge resets the control domain before the stop, and the
+       AXI4-Lite ready and valid outputs are low while ``ctl_clk`` is stopped. After a reset of
+       both, the control domain stays in reset for two ``ctl_clk`` cycles after the divider
+       restarts, one edge after either reset is first sampled high.
+     - bench run ``test=resets`` (each domain alone and both) with its ``axi_reset`` part (a
+       read and a held write response through both resets, the outputs low from C(S+3) to
+       C(R+4), the read answered after), and the four-state simulation of
        ``make check-four-state`` on the netlists synthesized from 17321df, with the divider's
        stop register (``rst_n`` held 4 cycles, ``ctl_rst_n`` 8, none of 40 control outputs
        unknown)
@@ -98,7 +103,8 @@ cases are listed apart after the table, since several rows depend on them.
      - The store data register holds data and valid until the handshake, and the top's store
        arbiter changes its choice only after a transfer.
      - bench run ``test=links``: ready delayed and toggling, four SIMDs on one link, and a long
-       stall. A core reset in mid-store is not covered. No test asserts ``rst_n`` while a store
+       stall. The four-state simulation (``make check-four-state-rtl``) offers a store from each
+       SIMD alone on each link after reset. A core reset in mid-store is not covered. No test asserts ``rst_n`` while a store
        quarter waits for its ready. The core reset of ``test=resets`` comes among random
        traffic that issues stores, but the bench does not make sure that one is in flight.
    * - 9
@@ -142,9 +148,11 @@ cases are listed apart after the table, since several rows depend on them.
        frees its row when its last quarter leaves, so only partial writes hold it longer.
      - low
      - The specification states that with one row every partial write takes two windows, and
-       full-mask operations of any size one.
+       full-mask operations of any size one. For partial writes of fewer than three sources
+       this misses the requirements (8.0 cycles against 4.0), and the miss is listed.
      - bench runs ``test=workload`` (interval) and ``test=partial`` (drop of a partial write
-       followed at once by another operation)
+       followed at once by another operation, and the interval of partial writes of up to two
+       sources in its ``partial_rate`` part)
    * - 14
      - Scalar unit write against an operand read. A scalar unit write taken one cycle before an
        operation's scalar read waited behind an earlier request and reached the memory after the
@@ -205,7 +213,8 @@ Reset cases
 Each reset is tried alone, in the middle of traffic, and with an access in the first cycle in
 which each port may take one after the reset ends. R is the edge at which the reset is first
 sampled high. In every bench run the bench also checks, through every reset, that ``ctl_phase``
-keeps its phase and is high from the fourth cycle in which both resets are sampled low, that
+keeps its phase and is high from cycle C(S+4), where both resets are first sampled low at edge
+S, that
 the AXI4-Lite slave holds its ready and valid outputs low in a control reset, and that the core
 ports hold their ready outputs and store valids low in a core reset.
 
@@ -225,7 +234,9 @@ ports hold their ready outputs and store valids low in a core reset.
      - in mid-traffic
      - ``test=resets``: operations with stores and scalar operands on every SIMD, loads on both
        links and scalar unit requests up to the reset, and a vector debug read waiting on SIMD
-       2. A store that waits for its ready when the reset comes is not forced (see row 8).
+       2. A store that waits for its ready when the reset comes is not forced (see row 8). Its
+       ``reset_return`` part writes v0 to v7 in every window up to the reset and then checks a
+       partial return to another register.
    * - ``rst_n``
      - first access, issue, operand and result ports
      - ``test=resets`` and ``test=windows``, part ``restart``: an operation on every SIMD in the
@@ -284,7 +295,9 @@ ports hold their ready outputs and store valids low in a core reset.
        request and a return on each link offered through the reset and taken at edge R+3.
    * - both
      - first access, AXI4-Lite port
-     - ``test=resets``: a read of ``ID`` offered through both resets completes after them.
+     - ``test=resets``: a read of ``ID`` offered through both resets completes after them. Its
+       ``axi_reset`` part samples the restart edge R+1 and finds no ready or valid output high
+       there.
    * - both
      - first access, memory and LDS stores
      - Not covered. No store is issued in the first window after the resets.

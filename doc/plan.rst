@@ -315,7 +315,13 @@ that reach the operand stage in the north band and the relay feedthroughs. The p
 
 With one staging row, every operation with a partial write takes two windows (issue rule 2),
 and full-mask operations of one to three sources run one a window. The sustained workload of
-the testbench measures 4.0 cycles per operation on every SIMD, which meets the limit of 4.0.
+the testbench, full-mask three-source operations, measures 4.0 cycles per operation on every
+SIMD, which meets the limit of 4.0. The requirements accept eight cycles with one staging row
+only for three-source operations, so partial writes of zero, one or two sources, which take
+8.0 cycles per operation in the testbench's ``partial_rate`` test, miss the limit of 4.0.
+Two staging rows would meet it, at about 10,000 more synthesized cells (50,902 against 40,799
+at the unbuffered mapping above) and an outline beyond the partition's goal. The miss is listed
+in ``signoff/pending``.
 
 Load return bound
 ~~~~~~~~~~~~~~~~~
