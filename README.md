@@ -23,7 +23,8 @@ Every known miss is listed in `signoff/pending`, and the run history is kept in
 ## What is closed and what is open
 
 Closed: the function of the RTL (every bench run, line and branch coverage, mutants,
-equivalence and clock domain crossings pass in sign-off), the sustained issue rate, the
+equivalence and clock domain crossings pass in sign-off), the sustained issue rate of full-mask
+operations, the
 four-state reset simulation, scan shift through all 172 chains, the partition's static IR
 drop, the top's port register skew, the
 SLVT share, the partition's utilization and the channel widths. Flat timing annotates every
@@ -55,6 +56,7 @@ before detailed routing use placement or global-route parasitics.
 | target | required | measured | run |
 |---|---|---|---|
 | sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
+| issue of partial-mask writes of up to two sources, cycles per operation per SIMD | at most 4.0 | 8.0 with one staging row, a miss | bench `test=partial+partial_rate` at 3634334 |
 | bench runs passing | all | 15 of 15 | `make test` at eb5580e |
 | mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 22 equal only while `st_valid` is high | `make test` at eb5580e; partition `signoff run --only lock,design,bench,coverage,mutants` at eb5580e; proofs `make check-mutant-survivors` |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at eb5580e; the same partition run at eb5580e |
