@@ -1,17 +1,18 @@
 name,figure,value
 vrf_simd,bench_op_interval_cycles,4
-vrf_simd,cell_area_um2,16784.1
-vrf_simd,core_area_um2,75864.5
-vrf_simd,die_area_um2,78270.1
+vrf_simd,bench_partial_op_interval_cycles,8
+vrf_simd,cell_area_um2,16649
+vrf_simd,core_area_um2,75754.4
+vrf_simd,die_area_um2,78158.1
 vrf_simd,excepted_endpoints,0
 vrf_simd,exceptions,4
-vrf_simd,hold_slack_ns,-0.041833
+vrf_simd,hold_slack_ns,-0.086881
 vrf_simd,period_ns,1.25
-vrf_simd,power_mw,133.275
-vrf_simd,setup_slack_ns,-0.221332
-vrf_simd,synth_cells,68165
+vrf_simd,power_mw,132.127
+vrf_simd,setup_slack_ns,-0.211995
+vrf_simd,synth_cells,67652
 vrf_simd,timed_endpoints,67116
-vrf_simd,wire_length_um,2.76122e+06
+vrf_simd,wire_length_um,2.73746e+06
 vrf_top,bench_op_interval_cycles,4
 vrf_top,cell_area_um2,7642.31
 vrf_top,core_area_um2,371913
