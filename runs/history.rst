@@ -2,7 +2,7 @@ Run history
 ===========
 
 Balustrade-VRF has been taken from RTL to routed GDS at both levels, the partition ``vrf_simd``
-in runs 01 to 26 and the top ``vrf_top`` in top runs 01 to 20. Each run that decided something
+in runs 01 to 33 and the top ``vrf_top`` in top runs 01 to 26. Each run that decided something
 has a record of its own in this folder, and the table of runs gives their main figures.
 
 State after the latest runs
@@ -31,6 +31,17 @@ the mended RTL on run 31: its gate-level bench passes 24 of 24 runs, its hand-of
 with the level within 1.1 ps, and its IR drop now counts the partitions' power (1.84%). A route
 continuation at the top took its markers only from 94,698 to 91,725 in 40% of a pass, since
 they sit over the east strip's overflow.
+
+Run 33 and top run 26 lay out both levels again from an empty build folder with the RTL of
+37c76e6, which mends four faults: a debug write lost to a partial load return of its register,
+a stale bypass select after a core reset, AXI4-Lite ready and valid outputs frozen while both
+resets stop ``ctl_clk``, and a signed index in the store arbiter. The partition's route
+continuation leaves 5 markers at two SRAMs' pins, and its sign-off ends SIGNOFF OPEN with 24
+checks passing (DRC, LVS and the gate-level bench among them), open on routing, slack (setup
+-164.1 ps, output setup -212.0 ps, hold -86.9 ps at FF), clocks and slew. The top's sign-off,
+run without drc and lvs, passes 21 checks, with the gate-level bench at 24 of 24, and is open
+on routing (97,429 router violations), IR (1.79%, 2.09%), slack (setup -341.6 ps, hold -160.6
+ps), clocks, slew and levels. Flat timing reads setup -341.6 ps and ``clk`` up to 893.8 ps.
 
 Top run 22 rebuilt the power grid of release 1.0's routed top with a dense grid over the scalar
 SRAMs and M8 every 12.5 um, and sign-off's IR check passed with 1.09% and 0.88% against the
@@ -75,7 +86,10 @@ checkout; top run 22 (power and IR checks only) on the release's routed top with
 9692bfd; top run 23 (flat timing) with the scripts of d307fd3 on release 1.0; run 31 built at
 9692bfd and signed off with the same scripts at 405ebce, its gate-level bench run again on the
 RTL of 399fabb; top run 24 built at 9692bfd in a checkout of its own, signed off and timed flat
-with the scripts of 9f97adc and the RTL of 9692bfd. The bench, coverage and mutant
+with the scripts of 9f97adc and the RTL of 9692bfd; run 33 built at 37c76e6 from an empty build
+folder and signed off at 7a5d614 with the same scripts; top run 26 built from synthesis with the
+RTL of 37c76e6 and the scripts of c9848d6 on run 33, signed off, timed flat and checked with the
+same scripts. The bench, coverage and mutant
 figures of ``make test`` come from a clean checkout of eb5580e, after the two RTL changes made
 under the freeze (record "RTL freeze"); those of the freeze itself came from b8c3d8d.
 

@@ -6,17 +6,19 @@ cycle to its ALU and taking results, load returns and store reads in the free sl
 It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The partition
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
-<img src="runs/vrf_top_routed.png" width="360" alt="routed vrf_top, release 1.0">
+<img src="runs/vrf_top_routed.png" width="360" alt="routed vrf_top, top run 26">
 
-The routed top of release 1.0: the four partitions in a 2x2 array, the scalar memories in the
+The routed top of top run 26: the four partitions in a 2x2 array, the scalar memories in the
 west strip and the link stage in the east strip.
 
 **Status: not signed off. Release 1.0 is commit af5da79** (record "Release 1.0"). It was built
 from a clean checkout with `make -k final-simd` and `make -k -j 2 signoff`, and neither level
-reaches SIGNOFF PASS. The RTL is frozen, and three changes have been made under the freeze since
-(record "RTL freeze"); the third, 399fabb, mends a reset fault of the first that the gate-level
-bench found. The latest layouts are partition run 32 (run 31's route continued to the router's
-end) and top run 25 (on partition run 31, with 399fabb).
+reaches SIGNOFF PASS. The RTL is frozen, and four changes have been made under the freeze since
+(record "RTL freeze"). The latest, 37c76e6, mends a debug write lost to a partial load return, a
+stale bypass select after a core reset, AXI4-Lite outputs frozen while both resets stop
+`ctl_clk`, and a signed index in the store arbiter. The latest layouts, partition run 33 and top
+run 26, carry it and were built from an empty build folder with the committed scripts. No ECO
+scripts or metal patches exist, so none is left out of the build.
 Every known miss is listed in `signoff/pending`, and the run history is kept in
 `runs/history.rst`.
 
@@ -30,16 +32,18 @@ drop, the top's port register skew, the
 SLVT share, the partition's utilization and the channel widths. Flat timing annotates every
 net. Both levels' hand-off views are written and read back (see below).
 
-Since run 32 the partition's DRC and LVS pass and its router leaves 2 markers, and the
-gate-level bench passes 24 of 24 runs at both levels (run 32, top run 25). The hand-off's timing
-models are generated from each level's port timing and agree with it within 1.1 ps at every
-port and corner, the AXI4-Lite port included (top run 25).
+The partition's DRC and LVS pass and its router leaves 5 markers, and the gate-level bench
+passes 24 of 24 runs at both levels (run 33, top run 26). The hand-off's timing models are
+generated from each level's port timing and agreed with it within 1.1 ps at every port and
+corner, the AXI4-Lite port included, on run 31 and top run 25; the views were not written again
+for the latest layouts.
 
-Open at both levels: routing (2 markers at the partition's SRAM pins; at the top, 94,789 over
+Open at both levels: routing (5 markers at the partition's SRAM pins; at the top, 97,429 over
 its congested east strip), setup and hold, slew, and the clocks (insertion, skew across the
 hierarchy, the partition's port register skew, clock pin slew and clock layers). Open at the top
 alone: DRC (not run since top run 20), LVS (the check cannot run on this machine), levels, and
-the static IR drop (1.84% once the partitions' power is counted, top run 25). Flat timing across
+the static IR drop (1.79% and 2.09% with the partitions' power counted, top run 26). With one
+staging row, partial writes of up to two sources take eight cycles against four, a listed miss. Flat timing across
 both levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare
 them with the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The
 top's store handshake (99) is equivalent under the interface's rules. The partition's store mask
@@ -57,40 +61,40 @@ before detailed routing use placement or global-route parasitics.
 |---|---|---|---|
 | sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
 | issue of partial-mask writes of up to two sources, cycles per operation per SIMD | at most 4.0 | 8.0 with one staging row, a miss | bench `test=partial+partial_rate` at 3634334 |
-| bench runs passing | all | 15 of 15 | `make test` at eb5580e |
-| mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 22 equal only while `st_valid` is high | `make test` at eb5580e; partition `signoff run --only lock,design,bench,coverage,mutants` at eb5580e; proofs `make check-mutant-survivors` |
-| line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at eb5580e; the same partition run at eb5580e |
-| gate-level bench from random and all-ones registers | all pass | partition 24 of 24 (run 32); top 24 of 24 (top run 25, the first top with 399fabb) | `signoff run`, run 32 and top run 25 |
-| four-state reset simulation, unknown control outputs | none | none of 40 | `make check-four-state`, on the netlists synthesized from 17321df and on release 1.0 |
-| scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on release 1.0 |
-| partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 68,165 with the bank select chains and the banks' debug read registers | `signoff run`, run 31 |
-| partition cells, final | | 127,113 without taps and fillers (release 1.0: 133,715) | `make check-figures` script on run 31 |
-| partition utilization | 56% | 55.3% final (release 1.0: 56.0%) | `make check-figures` script on run 31 |
-| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 439.6 ps from `clk` at the port registers at SS (release 1.0: 345.0 ps); 430.5 to 474.3 ps at the tree stage | `signoff run`, run 31 |
-| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 93.4 ps at SS (1 of 5,298 registers over), 278.3 ps at TT (5 pins, the same register) | `signoff run`, run 32 |
+| bench runs passing | all | 15 of 15 | `make test` at 5c3142c |
+| mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 23 equal only while `st_valid` is high | `make test` at 5c3142c; partition sign-off of run 33; proofs `make check-mutant-survivors` |
+| line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at 5c3142c; partition sign-off of run 33 |
+| gate-level bench from random and all-ones registers | all pass | partition 24 of 24 (run 33); top 24 of 24 (top run 26) | `signoff run`, run 33 and top run 26 |
+| four-state reset simulation: unknown control outputs; a store from each SIMD alone on each link after reset | none; every store taken | none of 40; 32 of 32 quarters taken, none unknown | `make check-four-state` on the netlists of run 33 and top run 26, and `make check-four-state-rtl` on the RTL of 37c76e6 |
+| scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on run 33 and top run 26 |
+| partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 67,652 | `signoff run`, run 33 |
+| partition cells, final | | 125,125 without taps and fillers (release 1.0: 133,715) | `make check-figures` script on run 33 |
+| partition utilization | 56% | 55.2% final (release 1.0: 56.0%) | `make check-figures` script on run 33 |
+| partition clock arrival at flops and SRAMs | skew 100 ps, insertion about 330 ps of the 595 | mean 448.4 ps from `clk` at the port registers at SS (release 1.0: 345.0 ps); group means 427.4 to 470.5 ps at the tree stage | `signoff run` and tree stage log, run 33 |
+| partition port register skew, clock pin slew | 62.5 ps, 60 ps | 100.7 ps at SS (4 of 5,294 registers over), 75.6 ps at TT (4 pins) | `signoff run`, run 33 |
 | partition setup and hold at the tree stage | clean | -28.4 ps, -52.9 ps (scan free) | tree stage log, partition of release 1.0 |
-| partition setup at SS and hold, routed and extracted | clean | setup -221.2 ps (265 endpoints, from the debug request register to the banks' debug registers), output setup -137.9 ps (178 endpoints, the relay of the return bus), hold -0.6 ps at SS and -40.6 ps at FF (144 endpoints), without repair (release 1.0: -213.1, -329.3, -128.9 ps) | `signoff run`, run 32 |
-| partition slew | 100 ps | 5,467 pins over at SS, worst 564.7 ps, without repair (release 1.0: 6,322) | `signoff run`, run 32 |
-| partition static IR drop | 0.7% | check passes (run 22: 0.50%) | `signoff run`, run 31 |
-| partition global route overflow | none | 577, at the macro corners (release 1.0: 1,544) | run 31 |
-| partition DRC, LVS and routing check | clean | DRC and LVS pass; routing check fails 2 of 7 items on 2 metal spacing markers at an SRAM's pins (run 31: 9 of 12 DRC items, 777 shorts, 29 of 33 routing items) | `signoff run`, run 32 |
-| partition detailed route markers | none | 2, after run 31's three passes (10,948) and 13 marker-repair passes | run 32 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 499.9 um on 158 nets (run 32; release 1.0: 520.0 um on 145); top 322.0 um on 24 nets, 186.8 um of it on one west strip net (top run 25; release 1.0: 95.7 um on 19) | `make check-clock-layers` and `check-clock-layers-top` scripts |
-| SLVT share | at most 35% | 8.1% partition (10,281 of 127,113 cells, runs 31 and 32); 0.4% top (292 of 71,664, top run 25) | `make check-figures` and `check-figures-top` scripts |
+| partition setup at SS and hold, routed and extracted | clean | setup -164.1 ps (289 endpoints, from the sequencer's phase register to the banks' debug registers), output setup -212.0 ps (184 endpoints, the relay of the store bus), hold -54.5 ps at SS and -86.9 ps at FF (329 endpoints), without repair (release 1.0: -213.1, -329.3, -128.9 ps) | `signoff run`, run 33 |
+| partition slew | 100 ps | 5,540 pins over at SS, worst 564.6 ps, without repair (release 1.0: 6,322) | `signoff run`, run 33 |
+| partition static IR drop | 0.7% | check passes (run 22: 0.50%) | `signoff run`, run 33 |
+| partition global route overflow | none | 473, at the macro corners (release 1.0: 1,544) | run 33 |
+| partition DRC, LVS and routing check | clean | DRC and LVS pass; routing check fails 4 of 9 items on 5 metal spacing markers at two SRAMs' pins | `signoff run`, run 33 |
+| partition detailed route markers | none | 5, after three passes (10,696) and 15 marker-repair passes | run 33 |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 522.9 um on 144 nets (run 33; release 1.0: 520.0 um on 145); top 139.7 um on 27 nets (top run 26; release 1.0: 95.7 um on 19) | `make check-clock-layers` and `check-clock-layers-top` scripts |
+| SLVT share | at most 35% | 7.7% partition (9,627 of 125,125 cells, run 33); 0.4% top (291 of 71,857, top run 26) | `make check-figures` and `check-figures-top` scripts |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1 | top of release 1.0 |
-| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, top run 25 |
-| top global route overflow | none | 19,196 (release 1.0: 19,902) | top run 25 |
-| top detailed route violations | none | 117,555 and 94,789 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip); a marker-repair pass took 94,698 only to 91,725 in 40% of its regions | top run 25 |
+| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, top run 26 |
+| top global route overflow | none | 19,422 (release 1.0: 19,902) | top run 26 |
+| top detailed route violations | none | 118,316 and 97,429 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip); on top run 25 a marker-repair pass took 94,698 only to 91,725 in 40% of its regions | top run 26 |
 | top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip (top run 20; not run on top run 24); LVS stops with a memory error of the command, on top run 24 for a 105 GB mask | `signoff run --only drc` (top run 20) and `--only lvs` (top run 24) |
-| top setup and hold on the global route | clean | -403.9 ps (the partition's debug read path), -448.3 ps (the control reset input, into the control domain) | top run 19 |
-| top setup and hold, routed and extracted | clean | setup -305.9 ps at SS (2,016 endpoints, partition outputs into the link stage); hold -155.7 ps at SS, -130.2 ps at FF (699 endpoints), -237.4 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 25 |
-| top slew | 100 ps | 861 pins over at SS, worst 241.4 ps (release 1.0: 827) | `signoff run`, top run 25 |
-| top port register skew, clock pin slew | 62.5 ps, 60 ps | skew bound met; 131.4 ps at TT (12 pins) | `signoff run`, top run 25 |
-| top static IR drop | 1.3% | 1.84% VDD, 2.05% VSS with the partitions' power in the run (569 mW); 1.16%, 0.93% with the top's own 36 mW (top run 24; release 1.0: 3.35%, 3.68%) | `signoff run`, top runs 25 and 24 |
-| flat timing across both levels, setup at SS and hold | clean | every net annotated: -300.4 ps; -155.7 ps (SS), -130.2 ps (FF) in mode func, -237.4 ps (SS) in mode shift (release 1.0: -418.6, -242.8, -128.5 ps) | `scripts/check/flat_timing.sh`, top run 25 (top run 23 for release 1.0) |
-| `clk` skew and insertion across both levels | 100 ps, 595 ps | 130.4 ps over 56,347 registers, the divider's toggle register left out as part of the `ctl_clk` tree; up to 889.3 ps (mean 789.4) at SS | `scripts/check/flat_timing.sh`, top run 25 |
-| `ctl_clk` skew and insertion | 100 ps, 700 ps | 7.5 ps, 734.6 ps at SS (release 1.0: 974.9 ps) | `scripts/check/flat_timing.sh`, top run 25 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 22 checks pass, drc and lvs fail only on their stale pending rows (since removed), open on routing, slack, clocks and slew (run 32); top: SIGNOFF FAIL without drc and lvs, 20 checks pass, failed gatesim (its stale pending row, since removed) and ir, open on routing, slack, clocks, slew and levels (top run 25) | run 32, top run 25 |
+| top setup and hold on the global route | clean | -271.3 ps, -359.7 ps | top run 26 |
+| top setup and hold, routed and extracted | clean | setup -341.6 ps at SS (2,542 endpoints, in the link stage); hold -160.6 ps at SS, -109.3 ps at FF (653 endpoints), -221.8 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 26 |
+| top slew | 100 ps | 865 pins over at SS, worst 210.8 ps (release 1.0: 827) | `signoff run`, top run 26 |
+| top port register skew, clock pin slew | 62.5 ps, 60 ps | skew bound met; 106.5 ps at TT (8 pins) | `signoff run`, top run 26 |
+| top static IR drop | 1.3% | 1.79% VDD, 2.09% VSS with the partitions' power in the run; 1.16%, 0.93% with the top's own 36 mW (top run 24; release 1.0: 3.35%, 3.68%) | `signoff run`, top runs 26 and 24 |
+| flat timing across both levels, setup at SS and hold | clean | every net annotated: -341.6 ps; -160.6 ps (SS), -109.2 ps (FF) in mode func, -221.8 ps (SS) in mode shift (release 1.0: -418.6, -242.8, -128.5 ps) | `scripts/check/flat_timing.sh`, top run 26 (top run 23 for release 1.0) |
+| `clk` skew and insertion across both levels | 100 ps, 595 ps | 144.3 ps over 56,351 registers, the divider's toggle register left out as part of the `ctl_clk` tree; up to 893.8 ps (mean 781.9) at SS | `scripts/check/flat_timing.sh`, top run 26 |
+| `ctl_clk` skew and insertion | 100 ps, 700 ps | 8.8 ps, 753.2 ps at SS (release 1.0: 974.9 ps) | `scripts/check/flat_timing.sh`, top run 26 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 24 checks pass, open on routing, slack, clocks and slew (run 33); top: SIGNOFF PARTIAL without drc and lvs, 21 checks pass, open on routing, ir, slack, clocks, slew and levels (top run 26) | run 33, top run 26 |
 
 The commits at which the runs named above were made, as the run history records them:
 
@@ -115,6 +119,9 @@ The commits at which the runs named above were made, as the run history records 
 | top run 24 | 9692bfd from synthesis on release 1.0's routed partition finished again at dece304; signed off, timed flat and handed off with the scripts of 9f97adc and the RTL of 9692bfd |
 | partition run 32 | run 31's routed database continued to the router's end and finished with the scripts of 97e686e; signed off there without the lock beside the checkout |
 | top run 25 | 7dcc94a from synthesis on partition run 31; signed off, timed flat and handed off at e8e7a82 |
+| partition run 33 | 37c76e6 from an empty build folder, signed off at 7a5d614 with the same scripts |
+| top run 26 | the RTL of 37c76e6 and the scripts of c9848d6, from synthesis on run 33; signed off, timed flat and checked with the same scripts |
+| `make test` after 37c76e6 | 5c3142c, with the bench's new debug_return, reset_return, axi_reset and partial_rate parts: 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100%, control 95.0% |
 | `make test` after 399fabb | 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100%, control 95.0% (record "RTL freeze") |
 
 ## Using the repository
