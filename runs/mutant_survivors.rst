@@ -172,3 +172,15 @@ catches 100% of all mutants and 95.0% of the control mutants, with survivor 99 l
 hold mutant (14) is no longer drawn, and ``make check-mutant-survivors`` still passes on the new
 hold register (221 s). A new control survivor of that draw, the sequencer's pending-write bit
 inverted, is caught by the extended ``test=slots`` part ``behind`` (eb5580e).
+
+Reset hold proof withdrawn
+--------------------------
+
+37c76e6 replaced the reset stages' hold register by a hold taken from the divider's first stop
+register at edges without a rising ``ctl_clk`` edge, together with the register that ends it.
+Run on that RTL, ``reset_hold`` failed (the proof gives FAIL, expected PASS), since its model is
+the mutated form of the old register, whose mutant (14) is no longer drawn since 13a3af0. The
+two reset hold proofs and their readers check are therefore no longer run, and
+``scripts/check/reset_hold_proof.sv`` is removed. The sign-off mutant check of the top passes
+with 100% and 95.0% on 37c76e6, with survivor 99 alone.
+

@@ -46,9 +46,13 @@ then made under the rule above.
 Changes under the freeze
 ------------------------
 
-Three RTL changes have been made under the rule above, each in a commit of its own that names
+Four RTL changes have been made under the rule above, each in a commit of its own that names
 its report, and one bench test was added for a mutant that the first change's draw brought in.
-The third mends a fault of the first, which the gate-level bench found.
+The third mends a fault of the first, which the gate-level bench found. The fourth, 37c76e6,
+mends four faults that break rules of the interface specification with legal input, each with
+a bench test that fails without it (``debug_return``, ``reset_return``, ``axi_reset``) or a
+four-state store check (``make check-four-state-rtl``); its tests and layouts are in the records
+of run 33 and top run 26, and its reasons in its commit.
 The tests ran in clean checkouts of the commits named below.
 
 Control clock stop register

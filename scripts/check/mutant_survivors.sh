@@ -17,7 +17,7 @@ fail() {
 # Check the inputs
 for file in designs/vrf_top.json designs/vrf_simd.json scripts/check/mutant_boxes.v \
             scripts/check/net_readers.py scripts/check/store_handshake_proof.sv \
-            scripts/check/reset_hold_proof.sv scripts/check/store_mask_proof.sv; do
+            scripts/check/store_mask_proof.sv; do
   [[ -s $file ]] || fail "missing input $file"
 done
 for tool in yosys sby yosys-abc "$python"; do
@@ -27,10 +27,8 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # Flatten a level and cut what clk does not clock
-# The RTL is read as the sign-off mutant check reads it. Undefined mux inputs must be resolved
-# with opt_expr -mux_undef, as synthesis does: the link stage's round robin indexes its requests
-# with the signed cast 2'(int'(last) + k), which read_slang takes as out of range for SIMD 2 and
-# 3, and the proofs would otherwise see a free choice of SIMD there.
+# The RTL is read as the sign-off mutant check reads it. Undefined mux inputs are resolved with
+# opt_expr -mux_undef, as synthesis does, so that the proofs never see a free choice there.
 prepare() {
   local level=$1
   local files
@@ -121,12 +119,6 @@ prove store_handshake vrf_top scripts/check/store_handshake_proof.sv RESET_RULE 
 prove store_handshake_short_reset vrf_top scripts/check/store_handshake_proof.sv RESET_RULE 0 \
   "abc bmc3" FAIL w:u_simd3.u_store.st_valid w:u_simd3.u_store.st_ready
 
-# Reset hold without the term of the current cycle
-readers reset_hold_readers "$work/vrf_top.json" u_reset_stages.hold --clock ctl_clk
-prove reset_hold vrf_top scripts/check/reset_hold_proof.sv SAMPLE_AFTER_EDGE 1 "abc pdr" PASS \
-  w:u_reset_stages.both_low w:u_reset_stages.hold w:u_clock_divider.toggle
-prove reset_hold_before_edge vrf_top scripts/check/reset_hold_proof.sv SAMPLE_AFTER_EDGE 0 "abc pdr" FAIL \
-  w:u_reset_stages.both_low w:u_reset_stages.hold w:u_clock_divider.toggle
 
 # Store mask register loaded in every cycle
 readers store_mask_readers "$work/vrf_simd.json" u_store.st_mask --port st_mask

@@ -43,13 +43,14 @@ its congested east strip), setup and hold, slew, and the clocks (insertion, skew
 hierarchy, the partition's port register skew, clock pin slew and clock layers). Open at the top
 alone: DRC (not run since top run 20), LVS (the check cannot run on this machine), levels, and
 the static IR drop (1.79% and 2.09% with the partitions' power counted, top run 26). With one
-staging row, partial writes of up to two sources take eight cycles against four, a listed miss. Flat timing across
-both levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare
+staging row, partial writes of up to two sources take eight cycles against four, a listed miss.
+Flat timing across both levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare
 them with the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The
 top's store handshake (99) is equivalent under the interface's rules. The partition's store mask
 (22, drawn as 23 on the RTL of run 31) agrees only while `st_valid` is high, so it stays a
 survivor. The top's former reset hold survivor (14) is no longer drawn since the divider's stop
-register, and its proof still holds.
+register, and its proof was withdrawn with 37c76e6, which replaced the hold register that it
+modelled.
 
 ## Targets and results
 
