@@ -104,3 +104,14 @@ set_input_delay {*}$control -max 1250 $axi_in
 set_input_delay {*}$control -min 0 $axi_in
 set_output_delay {*}$control -max 1250 $axi_out
 set_output_delay {*}$control -min 0 $axi_out
+
+# Stop mark into the handshake outputs
+# The mark that holds the AXI4-Lite ready and valid outputs low while ctl_clk is stopped comes
+# from two clk registers. It changes only at an edge after which ctl_phase is low, at an edge
+# where the handshake registers are low before and after it, or in the first reset after power-up
+# before those outputs are defined. The master never samples such a change at the next clk edge,
+# so these paths get two clk cycles.
+set stop_marks [get_cells -hierarchical {u_clock_divider.stop$* u_reset_stages.stop_delayed$*}]
+set handshake_out [get_ports {axi_arready axi_awready axi_wready axi_rvalid axi_bvalid}]
+set_multicycle_path -setup -start 2 -from $stop_marks -to $handshake_out
+set_multicycle_path -hold -start 1 -from $stop_marks -to $handshake_out

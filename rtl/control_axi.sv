@@ -4,6 +4,7 @@ module control_axi (
   input  logic            ctl_clk,
   input  logic            rst_n,
   input  logic            core_up,
+  input  logic            stopped,
   input  logic [3:0]      simd_active,
   input  logic [3:0][1:0] drop_events,
   input  logic [3:0][1:0] error_events,
@@ -71,6 +72,11 @@ module control_axi (
   logic [1:0]       debug_resp;
   logic [3:0][15:0] drop_count;
   logic [3:0][15:0] error_count;
+  logic             arready;
+  logic             awready;
+  logic             wready;
+  logic             rvalid;
+  logic             bvalid;
 
   // Decode the address
   assign hit_id     = address == 18'h00000;
@@ -104,52 +110,61 @@ module control_axi (
   assign debug_finish = !core_up || (state == DebugRequest && bridge_ack);
   assign debug_resp   = (!core_up || bridge_err) ? SlvErr : Okay;
 
+  // Hold the handshake outputs low while ctl_clk is stopped
+  // The stop mark comes from clk registers, and the timing constraints give its paths to these
+  // outputs two clk cycles, because it changes only at edges that the master does not sample next.
+  assign axi_arready = arready && !stopped;
+  assign axi_awready = awready && !stopped;
+  assign axi_wready  = wready && !stopped;
+  assign axi_rvalid  = rvalid && !stopped;
+  assign axi_bvalid  = bvalid && !stopped;
+
   // Serve one access at a time
   always_ff @(posedge ctl_clk) begin
     if (!rst_n) begin
-      state       <= Idle;
-      axi_arready <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready  <= 1'b0;
-      axi_rvalid  <= 1'b0;
-      axi_bvalid  <= 1'b0;
-      debug_req   <= 1'b0;
+      state     <= Idle;
+      arready   <= 1'b0;
+      awready   <= 1'b0;
+      wready    <= 1'b0;
+      rvalid    <= 1'b0;
+      bvalid    <= 1'b0;
+      debug_req <= 1'b0;
     end else begin
       case (state)
         Idle: begin
           if (axi_arvalid) begin
-            state       <= ReadAccept;
-            axi_arready <= 1'b1;
+            state   <= ReadAccept;
+            arready <= 1'b1;
           end else if (axi_awvalid && axi_wvalid) begin
-            state       <= WriteAccept;
-            axi_awready <= 1'b1;
-            axi_wready  <= 1'b1;
+            state   <= WriteAccept;
+            awready <= 1'b1;
+            wready  <= 1'b1;
           end
         end
         ReadAccept: begin
-          axi_arready <= 1'b0;
+          arready <= 1'b0;
           if ((hit_scalar || hit_vector) && start_ok) begin
             state <= DebugWait;
           end else begin
-            state      <= ReadResponse;
-            axi_rvalid <= 1'b1;
+            state  <= ReadResponse;
+            rvalid <= 1'b1;
           end
         end
         WriteAccept: begin
-          axi_awready <= 1'b0;
-          axi_wready  <= 1'b0;
+          awready <= 1'b0;
+          wready  <= 1'b0;
           if ((hit_scalar || hit_vector) && full_strobe && start_ok) begin
             state <= DebugWait;
           end else begin
-            state      <= WriteResponse;
-            axi_bvalid <= 1'b1;
+            state  <= WriteResponse;
+            bvalid <= 1'b1;
           end
         end
         DebugWait: begin
           if (debug_finish) begin
-            state      <= write_access ? WriteResponse : ReadResponse;
-            axi_rvalid <= !write_access;
-            axi_bvalid <= write_access;
+            state  <= write_access ? WriteResponse : ReadResponse;
+            rvalid <= !write_access;
+            bvalid <= write_access;
           end else if (bridge_idle) begin
             state     <= DebugRequest;
             debug_req <= 1'b1;
@@ -157,22 +172,22 @@ module control_axi (
         end
         DebugRequest: begin
           if (debug_finish) begin
-            state      <= write_access ? WriteResponse : ReadResponse;
-            axi_rvalid <= !write_access;
-            axi_bvalid <= write_access;
-            debug_req  <= 1'b0;
+            state     <= write_access ? WriteResponse : ReadResponse;
+            rvalid    <= !write_access;
+            bvalid    <= write_access;
+            debug_req <= 1'b0;
           end
         end
         ReadResponse: begin
           if (axi_rready) begin
-            state      <= Idle;
-            axi_rvalid <= 1'b0;
+            state  <= Idle;
+            rvalid <= 1'b0;
           end
         end
         default: begin
           if (axi_bready) begin
-            state      <= Idle;
-            axi_bvalid <= 1'b0;
+            state  <= Idle;
+            bvalid <= 1'b0;
           end
         end
       endcase

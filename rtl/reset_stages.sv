@@ -10,7 +10,8 @@ module reset_stages (
   input  logic ctl_rst_n,
   output logic core_rst_n,
   output logic core_up,
-  output logic ctl_domain_rst_n
+  output logic ctl_domain_rst_n,
+  output logic ctl_stopped
 );
 
   logic core_stage;
@@ -58,6 +59,12 @@ module reset_stages (
   end
 
   assign hold = hold_entry || hold_release;
+
+  // Mark the stop for the AXI4-Lite outputs
+  // The control registers power up undefined and take their reset only at a rising ctl_clk edge,
+  // which a divider that powers up stopped never gives before the restart. This mark is set from
+  // edge S+3 in every reset, the first one too, and falls at edge R+1, where the domain is reset.
+  assign ctl_stopped = stop || stop_delayed;
 
   // Stage the control reset on ctl_clk
   always_ff @(posedge ctl_clk) begin

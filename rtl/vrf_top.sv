@@ -196,6 +196,7 @@ module vrf_top (
   logic              core_rst_n;
   logic              core_up;
   logic              ctl_domain_rst_n;
+  logic              ctl_stopped;
   logic              ctl_stop;
   logic              ctl_both_low;
 
@@ -357,7 +358,8 @@ module vrf_top (
     .ctl_rst_n       (ctl_rst_n),
     .core_rst_n      (core_rst_n),
     .core_up         (core_up),
-    .ctl_domain_rst_n(ctl_domain_rst_n)
+    .ctl_domain_rst_n(ctl_domain_rst_n),
+    .ctl_stopped     (ctl_stopped)
   );
 
   // Issue stages
@@ -651,6 +653,7 @@ module vrf_top (
     .ctl_clk     (ctl_clk),
     .rst_n       (ctl_domain_rst_n),
     .core_up     (core_up),
+    .stopped     (ctl_stopped),
     .simd_active (status_active),
     .drop_events (drop_events),
     .error_events(error_events),
