@@ -203,8 +203,9 @@ cycle C(R+5). Issue nothing before it.
    * - both
      - Where both are sampled low at four edges in a row from edge S, the control domain takes
        its reset at the last rising edge of ``ctl_clk``, S+2 or S+3, and ``ctl_clk`` then stops
-       low. ``ctl_phase`` is high from cycle C(S+4), and the AXI4-Lite ready and valid outputs
-       stay low. Where either is then first sampled high at edge R, ``ctl_phase`` stays high up
+       low. ``ctl_phase`` is high from cycle C(S+3) on where that last edge is S+2, and from
+       C(S+4) on where it is S+3. The AXI4-Lite ready and valid outputs are low from C(S+4),
+       in the first reset after power-up too. Where either is then first sampled high at edge R, ``ctl_phase`` stays high up
        to cycle C(R), ``ctl_clk`` rises again at edge R+1, and the control domain stays in reset,
        with those outputs low, for two ``ctl_clk`` cycles more. A master clocked by ``clk``
        therefore never sees a ready or valid output from before the reset.

@@ -509,8 +509,10 @@ one domain leaves the other running:
   their phase.
 - **Both resets.** Where both resets are sampled low at four edges in a row, S to S+3, the
   last rising edge of ``ctl_clk`` is at edge S+2 or S+3, and the control domain takes its reset
-  there. ``ctl_clk`` then stays low, ``ctl_phase`` is high from cycle C(S+4) on, and
-  ``axi_arready``, ``axi_awready``, ``axi_wready``, ``axi_rvalid`` and ``axi_bvalid`` are low.
+  there. ``ctl_clk`` then stays low. ``ctl_phase`` is high from cycle C(S+3) on where that last
+  edge is S+2, and from C(S+4) on where it is S+3. ``axi_arready``, ``axi_awready``,
+  ``axi_wready``, ``axi_rvalid`` and ``axi_bvalid`` are low from C(S+4) on, in the first reset
+  after power-up too.
   Where either reset is then first sampled high at edge R, ``ctl_phase`` stays high up to cycle
   C(R), ``ctl_clk`` rises again at edge R+1, and the control domain stays in reset, with these
   outputs low, for two ``ctl_clk`` cycles more. Where both resets are low together for a shorter
