@@ -273,6 +273,15 @@ while ``ctl_clk`` is stopped. It is cleared one edge after the edge that restart
 so the control domain is reset for two ``ctl_clk`` cycles after the divider restarts. The hold
 never changes at a rising ``ctl_clk`` edge, which would race that edge in zero-delay simulation.
 
+The divider's registers have no reset, so after power-up it can hold ``ctl_clk`` stopped from
+the first edge, before the control domain has seen a rising edge. The AXI4-Lite ready and valid
+outputs are therefore driven through an AND gate with a stop mark, the stop register or its copy
+one edge later. The mark is set from edge S+3 in every reset, the first one included, and falls
+at edge R+1, where the control domain takes its reset. It changes only at an edge that the
+master does not sample next, at an edge where the five handshake registers are low on both
+sides, or before C(S+4) in the first reset, so its paths to the ports are constrained as
+two-cycle paths.
+
 Every reset is synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
 
 Wrappers
