@@ -60,8 +60,8 @@ layout-pictures: $(SIMD_BUILD)/final.gds $(TOP_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/flow/layout_picture.py $(TOP_BUILD)/final.gds runs/vrf_top_routed.png 30,40,50,60,70
 
 # Sign-off of both levels and the project's own checks
-.PHONY: signoff signoff-simd signoff-top checks check-four-state check-four-state-rtl check-figures \
-        check-clock-layers check-figures-top check-clock-layers-top scan-shift flat-timing
+.PHONY: signoff signoff-simd signoff-top checks check-four-state check-four-state-rtl check-stop-mark \
+        check-figures check-clock-layers check-figures-top check-clock-layers-top scan-shift flat-timing
 
 # A level that does not pass leaves a mark and lets the next level run, since the top's
 # sign-off reads the partition's run (make -k skipped the top in release 1.0). The goal fails
@@ -90,6 +90,10 @@ check-four-state: $(SIMD_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v
 # The same bench on the RTL as Yosys elaborates it, with no flow run before
 check-four-state-rtl:
 	scripts/check/four_state.sh rtl
+
+# The stop mark of the AXI4-Lite handshake outputs on the RTL, from random power-up states
+check-stop-mark:
+	scripts/check/stop_mark.sh
 
 check-figures: $(SIMD_BUILD)/final.odb
 	CHECK_ODB=$(SIMD_BUILD)/final.odb CHECK_LEVEL=vrf_simd openroad -no_init -exit -threads 1 \

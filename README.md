@@ -141,6 +141,7 @@ The commits at which the runs named above were made, as the run history records 
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, each read back, with a manifest (`doc/integration.rst`) |
 | `make layout-pictures` | the pictures of both routed layouts in `runs/` |
 | `make check-mutant-survivors` | the proofs of the three surviving mutants against the original RTL |
+| `make check-stop-mark` | the stop mark's rule and the AXI4-Lite outputs through both resets, on the RTL from random power-up states (`RTL_DIR`, `SEED`, `POWER_UPS` and `TRACE` select another RTL folder, seed, count or a power-up to trace) |
 | `make checks` | the own checks: four-state reset simulation, SLVT share, utilization and channels, clock layers, scan shift through every chain, flat timing |
 
 The partition's stages take settings on make's command line, which their hashes follow:
