@@ -280,7 +280,8 @@ one edge later. The mark is set from edge S+3 in every reset, the first one incl
 at edge R+1, where the control domain takes its reset. It changes only at an edge that the
 master does not sample next, at an edge where the five handshake registers are low on both
 sides, or before C(S+4) in the first reset, so its paths to the ports are constrained as
-two-cycle paths.
+two-cycle paths. ``make check-stop-mark`` asserts that rule, and the outputs through both
+resets, on the RTL from random power-up states.
 
 Every reset is synchronous, because the ASAP7 scan flip-flops have no asynchronous reset.
 
