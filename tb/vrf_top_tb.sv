@@ -597,6 +597,9 @@ module vrf_top_tb;
   bit axi_restart_watch = 0;
   int axi_quiet_faults = 0;
   int axi_quiet_notes = 0;
+  bit power_up_watch = 1;
+  int power_up_faults = 0;
+  bit [3:0] power_up_phases = '0;
   longint axi_last_begin = -1;
 
   // addresses
@@ -1576,6 +1579,35 @@ module vrf_top_tb;
                      cycle - both_low_edge, both_low_edge, axi_arready, axi_awready, axi_wready, axi_rvalid, axi_bvalid));
   endtask
 
+  // first edge with both resets sampled low, S of the power-up reset
+  function automatic longint power_up_low_edge();
+    return (core_low_edge > ctl_low_edge) ? core_low_edge : ctl_low_edge;
+  endfunction
+
+  // check the AXI4-Lite ready and valid outputs in the power-up reset
+  // A divider that powers up stopped gives the control registers no ctl_clk edge before R+1, yet
+  // the five outputs must be low from cycle C(S+4) to C(R+4) as in every reset of both domains.
+  task automatic sample_axi_power_up();
+    longint low_edge;
+    if (!power_up_watch) return;
+    low_edge = power_up_low_edge();
+
+    // show the start state that the simulator's reset plusargs set
+    if (cycle <= 4) power_up_phases = {power_up_phases[2:0], ctl_phase};
+    if (cycle == 1)
+      note($sformatf("power-up: in C(1) arready %0d awready %0d wready %0d rvalid %0d bvalid %0d, store valids %b, sclr_rvalid %0d",
+                     axi_arready, axi_awready, axi_wready, axi_rvalid, axi_bvalid, st_valid, sclr_rvalid));
+    if (cycle == 4) note($sformatf("power-up: ctl_phase %b in C(1) to C(4)", power_up_phases));
+
+    if (cycle < low_edge + 4 || (both_high_edge >= 0 && cycle > both_high_edge + 4)) return;
+    checks++;
+    if (!(axi_arready || axi_awready || axi_wready || axi_rvalid || axi_bvalid)) return;
+    power_up_faults++;
+    if (power_up_faults <= 3)
+      note($sformatf("power-up: AXI4-Lite output high in cycle C(S+%0d), S = %0d: arready %0d awready %0d wready %0d rvalid %0d bvalid %0d",
+                     cycle - low_edge, low_edge, axi_arready, axi_awready, axi_wready, axi_rvalid, axi_bvalid));
+  endtask
+
   // update the bench when a reset input changes
   task automatic core_reset_begin();
     longint x;
@@ -1827,6 +1859,7 @@ module vrf_top_tb;
     sample_scalar();
     sample_axi();
     sample_axi_quiet();
+    sample_axi_power_up();
     random_traffic();
     rst_n_prev = rst_n;
     ctl_rst_n_prev = ctl_rst_n;
@@ -3695,6 +3728,10 @@ module vrf_top_tb;
     ctl_rst_n_next = 1;
     wait_until_active();
     wait_cycles(8);
+    power_up_watch = 0;
+    if (power_up_faults > 0)
+      fail($sformatf("power-up: AXI4-Lite ready or valid output high in %0d cycles of C(S+4) to C(R+4), S = %0d, R = %0d",
+                     power_up_faults, power_up_low_edge(), both_high_edge));
 
     // run each test of a list such as debug+debug_return in turn
     begin
