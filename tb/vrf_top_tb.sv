@@ -1587,6 +1587,8 @@ module vrf_top_tb;
   // check the AXI4-Lite ready and valid outputs in the power-up reset
   // A divider that powers up stopped gives the control registers no ctl_clk edge before R+1, yet
   // the five outputs must be low from cycle C(S+4) to C(R+4) as in every reset of both domains.
+  // Faults are judged at the end of the power-up, so that a read of ID offered in C(R) shows its
+  // own outcome first.
   task automatic sample_axi_power_up();
     longint low_edge;
     if (!power_up_watch) return;
@@ -2947,6 +2949,18 @@ module vrf_top_tb;
     return part_name == "all" || part_name == name;
   endfunction
 
+  // tell whether +test= lists a test, for the parts that run in the power-up
+  function automatic bit test_listed(string name);
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i < test_name.len() && test_name[i] != "+") continue;
+      if (test_name.substr(from, i - 1) == name) return 1;
+      from = i + 1;
+    end
+    return 0;
+  endfunction
+
   // return quarters against a partial or full write of their register
   task automatic slots_behind_partial();
     int s;
@@ -3597,6 +3611,41 @@ module vrf_top_tb;
                                      axi_quiet_faults, faults));
   endtask
 
+  // test=axi_power_up
+  // Offer a read of ID in cycle C(R) of the power-up reset, the first cycle after both resets
+  // end, and give it 200 cycles from edge R for its response. A master that took an address
+  // handshake or a response from the power-up values would wait for ever or read stale data.
+  task automatic axi_power_up_read();
+    int id;
+    longint r_edge;
+    bit [1:0] resp;
+    bit [31:0] data;
+    axi_restart_watch = 1;
+
+    // offer the read from edge R
+    wait_cycles(1);
+    r_edge = both_high_edge;
+    id = axi_submit(0, 18'h00000, 0, 0);
+    wait_cycles(1);
+    if (axi_last_begin != r_edge || !axi_arvalid)
+      fail($sformatf("power-up: read of ID not on the port in C(R), R = %0d", r_edge));
+    note($sformatf("power-up: read of ID on the port in C(R), R = %0d", r_edge));
+
+    // wait for the response
+    while (cycle < r_edge + 200 && !axi_resp_of.exists(id)) @(sampled);
+    if (!axi_resp_of.exists(id))
+      fail($sformatf("power-up: read of ID offered in C(R), R = %0d, not answered within 200 cycles of edge R", r_edge));
+    resp = axi_resp_of[id];
+    data = axi_data_of[id];
+    axi_resp_of.delete(id);
+    axi_data_of.delete(id);
+    checks++;
+    if (resp != OKAY || data != 32'h5652_4601)
+      fail($sformatf("power-up: read of ID offered in C(R) answered with response %0d and %08h", resp, data));
+    note($sformatf("power-up: read of ID answered with OKAY and %08h in cycle C(R+%0d)", data, cycle - r_edge));
+    axi_restart_watch = 0;
+  endtask
+
   // test=partial_rate
   // Partial writes with zero to two vector sources, each issued at the first window that the
   // issue rules allow, half of them reading the last result.
@@ -3726,6 +3775,7 @@ module vrf_top_tb;
     wait_cycles(12);
     rst_n_next = 1;
     ctl_rst_n_next = 1;
+    if (test_listed("axi_power_up")) axi_power_up_read();
     wait_until_active();
     wait_cycles(8);
     power_up_watch = 0;
@@ -3758,6 +3808,8 @@ module vrf_top_tb;
           "reset_return": test_reset_return();
           "axi_reset": test_axi_reset();
           "partial_rate": test_partial_rate();
+          // axi_power_up runs in the power-up reset
+          "axi_power_up": ;
           default: fail($sformatf("unknown test %s", name));
         endcase
         drain($sformatf("end of test %s", name));
