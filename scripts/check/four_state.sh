@@ -112,50 +112,87 @@ warnings=$(grep -ci 'warning' "$work/compile.log" || true)
 grep -i 'warning' "$work/compile.log" | head -20 || true
 echo "four_state: compiled with $warnings warnings, $((SECONDS - start)) s from the start"
 
-# Simulate, showing the bench's progress lines as they come
-echo "four_state: simulating"
-set +e
-timeout 600 vvp -n "$work/four_state.vvp" 2>&1 | tee "$work/sim.log" | grep --line-buffered '^four_state:'
-status=${PIPESTATUS[0]}
-set -e
-[[ $status -eq 0 ]] || { tail -20 "$work/sim.log"; fail "vvp exited with $status"; }
-
-# Read the log
-finished=0
-stores=0
-declare -A first_cycle=() last_cycle=() count=()
-while IFS= read -r line; do
-  if [[ $line =~ ^four_state:\ stores\ checked ]]; then
-    finished=1
-  elif [[ $line =~ ^store:\ (.*)$ ]]; then
-    stores=$((stores + 1))
-    echo "  store fault: ${BASH_REMATCH[1]}"
-  elif [[ $line =~ ^four_state: ]]; then
-    :
-  elif [[ $line =~ ^unknown:\ cycle\ ([0-9]+)\ ([a-z0-9_]+)\ =\ ([xz])$ ]]; then
-    cycle=${BASH_REMATCH[1]}
-    port=${BASH_REMATCH[2]}
-    [[ -n ${first_cycle[$port]:-} ]] || first_cycle[$port]=$cycle
-    last_cycle[$port]=$cycle
-    count[$port]=$((${count[$port]:-0} + 1))
-    echo "  cycle $cycle: $port = ${BASH_REMATCH[3]}"
-  elif [[ $line =~ \$finish\ called\ at ]]; then
-    :
-  else
-    fail "unparsed simulation line: $line"
+# Simulate both releases, showing the bench's progress lines as they come
+# The split release ends rst_n after 4 cycles and ctl_rst_n after 8, the joint one both after 8
+# with a read of ID offered in the first cycle after them.
+for release in split joint; do
+  echo "four_state: simulating the $release release"
+  log=$work/sim.log
+  plusargs=()
+  if [[ $release == joint ]]; then
+    log=$work/sim_joint.log
+    plusargs=(+joint_release)
   fi
-done < "$work/sim.log"
-[[ $finished -eq 1 ]] || fail "simulation ended before the check, see $work/sim.log"
+  set +e
+  timeout 600 vvp -n "$work/four_state.vvp" "${plusargs[@]}" 2>&1 | tee "$log" | grep --line-buffered '^four_state:'
+  status=${PIPESTATUS[0]}
+  set -e
+  [[ $status -eq 0 ]] || { tail -20 "$log"; fail "vvp exited with $status"; }
+done
+
+# Read the logs
+stores=0
+power_up=0
+reads=0
+declare -A first_cycle=() last_cycle=() count=()
+for release in split joint; do
+  log=$work/sim.log
+  [[ $release == joint ]] && log=$work/sim_joint.log
+  finished=0
+  answered=0
+  while IFS= read -r line; do
+    if [[ $line =~ ^four_state:\ stores\ checked ]]; then
+      finished=1
+    elif [[ $line =~ ^four_state:\ read\ of\ ID ]]; then
+      answered=1
+    elif [[ $line =~ ^store:\ (.*)$ ]]; then
+      stores=$((stores + 1))
+      echo "  $release release, store fault: ${BASH_REMATCH[1]}"
+    elif [[ $line =~ ^power-up:\ cycle\ ([0-9]+)\ ([a-z_]+)\ =\ ([01xz])$ ]]; then
+      power_up=$((power_up + 1))
+      echo "  $release release, cycle ${BASH_REMATCH[1]}: ${BASH_REMATCH[2]} = ${BASH_REMATCH[3]}, expected 0"
+    elif [[ $line =~ ^read:\ (.*)$ ]]; then
+      reads=$((reads + 1))
+      answered=1
+      echo "  $release release, read fault: ${BASH_REMATCH[1]}"
+    elif [[ $line =~ ^four_state: ]]; then
+      :
+    elif [[ $line =~ ^unknown:\ cycle\ ([0-9]+)\ ([a-z0-9_]+)\ =\ ([xz])$ ]]; then
+      cycle=${BASH_REMATCH[1]}
+      port="${BASH_REMATCH[2]} ($release release)"
+      [[ -n ${first_cycle[$port]:-} ]] || first_cycle[$port]=$cycle
+      last_cycle[$port]=$cycle
+      count[$port]=$((${count[$port]:-0} + 1))
+      echo "  $release release, cycle $cycle: ${BASH_REMATCH[2]} = ${BASH_REMATCH[3]}"
+    elif [[ $line =~ \$finish\ called\ at ]]; then
+      :
+    else
+      fail "unparsed simulation line: $line"
+    fi
+  done < "$log"
+  [[ $finished -eq 1 ]] || fail "simulation of the $release release ended before the check, see $log"
+  if [[ $release == joint && $answered -eq 0 ]]; then
+    fail "simulation of the joint release gave no verdict on the read of ID, see $log"
+  fi
+done
 
 # Summarize
-for port in $(printf '%s\n' "${!count[@]}" | sort); do
+while IFS= read -r port; do
+  [[ -n $port ]] || continue
   echo "four_state: $port unknown in ${count[$port]} cycles, cycles ${first_cycle[$port]} to ${last_cycle[$port]}"
-done
+done < <(printf '%s\n' "${!count[@]}" | sort)
 echo "four_state: run time $((SECONDS - start)) s"
+unknown_ports=$(printf '%s\n' "${!count[@]}" | sed 's/ (.*//' | sort -u | grep -c . || true)
 result=PASS
-[[ ${#count[@]} -eq 0 ]] || result=FAIL
-echo "unknown_control_outputs: ${#count[@]} (limit 0) $result"
+[[ $unknown_ports -eq 0 ]] || result=FAIL
+echo "unknown_control_outputs: $unknown_ports (limit 0) $result"
 store_result=PASS
 [[ $stores -eq 0 ]] || store_result=FAIL
 echo "store_faults: $stores (limit 0) $store_result"
-[[ $result == PASS && $store_result == PASS ]]
+power_up_result=PASS
+[[ $power_up -eq 0 ]] || power_up_result=FAIL
+echo "power_up_axi_outputs_not_0: $power_up (limit 0) $power_up_result"
+read_result=PASS
+[[ $reads -eq 0 ]] || read_result=FAIL
+echo "power_up_read_faults: $reads (limit 0) $read_result"
+[[ $result == PASS && $store_result == PASS && $power_up_result == PASS && $read_result == PASS ]]

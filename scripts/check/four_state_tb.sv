@@ -11,6 +11,8 @@ module four_state_tb;
   // A quarter must follow the store's issue, or the previous quarter's transfer, within 16
   // windows, the bound that the interface gives for the next quarter of a store.
   localparam int StoreBound = 64;
+  localparam int ReadBound = 200;
+  localparam int BothLowEdge = 1;
 
   // Clocks, resets and test
   logic           clk = 1'b0;
@@ -162,6 +164,86 @@ module four_state_tb;
     check("axi_rvalid", axi_rvalid);
   endtask
 
+  // Check the AXI4-Lite ready and valid outputs in the power-up reset
+  // Both resets are low from the start, so S is edge 1. The five outputs must be 0 from C(S+4)
+  // to C(R+4), where R is the first edge that samples either reset high.
+  int reset_end = 0;
+  int power_up_samples = 0;
+  int power_up_faults = 0;
+
+  task automatic check_low(input string name, input logic value);
+    power_up_samples++;
+    if (value !== 1'b0) begin
+      power_up_faults++;
+      $display("power-up: cycle %0d %s = %b", cycle, name, value);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (cycle >= BothLowEdge + 4 && (reset_end == 0 || cycle <= reset_end + 4)) begin
+      check_low("axi_arready", axi_arready);
+      check_low("axi_awready", axi_awready);
+      check_low("axi_wready", axi_wready);
+      check_low("axi_rvalid", axi_rvalid);
+      check_low("axi_bvalid", axi_bvalid);
+    end
+  end
+
+  // Read ID from C(R) on, as a master clocked by clk
+  // The master drives and samples only in cycles with ctl_phase high, which end on a rising
+  // ctl_clk edge. An unknown ready or valid ends the read, since no master could act on it.
+  task automatic read_fault(input string text);
+    $display("read: cycle %0d %s", cycle, text);
+  endtask
+
+  task automatic read_id();
+    int offered;
+    offered = cycle;
+    axi_araddr = '0;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+
+    // wait for the address handshake
+    forever begin
+      if (ctl_phase === 1'b1) begin
+        if (axi_rvalid !== 1'b0 || (axi_arready !== 1'b0 && axi_arready !== 1'b1)) begin
+          read_fault($sformatf("axi_arready = %b, axi_rvalid = %b before the address handshake", axi_arready, axi_rvalid));
+          return;
+        end
+        if (axi_arready === 1'b1) break;
+      end
+      if (cycle - offered >= ReadBound) begin
+        read_fault($sformatf("no address handshake within %0d cycles of the offer in cycle %0d", ReadBound, offered));
+        return;
+      end
+      @(negedge clk);
+    end
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+
+    // take the response
+    forever begin
+      if (ctl_phase === 1'b1) begin
+        if (axi_rvalid === 1'b1) break;
+        if (axi_rvalid !== 1'b0) begin
+          read_fault($sformatf("axi_rvalid = %b after the address handshake", axi_rvalid));
+          return;
+        end
+      end
+      if (cycle - offered >= ReadBound) begin
+        read_fault($sformatf("no response within %0d cycles of the offer in cycle %0d", ReadBound, offered));
+        return;
+      end
+      @(negedge clk);
+    end
+    if (axi_rresp !== 2'b00 || axi_rdata !== 32'h5652_4601) begin
+      read_fault($sformatf("response %b with data %h, expected OKAY with 56524601", axi_rresp, axi_rdata));
+      return;
+    end
+    $display("four_state: read of ID offered in cycle %0d answered with OKAY and %h in cycle %0d",
+             offered, axi_rdata, cycle);
+  endtask
+
   // Drive a store of v8 from SIMD s, or an empty issue port
   task automatic drive_store(input int s, input logic valid, input logic link);
     case (s)
@@ -260,23 +342,47 @@ module four_state_tb;
   endtask
 
   // Reset both domains, release them and check every cycle after
-  // Inputs change on the falling edge, so every rising edge samples a settled value.
+  // Inputs change on the falling edge, so every rising edge samples a settled value. The split
+  // release ends the core reset after 4 cycles and the control reset after 8. The joint release
+  // (+joint_release) ends both after 8 and offers a read of ID in C(R).
+  bit joint_release = 1'b0;
+
   initial begin
-    $display("four_state: both resets low, every flop and SRAM at x");
-    repeat (CoreResetCycles) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    $display("four_state: rst_n released after %0d cycles", cycle);
-    repeat (ControlResetCycles - CoreResetCycles) @(posedge clk);
+    joint_release = $test$plusargs("joint_release");
+    $display("four_state: both resets low, every flop and SRAM at x, %s release", joint_release ? "joint" : "split");
+    if (!joint_release) begin
+      repeat (CoreResetCycles) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      reset_end = cycle + 1;
+      $display("four_state: rst_n released after %0d cycles", cycle);
+    end
+    repeat (joint_release ? ControlResetCycles : ControlResetCycles - CoreResetCycles) @(posedge clk);
     @(negedge clk);
     ctl_rst_n = 1'b1;
-    $display("four_state: ctl_rst_n released after %0d cycles", cycle);
+    if (joint_release) begin
+      rst_n = 1'b1;
+      reset_end = cycle + 1;
+      $display("four_state: rst_n and ctl_rst_n released after %0d cycles", cycle);
+
+      // offer the read in C(R)
+      fork
+        begin
+          @(negedge clk);
+          read_id();
+        end
+      join_none
+    end else begin
+      $display("four_state: ctl_rst_n released after %0d cycles", cycle);
+    end
     repeat (RunCycles) begin
       @(negedge clk);
       check_outputs();
     end
     $display("four_state: checked %0d control outputs in cycles %0d to %0d, %0d unknown samples",
              samples / RunCycles, cycle - RunCycles + 1, cycle, unknowns);
+    $display("four_state: checked the AXI4-Lite ready and valid outputs in cycles %0d to %0d, %0d samples, %0d not 0",
+             BothLowEdge + 4, reset_end + 4, power_up_samples, power_up_faults);
 
     // Store from each SIMD alone on each link
     // The data register was never written, so only the control path is judged here.
