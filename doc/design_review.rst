@@ -215,8 +215,9 @@ which each port may take one after the reset ends. R is the edge at which the re
 sampled high. In every bench run the bench also checks, through every reset, that ``ctl_phase``
 keeps its phase and is high from cycle C(S+4), where both resets are first sampled low at edge
 S, that
-the AXI4-Lite slave holds its ready and valid outputs low in a control reset, and that the core
-ports hold their ready outputs and store valids low in a core reset.
+the AXI4-Lite slave holds its ready and valid outputs low in a control reset and from C(S+4) to
+C(R+4) of the power-up reset, and that the core ports hold their ready outputs and store valids
+low in a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -280,10 +281,13 @@ ports hold their ready outputs and store valids low in a core reset.
        power-up.
    * - both
      - alone, at power-up
-     - The start of every bench run (both low for 12 cycles). The gate-level bench from random
-       and all-ones registers (sign-off, partition run 22 and top run 20, before the divider's
-       stop register). The four-state simulation on the netlists of 17321df (``rst_n`` 4
-       cycles, ``ctl_rst_n`` 8 cycles).
+     - The start of every bench run (both low for 12 cycles). The three ``test=random`` runs
+       start from random register values and the resets run from all ones. The gate-level bench
+       from random and all-ones registers (sign-off, partition run 22 and top run 20, before the
+       divider's stop register). The four-state simulation on the netlists of 17321df (``rst_n``
+       4 cycles, ``ctl_rst_n`` 8 cycles). ``make check-four-state-rtl`` also releases both
+       resets together after 8 cycles and checks the AXI4-Lite ready and valid outputs at 0 from
+       C(S+4) to C(R+4) in both releases.
    * - both
      - in mid-traffic
      - ``test=resets``: operations with stores and scalar operands on every SIMD, scalar unit
@@ -297,7 +301,10 @@ ports hold their ready outputs and store valids low in a core reset.
      - first access, AXI4-Lite port
      - ``test=resets``: a read of ``ID`` offered through both resets completes after them. Its
        ``axi_reset`` part samples the restart edge R+1 and finds no ready or valid output high
-       there.
+       there. Part ``axi_power_up`` of the resets run (from all ones) and the debug run (from
+       a random start that powers the divider up stopped) offers a read of ``ID`` in C(R) of the
+       power-up reset, which must end with OKAY within 200 cycles. The four-state simulation
+       makes the same read after its joint release.
    * - both
      - first access, memory and LDS stores
      - Not covered. No store is issued in the first window after the resets.
