@@ -31,8 +31,11 @@
             "instance": "dut.u_simd0",
             "defines": {"STAGING_ROWS": "1"},
             "plusargs": ["+test=workload", "+test=partial+partial_rate", "+test=hazards", "+test=links",
-                         "+test=debug+debug_return", "+test=resets+reset_return+axi_reset", "+test=scalar",
-                         "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=slots",
+                         "+test=debug+debug_return+axi_power_up +verilator+rand+reset+2 +verilator+seed+51",
+                         "+test=resets+reset_return+axi_reset+axi_power_up +verilator+rand+reset+1", "+test=scalar",
+                         "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+                         "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+                         "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3", "+test=slots",
                          "+test=windows"]},
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",

@@ -46,13 +46,18 @@ then made under the rule above.
 Changes under the freeze
 ------------------------
 
-Four RTL changes have been made under the rule above, each in a commit of its own that names
+Five RTL changes have been made under the rule above, each in a commit of its own that names
 its report, and one bench test was added for a mutant that the first change's draw brought in.
 The third mends a fault of the first, which the gate-level bench found. The fourth, 37c76e6,
 mends four faults that break rules of the interface specification with legal input, each with
 a bench test that fails without it (``debug_return``, ``reset_return``, ``axi_reset``) or a
 four-state store check (``make check-four-state-rtl``); its tests and layouts are in the records
-of run 33 and top run 26, and its reasons in its commit.
+of run 33 and top run 26, and its reasons in its commit. The fifth, 26c1f31, gates the
+AXI4-Lite ready and valid outputs with the divider's stop mark, so that they are low from
+C(S+4) in the first reset after power-up too. Its tests, which fail on the RTL of 943519f, are
+the bench's power-up check in every run with part ``axi_power_up`` (runs started from all ones
+and from random values), the four-state check's joint release and ``make check-stop-mark``; its
+layout is top run 27.
 The tests ran in clean checkouts of the commits named below.
 
 Control clock stop register

@@ -17,7 +17,7 @@ fail() {
 # Check the inputs
 for file in designs/vrf_top.json designs/vrf_simd.json scripts/check/mutant_boxes.v \
             scripts/check/net_readers.py scripts/check/store_handshake_proof.sv \
-            scripts/check/store_mask_proof.sv; do
+            scripts/check/store_mask_proof.sv scripts/check/stop_mark.sh scripts/check/stop_mark_tb.sv; do
   [[ -s $file ]] || fail "missing input $file"
 done
 for tool in yosys sby yosys-abc "$python"; do
@@ -126,6 +126,35 @@ prove store_mask vrf_simd scripts/check/store_mask_proof.sv VALID_ONLY 1 "abc pd
   w:u_store.head_mask w:u_store.quarter
 prove store_mask_every_cycle vrf_simd scripts/check/store_mask_proof.sv VALID_ONLY 0 "abc pdr" FAIL \
   w:u_store.head_mask w:u_store.quarter
+
+# Stop mark without the stop register
+# This mutant differs only before C(S+4) of the power-up reset, where the outputs are undefined,
+# so no bench run can tell it apart. It moves the mark's rise to edge S+4, which breaks the
+# two-cycle rule of the mark's paths, so the stop mark check must fail on it.
+stop_mark_mutant() {
+  local rtl_copy=$work/stop_mark_mutant/rtl
+  mkdir -p "$rtl_copy"
+  cp rtl/clock_divider.sv rtl/control_axi.sv "$rtl_copy"
+  sed 's/assign ctl_stopped = stop || stop_delayed;/assign ctl_stopped = 1'"'"'b0 || stop_delayed;/' \
+    rtl/reset_stages.sv > "$rtl_copy/reset_stages.sv"
+  if cmp -s rtl/reset_stages.sv "$rtl_copy/reset_stages.sv"; then
+    echo "mutant_survivors: stop_mark_mutant: FAIL, the mutation found no stop mark to change"
+    failures=$((failures + 1))
+    return
+  fi
+  local begin=$SECONDS
+  local result=PASS
+  RTL_DIR=$rtl_copy CHECK_DIR=$work/stop_mark_mutant/check scripts/check/stop_mark.sh \
+    > "$work/stop_mark_mutant.log" 2>&1 || result=FAIL
+  local verdict=PASS
+  if [[ $result != FAIL ]] || ! grep -qE '^mark_rule_failures: [1-9][0-9]* .*FAIL' "$work/stop_mark_mutant.log"; then
+    verdict=FAIL
+    failures=$((failures + 1))
+  fi
+  echo "mutant_survivors: stop_mark_mutant: $verdict, the stop mark check gives $result, expected FAIL on the mark rule, $((SECONDS - begin)) s"
+  grep -E '^(mark_rule|interface)_failures' "$work/stop_mark_mutant.log" | sed 's/^/    /' || true
+}
+stop_mark_mutant
 
 if [[ $failures -ne 0 ]]; then
   fail "$failures results differ from the expected ones, $((SECONDS - start)) s"
