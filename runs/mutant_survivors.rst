@@ -184,3 +184,49 @@ two reset hold proofs and their readers check are therefore no longer run, and
 ``scripts/check/reset_hold_proof.sv`` is removed. The sign-off mutant check of the top passes
 with 100% and 95.0% on 37c76e6, with survivor 99 alone.
 
+
+Stop mark, top mutant 15
+------------------------
+
+The stop mark of 26c1f31 changed the top's draw again. ``signoff run signoff/vrf_top.toml
+--only lock,design,bench,coverage,mutants`` on the power-up bench catches 96.7% of all mutants
+and 95.0% of the control mutants, with two survivors::
+
+    15,all,survived,,"rtl/reset_stages.sv:67: u_clock_divider.stop stuck at 0 in
+        'stop || stop_delayed', in the logic of u_reset_stages.ctl_stopped"
+    98,control,survived,,"rtl/store_port.sv:70: u_simd3.u_store.st_valid stuck at 1 in
+        'st_valid & st_ready', in the logic of u_simd3.u_store.handshake"
+
+Survivor 98 is the store handshake mutant above under a new number, and its proof still
+passes. The same check on 26c1f31 with the bench from before the power-up tests gave the same
+figures and survivors, so mutant 15 comes with the mark and not from a weaker bench.
+
+Mutant 15 takes the mark from the delayed stop register alone. The two marks differ only in the
+cycle in which the stop register rises, C(S+3) of a run of both resets. In operation the control
+domain has taken its reset by then, so the handshake registers are low and the outputs agree.
+In the first reset after power-up the outputs are undefined before C(S+4). No bench may check
+that cycle, so no test can catch the mutant. ``make check-mutant-survivors`` compares the outputs
+with those of a mark from the delayed register alone in the stop mark check (``SHADOW=delayed``),
+over 4,000 random power-ups with random resets and traffic, from C(S+4) of the first reset on.
+A mark from the stop register alone must fail the same comparison (``SHADOW=stop``), since it
+falls at edge R while registers that powered up high have not been reset yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mark compared
+     - expected
+     - result
+   * - ``stop_mark_delayed``
+     - the delayed stop register alone (mutant 15)
+     - pass
+     - pass, no difference from C(S+4) on, 484 cycles before it
+   * - ``stop_mark_stop_alone``
+     - the stop register alone
+     - fail
+     - fail, 292 cycles differ
+
+This is a comparison over random starts, not a proof. Run on an RTL copy with the mutant, the
+stop mark check also passes its two-cycle rule and the interface property, so the stop register
+in the mark serves only cycles that the interface leaves undefined.

@@ -127,34 +127,26 @@ prove store_mask vrf_simd scripts/check/store_mask_proof.sv VALID_ONLY 1 "abc pd
 prove store_mask_every_cycle vrf_simd scripts/check/store_mask_proof.sv VALID_ONLY 0 "abc pdr" FAIL \
   w:u_store.head_mask w:u_store.quarter
 
-# Stop mark without the stop register
-# This mutant differs only before C(S+4) of the power-up reset, where the outputs are undefined,
-# so no bench run can tell it apart. It moves the mark's rise to edge S+4, which breaks the
-# two-cycle rule of the mark's paths, so the stop mark check must fail on it.
-stop_mark_mutant() {
-  local rtl_copy=$work/stop_mark_mutant/rtl
-  mkdir -p "$rtl_copy"
-  cp rtl/clock_divider.sv rtl/control_axi.sv "$rtl_copy"
-  sed 's/assign ctl_stopped = stop || stop_delayed;/assign ctl_stopped = 1'"'"'b0 || stop_delayed;/' \
-    rtl/reset_stages.sv > "$rtl_copy/reset_stages.sv"
-  if cmp -s rtl/reset_stages.sv "$rtl_copy/reset_stages.sv"; then
-    echo "mutant_survivors: stop_mark_mutant: FAIL, the mutation found no stop mark to change"
-    failures=$((failures + 1))
-    return
-  fi
+# Stop mark without the stop register, top mutant 15
+# The mutant takes the mark from the delayed stop register alone. It differs only before C(S+4)
+# of the power-up reset, where the outputs are undefined, so no bench run can tell it apart. The
+# stop mark check compares its outputs with the design's from random power-ups, and the same
+# comparison with the mark from the stop register alone must fail.
+shadow() {
+  local name=$1 source=$2 expect=$3
   local begin=$SECONDS
   local result=PASS
-  RTL_DIR=$rtl_copy CHECK_DIR=$work/stop_mark_mutant/check scripts/check/stop_mark.sh \
-    > "$work/stop_mark_mutant.log" 2>&1 || result=FAIL
+  SHADOW=$source CHECK_DIR=$work/$name scripts/check/stop_mark.sh > "$work/$name.log" 2>&1 || result=FAIL
   local verdict=PASS
-  if [[ $result != FAIL ]] || ! grep -qE '^mark_rule_failures: [1-9][0-9]* .*FAIL' "$work/stop_mark_mutant.log"; then
+  if [[ $result != "$expect" ]] || ! grep -q '^shadow_failures: ' "$work/$name.log"; then
     verdict=FAIL
     failures=$((failures + 1))
   fi
-  echo "mutant_survivors: stop_mark_mutant: $verdict, the stop mark check gives $result, expected FAIL on the mark rule, $((SECONDS - begin)) s"
-  grep -E '^(mark_rule|interface)_failures' "$work/stop_mark_mutant.log" | sed 's/^/    /' || true
+  echo "mutant_survivors: $name: $verdict, the stop mark check gives $result, expected $expect, $((SECONDS - begin)) s"
+  grep -E '^shadow_failures|cycles where the mark' "$work/$name.log" | sed 's/^\(stop_mark: \)\?/    /' || true
 }
-stop_mark_mutant
+shadow stop_mark_delayed delayed PASS
+shadow stop_mark_stop_alone stop FAIL
 
 if [[ $failures -ne 0 ]]; then
   fail "$failures results differ from the expected ones, $((SECONDS - start)) s"

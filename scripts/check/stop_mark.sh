@@ -67,7 +67,7 @@ echo "stop_mark: compiled with $warnings warnings, $((SECONDS - start)) s from t
 echo "stop_mark: simulating"
 set +e
 timeout 600 "$work/obj/Vstop_mark_tb" +verilator+rand+reset+2 "+verilator+seed+$seed" "+seed=$seed" \
-  "+power_ups=$power_ups" "+trace=${TRACE:-0}" 2>&1 | tee "$work/sim.log" \
+  "+power_ups=$power_ups" "+trace=${TRACE:-0}" ${SHADOW:+"+shadow=$SHADOW"} 2>&1 | tee "$work/sim.log" \
   | grep --line-buffered -vE '^(- |[a-z_]+_failures: |mark_cases: )'
 status=${PIPESTATUS[0]}
 set -e
@@ -76,7 +76,9 @@ grep -q '^stop_mark: finished after' "$work/sim.log" || fail "simulation ended b
 
 # Read the results
 result=PASS
-for name in mark_rule interface clock response hang unknown; do
+names="mark_rule interface clock response hang unknown"
+[[ -n ${SHADOW:-} ]] && names="$names shadow"
+for name in $names; do
   count=$(sed -n "s/^${name}_failures: \([0-9]*\)$/\1/p" "$work/sim.log")
   [[ -n $count ]] || fail "no ${name}_failures line in $work/sim.log"
   verdict=PASS

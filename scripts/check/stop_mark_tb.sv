@@ -317,6 +317,9 @@ module stop_mark_tb;
   int          response_failures;
   int          hang_failures;
   int          unknown_failures;
+  int          shadow_failures;
+  int          shadow_early;
+  string       shadow_source;
   int          seed;
   int          trace_power_up;
 
@@ -511,6 +514,27 @@ module stop_mark_tb;
     end
     if (mark && registers != 5'b0) masked_cycles++;
 
+    // Compare the outputs with those of a mark taken from one register alone
+    // With +shadow=delayed the mark drops the stop register, as the surviving mutant of the
+    // sign-off draw does. It may differ only before C(S+4) of the first reset.
+`ifdef STOP_MARK
+    if (shadow_source != "") begin
+      logic       shadow_mark;
+      logic [4:0] shadow_outputs;
+      shadow_mark = shadow_source == "stop" ? u_clock_divider.stop : u_reset_stages.stop_delayed;
+      shadow_outputs = registers & ~{5{shadow_mark}};
+      if (shadow_outputs != outputs) begin
+        if (first_start >= 0 && edge_number >= first_start + 4) begin
+          shadow_failures++;
+          report("shadow", shadow_failures, $sformatf("outputs %b, with the mark from %s alone %b",
+                 outputs, shadow_source, shadow_outputs));
+        end else begin
+          shadow_early++;
+        end
+      end
+    end
+`endif
+
     // Check that ctl_clk runs and ctl_phase leads its rises outside the stops
     // The divider may stop ctl_clk at edge S+4 and restarts it at R+1. ctl_phase is high from
     // C(S+4) to C(R), and in C(S+3) it may be high without a rise.
@@ -702,6 +726,11 @@ module stop_mark_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("power_ups=%d", power_ups)) power_ups = 4000;
     if (!$value$plusargs("trace=%d", trace_power_up)) trace_power_up = 0;
+    if (!$value$plusargs("shadow=%s", shadow_source)) shadow_source = "";
+    if (shadow_source != "" && shadow_source != "delayed" && shadow_source != "stop") begin
+      $display("stop_mark: unknown shadow mark %s, expected delayed or stop", shadow_source);
+      $finish;
+    end
     random_state = {32'h9E37_79B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
     $display("stop_mark: seed %0d, %0d power-ups", seed, power_ups);
 
@@ -740,6 +769,11 @@ module stop_mark_tb;
     $display("response_failures: %0d", response_failures);
     $display("hang_failures: %0d", hang_failures);
     $display("unknown_failures: %0d", unknown_failures);
+    if (shadow_source != "") begin
+      $display("stop_mark: cycles where the mark from %s alone changes the outputs before C(S+4) of the first reset: %0d",
+               shadow_source, shadow_early);
+      $display("shadow_failures: %0d", shadow_failures);
+    end
     $display("stop_mark: finished after %0d edges", edge_total);
     $finish;
   end
