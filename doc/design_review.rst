@@ -76,7 +76,9 @@ cases are listed apart after the table, since several rows depend on them.
      - The divider is held only while both resets are asserted, through a stop register set
        at the fourth edge with both low. The reset stages' hold takes the first of those
        edges, so one ``ctl_clk`` edge resets the control domain before the stop, and the
-       AXI4-Lite ready and valid outputs are low while ``ctl_clk`` is stopped. After a reset of
+       AXI4-Lite ready and valid outputs are low while ``ctl_clk`` is stopped. A divider that
+       powers up stopped gives no such edge, so those outputs are also gated by a stop mark
+       from the divider's stop register and its delayed copy. After a reset of
        both, the control domain stays in reset for two ``ctl_clk`` cycles after the divider
        restarts, one edge after either reset is first sampled high.
      - bench run ``test=resets`` (each domain alone and both) with its ``axi_reset`` part (a
@@ -84,7 +86,8 @@ cases are listed apart after the table, since several rows depend on them.
        C(R+4), the read answered after), and the four-state simulation of
        ``make check-four-state`` on the netlists synthesized from 17321df, with the divider's
        stop register (``rst_n`` held 4 cycles, ``ctl_rst_n`` 8, none of 40 control outputs
-       unknown)
+       unknown); for the power-up, part ``axi_power_up``, the bench's power-up check in every
+       run and ``make check-stop-mark`` (4,000 random power-ups)
    * - 7
      - Operations lost after reset. An operation issued in the first cycle after ``rst_n`` rose
        reached a partition still in reset one stage later and vanished, and the issuer waited
