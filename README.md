@@ -44,13 +44,14 @@ hierarchy, the partition's port register skew, clock pin slew and clock layers).
 alone: DRC (not run since top run 20), LVS (the check cannot run on this machine), levels, and
 the static IR drop (1.79% and 2.09% with the partitions' power counted, top run 26). With one
 staging row, partial writes of up to two sources take eight cycles against four, a listed miss.
-Flat timing across both levels fails on slack and clocks. Two mutants survive, one at each level, and proofs compare
-them with the original RTL (`make check-mutant-survivors`, `runs/mutant_survivors.rst`). The
-top's store handshake (99) is equivalent under the interface's rules. The partition's store mask
-(22, drawn as 23 on the RTL of run 31) agrees only while `st_valid` is high, so it stays a
-survivor. The top's former reset hold survivor (14) is no longer drawn since the divider's stop
-register, and its proof was withdrawn with 37c76e6, which replaced the hold register that it
-modelled.
+Flat timing across both levels fails on slack and clocks. Three mutants survive, two at the
+top and one in the partition, and `make check-mutant-survivors` compares each with the original
+RTL (`runs/mutant_survivors.rst`). A proof shows the top's store handshake (98, drawn as 99
+before the stop mark) equivalent under the interface's rules. The top's stop mark without its
+stop register (15) differs only before C(S+4) of the power-up reset, where the outputs are
+undefined. That rests on a comparison over 4,000 random power-ups, not on a proof. The
+partition's store mask (22, drawn as 23 on the RTL of run 31) agrees only while `st_valid` is
+high, so it stays a survivor.
 
 ## Targets and results
 
@@ -62,9 +63,10 @@ before detailed routing use placement or global-route parasitics.
 |---|---|---|---|
 | sustained issue, cycles per operation per SIMD | at most 4.0 | 4.0 | bench `test=workload` |
 | issue of partial-mask writes of up to two sources, cycles per operation per SIMD | at most 4.0 | 8.0 with one staging row, a miss | bench `test=partial+partial_rate` at 3634334 |
-| bench runs passing | all | 15 of 15 | `make test` at 5c3142c |
-| mutants caught (all, control) | 85%, 70% | top 100%, 95.0%, survivor 99 proved equivalent; partition 96.7%, 100%, survivor 23 equal only while `st_valid` is high | `make test` at 5c3142c; partition sign-off of run 33; proofs `make check-mutant-survivors` |
-| line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at 5c3142c; partition sign-off of run 33 |
+| bench runs passing | all | 15 of 15 | `make test` at 3405b1a |
+| mutants caught (all, control) | 85%, 70% | top 96.7%, 95.0%, survivor 98 proved equivalent, survivor 15 equal from C(S+4) of the power-up reset on over 4,000 random power-ups; partition 96.7%, 100%, survivor 23 equal only while `st_valid` is high | `make test` at 3405b1a; partition sign-off of run 33; `make check-mutant-survivors` |
+| line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at 3405b1a; partition sign-off of run 33 |
+| AXI4-Lite ready and valid outputs through both resets, from random power-up states | low from C(S+4), the stop mark's two-cycle rule met | 4,000 power-ups, no failure | `make check-stop-mark` at 3405b1a |
 | gate-level bench from random and all-ones registers | all pass | partition 24 of 24 (run 33); top 24 of 24 (top run 26) | `signoff run`, run 33 and top run 26 |
 | four-state reset simulation: unknown control outputs; a store from each SIMD alone on each link after reset | none; every store taken | none of 40; 32 of 32 quarters taken, none unknown | `make check-four-state` on the netlists of run 33 and top run 26, and `make check-four-state-rtl` on the RTL of 37c76e6 |
 | scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on run 33 and top run 26 |
@@ -140,7 +142,7 @@ The commits at which the runs named above were made, as the run history records 
 | `make -k signoff` | both levels to GDS, `signoff run` on each, and the project's own checks |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, each read back, with a manifest (`doc/integration.rst`) |
 | `make layout-pictures` | the pictures of both routed layouts in `runs/` |
-| `make check-mutant-survivors` | the proofs of the three surviving mutants against the original RTL |
+| `make check-mutant-survivors` | the proofs and comparisons of the surviving mutants against the original RTL |
 | `make check-stop-mark` | the stop mark's rule and the AXI4-Lite outputs through both resets, on the RTL from random power-up states (`RTL_DIR`, `SEED`, `POWER_UPS` and `TRACE` select another RTL folder, seed, count or a power-up to trace) |
 | `make checks` | the own checks: four-state reset simulation, SLVT share, utilization and channels, clock layers, scan shift through every chain, flat timing |
 
