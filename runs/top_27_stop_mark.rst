@@ -1,0 +1,115 @@
+Top run 27: the stop mark on the AXI4-Lite outputs, on partition run 33
+=======================================================================
+
+Top run 27 builds the top from synthesis to its final database with the RTL of 26c1f31 on
+partition run 33, whose RTL is unchanged. The change is in the top alone. The AXI4-Lite ready
+and valid outputs are gated by a stop mark, the divider's stop register or its copy one edge
+later, so that they are low from C(S+4) in the first reset after power-up too. The constraints
+give the mark's paths to those five ports two ``clk`` cycles. The scripts are those of top run
+26::
+
+    make finish-top
+    signoff run signoff/vrf_top.toml --only (every check but drc, lvs and record) -j 5 --record
+    signoff run signoff/vrf_top.toml --only drc -j 9 --out build/signoff/vrf_top_drc
+
+The fault
+---------
+
+The divider's stop chain and toggle register have no reset. Where the stop register powers up
+set with the chain set behind it, ``ctl_clk`` has no rising edge from power-up to the restart
+edge R+1, and the AXI4-Lite slave, which has a synchronous reset on ``ctl_clk``, keeps its
+power-up outputs through the whole first reset. A read put on the port in C(R) then completed its
+address handshake at edge R+1, where the slave is reset, and hung, or took a stale response at
+R+1. The stop mark is set from edge S+3 in every reset and falls at edge R+1, where the control
+domain takes its reset, so the outputs are low from C(S+3) up to the two ``ctl_clk`` cycles of
+reset after the restart.
+
+Three tests fail on the RTL of 943519f and pass on 26c1f31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - 943519f
+     - 26c1f31
+   * - bench, power-up check in every run and part ``axi_power_up`` (resets run from all ones,
+       debug run and random runs from random registers)
+     - 12 of 15 runs pass: outputs high in C(S+4), a read of ``ID`` in C(R) not answered in 200
+       cycles, ``axi_rvalid`` with no read address accepted
+     - 15 of 15, the read answered with OKAY and 0x56524601 in C(R+8)
+   * - ``make check-four-state-rtl``, joint release of both resets after 8 cycles
+     - five outputs unknown from C(5), 30 samples not 0, the read faulted
+     - 0 of 45 samples not 0, the read answered in cycle 17
+   * - ``make check-stop-mark``, 4,000 random power-ups with random resets and traffic
+     - 1,475 cycles with an output high where it must be low
+     - no failure; the mark's 19,154 changes all meet its two-cycle rule
+
+The stop mark check was also seen to fail with the mark taken from the reset stages' hold (the
+two-cycle rule, 3,427 changes) and from the stop register alone (292 cycles with outputs high).
+
+Flow
+----
+
+Synthesis to global route took 25 minutes on four threads beside the partition's sign-off and
+the benches, and the two detailed passes 53 minutes on 12 threads (peak 28.5 GB), against 39 in
+top run 26 with nothing beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 26
+     - top run 27
+   * - cells synthesized
+     - 19,838
+     - 19,835
+   * - global route overflow
+     - 19,422
+     - 19,464
+   * - global route setup, hold
+     - -271.3 ps, -359.7 ps
+     - -282.9 ps, -338.2 ps
+   * - tree stage: ``clk`` at the top's and the partitions' registers, skew
+     - 759.7 ps, 737.7 ps, 50.1 ps
+     - 759.4 ps, 737.6 ps, 54.1 ps
+   * - tree stage: ``ctl_clk`` insertion, toggle register
+     - 652.1 ps, 408.6 ps
+     - 645.5 ps, 407.6 ps
+   * - detailed route violations after each pass
+     - 118,316, 97,429
+     - 119,287, 95,051
+
+The project's checks on the final database: SLVT 0.4% (294 of 71,468 cells), channels 7.920
+and 7.944 um, 161.3 um of trunk clock wire off M6 and M7 on 21 nets (60.8 um on
+``clk_trunk_2``, 32.7 um on ``clk_divider``; top run 26: 139.7 um on 27 nets). Scan shift
+passes through all 172 chains from the top ports. The four-state check on the netlists of run 33
+and top run 27 finds none of 40 control outputs unknown, takes 32 of 32 store quarters, and
+answers the read after the joint release.
+
+Flat timing
+-----------
+
+``scripts/check/flat_timing.sh`` with both netlists and every net annotated: 45 of 64 items
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 26
+     - top run 27
+   * - setup at SS, mode func
+     - -341.6 ps
+     - -274.8 ps
+   * - hold at SS and FF, mode func
+     - -160.6 ps, -109.2 ps
+     - -113.8 ps, -107.9 ps
+   * - hold at SS and FF, mode shift
+     - -221.8 ps, -164.3 ps
+     - -215.9 ps, -159.3 ps
+   * - ``clk`` insertion at SS (mean), skew
+     - 893.8 ps (781.9), 144.3 ps
+     - 884.6 ps (771.4), 145.9 ps
+   * - ``ctl_clk`` insertion at SS, skew
+     - 753.2 ps, 8.8 ps
+     - 729.1 ps, 5.5 ps
