@@ -61,3 +61,4 @@ top_24_memory_grid_flow,final (9692bfd from synthesis on the routed partition of
 top_25_mended_reset,final (7dcc94a from synthesis on partition run 31; two detailed passes; sign-off without drc and lvs),-305.9,-174700.0,-155.7 (SS; -130.2 FF),19196,94789 (router; second pass),not measured
 33_mended_rtl,10_2_route_end (37c76e6 from an empty build folder; three detailed passes continued to the router's end; full sign-off),-164.1,-8718.0,-86.9 (FF; -54.5 SS),473,5 (router; after 15 marker-repair passes),16649
 top_26_mended_rtl,final (37c76e6 from synthesis on partition run 33; two detailed passes; sign-off without drc and lvs),-341.6,-267200.0,-160.6 (SS; -109.3 FF),19422,97429 (router; second pass),not measured
+top_27_stop_mark,final (26c1f31 from synthesis on partition run 33; two detailed passes; sign-off without drc and lvs),-314.3,-223500.0,-113.8 (SS; -107.9 FF),19464,95051 (router; second pass),not measured

@@ -113,3 +113,63 @@ pass.
    * - ``ctl_clk`` insertion at SS, skew
      - 753.2 ps, 8.8 ps
      - 729.1 ps, 5.5 ps
+
+Sign-off
+--------
+
+The partition's sign-off was run again on run 33's unchanged layout, with the bench's runs now
+the same as the top's (``axi_power_up``, and starts from random and all-ones registers). It ends
+as before: SIGNOFF OPEN with 24 checks passing, DRC, LVS and the gate-level bench (24 of 24)
+among them, and the same figures.
+
+The top's sign-off, every check but drc, lvs and record: SIGNOFF PARTIAL with 21 checks passing,
+open on routing, ir, slack, clocks, electrical and levels, each listed in ``signoff/pending``::
+
+    PASS  bench        15 of 15 items passed, 238 s
+    OPEN  electrical   7 of 13 items passed, 352 s
+    OPEN  slack        26 of 36 items passed, 353 s
+    PASS  gatesim      24 of 24 items passed, 392 s
+    OPEN  ir           0 of 2 items passed, 678 s
+    OPEN  routing      4 of 41 items passed, 1773 s
+    PASS  exceptions   3 of 3 items passed, 1811 s
+    OPEN  clocks       10 of 13 items passed, 1811 s
+    PASS  mutants      2 of 2 items passed, 1923 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF PARTIAL vrf_top (not signed off): 21 passed; open: routing, ir, slack, clocks,
+    electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc, lvs
+
+A first run of the same checks overlapped the partition's sign-off, which empties its folder as
+it starts, so it read the partitions' power as zero (36.0 mW in all) and found the top's drop at
+1.14% and 1.01%. It is not counted. The run above started after the partition's had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 26
+     - top run 27
+   * - setup at SS
+     - -341.6 ps (2,542 endpoints, u_link.held_row[0] to u_link.bus_reg[7])
+     - -314.3 ps (2,403 endpoints, u_simd2/st_data[173] to u_link.mem_st_data[173])
+   * - hold at SS and FF, mode func; at SS, mode shift
+     - -160.6, -109.3; -221.8 ps
+     - -113.8, -107.9; -215.9 ps
+   * - slew pins over 100 ps at SS
+     - 865, worst 210.8 ps
+     - 845, worst 207.1 ps
+   * - clock pin slew at TT; port register skew at SS
+     - 106.5 ps (8 pins); within 62.5 ps
+     - 166.4 ps (19 pins, u_link.lds_ret_ready); 63.2 ps (1 register, u_issue0.op_nsrc[1])
+   * - static IR drop, VDD and VSS
+     - 1.79%, 2.09%
+     - 1.79%, 2.09%
+   * - gate-level bench, mutants
+     - 24 of 24, 100% (control 95.0%, survivor 99)
+     - 24 of 24, 96.7% (control 95.0%, survivors 15 and 98)
+   * - exceptions
+     - 3, no endpoint excepted
+     - 5, 10 endpoints under the stop mark's two multicycle lines
+
+The sign-off figures were written to ``runs/signoff.csv`` by the same run (``--record``). The
+hold misses at the top's worst endpoints lie on scan inputs fed from the control domain, and
+no repair runs after the top's detailed route.
