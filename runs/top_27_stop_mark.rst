@@ -168,7 +168,7 @@ it starts, so it read the partitions' power as zero (36.0 mW in all) and found t
      - 24 of 24, 96.7% (control 95.0%, survivors 15 and 98)
    * - exceptions
      - 3, no endpoint excepted
-     - 5, 10 endpoints under the stop mark's two multicycle lines
+     - 5 with the stop mark's two multicycle lines, 10 excepted endpoints
 
 The sign-off figures were written to ``runs/signoff.csv`` by the same run (``--record``). The
 hold misses at the top's worst endpoints lie on scan inputs fed from the control domain, and
