@@ -6,19 +6,20 @@ cycle to its ALU and taking results, load returns and store reads in the free sl
 It is built on ASAP7 for 800 MHz at the slow corner and a 15-year automotive grade. The partition
 `vrf_simd` (16 SRAMs) is hardened once and placed four times in the top `vrf_top` (4 SRAMs).
 
-<img src="runs/vrf_top_routed.png" width="360" alt="routed vrf_top, top run 26">
+<img src="runs/vrf_top_routed.png" width="360" alt="routed vrf_top, top run 27">
 
-The routed top of top run 26: the four partitions in a 2x2 array, the scalar memories in the
+The routed top of top run 27: the four partitions in a 2x2 array, the scalar memories in the
 west strip and the link stage in the east strip.
 
 **Status: not signed off. Release 1.0 is commit af5da79** (record "Release 1.0"). It was built
 from a clean checkout with `make -k final-simd` and `make -k -j 2 signoff`, and neither level
-reaches SIGNOFF PASS. The RTL is frozen, and four changes have been made under the freeze since
-(record "RTL freeze"). The latest, 37c76e6, mends a debug write lost to a partial load return, a
-stale bypass select after a core reset, AXI4-Lite outputs frozen while both resets stop
-`ctl_clk`, and a signed index in the store arbiter. The latest layouts, partition run 33 and top
-run 26, carry it and were built from an empty build folder with the committed scripts. No ECO
-scripts or metal patches exist, so none is left out of the build.
+reaches SIGNOFF PASS. The RTL is frozen, and five changes have been made under the freeze since
+(record "RTL freeze"). The latest, 26c1f31, holds the AXI4-Lite ready and valid outputs low
+through the first reset after power-up, which they kept at their power-up values where the
+clock divider powered up stopped. It changes the top alone. The latest layouts are partition
+run 33, built with the RTL of 37c76e6 from an empty build folder, and top run 27, built on it
+from synthesis with the RTL of 26c1f31. Both use the committed scripts. No ECO scripts or metal
+patches exist, so none is left out of the build.
 Every known miss is listed in `signoff/pending`, and the run history is kept in
 `runs/history.rst`.
 
@@ -33,16 +34,16 @@ SLVT share, the partition's utilization and the channel widths. Flat timing anno
 net. Both levels' hand-off views are written and read back (see below).
 
 The partition's DRC and LVS pass and its router leaves 5 markers, and the gate-level bench
-passes 24 of 24 runs at both levels (run 33, top run 26). The hand-off's timing models are
+passes 24 of 24 runs at both levels (run 33 signed off again at 0fd1622, top run 27). The hand-off's timing models are
 generated from each level's port timing and agreed with it within 1.1 ps at every port and
 corner, the AXI4-Lite port included, on run 31 and top run 25; the views were not written again
 for the latest layouts.
 
-Open at both levels: routing (5 markers at the partition's SRAM pins; at the top, 97,429 over
+Open at both levels: routing (5 markers at the partition's SRAM pins; at the top, 95,051 over
 its congested east strip), setup and hold, slew, and the clocks (insertion, skew across the
-hierarchy, the partition's port register skew, clock pin slew and clock layers). Open at the top
-alone: DRC (not run since top run 20), LVS (the check cannot run on this machine), levels, and
-the static IR drop (1.79% and 2.09% with the partitions' power counted, top run 26). With one
+hierarchy, port register skew, clock pin slew and clock layers). Open at the top alone: DRC
+(not run since top run 20), LVS (the check cannot run on this machine), levels, and the static
+IR drop (1.79% and 2.09% with the partitions' power counted, top run 27). With one
 staging row, partial writes of up to two sources take eight cycles against four, a listed miss.
 Flat timing across both levels fails on slack and clocks. Three mutants survive, two at the
 top and one in the partition, and `make check-mutant-survivors` compares each with the original
@@ -67,9 +68,9 @@ before detailed routing use placement or global-route parasitics.
 | mutants caught (all, control) | 85%, 70% | top 96.7%, 95.0%, survivor 98 proved equivalent, survivor 15 equal from C(S+4) of the power-up reset on over 4,000 random power-ups; partition 96.7%, 100%, survivor 23 equal only while `st_valid` is high | `make test` at 3405b1a; partition sign-off of run 33; `make check-mutant-survivors` |
 | line and branch coverage | 90% | top 99.0%, 97.7%; partition 100%, 100% | `make test` at 3405b1a; partition sign-off of run 33 |
 | AXI4-Lite ready and valid outputs through both resets, from random power-up states | low from C(S+4), the stop mark's two-cycle rule met | 4,000 power-ups, no failure | `make check-stop-mark` at 3405b1a |
-| gate-level bench from random and all-ones registers | all pass | partition 24 of 24 (run 33); top 24 of 24 (top run 26) | `signoff run`, run 33 and top run 26 |
-| four-state reset simulation: unknown control outputs; a store from each SIMD alone on each link after reset | none; every store taken | none of 40; 32 of 32 quarters taken, none unknown | `make check-four-state` on the netlists of run 33 and top run 26, and `make check-four-state-rtl` on the RTL of 37c76e6 |
-| scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on run 33 and top run 26 |
+| gate-level bench from random and all-ones registers | all pass | partition 24 of 24 (run 33); top 24 of 24 (top run 27) | `signoff run`, run 33 and top run 27 |
+| four-state reset simulation: unknown control outputs; a store from each SIMD alone on each link after reset; AXI4-Lite ready and valid outputs from C(S+4) of the power-up reset, and a read of `ID` in C(R) | none; every store taken; all 0, the read answered | none of 40; 32 of 32 quarters taken, none unknown; 0 of 45 samples not 0, OKAY and 0x56524601 | `make check-four-state` on the netlists of run 33 and top run 27, and `make check-four-state-rtl` on the RTL of 26c1f31 |
+| scan shift through every chain from the top ports | all chains | 172 of 172 | `scripts/check/scan_shift.sh` on run 33 and top run 27 |
 | partition cells, synthesized | about 29,000 (planned, corrected to 58,000, then to the 69,112 of run 16) | 67,652 | `signoff run`, run 33 |
 | partition cells, final | | 125,125 without taps and fillers (release 1.0: 133,715) | `make check-figures` script on run 33 |
 | partition utilization | 56% | 55.2% final (release 1.0: 56.0%) | `make check-figures` script on run 33 |
@@ -82,22 +83,22 @@ before detailed routing use placement or global-route parasitics.
 | partition global route overflow | none | 473, at the macro corners (release 1.0: 1,544) | run 33 |
 | partition DRC, LVS and routing check | clean | DRC and LVS pass; routing check fails 4 of 9 items on 5 metal spacing markers at two SRAMs' pins | `signoff run`, run 33 |
 | partition detailed route markers | none | 5, after three passes (10,696) and 15 marker-repair passes | run 33 |
-| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 522.9 um on 144 nets (run 33; release 1.0: 520.0 um on 145); top 139.7 um on 27 nets (top run 26; release 1.0: 95.7 um on 19) | `make check-clock-layers` and `check-clock-layers-top` scripts |
-| SLVT share | at most 35% | 7.7% partition (9,627 of 125,125 cells, run 33); 0.4% top (291 of 71,857, top run 26) | `make check-figures` and `check-figures-top` scripts |
+| clock nets above the last buffer level off M5 and M6 (partition), M6 and M7 (top) | none | partition 522.9 um on 144 nets (run 33; release 1.0: 520.0 um on 145); top 161.3 um on 21 nets (top run 27; release 1.0: 95.7 um on 19) | `make check-clock-layers` and `check-clock-layers-top` scripts |
+| SLVT share | at most 35% | 7.7% partition (9,627 of 125,125 cells, run 33); 0.4% top (294 of 71,468, top run 27) | `make check-figures` and `check-figures-top` scripts |
 | die outline | about 1.2:1 | 685.422 x 546.48 um, 1.254:1 | top of release 1.0 |
-| channels between partitions | at most 8 um | 7.968 and 7.944 um | `check-figures-top` script, top run 26 |
-| top global route overflow | none | 19,422 (release 1.0: 19,902) | top run 26 |
-| top detailed route violations | none | 118,316 and 97,429 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip); on top run 25 a marker-repair pass took 94,698 only to 91,725 in 40% of its regions | top run 26 |
+| channels between partitions | at most 8 um | 7.920 and 7.944 um | `check-figures-top` script, top run 27 |
+| top global route overflow | none | 19,464 (release 1.0: 19,902) | top run 27 |
+| top detailed route violations | none | 119,287 and 95,051 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip); on top run 25 a marker-repair pass took 94,698 only to 91,725 in 40% of its regions | top run 27 |
 | top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip (top run 20; not run on top run 24); LVS stops with a memory error of the command, on top run 24 for a 105 GB mask | `signoff run --only drc` (top run 20) and `--only lvs` (top run 24) |
-| top setup and hold on the global route | clean | -271.3 ps, -359.7 ps | top run 26 |
-| top setup and hold, routed and extracted | clean | setup -341.6 ps at SS (2,542 endpoints, in the link stage); hold -160.6 ps at SS, -109.3 ps at FF (653 endpoints), -221.8 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 26 |
-| top slew | 100 ps | 865 pins over at SS, worst 210.8 ps (release 1.0: 827) | `signoff run`, top run 26 |
-| top port register skew, clock pin slew | 62.5 ps, 60 ps | skew bound met; 106.5 ps at TT (8 pins) | `signoff run`, top run 26 |
-| top static IR drop | 1.3% | 1.79% VDD, 2.09% VSS with the partitions' power in the run; 1.16%, 0.93% with the top's own 36 mW (top run 24; release 1.0: 3.35%, 3.68%) | `signoff run`, top runs 26 and 24 |
-| flat timing across both levels, setup at SS and hold | clean | every net annotated: -341.6 ps; -160.6 ps (SS), -109.2 ps (FF) in mode func, -221.8 ps (SS) in mode shift (release 1.0: -418.6, -242.8, -128.5 ps) | `scripts/check/flat_timing.sh`, top run 26 (top run 23 for release 1.0) |
-| `clk` skew and insertion across both levels | 100 ps, 595 ps | 144.3 ps over 56,351 registers, the divider's toggle register left out as part of the `ctl_clk` tree; up to 893.8 ps (mean 781.9) at SS | `scripts/check/flat_timing.sh`, top run 26 |
-| `ctl_clk` skew and insertion | 100 ps, 700 ps | 8.8 ps, 753.2 ps at SS (release 1.0: 974.9 ps) | `scripts/check/flat_timing.sh`, top run 26 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 24 checks pass, open on routing, slack, clocks and slew (run 33); top: SIGNOFF PARTIAL without drc and lvs, 21 checks pass, open on routing, ir, slack, clocks, slew and levels (top run 26) | run 33, top run 26 |
+| top setup and hold on the global route | clean | -282.9 ps, -338.2 ps | top run 27 |
+| top setup and hold, routed and extracted | clean | setup -314.3 ps at SS (2,403 endpoints, partition store data into the link stage); hold -113.8 ps at SS, -107.9 ps at FF (656 endpoints), -215.9 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 27 |
+| top slew | 100 ps | 845 pins over at SS, worst 207.1 ps (release 1.0: 827) | `signoff run`, top run 27 |
+| top port register skew, clock pin slew | 62.5 ps, 60 ps | 63.2 ps at SS (1 of 2,756 registers over); 166.4 ps at TT (19 pins) | `signoff run`, top run 27 |
+| top static IR drop | 1.3% | 1.79% VDD, 2.09% VSS with the partitions' power in the run; 1.16%, 0.93% with the top's own 36 mW (top run 24; release 1.0: 3.35%, 3.68%) | `signoff run`, top runs 27 and 24 |
+| flat timing across both levels, setup at SS and hold | clean | every net annotated: -274.8 ps; -113.8 ps (SS), -107.9 ps (FF) in mode func, -215.9 ps (SS) in mode shift (release 1.0: -418.6, -242.8, -128.5 ps) | `scripts/check/flat_timing.sh`, top run 27 (top run 23 for release 1.0) |
+| `clk` skew and insertion across both levels | 100 ps, 595 ps | 145.9 ps over 56,351 registers, the divider's toggle register left out as part of the `ctl_clk` tree; up to 884.6 ps (mean 771.4) at SS | `scripts/check/flat_timing.sh`, top run 27 |
+| `ctl_clk` skew and insertion | 100 ps, 700 ps | 5.5 ps, 729.1 ps at SS (release 1.0: 974.9 ps) | `scripts/check/flat_timing.sh`, top run 27 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 24 checks pass, open on routing, slack, clocks and slew (run 33, again at 0fd1622); top: SIGNOFF PARTIAL without drc and lvs, 21 checks pass, open on routing, ir, slack, clocks, slew and levels (top run 27) | run 33, top run 27 |
 
 The commits at which the runs named above were made, as the run history records them:
 
@@ -124,6 +125,8 @@ The commits at which the runs named above were made, as the run history records 
 | top run 25 | 7dcc94a from synthesis on partition run 31; signed off, timed flat and handed off at e8e7a82 |
 | partition run 33 | 37c76e6 from an empty build folder, signed off at 7a5d614 with the same scripts |
 | top run 26 | the RTL of 37c76e6 and the scripts of c9848d6, from synthesis on run 33; signed off, timed flat and checked with the same scripts |
+| top run 27 | the RTL and constraints of 26c1f31 and the scripts of c9848d6, from synthesis on run 33; signed off (after run 33's sign-off again at 0fd1622), timed flat and checked with the same files |
+| `make test` after 26c1f31 | 3405b1a, with the power-up check in every bench run and part axi_power_up: 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 96.7%, control 95.0% |
 | `make test` after 37c76e6 | 5c3142c, with the bench's new debug_return, reset_return, axi_reset and partial_rate parts: 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100%, control 95.0% |
 | `make test` after 399fabb | 15 of 15 runs, lines 99.0%, branches 97.7%, mutants 100%, control 95.0% (record "RTL freeze") |
 
