@@ -2,7 +2,7 @@ Run history
 ===========
 
 Balustrade-VRF has been taken from RTL to routed GDS at both levels, the partition ``vrf_simd``
-in runs 01 to 33 and the top ``vrf_top`` in top runs 01 to 26. Each run that decided something
+in runs 01 to 33 and the top ``vrf_top`` in top runs 01 to 27. Each run that decided something
 has a record of its own in this folder, and the table of runs gives their main figures.
 
 State after the latest runs
@@ -42,6 +42,18 @@ checks passing (DRC, LVS and the gate-level bench among them), open on routing, 
 run without drc and lvs, passes 21 checks, with the gate-level bench at 24 of 24, and is open
 on routing (97,429 router violations), IR (1.79%, 2.09%), slack (setup -341.6 ps, hold -160.6
 ps), clocks, slew and levels. Flat timing reads setup -341.6 ps and ``clk`` up to 893.8 ps.
+
+Top run 27 lays out the top again on run 33 with the RTL of 26c1f31, which changes the top
+alone. The clock divider has no reset, so where it powered up stopped, the AXI4-Lite ready and
+valid outputs kept their power-up values through the first reset, and a read put on the port in
+the first cycle after it hung or took a stale response. The outputs are now gated by the
+divider's stop mark, whose paths to the ports are two-cycle paths, and three new tests fail
+without the change: the bench's power-up check with part ``axi_power_up``, the four-state
+check's joint release and ``make check-stop-mark``. The partition's sign-off, run again with the
+bench's new runs, ends as before. The top's, run without drc and lvs, passes 21 checks with the
+gate-level bench at 24 of 24 and is open on routing (95,051 router violations), IR (1.79%,
+2.09%), slack (setup -314.3 ps, hold -113.8 ps), clocks, slew and levels. Flat timing reads
+setup -274.8 ps and ``clk`` up to 884.6 ps.
 
 Top run 22 rebuilt the power grid of release 1.0's routed top with a dense grid over the scalar
 SRAMs and M8 every 12.5 um, and sign-off's IR check passed with 1.09% and 0.88% against the
@@ -89,9 +101,11 @@ RTL of 399fabb; top run 24 built at 9692bfd in a checkout of its own, signed off
 with the scripts of 9f97adc and the RTL of 9692bfd; run 33 built at 37c76e6 from an empty build
 folder and signed off at 7a5d614 with the same scripts; top run 26 built from synthesis with the
 RTL of 37c76e6 and the scripts of c9848d6 on run 33, signed off, timed flat and checked with the
-same scripts. The bench, coverage and mutant
-figures of ``make test`` come from a clean checkout of eb5580e, after the two RTL changes made
-under the freeze (record "RTL freeze"); those of the freeze itself came from b8c3d8d.
+same scripts; top run 27 built from synthesis with the RTL and constraints of 26c1f31 and the
+same scripts on run 33, signed off, timed flat and checked with them, after run 33's sign-off
+was run again at 0fd1622. The bench, coverage and mutant figures of ``make test`` come from
+3405b1a, after the fifth RTL change made under the freeze (record "RTL freeze"); those of the
+freeze itself came from b8c3d8d.
 
 Open items and known weaknesses
 -------------------------------
