@@ -111,8 +111,9 @@ module control_axi (
   assign debug_resp   = (!core_up || bridge_err) ? SlvErr : Okay;
 
   // Hold the handshake outputs low while ctl_clk is stopped
-  // The stop mark comes from clk registers, and the timing constraints give its paths to these
-  // outputs two clk cycles, because it changes only at edges that the master does not sample next.
+  // The stop mark comes from clk registers. Where it changes at an edge that the master samples
+  // next, these registers are low on both sides of that edge, or the outputs are not defined yet,
+  // so the timing constraints give its paths to the outputs two clk cycles.
   assign axi_arready = arready && !stopped;
   assign axi_awready = awready && !stopped;
   assign axi_wready  = wready && !stopped;
