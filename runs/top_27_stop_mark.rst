@@ -5,8 +5,8 @@ Top run 27 builds the top from synthesis to its final database with the RTL of 2
 partition run 33, whose RTL is unchanged. The change is in the top alone. The AXI4-Lite ready
 and valid outputs are gated by a stop mark, the divider's stop register or its copy one edge
 later, so that they are low from C(S+4) in the first reset after power-up too. The constraints
-give the mark's paths to those five ports two ``clk`` cycles. The scripts are those of top run
-26::
+give the mark's paths to those five ports two ``clk`` cycles. 98e8ca7 later rewords a comment
+of the slave and leaves its logic as built. The scripts are those of top run 26::
 
     make finish-top
     signoff run signoff/vrf_top.toml --only (every check but drc, lvs and record) -j 5 --record
