@@ -173,3 +173,22 @@ it starts, so it read the partitions' power as zero (36.0 mW in all) and found t
 The sign-off figures were written to ``runs/signoff.csv`` by the same run (``--record``). The
 hold misses at the top's worst endpoints lie on scan inputs fed from the control domain, and
 no repair runs after the top's detailed route.
+
+DRC and LVS
+-----------
+
+``signoff run --only drc`` took 66 minutes on nine threads: 18 of 21 items fail, with 10,161
+markers in the 759 of 3,795 windows that the deck ran on (M4.S.2 2,980, M5.S.2 1,804,
+V4.S.1-2-3 1,187, M4.AUX.3 982, M4.S.1 866). Read from the deck's window reports, about 93% of
+them lie east of x = 626 um, in the east strip around the link stage (top run 20: 19 of 22
+items, 10,898 markers).
+
+``signoff run --only lvs``, tried again under an 80 GiB address-space limit, stopped after 28
+minutes with a MemoryError for a boolean array over 18,033,060 traced shapes, as on top runs 17,
+20 and 24. Its pending row stays a ``tool:`` row.
+
+Not done
+--------
+
+The hand-off views were not written again for top run 27. No repair runs after the top's
+detailed route.

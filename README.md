@@ -42,10 +42,10 @@ for the latest layouts.
 Open at both levels: routing (5 markers at the partition's SRAM pins; at the top, 95,051 over
 its congested east strip), setup and hold, slew, and the clocks (insertion, skew across the
 hierarchy, port register skew, clock pin slew and clock layers). Open at the top alone: DRC
-(not run since top run 20), LVS (the check cannot run on this machine), levels, and the static
-IR drop (1.79% and 2.09% with the partitions' power counted, top run 27). With one
-staging row, partial writes of up to two sources take eight cycles against four, a listed miss.
-Flat timing across both levels fails on slack and clocks. Three mutants survive, two at the
+(18 of 21 rule items, 10,161 markers, top run 27), LVS (the check cannot run on this machine),
+levels, and the static IR drop (1.79% and 2.09% with the partitions' power counted, top run
+27). With one staging row, partial writes of up to two sources take eight cycles against
+four, a listed miss. Flat timing across both levels fails on slack and clocks. Three mutants survive, two at the
 top and one in the partition, and `make check-mutant-survivors` compares each with the original
 RTL (`runs/mutant_survivors.rst`). A proof shows the top's store handshake (98, drawn as 99
 before the stop mark) equivalent under the interface's rules. The top's stop mark without its
@@ -89,7 +89,7 @@ before detailed routing use placement or global-route parasitics.
 | channels between partitions | at most 8 um | 7.920 and 7.944 um | `check-figures-top` script, top run 27 |
 | top global route overflow | none | 19,464 (release 1.0: 19,902) | top run 27 |
 | top detailed route violations | none | 119,287 and 95,051 after the two passes (release 1.0: 116,824 and 93,898; top run 20: 94% of the listed markers in the east strip); on top run 25 a marker-repair pass took 94,698 only to 91,725 in 40% of its regions | top run 27 |
-| top DRC and LVS | clean | 19 of 22 DRC items fail, 10,898 markers in 759 of 3,795 windows, 9,662 of them in the east strip (top run 20; not run on top run 24); LVS stops with a memory error of the command, on top run 24 for a 105 GB mask | `signoff run --only drc` (top run 20) and `--only lvs` (top run 24) |
+| top DRC and LVS | clean | 18 of 21 DRC items fail, 10,161 markers in 759 of 3,795 windows, about 93% of them in the east strip (top run 20: 10,898); LVS stops with a memory error of the command, again on top run 27 after 28 minutes under an 80 GiB limit | `signoff run --only drc` and `--only lvs`, top run 27 |
 | top setup and hold on the global route | clean | -282.9 ps, -338.2 ps | top run 27 |
 | top setup and hold, routed and extracted | clean | setup -314.3 ps at SS (2,403 endpoints, partition store data into the link stage); hold -113.8 ps at SS, -107.9 ps at FF (656 endpoints), -215.9 ps at SS in mode shift (release 1.0: -363.9, -262.6 ps) | `signoff run`, top run 27 |
 | top slew | 100 ps | 845 pins over at SS, worst 207.1 ps (release 1.0: 827) | `signoff run`, top run 27 |
