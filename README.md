@@ -27,10 +27,10 @@ Every known miss is listed in `signoff/pending`, and the run history is kept in
 
 Closed: the function of the RTL (every bench run, line and branch coverage, mutants,
 equivalence and clock domain crossings pass in sign-off), the sustained issue rate of full-mask
-operations, the
-four-state reset simulation, scan shift through all 172 chains, the partition's static IR
-drop, the top's port register skew, the
-SLVT share, the partition's utilization and the channel widths. Flat timing annotates every
+operations, the four-state reset simulation, the AXI4-Lite outputs through both resets from
+random power-up states, scan shift through all 172 chains, the partition's static IR drop, the
+SLVT share, the partition's utilization and the channel widths. The top's port register skew,
+met on top run 26, misses by 0.7 ps on one register of top run 27. Flat timing annotates every
 net. Both levels' hand-off views are written and read back (see below).
 
 The partition's DRC and LVS pass and its router leaves 5 markers, and the gate-level bench
