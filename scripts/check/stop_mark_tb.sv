@@ -329,6 +329,18 @@ module stop_mark_tb;
     end
   endtask
 
+  // Keep the values of this cycle for the next edge's checks
+  task automatic record_previous();
+    previous_mark = mark;
+    previous_phase = ctl_phase;
+    previous_clock = ctl_clk;
+    previous_registers = registers;
+    previous_outputs = outputs;
+    previous_rdata = axi_rdata;
+    previous_rresp = axi_rresp;
+    previous_bresp = axi_bresp;
+  endtask
+
   // Power up every register of the three modules at a random value
   // A new toggle value can give a rising ctl_clk edge here, so the ctl_clk registers are set
   // a little later, after that edge has passed.
@@ -404,14 +416,7 @@ module stop_mark_tb;
     axi_bready = 1'b1;
 
     // Record C(0) and drive its resets
-    previous_mark = mark;
-    previous_phase = ctl_phase;
-    previous_clock = ctl_clk;
-    previous_registers = registers;
-    previous_outputs = outputs;
-    previous_rdata = axi_rdata;
-    previous_rresp = axi_rresp;
-    previous_bresp = axi_bresp;
+    record_previous();
     rst_n = schedule_rst[0];
     ctl_rst_n = schedule_ctl[0];
   endtask
@@ -702,14 +707,7 @@ module stop_mark_tb;
                registers, outputs, master_state, axi_arvalid, axi_awvalid, axi_rready, axi_bready,
                master_may_drop, master_wait);
     end
-    previous_mark = mark;
-    previous_phase = ctl_phase;
-    previous_clock = ctl_clk;
-    previous_registers = registers;
-    previous_outputs = outputs;
-    previous_rdata = axi_rdata;
-    previous_rresp = axi_rresp;
-    previous_bresp = axi_bresp;
+    record_previous();
     rst_n = edge_number < schedule_length ? schedule_rst[edge_number] : 1'b1;
     ctl_rst_n = edge_number < schedule_length ? schedule_ctl[edge_number] : 1'b1;
     #4;
