@@ -527,7 +527,10 @@ Operations driven after edge X are lost.
 Registers hold undefined values at power-up, and the reset reaches them only through its
 register stages. In the first reset after power-up, every output is therefore undefined until
 the cycle that this section gives for it, and the store valids and ``sclr_rvalid`` can be high
-in C(X) and C(X+1) with no transfer behind them. Receivers must ignore them until C(X+2).
+in C(X) and C(X+1) with no transfer behind them. Receivers must ignore them until C(X+2). The
+clock divider can also power up stopped, and ``ctl_clk`` then has no rising edge before edge
+R+1, where the control domain takes its first reset. The AXI4-Lite ready and valid outputs are
+low from C(S+4) all the same.
 
 Where ``rst_n`` is first sampled high at edge R, ``sclr_ready``, ``mem_ret_ready`` and
 ``lds_ret_ready`` are high from cycle C(R+2), and ``iss{s}_active`` rises in cycle C(R+5). No port
