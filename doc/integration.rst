@@ -182,7 +182,7 @@ until the cycle that the interface specification gives for it. The store valids 
 ``sclr_rvalid`` can be high in the first two cycles of that reset with no transfer behind them,
 and your receivers must ignore them until then. The clock divider can power up stopped, so
 ``ctl_clk`` may not rise before the resets end, but the AXI4-Lite ready and valid outputs are low
-from the fourth cycle of that reset. Where ``rst_n`` is first sampled high at edge R,
+from cycle C(S+4), where S is the edge that first samples both resets low. Where ``rst_n`` is first sampled high at edge R,
 the scalar unit and link ports accept transfers from edge R+3 on, and ``iss{s}_active`` rises in
 cycle C(R+5). Issue nothing before it.
 
